@@ -1,0 +1,13 @@
+# Celadonite-LSM build
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include constraints/constraints.mk
+include flow/flow.mk
+include model/model.mk
+include tb/bench.mk

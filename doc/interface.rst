@@ -1,0 +1,438 @@
+=========================
+Celadonite-LSM interfaces
+=========================
+
+Celadonite-LSM is the shared memory of two delayed-lockstep RV32 core pairs.
+It holds 32 KiB as 4,096 words of 64 bits in four banks, interleaved on the low
+word-address bits, and every 32-bit half is protected by SEC-DED.
+Each pair drives two request ports, one from its master core and one from its
+checker core, which runs exactly two cycles behind the master.
+The block compares the two copies of every access before anything is written,
+refuses both copies when they differ, and raises a fault for a pair that keeps
+failing.
+
+This page describes what is seen at the ports and registers of ``lsm_top``.
+It is written so that a testbench can predict every response, its data, its
+status and its cycle.
+
+Conventions
+===========
+
+All ports are synchronous to the rising edge of ``clk``.
+"Cycle t" is the clock period that ends with rising edge t.
+A request is *accepted* in cycle t when ``req_valid`` and ``req_ready`` are
+both high in that cycle.
+Cycle numbers in the examples count from an arbitrary origin.
+
+Ports
+=====
+
+Each core port has one of the prefixes ``p0m_``, ``p0c_``, ``p1m_`` and
+``p1c_`` (pair 0 master, pair 0 checker, pair 1 master, pair 1 checker).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 61
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pXX_req_valid``
+     - in
+     - 1
+     - request valid; a core holds its request and ``valid`` until accepted
+   * - ``pXX_req_ready``
+     - out
+     - 1
+     - request ready, driven from a register
+   * - ``pXX_req_addr``
+     - in
+     - 12
+     - word address; bank is ``addr[1:0]``, row is ``addr[11:2]``
+   * - ``pXX_req_wdata``
+     - in
+     - 64
+     - write data
+   * - ``pXX_req_wen``
+     - in
+     - 2
+     - write enable of each 32-bit half (bit 0 for ``wdata[31:0]``); ``2'b00`` is a read
+   * - ``pXX_rsp_valid``
+     - out
+     - 1
+     - one response for every accepted request, in order, for one cycle
+   * - ``pXX_rsp_rdata``
+     - out
+     - 64
+     - read data; zero for writes, for refusals and while ``rsp_valid`` is low
+   * - ``pXX_rsp_status``
+     - out
+     - 2
+     - 0 OK, 1 OK with a corrected error, 2 refused (reissue), 3 fault; zero while ``rsp_valid`` is low
+   * - ``pair_fault``
+     - out
+     - 2
+     - one sticky bit for each pair (bit p for pair p)
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - register request and write enable
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 32
+     - register byte address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - register acknowledge and read data
+   * - ``clk``
+     - in
+     - 1
+     - the only clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - active-low reset, asserted asynchronously
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift enable and eight scan chains
+
+Every output is driven from a register.
+There is no combinational path from an input to an output.
+
+Requests and responses
+======================
+
+Master ports
+------------
+
+A master port accepts at most one request a cycle.
+Its ``req_ready`` is high in a cycle when no earlier request of the port is
+still waiting for its bank.
+A request that is accepted while its bank is free is granted in the same cycle.
+Otherwise it waits, ``req_ready`` is low from the next cycle on, and it is
+granted in a later cycle.
+
+The master response of a request that is granted in cycle g is on the port in
+cycle g + 6.
+Responses leave in the order in which the requests were accepted.
+
+Checker ports
+-------------
+
+The checker port of a pair mirrors its master port two cycles later.
+``pXc_req_ready`` in cycle t equals ``pXm_req_ready`` in cycle t - 2.
+A checker request accepted in cycle t is the checker copy of the master request
+accepted in cycle t - 2.
+Its response is on the checker port exactly two cycles after the master
+response of that request, so the checker core sees what its master saw.
+
+Bank arbitration
+----------------
+
+In every cycle each pair has at most one *candidate*: its waiting request, or
+else the request that its master port accepts in that cycle.
+A master grant in cycle g to bank b reserves bank b in cycle g + 2 for the
+checker copy.
+The candidate of pair p for bank b is granted in cycle t when all of these hold:
+
+- bank b is not reserved in cycle t;
+- no master copy of a write (``wen`` other than ``2'b00``) was granted to bank b
+  in cycle t - 1;
+- if the other pair also has a candidate in cycle t, then (t + b) mod 2 = p.
+
+Cycle parity counts from reset: the first cycle in which ``req_ready`` is high
+after reset is even.
+Two candidates are never granted the same bank in one cycle, because the parity
+rule gives the two pairs different banks, so no further tie break is needed.
+
+Latency
+-------
+
+A read with no candidate of the other pair in its way is granted at most two
+cycles after it is accepted, so its master response comes 6 to 8 cycles after
+acceptance.
+A pair alone on sequential reads (``addr`` stepping by one every cycle) is never
+blocked, so it completes one access a cycle, and so does each of two pairs once
+each has found its parity, which costs a pair at most one cycle.
+
+Example (pair 0 alone, bank 0 throughout):
+
+==== ================== ============================ ===========================
+cycle master port        arbiter                      response
+==== ================== ============================ ===========================
+0    W1 accepted        W1 granted, bank 0 reserved
+                        for cycle 2
+1    W2 accepted        W2 waits (write spacing)
+2    R valid, not ready W2 waits (reserved)
+3    R valid, not ready W2 granted
+4    R accepted         R waits (write spacing)
+5                       R waits (reserved)
+6                       R granted                     W1 master response
+9                                                     W2 master response
+12                                                    R master response (8 after
+                                                      its acceptance)
+==== ================== ============================ ===========================
+
+Response contents
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Request and outcome
+     - ``rsp_status``
+     - ``rsp_rdata``
+   * - read, both halves clean
+     - 0
+     - the stored word
+   * - read, a single error in one or both halves
+     - 1
+     - the corrected word
+   * - read, an uncorrectable error in a half
+     - 3
+     - the word as read, uncorrected
+   * - full write (``wen = 2'b11``)
+     - 0
+     - zero
+   * - half write, other half clean
+     - 0
+     - zero
+   * - half write, single error in the other half
+     - 1 (the other half is corrected in memory)
+     - zero
+   * - half write, uncorrectable other half
+     - 3 (only the enabled half and its check bits are written)
+     - zero
+   * - refused
+     - 2, or 3 at the retry limit
+     - zero
+
+The checker response of a read comes from a second, independent read of the
+same word, so its status can differ from the master's only if a bit was upset
+in between.
+The checker response of a write always equals the master's.
+
+Writes and ordering
+-------------------
+
+A write commits in the cycle of its checker copy's reserved slot, two cycles
+after its master grant, and only when both copies compared equal.
+After a write's master grant, its bank grants no master copy in the next cycle,
+and the cycle after that is the checker's slot.
+So a read of one pair that is granted after a write of either pair to the same
+word returns the new data, and one granted before it returns the old data.
+Both copies of every read see the same memory state.
+
+Cases where requests meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - both pairs on one word (one bank) in one cycle
+     - one is granted in this cycle by the parity rule, the other later; the
+       order of grant is the order in memory
+   * - read after write, one pair
+     - the read returns the new data
+   * - read after write, two pairs
+     - a read granted after the write's grant returns the new data; the pairs
+       are not synchronized, so which of two accesses of different pairs is
+       granted first is free unless the software orders them
+   * - two half writes to the two halves of one word
+     - both land; the second reads the word after the first committed
+   * - write then write to one word, one pair
+     - they commit in order; a refusal of the first also refuses the second
+       (refusal window)
+
+Reset does not clear the memory.
+Software must write every word with a full write before reading it.
+
+Refusals and reissue
+====================
+
+Compare and refusal
+-------------------
+
+When the checker copy is accepted, it is compared with the master copy of two
+cycles earlier, every field and ``valid`` included.
+On a mismatch both copies are refused.
+Neither copy is written, and both responses have status 2 (or 3, see below) at
+their normal cycles.
+
+Copies that exist alone
+-----------------------
+
+- *Lone master*: the master accepts a request in cycle t and the checker port
+  accepts none in cycle t + 2 (its ``ready`` is high then).
+  The master response is refused at its normal cycle.
+  The checker port gets no response for it.
+- *Lone checker*: the checker port accepts a request in cycle t and the master
+  port accepted none in cycle t - 2.
+  The checker copy takes no bank slot.
+  Its response has status 2 (or 3) in cycle t + 6.
+  The master port gets no response for it.
+
+Either case counts as one refusal.
+
+Refusal window
+--------------
+
+A refused master request R opens a *refusal window* for its pair.
+Let r be the cycle in which the refused master response of R is on the port.
+Every younger master request of the pair is also refused with status 2 and
+never commits, if it was
+
+- accepted before or in cycle r, or
+- waiting with ``req_valid`` high (not yet accepted) in cycle r; this is the
+  first request accepted after r.
+
+The next request accepted after those is the *reissue*, and it closes the
+window.
+The pair must make its next request after a refusal the reissue of R, and then
+reissue every request that was refused in the window, in order.
+A lone checker copy does not open a window.
+
+Example (pair 0 alone, all granted on acceptance):
+
+===== ===================================== ================================
+cycle master port                           outcome
+===== ===================================== ================================
+0     A accepted, mismatches at cycle 2     refused, opens the window
+1-5   B to F accepted                       refused, in the window
+6     A's status 2 is on the port; G valid
+      and ready, accepted                   G refused, in the window
+7     the core now reissues A: accepted     the reissue, closes the window
+===== ===================================== ================================
+
+If G had been waiting in cycle 6 with ``req_ready`` low, G would be the first
+request accepted after cycle 6, it would be refused, and the next one would be
+the reissue.
+
+Retry limit and fault
+---------------------
+
+The retry controller of each pair holds a refusal count.
+Every refusal outside a window adds one, the refusal of the original request,
+of a reissue and of a lone copy alike.
+Refusals inside a window neither add to the count nor clear it.
+When the count after an increment is at least the retry limit (register
+``RETRY_LIMIT``, where 0 acts as 1), both copies answer status 3 instead of 2,
+``pair_fault`` of the pair is set from the next cycle on, and its fault counter
+increments.
+A reissue whose copies compare equal clears the count.
+The count and the counters saturate.
+
+With the reset limit of 3, a request whose every attempt mismatches is answered
+2, 2 and then 3: the original and the first reissue are refused, and the second
+reissue raises the fault.
+A status-3 refusal opens a window like a status-2 refusal.
+``pair_fault`` stays set until it is cleared through the register port or by
+reset.
+
+A bank also compares the checker copy with its own voted master copy before it
+commits.
+A mismatch that only the bank sees shows an internal fault.
+Both copies answer status 3, nothing is written, and no window opens, because
+the result comes too late to stop younger requests.
+
+Register port
+=============
+
+The register port takes one request in every cycle in which ``reg_req`` is high.
+A request in cycle t is carried out in cycle t + 1 and acknowledged by
+``reg_ack`` high for one cycle in cycle t + 2, with the read data in
+``reg_rdata`` (zero for writes and while ``reg_ack`` is low).
+Requests may be back to back, and a read sees every write requested before it.
+Addresses not in the table read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x00
+     - ``RETRY_LIMIT``
+     - read/write
+     - ``[3:0]`` retry limit, reset value 3; 0 acts as 1
+   * - 0x04
+     - ``PAIR_FAULT``
+     - read, write 1 to clear
+     - ``[1:0]`` the ``pair_fault`` bits; clearing a bit also clears that
+       pair's refusal count
+   * - 0x08
+     - ``FAULT_COUNT``
+     - read, write clears
+     - ``[15:0]`` pair 0, ``[31:16]`` pair 1; retry-limit faults, saturating
+   * - 0x0C
+     - ``LAST_MISMATCH``
+     - read
+     - ``[11:0]`` address, ``[12]`` pair, ``[31]`` valid; updated at every
+       counted refusal with the master's address (the checker's for a lone
+       checker)
+   * - 0x10
+     - ``CORRECTION_COUNT``
+     - read, write clears
+     - ``[15:0]`` master responses with status 1, saturating
+   * - 0x14
+     - ``ERROR_INJECT``
+     - read/write
+     - ``[1:0]`` bank, ``[8:2]`` position 0, ``[15:9]`` position 1, ``[16]``
+       armed; reset value has both positions at 127
+
+A write to a register in the same cycle as a hardware update of it wins.
+A retry limit written by a request in cycle t applies to refusals from cycle
+t + 2 on.
+
+Error injection
+---------------
+
+While ``ERROR_INJECT`` is armed, the next full write whose master copy is
+granted to the named bank stores its codeword with the bits at the two
+positions inverted, and the armed bit clears at that grant.
+If that write is refused, the injection is lost with it.
+A position indexes the stored 80-bit word: 0 to 63 are data bits, 64 to 70 the
+check bits of the low half, 71 to 77 those of the high half, and 78 and above
+invert nothing that is read.
+Two equal positions cancel.
+So one position in a half gives a single error there (status 1 on reads), and
+two positions in one half give an uncorrectable error (status 3).
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and must stay low for at least three clock
+cycles.
+It is released through a two-flop synchronizer, so internal reset ends at the
+second rising edge after ``rst_n`` rises, and ``req_ready`` of both master ports
+rises one cycle later.
+While reset is asserted, no port accepts a request, no response is sent,
+``reg_ack`` stays low and ``pair_fault`` is low.
+
+A reset of the block alone drops every request in flight without a response.
+The pairs must therefore be reset with the block, or discard their outstanding
+requests.
+Memory keeps its contents.
+A write whose commit is under way when reset is asserted either lands whole, in
+data and check bits, or not at all, because the SRAM controls are held by
+registers that take a synchronously asserted copy of the reset.
+The registers return to their reset values, so the retry limit is 3 again, the
+counters are zero and error injection is disarmed.
+
+A request made in the first cycle in which ``req_ready`` is high after reset is
+accepted and granted at once.
+
+Scan
+====
+
+``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``.
+While ``scan_en`` is high the internal reset is held released.
+In functional operation ``scan_en`` must be low.
