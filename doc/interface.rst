@@ -154,9 +154,14 @@ Latency
 A read with no candidate of the other pair in its way is granted at most two
 cycles after it is accepted, so its master response comes 6 to 8 cycles after
 acceptance.
+Latency is counted from acceptance.
 A pair alone on sequential reads (``addr`` stepping by one every cycle) is never
 blocked, so it completes one access a cycle, and so does each of two pairs once
-each has found its parity, which costs a pair at most one cycle.
+each has found its parity.
+Finding the parity can cost a pair up to three cycles.
+For example, pair 1 starts alone at bank 0 in cycle 0 and reserves bank 0 for
+cycle 2, pair 0 starts at bank 0 in cycle 1 and fails the parity rule in cycles
+1 and 3, and meets the reservation in cycle 2, so it is granted in cycle 4.
 
 Example (pair 0 alone, bank 0 throughout):
 
@@ -261,6 +266,9 @@ Compare and refusal
 
 When the checker copy is accepted, it is compared with the master copy of two
 cycles earlier, every field and ``valid`` included.
+That cycle is the *refusal cycle* of the request: the cycle in which the checker
+copy is accepted, or for a lone master the cycle two cycles after its
+acceptance.
 On a mismatch both copies are refused.
 Neither copy is written, and both responses have status 2 (or 3, see below) at
 their normal cycles.
@@ -279,6 +287,7 @@ Copies that exist alone
   The master port gets no response for it.
 
 Either case counts as one refusal.
+A lone checker copy accepted while a window is open is in the window.
 
 Refusal window
 --------------
@@ -325,13 +334,20 @@ When the count after an increment is at least the retry limit (register
 ``RETRY_LIMIT``, where 0 acts as 1), both copies answer status 3 instead of 2,
 ``pair_fault`` of the pair is set from the next cycle on, and its fault counter
 increments.
-A reissue whose copies compare equal clears the count.
+A request outside a window whose copies compare equal clears the count, and in
+practice this is the reissue.
 The count and the counters saturate.
+The count, ``pair_fault``, the fault counter and ``LAST_MISMATCH`` change at the
+end of the refusal cycle, so ``pair_fault`` is high from the next cycle on.
 
 With the reset limit of 3, a request whose every attempt mismatches is answered
 2, 2 and then 3: the original and the first reissue are refused, and the second
 reissue raises the fault.
 A status-3 refusal opens a window like a status-2 refusal.
+Status 3 is final and is never retried by the block.
+The window of a status-3 refusal closes by the same rule as any other, so the
+next request accepted after it is compared and counted as a reissue, whatever
+the pair sends.
 ``pair_fault`` stays set until it is cleared through the register port or by
 reset.
 
@@ -388,8 +404,15 @@ Addresses not in the table read as zero and ignore writes.
      - ``[1:0]`` bank, ``[8:2]`` position 0, ``[15:9]`` position 1, ``[16]``
        armed; reset value has both positions at 127
 
-A write to a register in the same cycle as a hardware update of it wins.
-A retry limit written by a request in cycle t applies to refusals from cycle
+A write carried out in the same cycle as a hardware update of the same
+register is applied first, and the hardware update after it.
+So a fault bit that is set in the cycle of a write that clears it stays set,
+and a counter cleared in the cycle of an increment reads 1.
+A write to ``ERROR_INJECT`` in the cycle in which a grant consumes the armed
+injection leaves the register as written.
+A register read carried out in cycle x returns the state after the end of cycle
+x - 1.
+A retry limit written by a request in cycle t applies to refusal cycles from
 t + 2 on.
 
 Error injection
@@ -398,6 +421,10 @@ Error injection
 While ``ERROR_INJECT`` is armed, the next full write whose master copy is
 granted to the named bank stores its codeword with the bits at the two
 positions inverted, and the armed bit clears at that grant.
+The positions are those in the register at that grant, and a later change of
+the register does not affect that write.
+An injection armed by a request in cycle t applies to grants from cycle t + 2
+on.
 If that write is refused, the injection is lost with it.
 A position indexes the stored 80-bit word: 0 to 63 are data bits, 64 to 70 the
 check bits of the low half, 71 to 77 those of the high half, and 78 and above
@@ -428,7 +455,9 @@ The registers return to their reset values, so the retry limit is 3 again, the
 counters are zero and error injection is disarmed.
 
 A request made in the first cycle in which ``req_ready`` is high after reset is
-accepted and granted at once.
+accepted at once, and granted at once unless the other pair's candidate takes
+precedence by the parity rule.
+The register port takes requests from the cycle before that one.
 
 Scan
 ====

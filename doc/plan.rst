@@ -109,7 +109,8 @@ after the master copy of the same pair.
      - master copy of a full write that carries the error injection
    * - ``inject_pos0``, ``inject_pos1``
      - 7, 7
-     - quasi-static injection positions
+     - injection positions, copied for each bank at the grant that consumes
+       the armed injection and held until the next such grant to that bank
    * - ``rsp_valid``
      - 1
      - a response is on the link
@@ -192,8 +193,17 @@ Reset in the partition
 ----------------------
 
 Every register of the partition is reset synchronously from its ``rst_n`` pin.
+That pin is driven at the top by a register after the reset synchronizer, so
+the partition's reset is asserted and released on clock edges.
 The SRAM controls therefore change only at clock edges, and an access that is
 under way when reset is asserted completes whole.
+Note that the partition must not see the top's asynchronously asserted reset
+directly.
+The top's crossbar registers clear in the middle of a cycle, and at the next
+edge a bank input register could capture a half-cleared copy, for example a
+checker copy whose verdict already reads 0.
+With the extra register the partition is already in reset at that edge, so the
+half-cleared link is never captured.
 
 Top level
 =========
@@ -238,6 +248,8 @@ Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer at the top, whose output is held released while ``scan_en`` is
 high.
+One more register after the synchronizer drives the partitions' ``rst_n`` pins,
+so a partition enters and leaves reset one cycle after the top's registers.
 Every flop is a scan flop.
 Every register with a load enable is clocked through the clock gate wrapper,
 whose test enable is ``scan_en``.

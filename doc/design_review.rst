@@ -1,0 +1,248 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who got only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they could
+show.
+The plan was fixed after each round, and every finding is covered by a test or
+a run named below.
+Later changes to the architecture were reviewed in the same way.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both pairs on sequential reads two banks apart, or one a cycle late, lock
+       at two grants in three cycles, because each master meets the other
+       pair's checker reservation every third cycle.
+     - serious
+     - While both pairs have a candidate, pair p may start on bank b in cycle t
+       only if (t + b) mod 2 = p.
+     - pipeline model (throughput liveness); bench run ``offsets`` (offsets 0
+       to 3, late start, mid-run bubble); bench run ``workload``
+   * - R2
+     - W1 and W2 to one word, W1 refused, W2 commits, and the reissued W1 then
+       overwrites it with older data.
+     - serious
+     - Refusal window: younger requests accepted before the refused response
+       leaves are refused and never commit; the reissue closes the window.
+     - message model (store order); bench run ``mismatch`` (back-to-back writes
+       across a refusal)
+   * - R3
+     - A persistent store mismatch never faults because unrelated requests
+       clear the count, and one upset faults a pair through three window
+       refusals.
+     - serious
+     - Count once for each refusal outside a window; window refusals neither
+       count nor clear (revised by S3).
+     - bench run ``retry`` (persistent mismatch, single upset burst)
+   * - R4
+     - A spurious checker copy has no slot and is never answered; a missing one
+       leaves the checker a response to a request it never made.
+     - serious
+     - Lone copies are refused at the top with status 2 at their normal cycle,
+       take no bank slot, and count as one refusal.
+     - bench run ``mismatch`` (lone master and lone checker, also right after
+       reset); directed case ``late_grant_lone_checker``
+   * - R5
+     - A half write re-encodes an uncorrectable other half with fresh check
+       bits, so later reads return wrong data with status 0.
+     - serious
+     - Write only the enabled half and its check bits through the bit mask,
+       leave the other half, answer status 3.
+     - bench run ``secded`` (double error before a half write)
+   * - R6
+     - A read behind its own pair's write waits for spacing and a reservation,
+       then for arbitration out of the skid buffer, and is answered after 9
+       cycles.
+     - serious
+     - Arbitrate the incoming request in the cycle it is accepted (the skid
+       buffer is bypassed).
+     - bench latency assertion on every uncontended read
+   * - R7
+     - A retry limit of 0 never matches an equality test, and a limit lowered
+       below the count lets a counter wrap.
+     - minor
+     - Fault when the count after an increment is at least the limit, 0 acts as
+       1, counters saturate.
+     - bench run ``retry`` (limits 0, 1 and 15, limit changed in flight)
+   * - R8
+     - An asynchronous reset edge inside the SRAM setup window during a commit
+       writes part of a word or only one of the data and check SRAMs.
+     - minor
+     - The partition's registers, which drive the SRAM controls, take a
+       synchronously asserted reset.
+     - bench run ``reset`` (reset in mid-traffic, read-back of every committed
+       word)
+   * - R9
+     - A queue of depth 4 can never hold more than two entries of a pair.
+     - minor
+     - ``DEPTH`` is 2, derived in the plan.
+     - occupancy assertion in the bank RTL, active in every bench run
+   * - R10
+     - An SRAM clock 0.5 ns early misses the SRAM input hold of 1.03 ns at the
+       slow corner by 0.35 ns.
+     - minor
+     - Clock the SRAMs about 1.0 ns ahead of the partition's flops.
+     - placed and routed hold at both corners (open, clock tree not built yet)
+   * - R11
+     - At the largest accepted queue depth the first outline reaches 57.5% and
+       the die has 5 um to spare.
+     - minor
+     - Derive the outline from the frozen netlist at 52% and the die from the
+       outline with about 100 um spare each way.
+     - floorplan script and floorplan check
+   * - R12
+     - 591 port pins on the west end of a 300 um spine, and 680 link wires, not
+       340, leave the crossbar.
+     - minor
+     - Port pins on Metal3 and Metal5; spine height derived from pins and
+       wires.
+     - top floorplan; global route congestion of the top (open)
+   * - R13
+     - 5.2 ns and 3.5 ns of budget fill the period, so 5% derate on two
+       unshared clock paths fails flat.
+     - minor
+     - Top 5.0 ns and partition 3.0 ns, each less uncertainty, the rest kept as
+       reserve.
+     - flat timing in four contexts before and after the rebudget (open)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Pair 0 alone sends stores A to E to bank 0, A and E to one word, A
+       mismatched. C and D fill the skid buffer, E waits with ``valid`` high
+       when A's refusal leaves and is accepted next, so it is taken for the
+       reissue and commits. The reissued A then overwrites E.
+     - serious
+     - A request accepted in the cycle of the refused response, or waiting with
+       ``valid`` high in it, is in the window; only the next one is the
+       reissue.
+     - directed case ``stalled_store_refused``; message model (store order)
+   * - S2
+     - Pair 0 alone sends write, write, read to bank 0 in cycles 0, 1 and 2.
+       The read sits in the second skid entry and is granted in cycle 6, 10
+       cycles after entry.
+     - serious
+     - ``req_ready`` is high only when the skid buffer will be empty, so one
+       entry is enough and a lone pair waits at most two cycles.
+     - directed case ``write_write_read``; bench latency assertion
+   * - S3
+     - With a limit of 3 and every attempt mismatched, counting only refused
+       reissues raises the fault at the fourth refusal, and clearing on the
+       handshake of a reissue never lets the count pass 1.
+     - serious
+     - Count every refusal outside a window, the original included; clear the
+       count when a reissue's copies compare equal.
+     - bench run ``retry`` (statuses 2, 2, 3); message model (retry count)
+   * - S4
+     - Synthesis merges the three copies of a queue bit and the voter becomes
+       a wire; every functional check still passes.
+     - serious
+     - Each copy in its own module instance, kept by synthesis and layout; a
+       netlist check counts three flops for every queue bit.
+     - queue copy count on the final netlist of the partition
+   * - S5
+     - A master request is granted a cycle late and the master is then idle;
+       a spurious checker request in the idle cycle's mirror has no free
+       response slot.
+     - serious
+     - Same as S2: with a one-entry buffer an idle master cycle always leaves
+       its response slot free, and a lone checker is answered six cycles
+       after acceptance.
+     - directed case ``late_grant_lone_checker``; response-slot assertion in
+       the top RTL
+
+Review of the revised plan
+==========================
+
+The revised plan (one-entry skid buffer, refusal window with waiting requests,
+retry count of every refusal outside a window) was reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_n`` falls 0.4 ns before an edge while a refused checker copy is on
+       the link. The top's crossbar register clears in mid-cycle and a bank
+       input register captures the copy with its verdict already 0, so a
+       refused write lands.
+     - serious
+     - A register after the synchronizer drives the partitions' ``rst_n``, so a
+       partition is in reset at the first edge after the assertion.
+     - bench run ``reset`` (reset asserted between edges in mid-traffic)
+   * - T2
+     - Software clears ``PAIR_FAULT`` of pair 0 in the cycle in which pair 1
+       reaches its limit, and the write wins, so pair 1's fault is lost.
+     - serious
+     - The write is applied first and the hardware update after it.
+     - bench run ``retry``
+   * - T3
+     - "Granted at once in the first cycle after reset" is false when the other
+       pair's candidate wins the parity rule.
+     - minor
+     - Statement corrected.
+     - bench run ``reset``
+   * - T4
+     - A pair can need three cycles, not one, to find its parity.
+     - minor
+     - Statement corrected, with the example.
+     - bench run ``offsets``; pipeline model
+   * - T5
+     - A register write of new positions while an injected write is in flight
+       changes the bits it inverts.
+     - minor
+     - Positions are copied for each bank at the consuming grant; an arm takes
+       effect two cycles after its request.
+     - bench run ``secded``
+   * - T6
+     - The cycles of hardware register updates were not stated.
+     - minor
+     - The refusal cycle is defined, and every update is given relative to it.
+     - bench run ``retry``
+   * - T7
+     - A lone checker inside a window was neither in nor out, and a count
+       raised by isolated lone checkers was never cleared.
+     - minor
+     - A lone checker in a window is in it; any equal compare outside a window
+       clears the count.
+     - bench run ``mismatch``
+   * - T8
+     - Status 3 does not tell a core whether the access happened.
+     - minor
+     - Status 3 is final and ends the pair's use of the request; the window of
+       a status-3 refusal closes by the usual rule.
+     - bench run ``retry``
+   * - T9
+     - The first cycle in which the register port takes a request after reset
+       was not stated.
+     - minor
+     - Stated: one cycle before ``req_ready`` rises.
+     - bench run ``reset``
