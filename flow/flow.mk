@@ -1,0 +1,90 @@
+# Layout stages of lsm_bank and lsm_top
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+PICTURES ?= runs
+
+FLOW_DIR := $(CURDIR)/flow
+PNR_RUN = $(if $(PNR),$(PNR),$(error PNR is not set: tools/tools.mk gives the place and route command))
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# lsm_bank
+
+BANK_DIR = $(BUILD)/lsm_bank
+BANK_NETLIST ?= $(BANK_DIR)/synth/lsm_bank.v
+BANK_SDC ?= constraints/lsm_bank.func.sdc
+BANK_LEF = $(BANK_DIR)/abstract/lsm_bank.lef
+BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank.lib
+BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl
+
+BANK_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_bank STAGE_DIR=$(abspath $(BANK_DIR)) \
+	NETLIST=$(abspath $(BANK_NETLIST)) SDC=$(abspath $(BANK_SDC)) \
+	SRAMS="$(SRAM_MASTERS)" EXTRA_LEFS= EXTRA_LIBS=
+
+BANK_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_bank/settings.tcl \
+	--pins flow/lsm_bank.pins --def $(BANK_DIR)/place/lsm_bank.def
+
+.PHONY: bank-floorplan bank-pdn bank-place bank-check
+bank-floorplan: $(BANK_DIR)/floorplan/lsm_bank.odb
+bank-pdn: $(BANK_DIR)/pdn/lsm_bank.odb
+bank-place: $(BANK_DIR)/place/lsm_bank.odb $(PICTURES)/lsm_bank_place.png
+bank-check: $(BANK_DIR)/place/lsm_bank.odb
+	$(BANK_CHECK)
+
+$(BANK_DIR)/floorplan/lsm_bank.odb: flow/lsm_bank/floorplan.tcl flow/lsm_bank.pins $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC)
+	mkdir -p $(@D)
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/floorplan.log $<
+
+$(BANK_DIR)/pdn/lsm_bank.odb: flow/lsm_bank/pdn.tcl $(BANK_DIR)/floorplan/lsm_bank.odb $(BANK_COMMON)
+	mkdir -p $(@D)
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/pdn.log $<
+
+$(BANK_DIR)/place/lsm_bank.odb: flow/lsm_bank/place.tcl $(BANK_DIR)/pdn/lsm_bank.odb $(BANK_COMMON)
+	mkdir -p $(@D) $(BANK_DIR)/abstract
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/place.log $<
+
+$(BANK_LEF) $(BANK_LIB): $(BANK_DIR)/place/lsm_bank.odb
+
+$(PICTURES)/lsm_bank_place.png: $(BANK_DIR)/place/lsm_bank.odb flow/image.tcl
+	mkdir -p $(@D)
+	$(BANK_ENV) DEF=$(abspath $(BANK_DIR)/place/lsm_bank.def) IMAGE=$(abspath $@) \
+	  $(IMAGE_RUN) -log $(BANK_DIR)/place/image.log flow/image.tcl
+
+# lsm_top
+
+TOP_DIR = $(BUILD)/lsm_top
+TOP_NETLIST ?= $(TOP_DIR)/synth/lsm_top.v
+TOP_SDC ?= constraints/lsm_top.func.sdc
+TOP_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_top/settings.tcl
+
+TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(TOP_DIR)) \
+	NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+	SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB))
+
+TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_top/settings.tcl \
+	--def $(TOP_DIR)/place/lsm_top.def --partition-def $(BANK_DIR)/place/lsm_bank.def
+
+.PHONY: top-floorplan top-pdn top-place top-check
+top-floorplan: $(TOP_DIR)/floorplan/lsm_top.odb
+top-pdn: $(TOP_DIR)/pdn/lsm_top.odb
+top-place: $(TOP_DIR)/place/lsm_top.odb $(PICTURES)/lsm_top_place.png
+top-check: $(TOP_DIR)/place/lsm_top.odb
+	$(TOP_CHECK)
+
+$(TOP_DIR)/floorplan/lsm_top.odb: flow/lsm_top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/floorplan.log $<
+
+$(TOP_DIR)/pdn/lsm_top.odb: flow/lsm_top/pdn.tcl $(TOP_DIR)/floorplan/lsm_top.odb $(TOP_COMMON)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/pdn.log $<
+
+$(TOP_DIR)/place/lsm_top.odb: flow/lsm_top/place.tcl $(TOP_DIR)/pdn/lsm_top.odb $(TOP_COMMON)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/place.log $<
+
+$(PICTURES)/lsm_top_place.png: $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) \
+	  $(IMAGE_RUN) -log $(TOP_DIR)/place/image.log flow/image.tcl

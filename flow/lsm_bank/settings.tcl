@@ -1,0 +1,39 @@
+# lsm_bank layout settings
+
+# Outline
+set utilization 0.52
+set utilization_tolerance 0.02
+set aspect_ratio 2.0
+set aspect_tolerance 0.25
+set core_margin_sites 16
+set core_margin_rows 2
+
+# SRAMs
+set sram_halo 10.0
+set sram_channel 60.0
+set sram_data_gap 20.0
+set data_sram_orientation R0
+set check_sram_orientation MX
+
+# Pins
+set pin_file lsm_bank.pins
+set pin_layer Metal4
+set pin_end_margin 40.0
+
+# Grid
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Placement
+set place_density 0.40
+set scan_chains 4
+set scan_band 20.0
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,44 @@
+# lsm_top layout settings
+
+# Outline
+set channel_width 20.0
+set channel_limit 50.0
+set north_orientation R0
+set south_orientation MX
+set spare 100.0
+set partition_halo 2.0
+set core_margin_sites 16
+set core_margin_rows 2
+
+# Spine
+# Link wires share the spine's horizontal tracks on Metal3 and Metal5 with
+# the top's own logic, so only half of the tracks count as free for them.
+set spine_track_share 0.5
+set spine_density 0.5
+set spine_pin_margin 20.0
+
+# Pins
+set west_ports {p0m_* p0c_* p1m_* p1c_* pair_fault*}
+set east_ports {reg_* rst_n scan_en scan_in* scan_out*}
+set pin_layers {Metal3 Metal5}
+set pin_tracks 3
+
+# Grid
+set supply_pin_layer TopMetal2
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set supply_strap_width 5.0
+set supply_strap_pitch 100.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Placement
+set place_density 0.50
+set scan_chains 8
+set partition_chains 4
+set scan_band 20.0
+set lockup_latch sg13g2_dllrq_1
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

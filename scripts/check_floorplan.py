@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+"""Hold a placed lsm_bank or lsm_top DEF to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PASS_CELLS = re.compile(r"(buf|inv|dlygate|dll)")
+DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E",
+              "MXR90": "FW", "MYR90": "FE"}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    macros = {}
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"\nSITE\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            sites[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                pins[pin] = direction.group(1) if direction else "INOUT"
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))),
+                            "class": kind.group(1) if kind else "CORE", "pins": pins}
+    return macros, sites
+
+
+def transform(rect, orient):
+    x0, y0, x1, y1 = rect
+    if orient in ("S", "FN"):
+        x0, x1 = -x1, -x0
+    if orient in ("S", "FS"):
+        y0, y1 = -y1, -y0
+    if orient in ("E", "W", "FE", "FW"):
+        x0, y0, x1, y1 = -y1, x0, -y0, x1
+    return x0, y0, x1, y1
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = [v / units for v in die]
+
+    design["rows"] = [(int(x) / units, int(y) / units, int(count))
+                      for x, y, count in re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+)", text)]
+
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name] = {"master": master, "status": status, "orient": orient,
+                                "x": int(x) / units, "y": int(y) / units}
+    design["components"] = components
+
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
+        pin = {"special": "+ SPECIAL" in entry, "layer": layer.group(1) if layer else None, "box": None}
+        if layer and place:
+            rect = transform([int(v) for v in layer.groups()[1:]], place.group(3))
+            x, y = int(place.group(1)), int(place.group(2))
+            pin["box"] = ((x + rect[0]) / units, (y + rect[1]) / units,
+                          (x + rect[2]) / units, (y + rect[3]) / units)
+        pins[name.group(1)] = pin
+    design["pins"] = pins
+
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        head = entry.split("+")[0]
+        nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        routed = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry)
+        if routed:
+            nets[name.group(1) + " layers"] = routed
+    design["nets"] = nets
+
+    blockages = re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["blockages"] = [tuple(int(v) / units for v in box) for box in blockages]
+    return design
+
+
+def component_box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def figure(self, text):
+        print(f"  {text}")
+
+    def check(self, ok, text):
+        print(f"  {'ok  ' if ok else 'MISS'} {text}")
+        if not ok:
+            self.misses += 1
+
+
+def net_index(design):
+    pin_nets = {}
+    for net, members in design["nets"].items():
+        if net.endswith(" layers"):
+            continue
+        for component, pin in members:
+            pin_nets[(component, pin)] = net
+    return pin_nets
+
+
+def chain_step(design, macros, pin_nets, net):
+    """From a net, find the next chain element behind any buffers, inverters and latches."""
+    components = design["components"]
+    queue = [(net, [])]
+    seen = set()
+    while queue:
+        net, latches = queue.pop(0)
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        members = design["nets"].get(net, [])
+        for component, pin in members:
+            if component == "PIN" and pin.startswith("scan_out"):
+                return ("port", pin, None), latches
+            if component in components:
+                macro = macros[components[component]["master"]]
+                if pin == "SCD":
+                    return ("flop", component, None), latches
+                if macro["class"] == "BLOCK" and pin.startswith("scan_in"):
+                    return ("partition", component, pin), latches
+        for component, pin in members:
+            if component not in components or pin not in ("A", "D"):
+                continue
+            master = components[component]["master"]
+            if not PASS_CELLS.search(master):
+                continue
+            outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
+            found = latches + [component] if "dll" in master else latches
+            queue.append((pin_nets.get((component, outputs[0])), found))
+    return None, []
+
+
+def trace_chain(design, macros, pin_nets, start_net, partition_chains, report):
+    """Follow a chain from a net to a scan output port; returns flops, the port and the latches met."""
+    flops = 0
+    latches = []
+    net = start_net
+    for _ in range(len(design["components"]) + 1):
+        step, found = chain_step(design, macros, pin_nets, net)
+        latches += found
+        if step is None:
+            return flops, None, latches
+        kind, component, pin = step
+        if kind == "port":
+            return flops, component, latches
+        if kind == "flop":
+            flops += 1
+            net = pin_nets.get((component, "Q"))
+        else:
+            if partition_chains is None:
+                report.check(False, f"chain enters {component} {pin}, but no partition DEF was given to count it")
+                return flops, None, latches
+            index = int(re.search(r"\[(\d+)\]", pin).group(1))
+            flops += partition_chains[index]
+            net = pin_nets.get((component, pin.replace("scan_in", "scan_out")))
+    return flops, None, latches
+
+
+def check_chains(design, macros, settings, report, partition_chains=None):
+    pin_nets = net_index(design)
+    count = int(settings["scan_chains"])
+    lengths = []
+    for index in range(count):
+        port = f"scan_in[{index}]"
+        start = design["pins"].get(port) and pin_nets.get(("PIN", port))
+        if not start:
+            report.check(False, f"{port} drives no chain")
+            continue
+        flops, end, latches = trace_chain(design, macros, pin_nets, start, partition_chains, report)
+        report.check(end == f"scan_out[{index}]", f"chain {index}: {port} to {end}, {flops} flops")
+        if "lockup_latch" in settings:
+            good = [c for c in latches if design["components"][c]["master"] == settings["lockup_latch"]]
+            report.check(len(good) >= 1, f"chain {index}: lockup latch ({settings['lockup_latch']}) "
+                                          f"before the partition, {len(good)} found")
+        lengths.append(flops)
+    scan_flops = sum(1 for c in design["components"].values()
+                     if "SCD" in macros.get(c["master"], {"pins": {}})["pins"])
+    report.figure(f"scan flops in this level: {scan_flops}")
+    if lengths:
+        spread = max(lengths) - min(lengths)
+        allowed = max(1, int(0.01 * sum(lengths) / len(lengths)))
+        report.check(len(lengths) == count, f"{len(lengths)} chains of {count}")
+        report.check(spread <= allowed, f"chain balance: {min(lengths)} to {max(lengths)} flops "
+                                        f"(spread {spread}, at most {allowed})")
+    return lengths
+
+
+def check_layers(design, settings, report):
+    low = ROUTING_LAYERS.index(settings["min_routing_layer"])
+    high = ROUTING_LAYERS.index(settings["max_routing_layer"])
+    report.check(0 <= low <= high, f"signal routing layers {settings['min_routing_layer']} to "
+                                   f"{settings['max_routing_layer']}, within Metal1 to Metal5")
+    signal_layers = {p["layer"] for p in design["pins"].values() if not p["special"]}
+    report.check(signal_layers <= set(ROUTING_LAYERS), f"signal pin layers {sorted(signal_layers)}")
+    supply_layers = {p["layer"] for p in design["pins"].values() if p["special"]}
+    report.check(supply_layers == {settings["supply_pin_layer"]},
+                 f"supply pin layers {sorted(supply_layers)}, wanted {settings['supply_pin_layer']}")
+    wired = set()
+    for name, layers in design["nets"].items():
+        if name.endswith(" layers"):
+            wired.update(layers)
+    report.check(wired <= set(ROUTING_LAYERS), f"signal wiring layers {sorted(wired) or 'none yet'}")
+
+
+def check_bank(design, macros, sites, settings, pin_file, report):
+    x0, y0, x1, y1 = design["die"]
+    site_width, row_height = next(iter(sites.values()))
+    margin_x = int(settings["core_margin_sites"]) * site_width
+    margin_y = int(settings["core_margin_rows"]) * row_height
+    core = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    report.figure(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    wanted = float(settings["aspect_ratio"])
+    tolerance = float(settings["aspect_tolerance"])
+    report.check(abs(aspect - wanted) <= tolerance,
+                 f"core aspect {aspect:.2f}:1, wanted {wanted:.1f} +/- {tolerance}")
+
+    cells = 0.0
+    srams = {}
+    for name, component in design["components"].items():
+        macro = macros[component["master"]]
+        area = macro["size"][0] * macro["size"][1]
+        if macro["class"] == "BLOCK":
+            srams[name] = component
+            cells += area
+        elif not re.search(r"(fill|decap|tap)", component["master"]):
+            cells += area
+    utilization = cells / core_area
+    target = float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    report.check(abs(utilization - target) <= tolerance,
+                 f"utilization {100 * utilization:.1f}% (cells and SRAMs over the core), "
+                 f"wanted {100 * target:.0f} +/- {100 * tolerance:.0f}%")
+
+    halo = float(settings["sram_halo"])
+    data = {}
+    check = {}
+    for name, component in srams.items():
+        match = re.match(r"u_(data|check)(\d+)", name)
+        if not match:
+            report.check(False, f"SRAM {name} is neither a data nor a check SRAM")
+            continue
+        (data if match.group(1) == "data" else check)[match.group(2)] = (name, component)
+    report.check(len(data) == 2 and len(check) == 2, f"{len(data)} data and {len(check)} check SRAMs")
+    for index, (name, component) in sorted(data.items()):
+        box = component_box(component, macros)
+        wanted = DEF_ORIENT[settings["data_sram_orientation"]]
+        report.check(component["orient"] == wanted, f"{name} orientation {component['orient']}, wanted {wanted}")
+        report.check(core[3] - box[3] < row_height, f"{name} along the far edge (top at {box[3]:.2f} um)")
+    for index, (name, component) in sorted(check.items()):
+        box = component_box(component, macros)
+        wanted = DEF_ORIENT[settings["check_sram_orientation"]]
+        report.check(component["orient"] == wanted, f"{name} orientation {component['orient']}, wanted {wanted}")
+        if index in data:
+            partner = component_box(data[index][1], macros)
+            below = box[3] <= partner[1] and box[0] >= partner[0] and box[2] <= partner[2]
+            report.check(below, f"{name} below {data[index][0]}, "
+                                f"channel {partner[1] - box[3]:.2f} um")
+
+    intruders = []
+    for name, component in design["components"].items():
+        if macros[component["master"]]["class"] == "BLOCK":
+            continue
+        box = component_box(component, macros)
+        for sram in srams.values():
+            s = component_box(sram, macros)
+            if overlaps(box, (s[0] - halo, s[1] - halo, s[2] + halo, s[3] + halo)):
+                intruders.append(name)
+                break
+    report.check(not intruders, f"keep-out of {halo} um round the SRAMs: {len(intruders)} cells inside"
+                                + (f" (first {intruders[0]})" if intruders else ""))
+
+    order = []
+    with open(pin_file) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                order.append(line)
+    signal_pins = {name for name, pin in design["pins"].items() if not pin["special"]}
+    report.figure(f"pin order file: {len(order)} pins; DEF: {len(signal_pins)} signal pins")
+    report.check(set(order) == signal_pins, "pin order file and DEF name the same pins"
+                 + "".join(f"; {sorted(s)[:5]}" for s in (set(order) - signal_pins, signal_pins - set(order)) if s))
+    off_edge = [name for name in order if name in design["pins"]
+                and (design["pins"][name]["box"] is None or design["pins"][name]["box"][1] > y0)]
+    report.check(not off_edge, f"every pin on the south (interface) edge"
+                               + (f": {len(off_edge)} are not, first {off_edge[0]}" if off_edge else ""))
+    wrong_layer = [name for name in order if name in design["pins"]
+                   and design["pins"][name]["layer"] != settings["pin_layer"]]
+    report.check(not wrong_layer, f"every pin on {settings['pin_layer']}"
+                                  + (f": {len(wrong_layer)} are not, first {wrong_layer[0]}" if wrong_layer else ""))
+    xs = [design["pins"][name]["box"][0] for name in order if name in design["pins"] and design["pins"][name]["box"]]
+    disorder = [order[i + 1] for i in range(len(xs) - 1) if xs[i + 1] <= xs[i]]
+    report.check(not disorder, "pins in file order from west to east"
+                               + (f": {len(disorder)} out of order, first {disorder[0]}" if disorder else ""))
+    if "clk" in design["pins"] and design["pins"]["clk"]["box"]:
+        box = design["pins"]["clk"]["box"]
+        middle = (x0 + x1) / 2
+        report.check(abs((box[0] + box[2]) / 2 - middle) <= 1.0,
+                     f"clk at {(box[0] + box[2]) / 2:.2f} um, middle of the edge {middle:.2f} um")
+
+
+def check_top(design, macros, settings, partition_def, report):
+    x0, y0, x1, y1 = design["die"]
+    report.figure(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um")
+    banks = {}
+    for name, component in design["components"].items():
+        match = re.fullmatch(r"u_bank(\d)", name)
+        if match and macros[component["master"]]["class"] == "BLOCK":
+            banks[int(match.group(1))] = component_box(component, macros) + (component["orient"],)
+    report.check(sorted(banks) == [0, 1, 2, 3], f"partitions {sorted(banks)}")
+    if sorted(banks) != [0, 1, 2, 3]:
+        return
+    for index, box in banks.items():
+        wanted = DEF_ORIENT[settings["north_orientation" if index < 2 else "south_orientation"]]
+        report.check(box[4] == wanted, f"u_bank{index} orientation {box[4]}, wanted {wanted}")
+    report.check(banks[0][1] > banks[2][3] and banks[1][1] > banks[3][3] and banks[0][0] < banks[1][0]
+                 and banks[2][0] < banks[3][0], "u_bank0 and u_bank1 north of u_bank2 and u_bank3, west to east")
+    limit = float(settings["channel_limit"])
+    for west, east in ((0, 1), (2, 3)):
+        channel = banks[east][0] - banks[west][2]
+        report.check(0 <= channel <= limit, f"channel between u_bank{west} and u_bank{east}: {channel:.2f} um, "
+                                            f"at most {limit} um")
+    spine = (x0, banks[2][3], x1, banks[0][1])
+    report.figure(f"spine {spine[3] - spine[1]:.2f} um high, {spine[1]:.2f} to {spine[3]:.2f} um")
+
+    rows_outside = [r for r in design["rows"] if r[1] < spine[1] or r[1] > spine[3]]
+    report.check(not rows_outside, f"rows only in the spine: {len(rows_outside)} outside")
+
+    for side, patterns, edge in (("west", settings["west_ports"] + ["clk"], x0),
+                                 ("east", settings["east_ports"], x1)):
+        names = [n for n in design["pins"] if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
+        wrong = [n for n in names if design["pins"][n]["box"] is None
+                 or not (design["pins"][n]["box"][0] <= edge <= design["pins"][n]["box"][2])
+                 or not (spine[1] <= design["pins"][n]["box"][1] and design["pins"][n]["box"][3] <= spine[3])]
+        report.check(names and not wrong, f"{len(names)} ports on the {side} end of the spine"
+                                          + (f": {len(wrong)} are not, first {wrong[0]}" if wrong else ""))
+    layers = {design["pins"][n]["layer"] for n in design["pins"] if not design["pins"][n]["special"]}
+    report.check(layers <= set(settings["pin_layers"]), f"port layers {sorted(layers)}")
+    box = design["pins"]["clk"]["box"]
+    middle = (spine[1] + spine[3]) / 2
+    report.check(abs((box[1] + box[3]) / 2 - middle) <= 2.0,
+                 f"clk at {(box[1] + box[3]) / 2:.2f} um, middle of the spine {middle:.2f} um")
+
+    partition_chains = None
+    if partition_def:
+        print(f"partition: {partition_def}")
+        partition = read_def(partition_def)
+        partition_report = Report()
+        lengths = check_chains(partition, macros, {"scan_chains": settings["partition_chains"]},
+                               partition_report)
+        partition_chains = lengths if partition_report.misses == 0 else None
+    check_chains(design, macros, settings, report, partition_chains)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--settings", required=True, help="the level's settings.tcl")
+    parser.add_argument("--pins", help="pin order file (partition)")
+    parser.add_argument("--partition-def", help="placed partition DEF, to count its chains (top)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's cells and SRAMs")
+    args = parser.parse_args()
+
+    lefs = args.lef
+    if not lefs:
+        kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+        lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+        lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")))
+        abstract = os.path.join(os.path.dirname(args.partition_def or ""), "..", "abstract", "lsm_bank.lef")
+        if args.partition_def and os.path.exists(abstract):
+            lefs.append(abstract)
+    settings = read_settings(args.settings)
+    macros, sites = read_lef(lefs)
+    design = read_def(args.def_file)
+    print(f"def: {args.def_file}")
+    print(f"settings: {args.settings}")
+    print(f"lef: {len(lefs)} files, {len(macros)} masters")
+    print(f"components: {len(design['components'])}, pins: {len(design['pins'])}, nets: {len(design['nets'])}")
+
+    missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
+    report = Report()
+    if missing:
+        report.check(False, f"masters without a LEF: {missing[:5]}")
+        return 1
+    if args.pins:
+        check_bank(design, macros, sites, settings, args.pins, report)
+        check_chains(design, macros, settings, report)
+    else:
+        check_top(design, macros, settings, args.partition_def, report)
+    check_layers(design, settings, report)
+
+    print(f"{report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
