@@ -1,0 +1,105 @@
+# Synthesis of one level: gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR -files {..} [options]
+
+set options [dict merge {
+    -threads 4
+    -parameters {}
+    -blackboxes {}
+    -macro_libs {}
+    -keep_modules {}
+    -netlist {}
+} $argv]
+foreach key {-top -sdc -out -files} {
+    if {![dict exists $options $key]} { error "synth.tcl: $key is missing" }
+}
+set top [dict get $options -top]
+set out [dict get $options -out]
+file mkdir $out
+set_thread_count [dict get $options -threads]
+
+# Libraries
+# The first Liberty file sets the units, so the cells come first and the
+# macros after them.
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [dict get $options -macro_libs] {
+    read_liberty $lib
+}
+
+# Without the technology LEF the wire estimate falls back to the library's
+# wire load model, which more than doubles the cell count on this kit.
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Cells kept out of the netlist
+# Scan flops are swapped in by the layout flow, and the clock gates come only
+# from the wrapper, so neither is chosen here. The pad cells are not in the
+# libraries read, hence -quiet.
+set_dont_use -quiet {
+    sg13g2_IOPad*
+    sg13g2_decap_*
+    sg13g2_fill_*
+    sg13g2_antennanp
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdf*
+    sg13g2_lgcp_1
+    sg13g2_dlygate*
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+}
+
+# Sources
+set read_options [list -top $top]
+foreach parameter [dict get $options -parameters] {
+    lappend read_options -parameter $parameter
+}
+foreach module [dict get $options -blackboxes] {
+    lappend read_options -blackbox $module
+}
+read_rtl {*}$read_options [dict get $options -files]
+
+# Registers
+# Registers keep their names and their polarity, and equal ones are not merged,
+# so that the triplicated queue keeps three flops a bit and every register of
+# the RTL can be paired by the sign-off checks.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+foreach module [dict get $options -keep_modules] {
+    set_keep_hierarchy -ports $module
+}
+
+link_design $top
+
+# Instantiated clock gates stay, also where the enable is constant
+# The kit's Liberty bars the gate from general use, which would only warn about
+# the wrapper's own instances.
+unset_dont_use sg13g2_slgcp_1
+set gates {}
+foreach cell [get_cells -hierarchical *u_gate] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gates $cell
+    }
+}
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# Constraints
+read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+
+synthesize -stages $out/stages
+
+# Results
+set netlist [dict get $options -netlist]
+if {$netlist eq ""} {
+    set netlist $out/$top.v
+}
+write_netlist $netlist
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_cell_usage -flat > $out/cells_flat.txt
+report_estimate > $out/estimate.txt
+report_check_types > $out/checks.txt
+report_self_check > $out/self_check.txt
+write_register_record $out/registers.tsv

@@ -1,0 +1,144 @@
+# Synthesis, place and route, simulation and equivalence tools
+
+SYNTH := gatesyn
+# The layout flow adds -threads $(THREADS) itself, and laypnr refuses an option
+# given twice, so PNR names the program alone.
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+
+# RTL in dependency order, as the sign-off design files list it
+design_files = $(shell jq -r '.files[]' $1)
+TOP_RTL = $(call design_files,design.json)
+BANK_RTL = $(call design_files,designs/lsm_bank.json)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and the words of its command,
+# and is rewritten only when they change. Stages depend on stamps rather than
+# on the sources, so a stage is redone when content changes and not when a
+# date does.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; printf '%s\n' $3; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+.PHONY: force
+force:
+
+# Synthesis
+BANK_SYNTH := $(BUILD)/lsm_bank/synth
+TOP_SYNTH := $(BUILD)/lsm_top/synth
+synth_version = $(shell $(SYNTH) --version)
+
+# The top takes the partition's timing view (BANK_LIB of the layout flow) once
+# the layout has made it, and until then the synthesis guesses the times at
+# its pins.
+bank_view = $(wildcard $(BANK_LIB))
+
+bank_synth_words = -top lsm_bank -sdc $(BANK_SDC_FUNC) -keep_modules lsm_bank_queue_copy \
+	-macro_libs '$(SRAM_LIBS_SLOW)' -files '$(BANK_RTL)'
+top_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank \
+	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(TOP_RTL)'
+
+.PHONY: synth bank-synth top-synth
+synth: bank-synth top-synth
+bank-synth: $(BANK_SYNTH)/synth.done
+top-synth: $(TOP_SYNTH)/synth.done
+
+# The netlist is replaced only when its content changes, so that the layout
+# stages after it, which go by dates, are not redone for an equal netlist.
+define replace_if_changed
+	if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+$(BANK_SYNTH)/inputs.sha: force
+	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC_FUNC) $(BANK_BUDGET) tools/synth.tcl,"$(synth_version)" "$(bank_synth_words)")
+
+$(BANK_SYNTH)/synth.done: $(BANK_SYNTH)/inputs.sha
+	rm -rf $(BANK_SYNTH)/stages
+	$(SYNTH) tools/synth.tcl $(bank_synth_words) -threads $(THREADS) -out $(BANK_SYNTH) \
+		-netlist $(BANK_SYNTH)/lsm_bank.v.new 2> $(BANK_SYNTH)/synth.log
+	$(call replace_if_changed,$(BANK_SYNTH)/lsm_bank.v)
+	touch $@
+
+$(BANK_SYNTH)/lsm_bank.v: $(BANK_SYNTH)/synth.done
+	@:
+
+$(TOP_SYNTH)/inputs.sha: force
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC_FUNC) $(bank_view) tools/synth.tcl,"$(synth_version)" "$(top_synth_words)")
+
+$(TOP_SYNTH)/synth.done: $(TOP_SYNTH)/inputs.sha
+	rm -rf $(TOP_SYNTH)/stages
+	$(SYNTH) tools/synth.tcl $(top_synth_words) -threads $(THREADS) -out $(TOP_SYNTH) \
+		-netlist $(TOP_SYNTH)/lsm_top.v.new 2> $(TOP_SYNTH)/synth.log
+	$(call replace_if_changed,$(TOP_SYNTH)/lsm_top.v)
+	touch $@
+
+$(TOP_SYNTH)/lsm_top.v: $(TOP_SYNTH)/synth.done
+	@:
+
+# Trial of another queue depth, for its cell count only
+TRIAL_DEPTH ?=
+BANK_TRIAL := $(BUILD)/lsm_bank/trial_depth$(TRIAL_DEPTH)
+
+.PHONY: bank-depth-trial
+bank-depth-trial:
+	@test -n "$(TRIAL_DEPTH)" || { echo "TRIAL_DEPTH is not set"; exit 1; }
+	mkdir -p $(BANK_TRIAL)
+	$(SYNTH) tools/synth.tcl $(bank_synth_words) -parameters DEPTH=$(TRIAL_DEPTH) \
+		-threads $(THREADS) -out $(BANK_TRIAL) 2> $(BANK_TRIAL)/synth.log
+	grep -E '^(cells|registers|area) ' $(BANK_TRIAL)/results.txt
+
+# Equivalence of a partition netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs one level below. Scan is held
+# off and scan_out is taken off both sides, because the chains exist only in
+# the netlist.
+BANK_EQ_NETLIST ?= $(BUILD)/lsm_bank/place/lsm_bank.v
+BANK_EQ := $(BUILD)/lsm_bank/eqcheck
+EQCHECK_WALL_S ?= 3600
+eqcheck_libs = $(subst $(space),$(comma)$(space),$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW))
+
+.PHONY: bank-equivalence
+bank-equivalence: $(BANK_EQ)/passed
+
+$(BANK_EQ)/inputs.sha: force $(BANK_SYNTH)/synth.done $(BANK_EQ_NETLIST)
+	$(call stamp,$@,$(BANK_RTL) $(BANK_EQ_NETLIST) $(BANK_SYNTH)/lsm_bank.v tools/drop_ports.py,"$(shell $(EQCHECK) --version)" "$(EQCHECK_WALL_S)")
+
+$(BANK_EQ)/passed: $(BANK_EQ)/inputs.sha
+	rm -rf $(BANK_EQ)/inputs $(BANK_EQ)/report.json $@
+	mkdir -p $(BANK_EQ)/inputs
+	$(SYNTH) ref --top lsm_bank --lib $(CELL_LIB_SLOW) $(addprefix --lib ,$(SRAM_LIBS_SLOW)) \
+		--remove-port scan_out --findings $(BANK_EQ)/inputs/ref.findings \
+		-o $(BANK_EQ)/inputs/ref.v $(BANK_RTL) 2> $(BANK_EQ)/ref.log
+	python3 tools/drop_ports.py lsm_bank scan_out < $(BANK_EQ_NETLIST) > $(BANK_EQ)/inputs/net.v
+	cp -r $(BANK_SYNTH)/stages $(BANK_EQ)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'lsm_bank'"; \
+	  echo "verilog_design2_top: 'lsm_bank'"; \
+	  echo "liberty_files: [$(eqcheck_libs)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	} > $(BANK_EQ)/job.yaml
+	cd "$$(realpath $(BANK_EQ))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -n 3 eqcheck.log; exit $$status
+	touch $@
