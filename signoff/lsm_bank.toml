@@ -1,0 +1,61 @@
+include = "signoff/lsm_bank.limits.toml"
+design = "designs/lsm_bank.json"
+
+[files]
+synth = "build/lsm_bank/synth/lsm_bank.v"
+def = "build/lsm_bank/place/lsm_bank.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsm_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsm_bank.shift.sdc"]
+
+# Port budgets, as the partition budget file gives them
+[[timing.port]]
+name = ["req_*", "inject_pos*", "rst_n", "rsp_*"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.7]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.7]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_en"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the four chains; the RTL ties scan_out low and leaves scan_in open"

@@ -1,0 +1,83 @@
+include = "signoff/lsm_top.limits.toml"
+design = "design.json"
+
+# Timing views of the partition, one a corner, as the layout flow writes them
+[vars]
+bank_view_slow = "build/lsm_bank/abstract/lsm_bank_slow.lib"
+bank_view_typical = "build/lsm_bank/abstract/lsm_bank_typ.lib"
+bank_view_fast = "build/lsm_bank/abstract/lsm_bank_fast.lib"
+
+[files]
+synth = "build/lsm_top/synth/lsm_top.v"
+def = "build/lsm_top/place/lsm_top.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "lsm_bank"
+lef = "build/lsm_bank/abstract/lsm_bank.lef"
+gds = "build/lsm_bank/final/lsm_bank.gds"
+lib = { slow = "$bank_view_slow", typical = "$bank_view_typical", fast = "$bank_view_fast" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsm_top.shift.sdc"]
+
+# Ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = ["p0m_*", "p0c_*", "p1m_*", "p1c_*", "pair_fault*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Scan ports sit at the east end beside the register port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and joins the partitions' chains and the top's flops into eight chains; the RTL ties scan_out low and leaves scan_in open"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pin and released through the two-flop synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_en holds the synchronizer released while the chains shift, so rst_n reaches no register in this mode"
