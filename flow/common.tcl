@@ -132,10 +132,10 @@ proc master_area {master} {
 }
 
 # Standard cell area, with each flop counted as the scan flop it becomes
-proc scan_cell_area {} {
+proc scan_area {insts} {
   set db [ord::get_db]
   set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $insts {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       continue
@@ -146,6 +146,10 @@ proc scan_cell_area {} {
     set area [expr {$area + [master_area $master]}]
   }
   return $area
+}
+
+proc scan_cell_area {} {
+  return [scan_area [[ord::get_db_block] getInsts]]
 }
 
 proc read_pin_order {file} {

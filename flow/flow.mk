@@ -3,9 +3,10 @@
 OPENROAD ?= openroad
 PYTHON ?= python3
 PICTURES ?= runs
+DOC_PICTURE ?= doc/lsm_top_small.png
 
 FLOW_DIR := $(CURDIR)/flow
-PNR_RUN = $(if $(PNR),$(PNR),$(error PNR is not set: tools/tools.mk gives the place and route command))
+PNR_RUN = $(if $(PNR),$(PNR) -threads $(THREADS) -no_splash -exit,$(error PNR is not set: tools/tools.mk gives the place and route command))
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
@@ -48,7 +49,7 @@ $(BANK_LEF) $(BANK_LIB): $(BANK_DIR)/place/lsm_bank.odb
 
 $(PICTURES)/lsm_bank_place.png: $(BANK_DIR)/place/lsm_bank.odb flow/image.tcl
 	mkdir -p $(@D)
-	$(BANK_ENV) DEF=$(abspath $(BANK_DIR)/place/lsm_bank.def) IMAGE=$(abspath $@) \
+	$(BANK_ENV) DEF=$(abspath $(BANK_DIR)/place/lsm_bank.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
 	  $(IMAGE_RUN) -log $(BANK_DIR)/place/image.log flow/image.tcl
 
 # lsm_top
@@ -86,5 +87,13 @@ $(TOP_DIR)/place/lsm_top.odb: flow/lsm_top/place.tcl $(TOP_DIR)/pdn/lsm_top.odb 
 
 $(PICTURES)/lsm_top_place.png: $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
 	mkdir -p $(@D)
-	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) \
+	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
 	  $(IMAGE_RUN) -log $(TOP_DIR)/place/image.log flow/image.tcl
+
+# Small picture of the top for the README
+.PHONY: top-picture
+top-picture: $(DOC_PICTURE)
+
+$(DOC_PICTURE): $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
+	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=500 \
+	  $(IMAGE_RUN) -log $(TOP_DIR)/place/image_small.log flow/image.tcl

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_layouts
 read_def $::env(DEF)
 
-save_image -width 1000 \
+save_image -width $::env(IMAGE_WIDTH) \
   -display_option [list "Misc/Instances/Names" false] \
   -display_option [list "Nets/Signal" false] \
   -display_option [list "Layers/TopMetal2" false] \

@@ -254,6 +254,72 @@ def check_layers(design, settings, report):
     report.check(wired <= set(ROUTING_LAYERS), f"signal wiring layers {sorted(wired) or 'none yet'}")
 
 
+def setting_text(settings, name):
+    value = settings[name]
+    return " ".join(value) if isinstance(value, list) else value
+
+
+def check_sram_rows(srams, macros, settings, core, site_width, row_height, report):
+    """Check the two SRAM rows and return the channel between them."""
+    rows = {}
+    for role in ("data", "check"):
+        pattern = re.compile(setting_text(settings, f"{role}_sram_pattern"))
+        master = settings[f"{role}_sram_master"]
+        for name, component in srams.items():
+            match = pattern.match(name)
+            if match and component["master"] == master:
+                rows.setdefault(match.group(1), {})[role] = (name, component_box(component, macros),
+                                                             component["orient"])
+    found = sorted(f"{role}{pair}" for pair, row in rows.items() for role in row)
+    report.check(found == ["check0", "check1", "data0", "data1"] and len(srams) == 4,
+                 f"SRAMs by master and name: {', '.join(found) or 'none'} of {len(srams)} blocks")
+    if found != ["check0", "check1", "data0", "data1"]:
+        return None
+
+    for pair, side in (("1", "north"), ("0", "south")):
+        wanted = DEF_ORIENT[settings[f"{side}_row_orientation"]]
+        (data_name, data, data_orient), (check_name, check, check_orient) = rows[pair]["data"], rows[pair]["check"]
+        report.check(data_orient == wanted and check_orient == wanted,
+                     f"pair {pair} ({side} row) orientation {data_orient} and {check_orient}, wanted {wanted}")
+        report.check(data[1] == check[1], f"{data_name} and {check_name} in one row "
+                                          f"(bottoms at {data[1]:.2f} and {check[1]:.2f} um)")
+        report.check(abs(data[0] - core[0]) < site_width, f"{data_name} at the west end of the core "
+                                                     f"(left at {data[0]:.2f} um)")
+        report.check(check[0] >= data[2], f"{check_name} east of {data_name} "
+                                          f"(gap {check[0] - data[2]:.2f} um)")
+
+    north = rows["1"]["data"][1], rows["1"]["check"][1]
+    south = rows["0"]["data"][1], rows["0"]["check"][1]
+    report.check(all(core[3] - box[3] < row_height for box in north),
+                 f"pair 1 along the far edge (top at {max(box[3] for box in north):.2f} um)")
+    channel = (max(box[3] for box in south), min(box[1] for box in north))
+    halo = float(settings["sram_halo"])
+    report.check(channel[1] - channel[0] >= 2 * halo + row_height,
+                 f"channel between the rows {channel[1] - channel[0]:.2f} um, "
+                 f"at least two halos and a row ({2 * halo + row_height:.2f} um)")
+
+    clearance = float(settings["sram_clearance"])
+    opening = core[2] - max(box[2] for box in north + south) - halo
+    band = min(box[1] for box in south) - halo - core[1]
+    report.check(opening >= clearance, f"open core east of the SRAMs {opening:.2f} um, at least {clearance} um")
+    report.check(band >= clearance, f"band south of the SRAMs {band:.2f} um, at least {clearance} um")
+    return channel
+
+
+def check_capture_flops(design, macros, settings, channel, report):
+    patterns = settings["capture_pattern"]
+    patterns = patterns if isinstance(patterns, list) else [patterns]
+    flops = [(name, component_box(component, macros)) for name, component in design["components"].items()
+             if any(fnmatch.fnmatchcase(name, p) for p in patterns)
+             and "SCD" in macros[component["master"]]["pins"]]
+    if channel is None:
+        report.check(False, "capture flops: no channel to hold them")
+        return
+    outside = [name for name, box in flops if box[1] < channel[0] or box[3] > channel[1]]
+    report.check(flops and not outside, f"{len(flops)} capture flops in the channel"
+                                        + (f": {len(outside)} are not, first {outside[0]}" if outside else ""))
+
+
 def check_bank(design, macros, sites, settings, pin_file, report):
     x0, y0, x1, y1 = design["die"]
     site_width, row_height = next(iter(sites.values()))
@@ -286,29 +352,8 @@ def check_bank(design, macros, sites, settings, pin_file, report):
                  f"wanted {100 * target:.0f} +/- {100 * tolerance:.0f}%")
 
     halo = float(settings["sram_halo"])
-    data = {}
-    check = {}
-    for name, component in srams.items():
-        match = re.match(r"u_(data|check)(\d+)", name)
-        if not match:
-            report.check(False, f"SRAM {name} is neither a data nor a check SRAM")
-            continue
-        (data if match.group(1) == "data" else check)[match.group(2)] = (name, component)
-    report.check(len(data) == 2 and len(check) == 2, f"{len(data)} data and {len(check)} check SRAMs")
-    for index, (name, component) in sorted(data.items()):
-        box = component_box(component, macros)
-        wanted = DEF_ORIENT[settings["data_sram_orientation"]]
-        report.check(component["orient"] == wanted, f"{name} orientation {component['orient']}, wanted {wanted}")
-        report.check(core[3] - box[3] < row_height, f"{name} along the far edge (top at {box[3]:.2f} um)")
-    for index, (name, component) in sorted(check.items()):
-        box = component_box(component, macros)
-        wanted = DEF_ORIENT[settings["check_sram_orientation"]]
-        report.check(component["orient"] == wanted, f"{name} orientation {component['orient']}, wanted {wanted}")
-        if index in data:
-            partner = component_box(data[index][1], macros)
-            below = box[3] <= partner[1] and box[0] >= partner[0] and box[2] <= partner[2]
-            report.check(below, f"{name} below {data[index][0]}, "
-                                f"channel {partner[1] - box[3]:.2f} um")
+    channel = check_sram_rows(srams, macros, settings, core, site_width, row_height, report)
+    check_capture_flops(design, macros, settings, channel, report)
 
     intruders = []
     for name, component in design["components"].items():

@@ -1,4 +1,4 @@
-"""Floorplan check on a small placed partition, good and with a pin on the wrong edge."""
+"""Floorplan check on a small placed partition."""
 
 import pathlib
 import subprocess
@@ -28,3 +28,10 @@ def test_pin_on_far_edge_fails():
     assert result.returncode == 1
     assert "MISS every pin on the south (interface) edge" in result.stdout
     assert "scan_out[3]" in result.stdout
+
+
+def test_swapped_pairs_fail():
+    result = run_check("pairs_swapped.def")
+    assert result.returncode == 1
+    assert "MISS pair 1 (north row) orientation FS and FS, wanted N" in result.stdout
+    assert "MISS pair 1 along the far edge" in result.stdout

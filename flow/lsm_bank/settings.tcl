@@ -9,11 +9,20 @@ set core_margin_sites 16
 set core_margin_rows 2
 
 # SRAMs
+# Pair 1 (row bit 9 high) is the north row and pair 0 the south row, each a
+# data SRAM with its check SRAM east of it.
+set data_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set check_sram_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set data_sram_pattern {^u_data(\d+)[./]}
+set check_sram_pattern {^u_check(\d+)[./]}
+set north_row_orientation R0
+set south_row_orientation MX
 set sram_halo 10.0
-set sram_channel 60.0
-set sram_data_gap 20.0
-set data_sram_orientation R0
-set check_sram_orientation MX
+set sram_gap 20.0
+
+# Channel and clearances
+set capture_pattern {capture_data* capture_check*}
+set sram_clearance 100.0
 
 # Pins
 set pin_file lsm_bank.pins

@@ -22,16 +22,16 @@ ROW ROW_14 CoreSite 7680 60480 N DO 218 BY 1 STEP 480 0 ;
 ROW ROW_15 CoreSite 7680 64260 FS DO 218 BY 1 STEP 480 0 ;
 ROW ROW_16 CoreSite 7680 68040 N DO 218 BY 1 STEP 480 0 ;
 COMPONENTS 12 ;
-    - u_data0.u_macro sram_wide + FIXED ( 7680 52000 ) N ;
-    - u_data1.u_macro sram_wide + FIXED ( 60000 52000 ) N ;
-    - u_check0.u_macro sram_narrow + FIXED ( 21680 20000 ) FS ;
-    - u_check1.u_macro sram_narrow + FIXED ( 74000 20000 ) FS ;
+    - u_data0.u_macro sram_wide + FIXED ( 7680 20000 ) FS ;
+    - u_data1.u_macro sram_wide + FIXED ( 7680 52000 ) N ;
+    - u_check0.u_macro sram_narrow + FIXED ( 51680 20000 ) FS ;
+    - u_check1.u_macro sram_narrow + FIXED ( 51680 52000 ) N ;
     - flop_0_0 scan_flop + PLACED ( 10080 7560 ) N ;
     - flop_0_1 scan_flop + PLACED ( 21600 7560 ) N ;
-    - flop_1_0 scan_flop + PLACED ( 33120 7560 ) N ;
+    - capture_data[0] scan_flop + PLACED ( 33120 45360 ) N ;
     - flop_1_1 scan_flop + PLACED ( 44640 7560 ) N ;
     - flop_2_0 scan_flop + PLACED ( 56160 7560 ) N ;
-    - flop_2_1 scan_flop + PLACED ( 67680 7560 ) N ;
+    - capture_check[0] scan_flop + PLACED ( 67680 45360 ) N ;
     - flop_3_0 scan_flop + PLACED ( 79200 7560 ) N ;
     - flop_3_1 scan_flop + PLACED ( 90720 7560 ) N ;
 END COMPONENTS
@@ -86,17 +86,17 @@ PINS 12 ;
         + FIXED ( 100000 360 ) N ;
 END PINS
 NETS 14 ;
-    - clk ( PIN clk ) ( flop_0_0 CLK ) ( flop_0_1 CLK ) ( flop_1_0 CLK ) ( flop_1_1 CLK ) ( flop_2_0 CLK ) ( flop_2_1 CLK ) ( flop_3_0 CLK ) ( flop_3_1 CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( flop_0_0 SCE ) ( flop_0_1 SCE ) ( flop_1_0 SCE ) ( flop_1_1 SCE ) ( flop_2_0 SCE ) ( flop_2_1 SCE ) ( flop_3_0 SCE ) ( flop_3_1 SCE ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( flop_0_0 CLK ) ( flop_0_1 CLK ) ( capture_data[0] CLK ) ( flop_1_1 CLK ) ( flop_2_0 CLK ) ( capture_check[0] CLK ) ( flop_3_0 CLK ) ( flop_3_1 CLK ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( flop_0_0 SCE ) ( flop_0_1 SCE ) ( capture_data[0] SCE ) ( flop_1_1 SCE ) ( flop_2_0 SCE ) ( capture_check[0] SCE ) ( flop_3_0 SCE ) ( flop_3_1 SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_0_0 SCD ) + USE SIGNAL ;
     - link_0 ( flop_0_0 Q ) ( flop_0_1 SCD ) ( flop_0_1 D ) + USE SIGNAL ;
     - scan_out[0] ( flop_0_1 Q ) ( PIN scan_out[0] ) ( flop_0_0 D ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( flop_1_0 SCD ) + USE SIGNAL ;
-    - link_1 ( flop_1_0 Q ) ( flop_1_1 SCD ) ( flop_1_1 D ) + USE SIGNAL ;
-    - scan_out[1] ( flop_1_1 Q ) ( PIN scan_out[1] ) ( flop_1_0 D ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( capture_data[0] SCD ) + USE SIGNAL ;
+    - link_1 ( capture_data[0] Q ) ( flop_1_1 SCD ) ( flop_1_1 D ) + USE SIGNAL ;
+    - scan_out[1] ( flop_1_1 Q ) ( PIN scan_out[1] ) ( capture_data[0] D ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( flop_2_0 SCD ) + USE SIGNAL ;
-    - link_2 ( flop_2_0 Q ) ( flop_2_1 SCD ) ( flop_2_1 D ) + USE SIGNAL ;
-    - scan_out[2] ( flop_2_1 Q ) ( PIN scan_out[2] ) ( flop_2_0 D ) + USE SIGNAL ;
+    - link_2 ( flop_2_0 Q ) ( capture_check[0] SCD ) ( capture_check[0] D ) + USE SIGNAL ;
+    - scan_out[2] ( capture_check[0] Q ) ( PIN scan_out[2] ) ( flop_2_0 D ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( flop_3_0 SCD ) + USE SIGNAL ;
     - link_3 ( flop_3_0 Q ) ( flop_3_1 SCD ) ( flop_3_1 D ) + USE SIGNAL ;
     - scan_out[3] ( flop_3_1 Q ) ( PIN scan_out[3] ) ( flop_3_0 D ) + USE SIGNAL ;
