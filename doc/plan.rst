@@ -239,6 +239,251 @@ cycles (write spacing, then a reservation), which bounds the read latency at 8.
 It also leaves the response slot of an idle master cycle free for a lone
 checker copy two cycles later.
 
+Timing
+======
+
+SRAM clock advance
+------------------
+
+The SRAM inputs need 1.03 to 1.38 ns of hold at the slow corner, and a flop's
+clock-to-output delay is about 0.35 ns, so an SRAM clocked with its flops
+misses hold by up to 1.03 ns on every input pin.
+We clock the SRAMs about 1.0 ns ahead of the partition's flops.
+The read path can afford this, because the read data leaves the SRAM 6.4 to
+6.7 ns after its clock and the capture flops have the rest of the cycle.
+The cost is on the SRAM inputs, whose setup slack drops by the same 1.0 ns, so
+the access-stage logic (vote, bank compare, merge and encode) must meet about
+7.4 ns from the input register to the SRAM pins.
+
+Boundary budget
+---------------
+
+A boundary path runs from a top register through the spine to a partition
+register, or back, and each side registers its end near the pins.
+Of the 8.70 ns period the top gets 5.0 ns and the partition 3.0 ns, each less
+the 0.26 ns uncertainty, and the remaining 0.70 ns is kept as reserve.
+The reserve pays for the 5% derate on two clock paths that share little of the
+tree: with about 4 ns of insertion delay on each side, late and early derate
+differ by 0.05 x 4 + 0.05 x 4, which is 0.40 ns.
+In the partition's constraints the budget is 8.70 - 3.0 = 5.7 ns of input and
+output delay, which one budget file gives to all four instances.
+The top sees the partition through its timing views.
+The budgets are set once more from flat timing of the routed design, and the
+budget file keeps both sets and the flat slacks that moved them.
+
+Sizes
+=====
+
+The first synthesis of each level gives these counts (slow corner, scan flops
+not yet swapped in, which leaves the count unchanged).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Note
+   * - ``lsm_bank``, ``DEPTH`` 2
+     - 4,764
+     - 1,210
+     - the design's depth
+   * - ``lsm_bank``, ``DEPTH`` 4 (trial only)
+     - 6,786
+     - 2,146
+     - two entries a queue copy that can never fill
+   * - ``lsm_top`` alone
+     - 5,042
+     - 1,373
+     - the partitions counted apart
+
+The three copies of the queues are 948 of the partition's 1,210 flops, and the
+voters and the SEC-DED merge most of the rest of its logic.
+At the top the request crossbar is about half of the cells.
+The first estimates (16,000 cells a partition and 11,000 at the top, about
+75,000 placed) were about three times the measured size, and the planned size
+is corrected to about 5,500 cells a partition and 5,500 at the top once scan,
+clock tree and repair buffers are in, or about 27,500 placed cells in all.
+No logic is added to reach the first estimate.
+
+Queue depth
+-----------
+
+A master grant to a bank in cycle g reserves the bank in cycle g + 2, and a
+write also blocks a master grant in g + 1.
+So a pair gets master grants to one bank in at most two consecutive cycles, g
+and g + 1, and the next one no earlier than g + 4.
+An entry lives from its master slot to its checker slot, two cycles, so the
+entries of g and g + 1 are both live in cycle g + 3, and the entry of g is gone
+before the one of g + 4 arrives.
+At most two entries of a pair are ever live, and ``DEPTH`` is 2.
+An assertion in the partition checks this in every bench run.
+
+Floorplan
+=========
+
+The die holds the four partitions in two rows with the spine between them.
+``u_bank0`` and ``u_bank1`` sit above the spine (west and east), and
+``u_bank2`` and ``u_bank3`` below it, mirrored about the x axis so that every
+interface edge faces the spine.
+Mirroring about the x axis keeps the west-to-east order of the partition pins,
+so one pin order serves all four instances.
+The layout scripts compute every size below from the netlist at each run, and
+the figures given are those of the first netlists.
+
+Partition outline
+-----------------
+
+Utilization counts the standard cells (flops at the size of their scan flops,
+no fill or decap) and the SRAMs over the core.
+For the first netlist the cells take 111,477 um2 and the four SRAMs
+390,823 um2, so at 52% the core needs 502,300 / 0.52 = 965,962 um2.
+At 2:1 that is 1,389.9 um by 695.0 um, which snaps to 1,390.08 um (2,896
+sites) by 695.52 um (184 rows).
+The die adds 16 sites at each side and two rows at top and bottom, which gives
+1,405.44 um by 710.64 um.
+
+Side by side, the two 512x64 SRAMs and the gap between them would be
+1,588.96 um wide and force the core to 2.61:1, because the partition is about a
+third of its first estimate.
+We therefore stack the SRAMs in two rows.
+Each row is a data SRAM at the west end of the core with its check SRAM 20 um
+east of it, so the SRAM block is 784.48 + 20 + 236.80 = 1,041.28 um wide.
+Pair 1 (row bit 9 high) lies along the far edge, upright, with its pins on its
+south edge.
+Pair 0 lies below the channel, mirrored about the x axis, so its pins face
+north into the same channel.
+The read data pins of one bit of both pairs then sit at the same x on either
+side of the channel, with its capture flop between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 15
+
+   * - SRAM
+     - Lower left corner (um)
+     - Orientation
+   * - ``u_data1``
+     - 7.68, 510.30
+     - R0
+   * - ``u_check1``
+     - 812.16, 510.30
+     - R0
+   * - ``u_data0``
+     - 7.68, 257.04
+     - MX
+   * - ``u_check0``
+     - 812.16, 257.04
+     - MX
+
+East of the block the core stays open from the interface band up to the
+channel, 1,390.08 - 1,041.28 - 10 = 338.80 um wide beyond the halo.
+The address, write data and mask wires and the read data run through it on
+Metal2 to Metal4 and turn along the channel on Metal3 and Metal5, so none of
+them crosses an SRAM.
+Below the south row a band of 239.48 um holds the request queues, the bank
+compare and the input and output registers, next to the pins.
+Every SRAM has a 10 um keep-out.
+
+Channel
+-------
+
+The channel holds the read capture flops of the 64 data and 14 check bits and
+the pair select in front of them.
+The floorplan script finds the capture flops by name and walks their fan-in
+back to the SRAMs and their fan-out forward to the next registers, which gives
+974 cells and 14,383 um2 with the decoders.
+Spread at a placement density of 0.40 along the 1,041.28 um block they need
+34.5 um, or 10 rows, and with a 10 um halo on each side the channel is
+61.92 um.
+The placer puts the capture flops and the pair select in the channel and most
+decoder cells beside the output register in the band.
+A placement region that held the decoders in the channel overflowed its
+routing, so none is used.
+
+Partition pins and grid
+-----------------------
+
+All 177 signal pins are on the south edge on Metal4, because a horizontal edge
+needs a vertical layer and Metal3 and Metal5 run horizontally in this kit.
+The pin order file of the layout flow gives their order, west to east: scan
+enable and chains 0 and 1, reset, the request control and row, the data lanes
+with each ``req_wdata`` bit beside the ``rsp_rdata`` bit of the same index,
+then ``clk`` between bits 31 and 32, the upper lanes, the response control,
+the injection positions and chains 2 and 3.
+``clk`` sits at the middle of the edge.
+Metal1 rails join TopMetal1 straps (2.2 um, VDD and VSS every 37.8 um), which
+are the partition's supply pins.
+Over each SRAM, Metal5 straps (2.0 um, every 10 um) cross the SRAM's Metal4
+supply pins and join the TopMetal1 straps, so Metal5 stays free over the cells.
+
+Die and spine
+-------------
+
+The die is two partitions and one 20 um channel wide, and two partitions and
+the spine high, with about 100 um spare on each side.
+Its width is 2 x 1,405.44 + 20 + 2 x 100 = 3,030.88 um, which snaps to
+3,031.20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 15
+
+   * - Need
+     - Derivation
+     - Height
+   * - west-end pins
+     - 591 pins (core ports, ``pair_fault``, ``clk``) alternating on Metal3
+       and Metal5, three tracks apart on each layer (0.63 um a pin), plus
+       20 um at each end
+     - 412.3 um
+   * - link wires
+     - 354 wires of the east partitions along the spine on Metal3 and Metal5,
+       on half the tracks, 354 x 0.42 / (2 x 0.5)
+     - 148.7 um
+   * - top cells
+     - 122,828 um2 at 50% over the die width
+     - 81.0 um
+
+The pins set the spine at 110 rows, 415.80 um, from y = 812.70 to 1,228.50 um.
+The register, reset and scan ports (93 pins) sit on the east end at the same
+pitch, and ``clk`` is at the middle of the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 15
+
+   * - Item
+     - Position (um)
+     - Orientation
+   * - die
+     - 3,031.20 x 2,041.20
+     -
+   * - ``u_bank0``, ``u_bank1``
+     - x 100.32 and 1,525.92, y 1,228.50
+     - R0
+   * - ``u_bank2``, ``u_bank3``
+     - x 100.32 and 1,525.92, y 102.06
+     - MX
+   * - channel between partitions
+     - 20.16 wide
+     -
+
+The top's grid has Metal1 rails in the spine, TopMetal1 straps where no
+partition lies, and TopMetal2 straps (5 um, VDD and VSS every 50 um) over the
+whole die as its supply pins, with vias down to the partitions' TopMetal1
+pins.
+
+Scan chains
+-----------
+
+A partition's scan flops are cut into four vertical strips of equal count,
+west to east, and each strip is chained in 20 um bands from the south.
+Top chain k runs through its strip of the top's flops, a lockup latch
+(``sg13g2_dllrq_1``, ``RESET_B`` tied high, open while ``clk`` is low), then
+chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2.
+
 Clock, reset and scan
 =====================
 
