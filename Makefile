@@ -4,10 +4,14 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all
-all: place
+all: bank-place top-place
 
 include tools/tools.mk
 include constraints/constraints.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh

@@ -1,16 +1,29 @@
 # Libraries, wire values and checkpoints shared by every stage
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner slow_1p08V_125C
 set supply_voltage 1.08
 
 # Views
+# The technology and cell views are the flow platform's, which sign-off reads
+# too. Its technology LEF names the generated via rules differently from the
+# kit's, and a DEF that names the kit's rules cannot be read against it.
+proc macro_view {name kind suffix} {
+  global kit platform
+  set candidate $platform/$kind/$name$suffix
+  if {[file exists $candidate]} {
+    return $candidate
+  }
+  return $kit/sg13g2_sram/$kind/$name$suffix
+}
+
 proc read_layouts {} {
-  global kit
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global platform
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
   foreach sram $::env(SRAMS) {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
+    read_lef [macro_view $sram lef .lef]
   }
   foreach lef $::env(EXTRA_LEFS) {
     read_lef $lef
@@ -18,10 +31,10 @@ proc read_layouts {} {
 }
 
 proc read_timing {} {
-  global kit corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  global platform corner
+  read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
   foreach sram $::env(SRAMS) {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+    read_liberty [macro_view $sram lib _$corner.lib]
   }
   foreach lib $::env(EXTRA_LIBS) {
     read_liberty $lib
