@@ -19,16 +19,17 @@ set_thread_count [dict get $options -threads]
 # Libraries
 # The first Liberty file sets the units, so the cells come first and the
 # macros after them.
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Cell views are the flow platform's, the ones that layout and sign-off read.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib [dict get $options -macro_libs] {
     read_liberty $lib
 }
 
 # Without the technology LEF the wire estimate falls back to the library's
 # wire load model, which more than doubles the cell count on this kit.
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
 
 # Cells kept out of the netlist
 # Scan flops are swapped in by the layout flow, and the clock gates come only

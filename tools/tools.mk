@@ -8,7 +8,7 @@ SIM := poppy
 EQCHECK := eqcheck
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
 
