@@ -194,16 +194,21 @@ Reset in the partition
 
 Every register of the partition is reset synchronously from its ``rst_n`` pin.
 That pin is driven at the top by a register after the reset synchronizer, so
-the partition's reset is asserted and released on clock edges.
+the partition's reset is asserted and released on clock edges, one cycle after
+the top's registers.
+The link registers of the request crossbar take the same synchronous reset
+(their payload has none), so the link too changes only at clock edges.
 The SRAM controls therefore change only at clock edges, and an access that is
 under way when reset is asserted completes whole.
-Note that the partition must not see the top's asynchronously asserted reset
-directly.
-The top's crossbar registers clear in the middle of a cycle, and at the next
-edge a bank input register could capture a half-cleared copy, for example a
-checker copy whose verdict already reads 0.
-With the extra register the partition is already in reset at that edge, so the
-half-cleared link is never captured.
+
+Note that no register that drives the link may take the top's asynchronously
+asserted reset.
+Such a register would clear in the middle of a cycle, and at the next edge a
+bank input register, whose own reset comes a cycle later, could capture a
+half-cleared copy, for example a refused checker copy whose verdict already
+reads 0.
+With synchronous link registers the bank captures at that edge the copy that
+was on the link before the reset, whole, and a cycle later both are in reset.
 
 Top level
 =========

@@ -93,11 +93,9 @@ module lsm_port_checker (
   // Held checker entry
   assign held_load = due & !direct_slot;
 
-  // The gate also opens during reset. A two-state simulator sees no falling
-  // reset edge at power-up, and only a clock edge then loads the reset value.
   lsm_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (held_load | !rst_n),
+    .enable      (held_load),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );

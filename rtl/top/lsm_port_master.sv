@@ -47,11 +47,9 @@ module lsm_port_master (
   assign candidate_wen = buffer_full ? buffer_wen : req_wen;
 
   // Buffer register
-  // The gate also opens during reset. A two-state simulator sees no falling
-  // reset edge at power-up, and only a clock edge then loads the reset value.
   lsm_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (accepted | !rst_n),
+    .enable      (accepted),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );

@@ -1,7 +1,8 @@
 // Register port. A request is registered, carried out in the next cycle and
 // acknowledged in the cycle after that, at one request a cycle. Counters, the
-// mismatch record and the injection arm are updated by hardware beside it,
-// and a software write in the same cycle takes precedence.
+// mismatch record and the injection arm are also updated by hardware. A write
+// in the same cycle is applied first and the hardware update on top of it,
+// except that a write to ERROR_INJECT leaves the arm bit as written.
 
 module lsm_reg_port (
   input  logic             clk,
@@ -71,11 +72,9 @@ module lsm_reg_port (
     end
   end
 
-  // The gate also opens during reset. A two-state simulator sees no falling
-  // reset edge at power-up, and only a clock edge then loads the reset value.
   lsm_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (reg_req | !rst_n),
+    .enable      (reg_req),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -103,7 +102,7 @@ module lsm_reg_port (
   // RETRY_LIMIT
   lsm_clock_gate u_retry_limit_gate (
     .clk         (clk),
-    .enable      (write_retry_limit | !rst_n),
+    .enable      (write_retry_limit),
     .test_enable (scan_en),
     .gated_clk   (retry_limit_clk)
   );
@@ -126,16 +125,17 @@ module lsm_reg_port (
 
     lsm_clock_gate u_fault_count_gate (
       .clk         (clk),
-      .enable      (load | !rst_n),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
+    // A clear and a fault in one cycle leave 1
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
       end else if (write_fault_count) begin
-        count <= '0;
+        count <= {15'd0, fault_event[pair]};
       end else if (count != 16'hFFFF) begin
         count <= count + 16'd1;
       end
@@ -150,7 +150,7 @@ module lsm_reg_port (
 
   lsm_clock_gate u_mismatch_gate (
     .clk         (clk),
-    .enable      (mismatch_load | !rst_n),
+    .enable      (mismatch_load),
     .test_enable (scan_en),
     .gated_clk   (mismatch_clk)
   );
@@ -176,7 +176,7 @@ module lsm_reg_port (
 
   lsm_clock_gate u_correction_gate (
     .clk         (clk),
-    .enable      (correction_load | !rst_n),
+    .enable      (correction_load),
     .test_enable (scan_en),
     .gated_clk   (correction_clk)
   );
@@ -185,7 +185,7 @@ module lsm_reg_port (
     if (!rst_n) begin
       correction_count <= '0;
     end else if (write_correction_count) begin
-      correction_count <= '0;
+      correction_count <= {14'd0, &correction_event, ^correction_event};
     end else if (&correction_event) begin
       correction_count <= correction_plus_two;
     end else begin
@@ -196,7 +196,7 @@ module lsm_reg_port (
   // ERROR_INJECT
   lsm_clock_gate u_inject_gate (
     .clk         (clk),
-    .enable      (write_error_inject | !rst_n),
+    .enable      (write_error_inject),
     .test_enable (scan_en),
     .gated_clk   (inject_clk)
   );
@@ -213,6 +213,8 @@ module lsm_reg_port (
     end
   end
 
+  // Unlike the other registers, a write here wins over the grant that takes
+  // the injection in the same cycle, and the arm bit is left as written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;

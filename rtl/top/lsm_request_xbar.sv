@@ -1,7 +1,9 @@
 // Request crossbar with one link register for each bank. A reserved bank gets
 // the checker slot of the pair it was reserved for, otherwise a granted master
 // copy, otherwise nothing. The payload loads only with a copy. The armed error
-// injection rides on the first master copy of a full write granted to its bank.
+// injection rides on the first master copy of a full write granted to its bank,
+// and that grant also copies the two positions into the bank's own position
+// register, which holds them until the next injected grant to the bank.
 
 module lsm_request_xbar (
   input  logic             clk,
@@ -24,6 +26,8 @@ module lsm_request_xbar (
 
   input  logic             inject_armed,
   input  logic [1:0]       inject_bank,
+  input  logic [6:0]       inject_pos0,
+  input  logic [6:0]       inject_pos1,
   output logic             inject_taken,
 
   output logic [3:0]       link_valid,
@@ -34,7 +38,9 @@ module lsm_request_xbar (
   output logic [3:0][63:0] link_wdata,
   output logic [3:0][1:0]  link_verdict,
   output logic [3:0]       link_drop,
-  output logic [3:0]       link_inject
+  output logic [3:0]       link_inject,
+  output logic [3:0][6:0]  link_inject_pos0,
+  output logic [3:0][6:0]  link_inject_pos1
 );
 
   logic [3:0]       master_grant;
@@ -76,7 +82,11 @@ module lsm_request_xbar (
   assign inject_taken = |inject_hit;
 
   // Link control, every cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every link register is reset synchronously, from the partitions' own
+  // reset, or not at all. An asynchronous clear in mid-cycle could reach a
+  // bank input register half done, for example as a refused checker copy
+  // whose verdict already reads 0, while the bank is not yet in reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= '0;
       link_inject <= '0;
@@ -97,33 +107,22 @@ module lsm_request_xbar (
     logic [1:0]  verdict;
     logic        drop;
 
-    // The gate also opens during reset. A two-state simulator sees no falling
-    // reset edge at power-up, and only a clock edge then loads the reset value.
     lsm_clock_gate u_link_gate (
       .clk         (clk),
-      .enable      (load[bank] | !rst_n),
+      .enable      (load[bank]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        copy <= 1'b0;
-        pair <= 1'b0;
-        wen <= '0;
-        row <= '0;
-        wdata <= '0;
-        verdict <= '0;
-        drop <= 1'b0;
-      end else begin
-        copy <= reserved[bank];
-        pair <= reserved[bank] ? reserved_pair[bank] : master_pair[bank];
-        wen <= next_wen[bank];
-        row <= next_row[bank];
-        wdata <= next_wdata[bank];
-        verdict <= next_verdict[bank];
-        drop <= next_drop[bank];
-      end
+    // The payload has no reset, because the bank reads it only with link_valid
+    always_ff @(posedge gated_clk) begin
+      copy <= reserved[bank];
+      pair <= reserved[bank] ? reserved_pair[bank] : master_pair[bank];
+      wen <= next_wen[bank];
+      row <= next_row[bank];
+      wdata <= next_wdata[bank];
+      verdict <= next_verdict[bank];
+      drop <= next_drop[bank];
     end
 
     assign link_copy[bank] = copy;
@@ -133,6 +132,31 @@ module lsm_request_xbar (
     assign link_wdata[bank] = wdata;
     assign link_verdict[bank] = verdict;
     assign link_drop[bank] = drop;
+  end
+
+  // Injection positions
+  // The bank samples them with the checker copy, three cycles after the
+  // grant, so they are held here rather than taken from ERROR_INJECT, which
+  // software may rewrite in between.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_inject
+    logic       gated_clk;
+    logic [6:0] position0;
+    logic [6:0] position1;
+
+    lsm_clock_gate u_inject_gate (
+      .clk         (clk),
+      .enable      (inject_hit[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      position0 <= inject_pos0;
+      position1 <= inject_pos1;
+    end
+
+    assign link_inject_pos0[bank] = position0;
+    assign link_inject_pos1[bank] = position1;
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // and the refusal count. A window opens at a counted refusal of a master copy.
 // The reissue is the first request accepted after the refused response, or
 // the second if one was already waiting then, and the window closes when the
-// reissue is judged.
+// reissue is judged. Outside a window every refusal adds to the count and
+// every equal compare clears it.
 
 module lsm_retry_ctrl (
   input  logic        clk,
@@ -49,8 +50,9 @@ module lsm_retry_ctrl (
   logic                   window_open;
   logic                   member;
   logic                   refused;
-  logic                   reissue_passed;
+  logic                   passed;
   logic [3:0]             count;
+  logic [3:0]             count_base;
   logic [3:0]             count_plus;
   logic [3:0]             limit_floor;
   logic                   at_limit;
@@ -92,13 +94,16 @@ module lsm_retry_ctrl (
   end
 
   // Verdict
-  assign count_plus = (count == 4'd15) ? count : count + 4'd1;
+  // A PAIR_FAULT clear in this cycle is applied before the refusal, so the
+  // verdict is judged on the cleared count.
+  assign count_base = clear_fault ? 4'd0 : count;
+  assign count_plus = (count_base == 4'd15) ? count_base : count_base + 4'd1;
   assign limit_floor = (retry_limit == 4'd0) ? 4'd1 : retry_limit;
   assign at_limit = count_plus >= limit_floor;
   assign member = window_open & !(due & due_reissue);
   assign refused = !member & (lone_master | lone_checker | (compare & !equal));
   assign opening = !member & (lone_master | (compare & !equal));
-  assign reissue_passed = compare & equal & due_reissue;
+  assign passed = !member & compare & equal;
 
   always_comb begin
     if (member) begin
@@ -122,21 +127,17 @@ module lsm_retry_ctrl (
   end
 
   // Refusal count
-  assign count_load = clear_fault | refused | reissue_passed;
+  assign count_load = clear_fault | refused | passed;
 
-  // The gate also opens during reset. A two-state simulator sees no falling
-  // reset edge at power-up, and only a clock edge then loads the reset value.
   lsm_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (count_load | !rst_n),
+    .enable      (count_load),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-    end else if (clear_fault) begin
       count <= '0;
     end else if (refused) begin
       count <= count_plus;
@@ -146,15 +147,14 @@ module lsm_retry_ctrl (
   end
 
   // Fault
+  // A fault in the cycle of a clear stays set
   assign fault_event = refused & at_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_fault <= 1'b0;
-    end else if (clear_fault) begin
-      pair_fault <= 1'b0;
-    end else if (fault_event) begin
-      pair_fault <= 1'b1;
+    end else begin
+      pair_fault <= (pair_fault & !clear_fault) | fault_event;
     end
   end
 

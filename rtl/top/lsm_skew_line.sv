@@ -50,11 +50,9 @@ module lsm_skew_line (
   end
 
   // Second stage
-  // The gate also opens during reset. A two-state simulator sees no falling
-  // reset edge at power-up, and only a clock edge then loads the reset value.
   lsm_clock_gate u_due_gate (
     .clk         (clk),
-    .enable      (stage_valid | !rst_n),
+    .enable      (stage_valid),
     .test_enable (scan_en),
     .gated_clk   (due_clk)
   );

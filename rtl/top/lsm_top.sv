@@ -59,7 +59,11 @@ module lsm_top (
   output logic [7:0]  scan_out
 );
 
+  // The synchronized reset is also the data input of the partition reset flop
+  /* verilator lint_off SYNCASYNCNET */
   logic             rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic             partition_rst_n;
 
   // Master side
   logic [1:0]       master_accepted;
@@ -136,6 +140,8 @@ module lsm_top (
   logic [3:0][1:0]  link_verdict;
   logic [3:0]       link_drop;
   logic [3:0]       link_inject;
+  logic [3:0][6:0]  link_inject_pos0;
+  logic [3:0][6:0]  link_inject_pos1;
   logic [3:0]       bank_rsp_valid;
   logic [3:0]       bank_rsp_copy;
   logic [3:0]       bank_rsp_pair;
@@ -161,6 +167,16 @@ module lsm_top (
     .scan_en    (scan_en),
     .rst_sync_n (rst_sync_n)
   );
+
+  // Partition reset
+  // The partitions and the link registers take their synchronous reset from
+  // this flop, one cycle after the spine, so that the link and the partitions
+  // enter and leave reset on clock edges. A bank input register must never
+  // capture a half-cleared link, such as a refused checker copy whose verdict
+  // already reads 0.
+  always_ff @(posedge clk) begin
+    partition_rst_n <= rst_sync_n;
+  end
 
   // Master ports
   lsm_port_master u_port_master0 (
@@ -391,7 +407,7 @@ module lsm_top (
   // Bank partitions
   lsm_bank u_bank0 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (partition_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[0]),
@@ -404,8 +420,8 @@ module lsm_top (
     .req_verdict (link_verdict[0]),
     .req_drop    (link_drop[0]),
     .req_inject  (link_inject[0]),
-    .inject_pos0 (inject_pos0),
-    .inject_pos1 (inject_pos1),
+    .inject_pos0 (link_inject_pos0[0]),
+    .inject_pos1 (link_inject_pos1[0]),
     .rsp_valid   (bank_rsp_valid[0]),
     .rsp_copy    (bank_rsp_copy[0]),
     .rsp_pair    (bank_rsp_pair[0]),
@@ -415,7 +431,7 @@ module lsm_top (
 
   lsm_bank u_bank1 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (partition_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[1]),
@@ -428,8 +444,8 @@ module lsm_top (
     .req_verdict (link_verdict[1]),
     .req_drop    (link_drop[1]),
     .req_inject  (link_inject[1]),
-    .inject_pos0 (inject_pos0),
-    .inject_pos1 (inject_pos1),
+    .inject_pos0 (link_inject_pos0[1]),
+    .inject_pos1 (link_inject_pos1[1]),
     .rsp_valid   (bank_rsp_valid[1]),
     .rsp_copy    (bank_rsp_copy[1]),
     .rsp_pair    (bank_rsp_pair[1]),
@@ -439,7 +455,7 @@ module lsm_top (
 
   lsm_bank u_bank2 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (partition_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[2]),
@@ -452,8 +468,8 @@ module lsm_top (
     .req_verdict (link_verdict[2]),
     .req_drop    (link_drop[2]),
     .req_inject  (link_inject[2]),
-    .inject_pos0 (inject_pos0),
-    .inject_pos1 (inject_pos1),
+    .inject_pos0 (link_inject_pos0[2]),
+    .inject_pos1 (link_inject_pos1[2]),
     .rsp_valid   (bank_rsp_valid[2]),
     .rsp_copy    (bank_rsp_copy[2]),
     .rsp_pair    (bank_rsp_pair[2]),
@@ -463,7 +479,7 @@ module lsm_top (
 
   lsm_bank u_bank3 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (partition_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[3]),
@@ -476,8 +492,8 @@ module lsm_top (
     .req_verdict (link_verdict[3]),
     .req_drop    (link_drop[3]),
     .req_inject  (link_inject[3]),
-    .inject_pos0 (inject_pos0),
-    .inject_pos1 (inject_pos1),
+    .inject_pos0 (link_inject_pos0[3]),
+    .inject_pos1 (link_inject_pos1[3]),
     .rsp_valid   (bank_rsp_valid[3]),
     .rsp_copy    (bank_rsp_copy[3]),
     .rsp_pair    (bank_rsp_pair[3]),
@@ -509,32 +525,36 @@ module lsm_top (
 
   // Request crossbar
   lsm_request_xbar u_request_xbar (
-    .clk             (clk),
-    .rst_n           (rst_sync_n),
-    .scan_en         (scan_en),
-    .grant           (grant),
-    .reserved        (reserved),
-    .reserved_pair   (reserved_pair),
-    .candidate_row   (candidate_row),
-    .candidate_wdata (candidate_wdata),
-    .candidate_wen   (candidate_wen),
-    .slot_drop       (slot_drop),
-    .slot_row        (slot_row),
-    .slot_wdata      (slot_wdata),
-    .slot_wen        (slot_wen),
-    .slot_verdict    (slot_verdict),
-    .inject_armed    (inject_armed),
-    .inject_bank     (inject_bank),
-    .inject_taken    (inject_taken),
-    .link_valid      (link_valid),
-    .link_copy       (link_copy),
-    .link_pair       (link_pair),
-    .link_wen        (link_wen),
-    .link_row        (link_row),
-    .link_wdata      (link_wdata),
-    .link_verdict    (link_verdict),
-    .link_drop       (link_drop),
-    .link_inject     (link_inject)
+    .clk              (clk),
+    .rst_n            (partition_rst_n),
+    .scan_en          (scan_en),
+    .grant            (grant),
+    .reserved         (reserved),
+    .reserved_pair    (reserved_pair),
+    .candidate_row    (candidate_row),
+    .candidate_wdata  (candidate_wdata),
+    .candidate_wen    (candidate_wen),
+    .slot_drop        (slot_drop),
+    .slot_row         (slot_row),
+    .slot_wdata       (slot_wdata),
+    .slot_wen         (slot_wen),
+    .slot_verdict     (slot_verdict),
+    .inject_armed     (inject_armed),
+    .inject_bank      (inject_bank),
+    .inject_pos0      (inject_pos0),
+    .inject_pos1      (inject_pos1),
+    .inject_taken     (inject_taken),
+    .link_valid       (link_valid),
+    .link_copy        (link_copy),
+    .link_pair        (link_pair),
+    .link_wen         (link_wen),
+    .link_row         (link_row),
+    .link_wdata       (link_wdata),
+    .link_verdict     (link_verdict),
+    .link_drop        (link_drop),
+    .link_inject      (link_inject),
+    .link_inject_pos0 (link_inject_pos0),
+    .link_inject_pos1 (link_inject_pos1)
   );
 
   // Response crossbar
