@@ -195,8 +195,9 @@ retry count of every refusal outside a window) was reviewed again.
        input register captures the copy with its verdict already 0, so a
        refused write lands.
      - serious
-     - A register after the synchronizer drives the partitions' ``rst_n``, so a
-       partition is in reset at the first edge after the assertion.
+     - A register after the synchronizer drives the partitions' ``rst_n`` and
+       resets the link registers synchronously, so the link and the
+       partitions change only at clock edges.
      - bench run ``reset`` (reset asserted between edges in mid-traffic)
    * - T2
      - Software clears ``PAIR_FAULT`` of pair 0 in the cycle in which pair 1
