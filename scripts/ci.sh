@@ -35,6 +35,8 @@ step bank-check make bank-check
 # Two entries of 77 bits and two 2-bit pointers in every copy
 step bank-queue-copies python3 scripts/check_queue_copies.py build/lsm_bank/place/lsm_bank.v --bits 158
 step bank-equivalence make bank-equivalence THREADS="$threads"
+step bank-scan-shift make bank-scan-shift
+step four-state make xcheck
 
 # Constraints of both levels before routing
 step top-synth make top-synth THREADS="$threads"
