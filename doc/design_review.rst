@@ -195,9 +195,9 @@ retry count of every refusal outside a window) was reviewed again.
        input register captures the copy with its verdict already 0, so a
        refused write lands.
      - serious
-     - A register after the synchronizer drives the partitions' ``rst_n`` and
-       resets the link registers synchronously, so the link and the
-       partitions change only at clock edges.
+     - Only the output-port registers are cleared asynchronously; a register
+       after the synchronizer resets all other registers of both levels and
+       the link synchronously (revised by U2).
      - bench run ``reset`` (reset asserted between edges in mid-traffic)
    * - T2
      - Software clears ``PAIR_FAULT`` of pair 0 in the cycle in which pair 1
@@ -246,4 +246,65 @@ retry count of every refusal outside a window) was reviewed again.
        was not stated.
      - minor
      - Stated: one cycle before ``req_ready`` rises.
+     - bench run ``reset``
+
+Review of the floorplan, reset and timing revision
+==================================================
+
+The floorplan with stacked SRAM rows, the reset of the partitions and the
+timing sections were reviewed once more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The 5.7 ns partition budget named no clock reference; counted from the
+       partition's clock pin, a partition output with 2.7 ns of insertion
+       delay misses by 0.55 ns.
+     - serious
+     - Port delays of both levels count from the mean clock arrival at the
+       level's registers, as the constraints already set them.
+     - partition constraints (mean clock arrival); flat timing in four
+       contexts (open)
+   * - U2
+     - With the link registers reset by a register after the synchronizer and
+       the rest of the top cleared asynchronously, a link register can load
+       a half-cleared copy at the first edge while that register still reads
+       1, so the partition is in reset one edge too late and a refused write
+       commits.
+     - serious
+     - All internal registers of both levels and the link take a synchronous
+       internal reset; only the output-port registers are cleared
+       asynchronously, and nothing inside reads them.
+     - bench run ``reset``; four-state run
+   * - U3
+     - The access-stage budget of 7.4 ns is too high for the SRAM enables,
+       and the half-write merge path has no margin.
+     - minor
+     - Budget each SRAM pin class; keep the merge logic near the channel
+       mouth and watch its slack.
+     - partition placement and routing slack (open)
+   * - U4
+     - The plan did not share the IR-drop limit between the levels.
+     - minor
+     - 2% in a partition fed at its TopMetal1 pins, 1% at the top fed at its
+       TopMetal2 pins.
+     - sign-off IR drop at both levels (open)
+   * - U5
+     - The channel height follows from cell area only, and its mouth may not
+       carry the 180 to 255 wires.
+     - minor
+     - The mouth is watched in global routing, and the channel grows if it
+       overflows.
+     - partition global routing (open)
+   * - U6
+     - The release cycle is not exact when ``rst_n`` rises close to an edge.
+     - minor
+     - The exact cycle is stated for a release at least 1 ns before an edge.
      - bench run ``reset``

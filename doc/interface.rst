@@ -438,9 +438,10 @@ Reset
 
 ``rst_n`` is asserted asynchronously and must stay low for at least three clock
 cycles.
-It is released through a two-flop synchronizer, so internal reset ends at the
-second rising edge after ``rst_n`` rises, and ``req_ready`` of both master ports
-rises one cycle later.
+It is released through a two-flop synchronizer.
+When ``rst_n`` rises in cycle m at least 1 ns before its closing edge,
+``req_ready`` of both master ports is first high in cycle m + 4.
+A release closer to an edge can take one cycle more.
 While reset is asserted, no port accepts a request, no response is sent,
 ``reg_ack`` stays low and ``pair_fault`` is low.
 

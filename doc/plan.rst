@@ -189,26 +189,33 @@ The check-bit SRAM holds the low half's bits in ``[6:0]`` and the high half's in
 ``[13:7]``; ``[15:14]`` are never written (bit mask low) and never read.
 Row bit 9 selects the SRAM pair, and only that pair is enabled.
 
-Reset in the partition
-----------------------
+Reset
+-----
 
-Every register of the partition is reset synchronously from its ``rst_n`` pin.
-That pin is driven at the top by a register after the reset synchronizer, so
-the partition's reset is asserted and released on clock edges, one cycle after
-the top's registers.
-The link registers of the request crossbar take the same synchronous reset
-(their payload has none), so the link too changes only at clock edges.
-The SRAM controls therefore change only at clock edges, and an access that is
-under way when reset is asserted completes whole.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer at the top.
+Only the registers that drive the block's output ports are cleared
+asynchronously by the synchronizer's output, so that no port accepts a request
+or sends a response from the moment reset is asserted.
+No logic inside the block reads these output registers.
 
-Note that no register that drives the link may take the top's asynchronously
-asserted reset.
-Such a register would clear in the middle of a cycle, and at the next edge a
-bank input register, whose own reset comes a cycle later, could capture a
-half-cleared copy, for example a refused checker copy whose verdict already
-reads 0.
-With synchronous link registers the bank captures at that edge the copy that
-was on the link before the reset, whole, and a cycle later both are in reset.
+One register after the synchronizer gives the internal reset, and every other
+register of the top, the link registers and every register of the partitions
+take it as a synchronous reset.
+The partitions get it on their ``rst_n`` pins, and it is a timed net.
+So all internal state, the link and the SRAM controls change only at clock
+edges, and an SRAM access that is under way when reset is asserted completes
+whole.
+
+Note that no register whose output reaches the link may be cleared in the
+middle of a cycle.
+If it were, then at the next edge a link register could load a half-cleared
+copy, for example a refused checker copy whose verdict already reads 0, and
+whether the partition was in reset one edge later would depend on which of two
+asynchronous paths was faster.
+With a synchronous internal reset the top, the link and the partitions all
+enter reset at the same edge, and the copy that the partition captured one
+edge earlier is whole.
 
 Top level
 =========
@@ -256,9 +263,16 @@ misses hold by up to 1.03 ns on every input pin.
 We clock the SRAMs about 1.0 ns ahead of the partition's flops.
 The read path can afford this, because the read data leaves the SRAM 6.4 to
 6.7 ns after its clock and the capture flops have the rest of the cycle.
-The cost is on the SRAM inputs, whose setup slack drops by the same 1.0 ns, so
-the access-stage logic (vote, bank compare, merge and encode) must meet about
-7.4 ns from the input register to the SRAM pins.
+The cost is on the SRAM inputs, whose setup slack drops by the same 1.0 ns.
+The SRAM pins differ in their setup at the slow corner: the data, mask and
+address pins have a small negative setup, while ``A_MEN`` and ``A_WEN`` need up
+to about 0.5 ns.
+So the access-stage logic has about 7.0 ns to the data and mask pins and about
+6.0 ns to the enables, after clock-to-output, derate and uncertainty.
+The longest of these paths is the half-write merge: capture flop, syndrome,
+correction, merge, encode and injection into ``A_DIN`` and ``A_BM``.
+Its logic must therefore sit near the channel mouth, and its slack is watched
+at every placement.
 
 Boundary budget
 ---------------
@@ -272,6 +286,11 @@ tree: with about 4 ns of insertion delay on each side, late and early derate
 differ by 0.05 x 4 + 0.05 x 4, which is 0.40 ns.
 In the partition's constraints the budget is 8.70 - 3.0 = 5.7 ns of input and
 output delay, which one budget file gives to all four instances.
+Every port delay of either level counts from the mean clock arrival at that
+level's registers, not from its clock pin, so the partition's own insertion
+delay is not charged to its 3.0 ns.
+For example, a partition output must leave its register and reach its pin
+within 3.0 ns less uncertainty after the partition's flops are clocked.
 The top sees the partition through its timing views.
 The budgets are set once more from flat timing of the routed design, and the
 budget file keeps both sets and the flat slacks that moved them.
@@ -407,6 +426,13 @@ decoder cells beside the output register in the band.
 A placement region that held the decoders in the channel overflowed its
 routing, so none is used.
 
+The channel is sized from cell area, and its mouth must also carry the wires.
+SRAMs block Metal1 to Metal4 and the grid takes Metal5 over them, so every wire
+between the band and the channel passes the mouth on Metal3 and Metal5.
+About 180 to 255 nets (write data, bit mask, address, enables, read data,
+clock and scan) meet about 230 free tracks there, so the mouth is the place to
+watch in global routing, and the channel grows if it overflows.
+
 Partition pins and grid
 -----------------------
 
@@ -422,6 +448,10 @@ Metal1 rails join TopMetal1 straps (2.2 um, VDD and VSS every 37.8 um), which
 are the partition's supply pins.
 Over each SRAM, Metal5 straps (2.0 um, every 10 um) cross the SRAM's Metal4
 supply pins and join the TopMetal1 straps, so Metal5 stays free over the cells.
+The static IR drop limit of 3% a rail is split into 2% inside a partition, fed
+at its TopMetal1 pins, and 1% at the top, fed at its TopMetal2 pins with the
+partitions as loads on their TopMetal1 pins.
+The two drops add, so together they stay within 3%.
 
 Die and spine
 -------------
@@ -498,8 +528,9 @@ Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer at the top, whose output is held released while ``scan_en`` is
 high.
-One more register after the synchronizer drives the partitions' ``rst_n`` pins,
-so a partition enters and leaves reset one cycle after the top's registers.
+The output-port registers take the synchronizer's output as an asynchronous
+clear, and one more register after it gives the synchronous internal reset of
+the top and the partitions (see Reset, above).
 Every flop is a scan flop.
 Every register with a load enable is clocked through the clock gate wrapper,
 whose test enable is ``scan_en``.
