@@ -339,6 +339,11 @@ practice this is the reissue.
 The count and the counters saturate.
 The count, ``pair_fault``, the fault counter and ``LAST_MISMATCH`` change at the
 end of the refusal cycle, so ``pair_fault`` is high from the next cycle on.
+The window closes in the refusal cycle of the reissue, and an event of the pair
+in a later cycle sees the window as the reissue left it.
+When both pairs count a refusal in one cycle, ``LAST_MISMATCH`` keeps pair 1.
+A ``PAIR_FAULT`` write in a pair's refusal cycle clears its count first, and
+the refusal then counts from 0.
 
 With the reset limit of 3, a request whose every attempt mismatches is answered
 2, 2 and then 3: the original and the first reissue are refused, and the second
@@ -397,7 +402,8 @@ Addresses not in the table read as zero and ignore writes.
    * - 0x10
      - ``CORRECTION_COUNT``
      - read, write clears
-     - ``[15:0]`` master responses with status 1, saturating
+     - ``[15:0]`` master responses with status 1, saturating; it increments
+       at the end of the cycle before such a response is on the port
    * - 0x14
      - ``ERROR_INJECT``
      - read/write

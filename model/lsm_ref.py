@@ -12,6 +12,8 @@ LAST_MISMATCH_ADDR = 0x0C
 CORRECTION_COUNT_ADDR = 0x10
 ERROR_INJECT_ADDR = 0x14
 INJECT_RESET = (127 << 9) | (127 << 2)
+# req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
+RELEASE_CYCLES = 4
 
 LOW_MASK = ((1 << 32) - 1) | (0x7F << 64)
 HIGH_MASK = (((1 << 32) - 1) << 32) | (0x7F << 71)
@@ -113,10 +115,15 @@ class Model:
         self.window = [None, None]
         self.fault = [0, 0]
         self.retry_limit = 3
+        self.limit_now = 3
         self.fault_count = [0, 0]
         self.last_mismatch = 0
+        self.last_mismatch_cycle = None
+        self.last_mismatch_open = False
         self.correction_count = 0
         self.inject = INJECT_RESET
+        self.inject_now = INJECT_RESET
+        self.inject_written = False
         self.pending_writes = []
 
     # registers
@@ -129,6 +136,8 @@ class Model:
         if addr == FAULT_COUNT_ADDR:
             return self.fault_count[0] | (self.fault_count[1] << 16)
         if addr == LAST_MISMATCH_ADDR:
+            if self.last_mismatch_open:
+                raise CaseError("LAST_MISMATCH read after counted refusals of both pairs in one cycle")
             return self.last_mismatch
         if addr == CORRECTION_COUNT_ADDR:
             return self.correction_count
@@ -153,32 +162,58 @@ class Model:
 
     # retry controller
 
-    def counted_refusal(self, pair, addr):
+    def counted_refusal(self, t, pair, addr):
         self.count[pair] = min(self.count[pair] + 1, 15)
+        # Both pairs can count in one cycle, and which address is kept then is
+        # not specified, so a case must not read the register after it.
+        self.last_mismatch_open = self.last_mismatch_cycle == t
+        self.last_mismatch_cycle = t
         self.last_mismatch = (1 << 31) | (pair << 12) | addr
-        if self.count[pair] >= max(self.retry_limit, 1):
+        if self.count[pair] >= max(self.limit_now, 1):
             self.fault[pair] = 1
             self.fault_count[pair] = min(self.fault_count[pair] + 1, 0xFFFF)
             return 3
         return 2
 
+    def in_window(self, window, request, extra_used):
+        """Membership of a master request and whether it takes the waiting slot."""
+        if request.accept <= window.refused.grant + 6:
+            return True, extra_used
+        if window.extra_waiting and not extra_used:
+            return True, True
+        return False, extra_used
+
     def classify(self, pair, request):
         window = self.window[pair]
         if window is None:
             return
-        refused_response = window.refused.grant + 6
-        if request.accept <= refused_response:
-            request.member = True
-        elif window.extra_waiting and not window.extra_used:
-            window.extra_used = True
-            request.member = True
-        else:
+        request.member, window.extra_used = self.in_window(window, request, window.extra_used)
+        if not request.member:
             request.reissue = True
             self.window[pair] = None
 
+    def window_closing(self, t, pair):
+        """True when a master request accepted in cycle t - 1 or t is the reissue."""
+        window = self.window[pair]
+        extra_used = window.extra_used
+        for cycle in (t - 1, t):
+            request = self.master_accepted[pair].get(cycle)
+            if request is None:
+                continue
+            member, extra_used = self.in_window(window, request, extra_used)
+            if not member:
+                return True
+        return False
+
     def compare(self, t, pair, master, checker):
         if master is None:
-            status = self.counted_refusal(pair, checker[0])
+            if self.window[pair] is not None:
+                if self.window_closing(t, pair):
+                    raise CaseError("cycle %d: lone checker copy next to the reissue that closes a window" % t)
+                self.note(t, "lone checker p%d in a window" % pair)
+                self.schedule(t + 6, "c%d" % pair, 2, 0)
+                return
+            status = self.counted_refusal(t, pair, checker[0])
             self.schedule(t + 6, "c%d" % pair, status, 0)
             return
         self.classify(pair, master)
@@ -190,10 +225,9 @@ class Model:
             master.verdict = 2
         elif equal:
             master.verdict = 0
-            if master.reissue:
-                self.count[pair] = 0
+            self.count[pair] = 0
         else:
-            master.verdict = self.counted_refusal(pair, master.addr)
+            master.verdict = self.counted_refusal(t, pair, master.addr)
             self.window[pair] = Window(master)
 
     # arbiter
@@ -224,13 +258,16 @@ class Model:
         self.note(t, "grant p%d addr %03x wen %d (accepted %d)" % (request.pair, request.addr, request.wen, request.accept))
         self.grants.setdefault(t, []).append(request)
         self.commits.setdefault(t + 2, []).append(request)
-        if request.wen == 3 and (self.inject >> 16) & 1 and (self.inject & 3) == request.bank:
-            positions = ((self.inject >> 2) & 0x7F, (self.inject >> 9) & 0x7F)
+        inject = self.inject_now
+        if request.wen == 3 and (inject >> 16) & 1 and (inject & 3) == request.bank:
+            positions = ((inject >> 2) & 0x7F, (inject >> 9) & 0x7F)
             flips = 0
             for position in positions:
                 flips ^= 1 << position
             request.inject_flips = flips & STORED_MASK
-            self.inject &= ~(1 << 16)
+            self.inject_now &= ~(1 << 16)
+            if not self.inject_written:
+                self.inject &= ~(1 << 16)
         word = self.memory.get(request.addr)
         if request.wen != 3 and word is not None:
             request.snapshot = Word(word.data, word.flips)
@@ -287,26 +324,34 @@ class Model:
     def step(self, t, pins, reset_low):
         """Applies the pins of cycle t and returns the outputs of cycle t + 1."""
         if reset_low:
-            if self.high_edges >= 3:
+            if self.high_edges >= RELEASE_CYCLES:
                 self.check_reset_in_flight(t)
             self.high_edges = 0
         else:
-            self.high_edges = min(self.high_edges + 1, 3)
-        if self.high_edges < 3:
+            self.high_edges = min(self.high_edges + 1, RELEASE_CYCLES)
+        if self.high_edges < RELEASE_CYCLES:
             self.reset_state()
             return self.idle_outputs()
         if self.first_ready is None:
+            # the register port takes requests from the cycle before req_ready rises
             self.first_ready = t + 1
             self.ready = [True, True]
+            self.reg_pending = pins["reg"]
             return self.outputs(t)
 
-        # register port
-        read_request = self.reg_pending
+        # A register read returns the state from before this cycle, and a
+        # write is applied ahead of the hardware updates of this cycle.
+        carried = self.reg_pending
         self.reg_pending = pins["reg"]
-        if read_request is not None and not read_request[0]:
-            self.reg_acks[t + 1] = self.register_value(read_request[1])
-        elif read_request is not None:
+        self.limit_now = self.retry_limit
+        self.inject_now = self.inject
+        self.inject_written = False
+        if carried is not None and not carried[0]:
+            self.reg_acks[t + 1] = self.register_value(carried[1])
+        elif carried is not None:
             self.reg_acks[t + 1] = 0
+            self.register_write(carried[1], carried[2])
+            self.inject_written = carried[1] == ERROR_INJECT_ADDR
 
         # status 1 master responses on the ports now
         for port, (status, _) in self.emitted.items():
@@ -352,20 +397,18 @@ class Model:
         for request in self.commits.pop(t, []):
             self.commit(t, request)
 
-        # register write, which wins over the hardware updates above
-        if read_request is not None and read_request[0]:
-            self.register_write(read_request[1], read_request[2])
-
         for pair in (0, 1):
             self.ready[pair] = self.waiting[pair] is None
         self.pending_writes = [(c, r) for c, r in self.pending_writes if c >= t - 4]
         return self.outputs(t)
 
     def check_reset_in_flight(self, t):
+        # A refused write, or one not yet compared, never lands. One whose
+        # copies compared equal may or may not land when reset cuts it short.
         if any(c >= t - 4 for c, _ in self.pending_writes):
             raise CaseError("cycle %d: reset while a write may be landing" % t)
         for requests in self.commits.values():
-            if any(r.is_write for r in requests):
+            if any(r.is_write and r.verdict == 0 for r in requests):
                 raise CaseError("cycle %d: reset while a write is in flight" % t)
 
     def idle_outputs(self):
@@ -451,9 +494,9 @@ def run(case, trace=None):
     queues = [list(q) for q in case.master_queue]
     holding = [None, None]
     presented = [{}, {}]
-    # The initial reset is released in cycle -3, so cycle 0 is the first
+    # The initial reset is released in cycle -4, so cycle 0 is the first
     # cycle with req_ready high.
-    intervals = [(None, -3)]
+    intervals = [(None, -RELEASE_CYCLES)]
     for cycle, length in case.resets.items():
         # rst_n falls late in the cycle and rises mid-cycle, so four edges
         # give the three cycles that reset needs.

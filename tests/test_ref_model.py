@@ -96,3 +96,83 @@ def test_read_before_write_is_rejected(tmp_path):
     text = "0 m0 000 0 0000000000000000\nend 20\n"
     with pytest.raises(lsm_ref.CaseError):
         lsm_ref.run(lsm_ref.Case(write_case(tmp_path, text)))
+
+
+def registers(name):
+    return [(cycle, int(rest[0], 16)) for cycle, port, rest in responses(name) if port == "reg"]
+
+
+def test_equal_compare_clears_lone_checker_count():
+    master = port_stream("lone_checker_count", "m0")
+    # the mismatch after the equal compare is answered 2; the one right
+    # after the second lone copy reaches the limit of 2
+    assert [status for _, status, _ in master] == [0, 2, 0, 0, 3, 0]
+    faults = [(cycle, rest) for cycle, port, rest in responses("lone_checker_count") if port == "fault"]
+    assert faults == [(37, ["1"])]
+
+
+def test_lone_checker_in_window():
+    checker = port_stream("lone_checker_in_window", "c0")
+    assert (10, 2, 0) in checker and (16, 2, 0) in checker
+    master = port_stream("lone_checker_in_window", "m0")
+    assert [status for _, status, _ in master] == [2, 2, 0, 0]
+    # LAST_MISMATCH keeps A's address until the lone copy after the window
+    assert registers("lone_checker_in_window") == [(28, 0x80000021), (29, 0), (30, 0), (40, 0x80000036)]
+
+
+def test_write_before_hardware_update():
+    stream = responses("clear_and_set")
+    faults = [(cycle, rest[0]) for cycle, port, rest in stream if port == "fault"]
+    assert faults == [(7, "1"), (23, "2")]
+    values = dict(registers("clear_and_set"))
+    assert values[36] == 0x00010000
+    assert values[45] == 2
+    assert values[52] == 0x00020000
+
+
+def test_injection_positions_and_arm_delay():
+    master = port_stream("inject_positions_after_grant", "m0") + port_stream("inject_positions_after_grant", "m1")
+    reads = {(status, data) for _, status, data in master if data}
+    assert (1, 0x14B4896C3F1F1CD9) in reads
+    assert (3, 0x8023456789ABCDEF) in reads
+    assert (0, 0x8888888888888888) in reads
+    assert (1, 0xCCCCCCCCCCCCCCCC) in reads
+    values = dict(registers("inject_positions_after_grant"))
+    assert values[8] == 0x000170FD
+    assert values[47] == 0x0001FE1C
+
+
+def test_refused_write_cut_by_reset():
+    assert port_stream("reset_refused_write", "m0")[-1] == (28, 0, 0x0000000011111111)
+    assert port_stream("reset_refused_write", "m1")[-1] == (28, 0, 0x0000000022222222)
+    # rst_n rises in cycle 18: the request in cycle 20 is ignored, the one in
+    # cycle 21 is taken, and req_ready rises in cycle 22
+    assert registers("reset_refused_write") == [(23, 0x0000FFFC), (32, 0)]
+
+
+def test_window_of_status_three_closes(tmp_path):
+    # limit 1: A is answered 3, B waits in the window, and C after the window
+    # is counted as the reissue, so its mismatch is answered 3 again
+    text = """
+0 reg wr 00 00000001
+4 m0 000 3 0000000000000001 wdata 0000000000000002
+5 m0 001 3 0000000000000003
+12 m0 002 3 0000000000000004 wdata 0000000000000005
+end 30
+"""
+    stream = lsm_ref.run(lsm_ref.Case(write_case(tmp_path, text)))
+    master = [int(line.split()[2]) for line in stream if line.split()[1] == "m0"]
+    assert master == [3, 2, 3]
+
+
+def test_lone_checker_next_to_reissue_is_rejected(tmp_path):
+    # the reissue of A is accepted in cycle 7, and a lone checker copy in
+    # cycle 8 is neither clearly in the window nor after it
+    text = """
+0 m0 000 3 0000000000000001 wdata 0000000000000002
+7 m0 000 3 0000000000000001
+8 c0 010 0 0000000000000000
+end 30
+"""
+    with pytest.raises(lsm_ref.CaseError):
+        lsm_ref.run(lsm_ref.Case(write_case(tmp_path, text)))
