@@ -1,10 +1,11 @@
-// Reset synchronizer: asynchronous assertion, release after two edges
+// Reset synchronizer with the port clear and, one edge later, the internal reset
 
 module lsm_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic core_rst_n
 );
 
   logic clear_n;
@@ -26,5 +27,14 @@ module lsm_reset_sync (
   end
 
   assign rst_sync_n = stage2 | scan_en;
+
+  // Internal reset
+  // rst_sync_n falls asynchronously when reset is asserted, so this flop can
+  // go metastable at the edge that samples the fall. Every load takes it as a
+  // synchronous reset at the following edge, which leaves a full cycle to
+  // resolve.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_sync_n;
+  end
 
 endmodule

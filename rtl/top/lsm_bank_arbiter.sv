@@ -29,7 +29,7 @@ module lsm_bank_arbiter (
   // Cycle parity
   // It resets to odd, which makes the first cycle with ready high after reset
   // an even one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       odd_cycle <= 1'b1;
     end else begin
@@ -60,7 +60,7 @@ module lsm_bank_arbiter (
   end
 
   // Reservations and write spacing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= '0;
       last_pair <= '0;
@@ -77,10 +77,8 @@ module lsm_bank_arbiter (
   end
 
   // Checks
-  /* verilator lint_off SYNCASYNCNET */
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     one_grant : assert property (@(posedge clk) disable iff (!rst_n) !(grant[0][bank] & grant[1][bank]));
   end
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

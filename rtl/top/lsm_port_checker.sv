@@ -2,11 +2,14 @@
 // register. Ready is the master's ready two cycles late. A checker copy whose
 // master was granted on acceptance goes straight to its reserved slot. Any
 // other copy, or the drop marker of a lone master, waits here with its verdict
-// until the slot two cycles after the master grant.
+// until the slot two cycles after the master grant. As at the master port,
+// the acceptance uses an internal copy of ready, because the port registers
+// are cleared by port_rst_n and read by nothing inside.
 
 module lsm_port_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        req_valid,
@@ -44,6 +47,7 @@ module lsm_port_checker (
 );
 
   logic        master_ready_delayed;
+  logic        ready;
   logic        direct_grant;
   logic        buffered_grant;
   logic        direct_delayed;
@@ -60,23 +64,33 @@ module lsm_port_checker (
   logic        held_opening;
 
   // Ready and acceptance
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       master_ready_delayed <= 1'b0;
-      req_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       master_ready_delayed <= master_ready;
+      ready <= master_ready_delayed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      req_ready <= 1'b0;
+    end else if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= master_ready_delayed;
     end
   end
 
-  assign accepted = req_valid & req_ready;
+  assign accepted = req_valid & ready;
 
   // Master grants, two cycles back
   assign direct_grant = master_granted & !master_buffer_full;
   assign buffered_grant = master_granted & master_buffer_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       direct_delayed <= 1'b0;
       buffered_delayed <= 1'b0;
@@ -100,22 +114,14 @@ module lsm_port_checker (
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_drop <= 1'b0;
-      held_row <= '0;
-      held_wdata <= '0;
-      held_wen <= '0;
-      held_verdict <= '0;
-      held_opening <= 1'b0;
-    end else begin
-      held_drop <= !accepted;
-      held_row <= req_row;
-      held_wdata <= req_wdata;
-      held_wen <= req_wen;
-      held_verdict <= verdict;
-      held_opening <= opening;
-    end
+  // No reset, because the slot reads the entry only in a buffered slot
+  always_ff @(posedge held_clk) begin
+    held_drop <= !accepted;
+    held_row <= req_row;
+    held_wdata <= req_wdata;
+    held_wen <= req_wen;
+    held_verdict <= verdict;
+    held_opening <= opening;
   end
 
   // Checker slot
@@ -128,8 +134,8 @@ module lsm_port_checker (
   assign slot_opening = direct_slot ? opening : held_opening;
 
   // Response register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       rsp_valid <= 1'b0;
       rsp_status <= '0;
       rsp_rdata <= '0;
@@ -141,10 +147,8 @@ module lsm_port_checker (
   end
 
   // Checks
-  /* verilator lint_off SYNCASYNCNET */
-  ready_follows_master : assert property (@(posedge clk) disable iff (!rst_n) req_ready == $past(master_ready, 2));
+  ready_follows_master : assert property (@(posedge clk) disable iff (!rst_n) ready == $past(master_ready, 2));
   lone_slot_free : assert property (@(posedge clk) disable iff (!rst_n) !(bank_rsp_valid & lone_rsp_valid));
   slot_has_copy : assert property (@(posedge clk) disable iff (!rst_n) !direct_slot | due);
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

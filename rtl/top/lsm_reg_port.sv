@@ -7,6 +7,7 @@
 module lsm_reg_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             reg_req,
@@ -17,7 +18,7 @@ module lsm_reg_port (
   output logic [31:0]      reg_rdata,
 
   output logic [3:0]       retry_limit,
-  input  logic [1:0]       pair_fault,
+  input  logic [1:0]       fault,
   output logic [1:0]       clear_fault,
   input  logic [1:0]       fault_event,
   input  logic [1:0]       refusal_event,
@@ -64,7 +65,7 @@ module lsm_reg_port (
   logic [31:0]     read_data;
 
   // Request registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
     end else begin
@@ -79,16 +80,11 @@ module lsm_reg_port (
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
-    end else begin
-      request_write <= reg_we;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+  // No reset, because the request is read only with request_valid
+  always_ff @(posedge request_clk) begin
+    request_write <= reg_we;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
   end
 
   // Write decode
@@ -99,15 +95,18 @@ module lsm_reg_port (
   assign write_correction_count = write & (request_addr == ADDR_CORRECTION_COUNT);
   assign write_error_inject = write & (request_addr == ADDR_ERROR_INJECT);
 
+  // The gates of the registers below also open in reset, because their reset
+  // values load through the gated clock.
+
   // RETRY_LIMIT
   lsm_clock_gate u_retry_limit_gate (
     .clk         (clk),
-    .enable      (write_retry_limit),
+    .enable      (write_retry_limit | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (retry_limit_clk)
   );
 
-  always_ff @(posedge retry_limit_clk or negedge rst_n) begin
+  always_ff @(posedge retry_limit_clk) begin
     if (!rst_n) begin
       retry_limit <= 4'd3;
     end else begin
@@ -121,7 +120,7 @@ module lsm_reg_port (
     logic        gated_clk;
     logic [15:0] count;
 
-    assign load = write_fault_count | fault_event[pair];
+    assign load = write_fault_count | fault_event[pair] | !rst_n;
 
     lsm_clock_gate u_fault_count_gate (
       .clk         (clk),
@@ -131,7 +130,7 @@ module lsm_reg_port (
     );
 
     // A clear and a fault in one cycle leave 1
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         count <= '0;
       end else if (write_fault_count) begin
@@ -146,7 +145,7 @@ module lsm_reg_port (
 
   // LAST_MISMATCH
   // When both pairs count a refusal in one cycle, pair 1 is recorded.
-  assign mismatch_load = |refusal_event;
+  assign mismatch_load = (|refusal_event) | !rst_n;
 
   lsm_clock_gate u_mismatch_gate (
     .clk         (clk),
@@ -155,7 +154,7 @@ module lsm_reg_port (
     .gated_clk   (mismatch_clk)
   );
 
-  always_ff @(posedge mismatch_clk or negedge rst_n) begin
+  always_ff @(posedge mismatch_clk) begin
     if (!rst_n) begin
       mismatch_valid <= 1'b0;
       mismatch_pair <= 1'b0;
@@ -170,7 +169,7 @@ module lsm_reg_port (
   // CORRECTION_COUNT
   // Both sums are formed from the register alone, because the events come
   // late in the cycle from the response crossbar.
-  assign correction_load = write_correction_count | (|correction_event);
+  assign correction_load = write_correction_count | (|correction_event) | !rst_n;
   assign correction_plus_one = (correction_count == 16'hFFFF) ? correction_count : correction_count + 16'd1;
   assign correction_plus_two = (correction_count >= 16'hFFFE) ? 16'hFFFF : correction_count + 16'd2;
 
@@ -181,7 +180,7 @@ module lsm_reg_port (
     .gated_clk   (correction_clk)
   );
 
-  always_ff @(posedge correction_clk or negedge rst_n) begin
+  always_ff @(posedge correction_clk) begin
     if (!rst_n) begin
       correction_count <= '0;
     end else if (write_correction_count) begin
@@ -196,12 +195,12 @@ module lsm_reg_port (
   // ERROR_INJECT
   lsm_clock_gate u_inject_gate (
     .clk         (clk),
-    .enable      (write_error_inject),
+    .enable      (write_error_inject | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (inject_clk)
   );
 
-  always_ff @(posedge inject_clk or negedge rst_n) begin
+  always_ff @(posedge inject_clk) begin
     if (!rst_n) begin
       inject_bank <= '0;
       inject_pos0 <= 7'd127;
@@ -215,7 +214,7 @@ module lsm_reg_port (
 
   // Unlike the other registers, a write here wins over the grant that takes
   // the injection in the same cycle, and the arm bit is left as written.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;
     end else if (write_error_inject) begin
@@ -229,7 +228,7 @@ module lsm_reg_port (
   always_comb begin
     case (request_addr)
       ADDR_RETRY_LIMIT: read_data = {28'd0, retry_limit};
-      ADDR_PAIR_FAULT: read_data = {30'd0, pair_fault};
+      ADDR_PAIR_FAULT: read_data = {30'd0, fault};
       ADDR_FAULT_COUNT: read_data = {fault_count[1], fault_count[0]};
       ADDR_LAST_MISMATCH: read_data = {mismatch_valid, 18'd0, mismatch_pair, mismatch_addr};
       ADDR_CORRECTION_COUNT: read_data = {16'd0, correction_count};
@@ -239,8 +238,8 @@ module lsm_reg_port (
   end
 
   // Acknowledge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin

@@ -82,10 +82,9 @@ module lsm_request_xbar (
   assign inject_taken = |inject_hit;
 
   // Link control, every cycle
-  // Every link register is reset synchronously, from the partitions' own
-  // reset, or not at all. An asynchronous clear in mid-cycle could reach a
-  // bank input register half done, for example as a refused checker copy
-  // whose verdict already reads 0, while the bank is not yet in reset.
+  // Every link register is reset synchronously or not at all. A clear in
+  // mid-cycle could reach a bank input register half done, for example as a
+  // refused checker copy whose verdict already reads 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= '0;

@@ -50,11 +50,9 @@ module lsm_response_xbar (
   end
 
   // Checks
-  /* verilator lint_off SYNCASYNCNET */
   for (genvar pair = 0; pair < 2; pair++) begin : g_check
     one_master_response : assert property (@(posedge clk) disable iff (!rst_n) $countones(master_match[pair]) <= 1);
     one_checker_response : assert property (@(posedge clk) disable iff (!rst_n) $countones(checker_match[pair]) <= 1);
   end
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

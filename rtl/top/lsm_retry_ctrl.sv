@@ -4,11 +4,14 @@
 // The reissue is the first request accepted after the refused response, or
 // the second if one was already waiting then, and the window closes when the
 // reissue is judged. Outside a window every refusal adds to the count and
-// every equal compare clears it.
+// every equal compare clears it. The fault bit has an internal copy for the
+// register port, because the pair_fault register is cleared by port_rst_n and
+// read by nothing inside.
 
 module lsm_retry_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        master_valid,
@@ -31,6 +34,7 @@ module lsm_retry_ctrl (
 
   input  logic [3:0]  retry_limit,
   input  logic        clear_fault,
+  output logic        fault,
   output logic        pair_fault,
   output logic        fault_event,
   output logic        refusal_event,
@@ -58,13 +62,14 @@ module lsm_retry_ctrl (
   logic                   at_limit;
   logic                   count_load;
   logic                   count_clk;
+  logic                   fault_next;
   logic [LONE_DELAY-1:0]  lone_valid_line;
   logic [1:0]             lone_status_line [LONE_DELAY];
 
   // Window-opening response token
   // The token marks the cycle in which the refused master response is on the
   // port, four cycles after its checker slot left for the bank.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_line <= '0;
     end else begin
@@ -77,7 +82,7 @@ module lsm_retry_ctrl (
   // Reissue tag
   assign master_reissue = !token & !stale & armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale <= 1'b0;
       armed <= 1'b0;
@@ -116,7 +121,7 @@ module lsm_retry_ctrl (
   end
 
   // Window
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_open <= 1'b0;
     end else if (opening) begin
@@ -127,7 +132,8 @@ module lsm_retry_ctrl (
   end
 
   // Refusal count
-  assign count_load = clear_fault | refused | passed;
+  // The gate opens in reset, because the reset loads through it
+  assign count_load = clear_fault | refused | passed | !rst_n;
 
   lsm_clock_gate u_count_gate (
     .clk         (clk),
@@ -136,7 +142,7 @@ module lsm_retry_ctrl (
     .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (refused) begin
@@ -149,12 +155,23 @@ module lsm_retry_ctrl (
   // Fault
   // A fault in the cycle of a clear stays set
   assign fault_event = refused & at_limit;
+  assign fault_next = (fault & !clear_fault) | fault_event;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fault <= 1'b0;
+    end else begin
+      fault <= fault_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      pair_fault <= 1'b0;
+    end else if (!rst_n) begin
       pair_fault <= 1'b0;
     end else begin
-      pair_fault <= (pair_fault & !clear_fault) | fault_event;
+      pair_fault <= fault_next;
     end
   end
 
@@ -165,7 +182,7 @@ module lsm_retry_ctrl (
   // Lone checker response
   // The answer takes the checker port six cycles after the event, in the slot
   // that the missing master copy leaves free.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       lone_valid_line <= '0;
       for (int stage = 0; stage < LONE_DELAY; stage++) begin

@@ -35,7 +35,7 @@ module lsm_skew_line (
   logic [1:0]  due_wen;
 
   // Valid and tag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_reissue <= 1'b0;
@@ -57,16 +57,11 @@ module lsm_skew_line (
     .gated_clk   (due_clk)
   );
 
-  always_ff @(posedge due_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      due_addr <= '0;
-      due_wdata <= '0;
-      due_wen <= '0;
-    end else begin
-      due_addr <= buffer_addr;
-      due_wdata <= buffer_wdata;
-      due_wen <= buffer_wen;
-    end
+  // No reset, because the compare is read only with due
+  always_ff @(posedge due_clk) begin
+    due_addr <= buffer_addr;
+    due_wdata <= buffer_wdata;
+    due_wen <= buffer_wen;
   end
 
   // Compare of all 78 bits

@@ -59,13 +59,14 @@ module lsm_top (
   output logic [7:0]  scan_out
 );
 
-  // The synchronized reset is also the data input of the partition reset flop
+  // The synchronized reset is also the data input of the internal reset flop
   /* verilator lint_off SYNCASYNCNET */
   logic             rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic             partition_rst_n;
+  logic             core_rst_n;
 
   // Master side
+  logic [1:0]       master_ready;
   logic [1:0]       master_accepted;
   logic [1:0]       buffer_full;
   logic [1:0][11:0] buffer_addr;
@@ -96,6 +97,7 @@ module lsm_top (
   logic [1:0]       lone_checker;
   logic [1:0][1:0]  verdict;
   logic [1:0]       opening;
+  logic [1:0]       fault;
   logic [1:0]       fault_event;
   logic [1:0]       refusal_event;
   logic [1:0][11:0] refusal_addr;
@@ -160,28 +162,24 @@ module lsm_top (
   assign scan_out = 8'd0;
   assign scan_in_unused = scan_in;
 
-  // Reset synchronizer
+  // Reset
+  // rst_sync_n clears only the registers that drive output ports, so that the
+  // ports go quiet as soon as rst_n is asserted. Every other register of the
+  // top and the partitions takes core_rst_n as a synchronous reset, so that
+  // the link and the SRAM controls change only at clock edges.
   lsm_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .core_rst_n (core_rst_n)
   );
-
-  // Partition reset
-  // The partitions and the link registers take their synchronous reset from
-  // this flop, one cycle after the spine, so that the link and the partitions
-  // enter and leave reset on clock edges. A bank input register must never
-  // capture a half-cleared link, such as a refused checker copy whose verdict
-  // already reads 0.
-  always_ff @(posedge clk) begin
-    partition_rst_n <= rst_sync_n;
-  end
 
   // Master ports
   lsm_port_master u_port_master0 (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (rst_sync_n),
     .scan_en         (scan_en),
     .req_valid       (p0m_req_valid),
     .req_ready       (p0m_req_ready),
@@ -191,6 +189,7 @@ module lsm_top (
     .rsp_valid       (p0m_rsp_valid),
     .rsp_rdata       (p0m_rsp_rdata),
     .rsp_status      (p0m_rsp_status),
+    .ready           (master_ready[0]),
     .accepted        (master_accepted[0]),
     .buffer_full     (buffer_full[0]),
     .buffer_addr     (buffer_addr[0]),
@@ -208,7 +207,8 @@ module lsm_top (
 
   lsm_port_master u_port_master1 (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (rst_sync_n),
     .scan_en         (scan_en),
     .req_valid       (p1m_req_valid),
     .req_ready       (p1m_req_ready),
@@ -218,6 +218,7 @@ module lsm_top (
     .rsp_valid       (p1m_rsp_valid),
     .rsp_rdata       (p1m_rsp_rdata),
     .rsp_status      (p1m_rsp_status),
+    .ready           (master_ready[1]),
     .accepted        (master_accepted[1]),
     .buffer_full     (buffer_full[1]),
     .buffer_addr     (buffer_addr[1]),
@@ -236,7 +237,7 @@ module lsm_top (
   // Skew lines
   lsm_skew_line u_skew_line0 (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .master_accepted  (master_accepted[0]),
     .master_reissue   (master_reissue[0]),
@@ -258,7 +259,7 @@ module lsm_top (
 
   lsm_skew_line u_skew_line1 (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .master_accepted  (master_accepted[1]),
     .master_reissue   (master_reissue[1]),
@@ -281,7 +282,8 @@ module lsm_top (
   // Checker ports
   lsm_port_checker u_port_checker0 (
     .clk                (clk),
-    .rst_n              (rst_sync_n),
+    .rst_n              (core_rst_n),
+    .port_rst_n         (rst_sync_n),
     .scan_en            (scan_en),
     .req_valid          (p0c_req_valid),
     .req_ready          (p0c_req_ready),
@@ -291,7 +293,7 @@ module lsm_top (
     .rsp_valid          (p0c_rsp_valid),
     .rsp_rdata          (p0c_rsp_rdata),
     .rsp_status         (p0c_rsp_status),
-    .master_ready       (p0m_req_ready),
+    .master_ready       (master_ready[0]),
     .master_granted     (granted[0]),
     .master_buffer_full (buffer_full[0]),
     .accepted           (checker_accepted[0]),
@@ -314,7 +316,8 @@ module lsm_top (
 
   lsm_port_checker u_port_checker1 (
     .clk                (clk),
-    .rst_n              (rst_sync_n),
+    .rst_n              (core_rst_n),
+    .port_rst_n         (rst_sync_n),
     .scan_en            (scan_en),
     .req_valid          (p1c_req_valid),
     .req_ready          (p1c_req_ready),
@@ -324,7 +327,7 @@ module lsm_top (
     .rsp_valid          (p1c_rsp_valid),
     .rsp_rdata          (p1c_rsp_rdata),
     .rsp_status         (p1c_rsp_status),
-    .master_ready       (p1m_req_ready),
+    .master_ready       (master_ready[1]),
     .master_granted     (granted[1]),
     .master_buffer_full (buffer_full[1]),
     .accepted           (checker_accepted[1]),
@@ -348,7 +351,8 @@ module lsm_top (
   // Retry controllers
   lsm_retry_ctrl u_retry_ctrl0 (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (rst_sync_n),
     .scan_en         (scan_en),
     .master_valid    (p0m_req_valid),
     .master_accepted (master_accepted[0]),
@@ -367,6 +371,7 @@ module lsm_top (
     .slot_opening    (slot_opening[0]),
     .retry_limit     (retry_limit),
     .clear_fault     (clear_fault[0]),
+    .fault           (fault[0]),
     .pair_fault      (pair_fault[0]),
     .fault_event     (fault_event[0]),
     .refusal_event   (refusal_event[0]),
@@ -377,7 +382,8 @@ module lsm_top (
 
   lsm_retry_ctrl u_retry_ctrl1 (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (rst_sync_n),
     .scan_en         (scan_en),
     .master_valid    (p1m_req_valid),
     .master_accepted (master_accepted[1]),
@@ -396,6 +402,7 @@ module lsm_top (
     .slot_opening    (slot_opening[1]),
     .retry_limit     (retry_limit),
     .clear_fault     (clear_fault[1]),
+    .fault           (fault[1]),
     .pair_fault      (pair_fault[1]),
     .fault_event     (fault_event[1]),
     .refusal_event   (refusal_event[1]),
@@ -407,7 +414,7 @@ module lsm_top (
   // Bank partitions
   lsm_bank u_bank0 (
     .clk         (clk),
-    .rst_n       (partition_rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[0]),
@@ -431,7 +438,7 @@ module lsm_top (
 
   lsm_bank u_bank1 (
     .clk         (clk),
-    .rst_n       (partition_rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[1]),
@@ -455,7 +462,7 @@ module lsm_top (
 
   lsm_bank u_bank2 (
     .clk         (clk),
-    .rst_n       (partition_rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[2]),
@@ -479,7 +486,7 @@ module lsm_top (
 
   lsm_bank u_bank3 (
     .clk         (clk),
-    .rst_n       (partition_rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .scan_in     (4'b0000),
     .scan_out    (bank_scan_out[3]),
@@ -513,7 +520,7 @@ module lsm_top (
   // Bank arbiter
   lsm_bank_arbiter u_bank_arbiter (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (core_rst_n),
     .candidate_valid (candidate_valid),
     .candidate_bank  (candidate_bank),
     .candidate_write (candidate_write),
@@ -526,7 +533,7 @@ module lsm_top (
   // Request crossbar
   lsm_request_xbar u_request_xbar (
     .clk              (clk),
-    .rst_n            (partition_rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .grant            (grant),
     .reserved         (reserved),
@@ -560,7 +567,7 @@ module lsm_top (
   // Response crossbar
   lsm_response_xbar u_response_xbar (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (core_rst_n),
     .bank_valid     (bank_rsp_valid),
     .bank_copy      (bank_rsp_copy),
     .bank_pair      (bank_rsp_pair),
@@ -587,7 +594,8 @@ module lsm_top (
 
   lsm_reg_port u_reg_port (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (core_rst_n),
+    .port_rst_n       (rst_sync_n),
     .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
@@ -596,7 +604,7 @@ module lsm_top (
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .retry_limit      (retry_limit),
-    .pair_fault       (pair_fault),
+    .fault            (fault),
     .clear_fault      (clear_fault),
     .fault_event      (fault_event),
     .refusal_event    (refusal_event),
