@@ -177,3 +177,97 @@ proc read_pin_order {file} {
   close $channel
   return $pins
 }
+
+# Corners
+# The cells' fast views are at -40 C and the SRAMs' at -55 C. Partition
+# views are not read here.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_corner_timing {names} {
+  global platform corner_views
+  set option {}
+  if {[llength $names] > 1} {
+    define_corners {*}$names
+  }
+  foreach name $names {
+    if {[llength $names] > 1} {
+      set option [list -corner $name]
+    }
+    lassign [dict get $corner_views $name] cell_suffix sram_suffix
+    read_liberty {*}$option $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+    foreach sram $::env(SRAMS) {
+      read_liberty {*}$option [macro_view $sram lib _$sram_suffix.lib]
+    }
+  }
+}
+
+# Wire estimates from the flow platform's values, which were fitted to
+# extraction. The technology LEF's values give about half the capacitance that
+# extraction finds, and repairs on them leave long nets slow.
+proc set_fitted_wire_values {} {
+  source $::platform/setRC.tcl
+  set layers $::min_routing_layer-$::max_routing_layer
+  set_routing_layers -signal $layers -clock $layers
+}
+
+proc load_stage_corners {stage names} {
+  read_db [stage_path $stage].odb
+  read_corner_timing $names
+  read_sdc $::env(SDC)
+  set_fitted_wire_values
+}
+
+# Clock arrival at a pin, midway between early and late, rising edge
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc is_sram_pin {pin} {
+  return [expr {[get_property [$pin instance] ref_name] in $::env(SRAMS)}]
+}
+
+# Mean, earliest and latest clock arrival over the flops
+proc flop_clock_arrivals {scene} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_sram_pin $pin]} {
+      lappend arrivals [clock_arrival $pin $scene]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# SRAM clock arrivals against the flops' mean; returns the least advance of
+# each scene
+proc report_sram_clock_advance {scenes} {
+  set sram_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[is_sram_pin $pin]} {
+      lappend sram_pins $pin
+    }
+  }
+  set least {}
+  foreach scene $scenes {
+    lassign [flop_clock_arrivals $scene] mean earliest latest
+    puts [format "clock: %s flops at %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+      $scene $earliest $latest $mean [expr {$latest - $earliest}]]
+    set advances {}
+    foreach pin $sram_pins {
+      set arrival [clock_arrival $pin $scene]
+      lappend advances [expr {$mean - $arrival}]
+      puts [format "clock: %s %s at %.3f ns, %.3f ns ahead of the flops' mean" \
+        $scene [get_full_name $pin] $arrival [lindex $advances end]]
+    }
+    dict set least $scene [tcl::mathfunc::min {*}$advances]
+  }
+  return $least
+}

@@ -2,6 +2,7 @@
 
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURES ?= runs
 DOC_PICTURE ?= doc/lsm_top_small.png
 
@@ -9,6 +10,11 @@ FLOW_DIR := $(CURDIR)/flow
 PNR_RUN = $(if $(PNR),$(PNR) -threads $(THREADS) -no_splash -exit,$(error PNR is not set: tools/tools.mk gives the place and route command))
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# Views for the GDS merge: the flow platform's where it has them, else the kit's
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_view = $(firstword $(wildcard $(PLATFORM_VIEWS)/$2/$1.$2) $(KIT_SRAM_VIEWS)/$2/$1.$2)
 
 # lsm_bank
 
@@ -18,6 +24,13 @@ BANK_SDC ?= constraints/lsm_bank.func.sdc
 BANK_LEF = $(BANK_DIR)/abstract/lsm_bank.lef
 BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank.lib
 BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl
+BANK_GDS = $(BANK_DIR)/final/lsm_bank.gds
+BANK_VIEW_CORNERS = slow typ fast
+BANK_VIEW_SDC = $(BANK_DIR)/abstract/lsm_bank.views.sdc
+BANK_GDS_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAM_MASTERS),$(call sram_view,$(sram),lef))
+BANK_GDS_INPUTS = $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(SRAM_MASTERS),$(call sram_view,$(sram),gds))
 
 BANK_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_bank STAGE_DIR=$(abspath $(BANK_DIR)) \
 	NETLIST=$(abspath $(BANK_NETLIST)) SDC=$(abspath $(BANK_SDC)) \
@@ -26,10 +39,14 @@ BANK_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_bank STAGE_DIR=$(abspath $(BANK_DIR))
 BANK_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_bank/settings.tcl \
 	--pins flow/lsm_bank.pins --def $(BANK_DIR)/place/lsm_bank.def
 
-.PHONY: bank-floorplan bank-pdn bank-place bank-check
+.PHONY: bank-floorplan bank-pdn bank-place bank-check bank-cts bank-route bank-finish bank-views
 bank-floorplan: $(BANK_DIR)/floorplan/lsm_bank.odb
 bank-pdn: $(BANK_DIR)/pdn/lsm_bank.odb
 bank-place: $(BANK_DIR)/place/lsm_bank.odb $(PICTURES)/lsm_bank_place.png
+bank-cts: $(BANK_DIR)/cts/lsm_bank.odb
+bank-route: $(BANK_DIR)/route/lsm_bank.odb
+bank-finish: $(BANK_DIR)/final/lsm_bank.odb $(BANK_GDS) $(PICTURES)/lsm_bank_route.png
+bank-views: $(addprefix $(BANK_DIR)/abstract/lsm_bank_,$(addsuffix .lib,$(BANK_VIEW_CORNERS)))
 bank-check: $(BANK_DIR)/place/lsm_bank.odb
 	$(BANK_CHECK)
 
@@ -44,6 +61,40 @@ $(BANK_DIR)/pdn/lsm_bank.odb: flow/lsm_bank/pdn.tcl $(BANK_DIR)/floorplan/lsm_ba
 $(BANK_DIR)/place/lsm_bank.odb: flow/lsm_bank/place.tcl $(BANK_DIR)/pdn/lsm_bank.odb $(BANK_COMMON)
 	mkdir -p $(@D) $(BANK_DIR)/abstract
 	$(BANK_ENV) $(PNR_RUN) -log $(@D)/place.log $<
+
+$(BANK_DIR)/cts/lsm_bank.odb: flow/lsm_bank/cts.tcl $(BANK_DIR)/place/lsm_bank.odb $(BANK_COMMON)
+	mkdir -p $(@D)
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/cts.log $<
+
+$(BANK_DIR)/route/lsm_bank.odb: flow/lsm_bank/route.tcl $(BANK_DIR)/cts/lsm_bank.odb $(BANK_COMMON)
+	mkdir -p $(@D)
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/route.log $<
+
+$(BANK_DIR)/final/lsm_bank.odb: flow/lsm_bank/finish.tcl $(BANK_DIR)/route/lsm_bank.odb $(BANK_COMMON)
+	mkdir -p $(@D)
+	$(BANK_ENV) $(PNR_RUN) -log $(@D)/finish.log $<
+
+# The GDS is merged from the final DEF and the cells' and SRAMs' own GDS.
+$(BANK_GDS): $(BANK_DIR)/final/lsm_bank.odb flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BANK_DIR)/final/lsm_bank.def \
+	  --lef $(BANK_GDS_LEFS) --gds $(BANK_GDS_INPUTS) --map $(PLATFORM_VIEWS)/sg13g2.map --out $@
+
+$(PICTURES)/lsm_bank_route.png: $(BANK_DIR)/final/lsm_bank.odb flow/image.tcl
+	mkdir -p $(@D)
+	$(BANK_ENV) DEF=$(abspath $(BANK_DIR)/final/lsm_bank.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
+	  $(IMAGE_RUN) -log $(BANK_DIR)/final/image.log flow/image.tcl
+
+# Partition views from the final layout, one session a corner
+# The views' SDC leaves out the driving cells, which name the slow library
+# and would be counted into every arc of every corner.
+$(BANK_VIEW_SDC): $(BANK_SDC) $(BANK_BUDGET)
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
+
+$(BANK_DIR)/abstract/lsm_bank_%.lib: flow/lsm_bank/views.tcl $(BANK_DIR)/final/lsm_bank.odb $(BANK_COMMON) $(BANK_VIEW_SDC)
+	mkdir -p $(@D)
+	$(BANK_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) \
+	  $(PNR_RUN) -log $(BANK_DIR)/abstract/views_$*.log $<
 
 $(BANK_LEF) $(BANK_LIB): $(BANK_DIR)/place/lsm_bank.odb
 

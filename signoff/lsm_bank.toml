@@ -3,7 +3,8 @@ design = "designs/lsm_bank.json"
 
 [files]
 synth = "build/lsm_bank/synth/lsm_bank.v"
-def = "build/lsm_bank/place/lsm_bank.def"
+def = "build/lsm_bank/final/lsm_bank.def"
+gds = "build/lsm_bank/final/lsm_bank.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -46,3 +46,25 @@ set place_density 0.40
 set scan_chains 4
 set scan_band 20.0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+# The SRAMs are clocked about 1.0 ns ahead of the flops. The cells ahead of
+# the flop tree make up what the tree's own latency leaves short.
+set cts_cluster_size 8
+set flop_clock_delay_cells {sg13g2_buf_2}
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_advance 1.0
+set sram_clock_tolerance 0.15
+
+# Timing repair
+set repair_corners {slow fast}
+set hold_margin 0.1
+set routed_setup_margin 0.2
+set routed_slew_margin 25
+set routed_cap_margin 15
+
+# Routing stages
+set routing_adjustment 0.3
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
