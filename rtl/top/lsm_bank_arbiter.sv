@@ -7,6 +7,7 @@
 module lsm_bank_arbiter (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            check_rst_n,
 
   input  logic [1:0]      candidate_valid,
   input  logic [1:0][1:0] candidate_bank,
@@ -78,7 +79,9 @@ module lsm_bank_arbiter (
 
   // Checks
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    one_grant : assert property (@(posedge clk) disable iff (!rst_n) !(grant[0][bank] & grant[1][bank]));
+    // The rst_n port keeps these checks off from power-up until the internal
+    // reset, a register, has acted.
+    one_grant : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(grant[0][bank] & grant[1][bank]));
   end
 
 endmodule

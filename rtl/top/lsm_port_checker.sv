@@ -10,6 +10,7 @@ module lsm_port_checker (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        check_rst_n,
   input  logic        scan_en,
 
   input  logic        req_valid,
@@ -147,8 +148,10 @@ module lsm_port_checker (
   end
 
   // Checks
-  ready_follows_master : assert property (@(posedge clk) disable iff (!rst_n) ready == $past(master_ready, 2));
-  lone_slot_free : assert property (@(posedge clk) disable iff (!rst_n) !(bank_rsp_valid & lone_rsp_valid));
-  slot_has_copy : assert property (@(posedge clk) disable iff (!rst_n) !direct_slot | due);
+  // The rst_n port keeps these checks off from power-up until the internal
+  // reset, a register, has acted.
+  ready_follows_master : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) ready == $past(master_ready, 2));
+  lone_slot_free : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(bank_rsp_valid & lone_rsp_valid));
+  slot_has_copy : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !direct_slot | due);
 
 endmodule

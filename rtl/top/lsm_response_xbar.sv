@@ -3,6 +3,7 @@
 module lsm_response_xbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_rst_n,
 
   input  logic [3:0]       bank_valid,
   input  logic [3:0]       bank_copy,
@@ -51,8 +52,10 @@ module lsm_response_xbar (
 
   // Checks
   for (genvar pair = 0; pair < 2; pair++) begin : g_check
-    one_master_response : assert property (@(posedge clk) disable iff (!rst_n) $countones(master_match[pair]) <= 1);
-    one_checker_response : assert property (@(posedge clk) disable iff (!rst_n) $countones(checker_match[pair]) <= 1);
+    // The rst_n port keeps these checks off from power-up until the internal
+    // reset, a register, has acted.
+    one_master_response : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) $countones(master_match[pair]) <= 1);
+    one_checker_response : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) $countones(checker_match[pair]) <= 1);
   end
 
 endmodule

@@ -284,6 +284,7 @@ module lsm_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .port_rst_n         (rst_sync_n),
+    .check_rst_n        (rst_n),
     .scan_en            (scan_en),
     .req_valid          (p0c_req_valid),
     .req_ready          (p0c_req_ready),
@@ -318,6 +319,7 @@ module lsm_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .port_rst_n         (rst_sync_n),
+    .check_rst_n        (rst_n),
     .scan_en            (scan_en),
     .req_valid          (p1c_req_valid),
     .req_ready          (p1c_req_ready),
@@ -521,6 +523,7 @@ module lsm_top (
   lsm_bank_arbiter u_bank_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .check_rst_n     (rst_n),
     .candidate_valid (candidate_valid),
     .candidate_bank  (candidate_bank),
     .candidate_write (candidate_write),
@@ -568,6 +571,7 @@ module lsm_top (
   lsm_response_xbar u_response_xbar (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .check_rst_n    (rst_n),
     .bank_valid     (bank_rsp_valid),
     .bank_copy      (bank_rsp_copy),
     .bank_pair      (bank_rsp_pair),
