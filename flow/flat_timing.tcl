@@ -1,0 +1,74 @@
+# Flat timing of lsm_top with its four partitions, one mode and one corner
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Views of the corner
+# The cells' fast views are at -40 C and the SRAMs' at -55 C.
+array set cell_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+  set view $platform/lib/${sram}_$sram_suffix($corner).lib
+  if {![file exists $view]} {
+    set view $kit/sg13g2_sram/lib/${sram}_$sram_suffix($corner).lib
+  }
+  read_liberty $view
+}
+
+# Netlists of both levels, linked with the partitions as hierarchy
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design lsm_top
+
+# Constraints of the top, with the clock tree built
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics of both levels, each partition's at its path
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(BANK_SPEF)
+}
+
+# Worst slack of a group of paths over every path group, in ns, or "none"
+# where no path exists
+proc worst {kind args} {
+  set worst none
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [expr {[$path slack] * 1e9}]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "none"} {
+    return none
+  }
+  return [format %.3f $worst]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "mode,corner,context,group,setup_ns,hold_ns"
+proc record {context group args} {
+  global report mode corner
+  set setup [worst max {*}$args]
+  set hold [worst min {*}$args]
+  puts $report "$mode,$corner,$context,$group,$setup,$hold"
+  puts "$mode $corner $context $group setup $setup hold $hold"
+}
+
+# Whole design, then each partition's context by port group and inside
+record all all
+foreach partition $partitions {
+  record $partition request -through [get_pins $partition/req_*]
+  record $partition injection -through [get_pins $partition/inject_pos*]
+  record $partition reset -through [get_pins $partition/rst_n]
+  record $partition response -through [get_pins $partition/rsp_*]
+  record $partition scan -through [get_pins "$partition/scan_in* $partition/scan_out*"]
+  record $partition inside -from [get_cells $partition/*] -to [get_cells $partition/*]
+}
+close $report

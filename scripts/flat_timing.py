@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Flat timing of lsm_top with its four partitions, in every mode and corner.
+
+Reads the final netlists and the extracted parasitics that the sign-off runs of
+both levels left, times the whole design flat with the top's constraints, and
+prints the worst setup and hold slack of each partition context and boundary
+port group. Exits 1 on a negative slack or a run that fails.
+"""
+
+import argparse
+import csv
+import os
+import subprocess
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+MODES = ("func", "shift")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="build/signoff/lsm_top", help="sign-off output of lsm_top")
+    parser.add_argument("--bank", default="build/signoff/lsm_bank", help="sign-off output of lsm_bank")
+    parser.add_argument("--out", default="build/flat", help="folder for logs and the table")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", default="8")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    rows = []
+    failures = 0
+    for mode in MODES:
+        for corner, corner_name in CORNERS.items():
+            inputs = {
+                "TOP_NETLIST": f"{args.top}/layout/final.v",
+                "BANK_NETLIST": f"{args.bank}/layout/final.v",
+                "TOP_SPEF": f"{args.top}/parasitics/{corner_name}.spef",
+                "BANK_SPEF": f"{args.bank}/parasitics/{corner_name}.spef",
+                "TOP_SDC": f"constraints/lsm_top.{mode}.sdc",
+            }
+            missing = [path for path in inputs.values() if not os.path.exists(path)]
+            if missing:
+                print(f"{mode} {corner}: FAIL, missing {', '.join(missing)}")
+                failures += 1
+                continue
+            report = f"{args.out}/{mode}_{corner}.csv"
+            if os.path.exists(report):
+                os.remove(report)
+            environment = dict(os.environ, MODE=mode, CORNER=corner, REPORT=report, **inputs)
+            log = f"{args.out}/{mode}_{corner}.log"
+            with open(log, "w") as handle:
+                result = subprocess.run([args.sta, "-threads", args.threads, "-no_splash", "-exit",
+                                         "flow/flat_timing.tcl"], env=environment, stdout=handle,
+                                        stderr=subprocess.STDOUT)
+            if result.returncode != 0 or not os.path.exists(report):
+                print(f"{mode} {corner}: FAIL, the timing run ended with {result.returncode} (see {log})")
+                failures += 1
+                continue
+            with open(report) as handle:
+                rows += list(csv.DictReader(handle))
+
+    table = f"{args.out}/flat_timing.csv"
+    with open(table, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["mode", "corner", "context", "group", "setup_ns", "hold_ns"])
+        writer.writeheader()
+        writer.writerows(rows)
+
+    print(f"{'mode':6} {'corner':6} {'context':8} {'group':10} {'setup':>8} {'hold':>8}")
+    for row in rows:
+        print(f"{row['mode']:6} {row['corner']:6} {row['context']:8} {row['group']:10} "
+              f"{row['setup_ns']:>8} {row['hold_ns']:>8}")
+        for kind in ("setup_ns", "hold_ns"):
+            if row[kind] != "none" and float(row[kind]) < 0:
+                failures += 1
+    print(f"{len(rows)} groups read from {len(MODES) * len(CORNERS)} runs; table in {table}")
+    print(f"flat timing: {failures} misses")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
