@@ -72,3 +72,6 @@ foreach partition $partitions {
   record $partition inside -from [get_cells $partition/*] -to [get_cells $partition/*]
 }
 close $report
+
+# Insertion delay from the clk port to every flop and SRAM of both levels
+report_clock_latency -clock clk > $::env(REPORT).latency

@@ -10,11 +10,27 @@ port group. Exits 1 on a negative slack or a run that fails.
 import argparse
 import csv
 import os
+import re
 import subprocess
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
+# Insertion delay limit at the slow corner, from the clk port to any flop or SRAM
+INSERTION_LIMIT_NS = 5.1
+
+
+def largest_latency(path):
+    """Largest rise or fall clock latency of a clock latency report."""
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$", line)
+            if match:
+                values.append(float(match.group(2)))
+    if not values:
+        raise ValueError(f"no latency line in {path}")
+    return max(values)
 
 
 def main():
@@ -58,6 +74,16 @@ def main():
                 continue
             with open(report) as handle:
                 rows += list(csv.DictReader(handle))
+            if corner == "slow" and mode == "func":
+                try:
+                    latency = largest_latency(report + ".latency")
+                except (OSError, ValueError) as error:
+                    print(f"insertion delay: FAIL, {error}")
+                    failures += 1
+                else:
+                    verdict = "ok" if latency <= INSERTION_LIMIT_NS else "miss"
+                    print(f"insertion delay, slow corner: {latency:.2f} ns, limit {INSERTION_LIMIT_NS} ns: {verdict}")
+                    failures += verdict == "miss"
 
     table = f"{args.out}/flat_timing.csv"
     with open(table, "w", newline="") as handle:
