@@ -118,8 +118,6 @@ class Model:
         self.limit_now = 3
         self.fault_count = [0, 0]
         self.last_mismatch = 0
-        self.last_mismatch_cycle = None
-        self.last_mismatch_open = False
         self.correction_count = 0
         self.inject = INJECT_RESET
         self.inject_now = INJECT_RESET
@@ -136,8 +134,6 @@ class Model:
         if addr == FAULT_COUNT_ADDR:
             return self.fault_count[0] | (self.fault_count[1] << 16)
         if addr == LAST_MISMATCH_ADDR:
-            if self.last_mismatch_open:
-                raise CaseError("LAST_MISMATCH read after counted refusals of both pairs in one cycle")
             return self.last_mismatch
         if addr == CORRECTION_COUNT_ADDR:
             return self.correction_count
@@ -164,10 +160,8 @@ class Model:
 
     def counted_refusal(self, t, pair, addr):
         self.count[pair] = min(self.count[pair] + 1, 15)
-        # Both pairs can count in one cycle, and which address is kept then is
-        # not specified, so a case must not read the register after it.
-        self.last_mismatch_open = self.last_mismatch_cycle == t
-        self.last_mismatch_cycle = t
+        # Pair 1 is counted after pair 0, so it is the one kept when both
+        # count in one cycle.
         self.last_mismatch = (1 << 31) | (pair << 12) | addr
         if self.count[pair] >= max(self.limit_now, 1):
             self.fault[pair] = 1
@@ -353,11 +347,6 @@ class Model:
             self.register_write(carried[1], carried[2])
             self.inject_written = carried[1] == ERROR_INJECT_ADDR
 
-        # status 1 master responses on the ports now
-        for port, (status, _) in self.emitted.items():
-            if port[0] == "m" and status == 1:
-                self.correction_count = min(self.correction_count + 1, 0xFFFF)
-
         # acceptance
         accepted_master = [None, None]
         accepted_checker = [None, None]
@@ -420,6 +409,11 @@ class Model:
         for pair in (0, 1):
             self.ready_history[pair][t + 1] = self.ready[pair]
         self.emitted = self.responses.pop(t + 1, {})
+        # CORRECTION_COUNT takes a status 1 master response at the end of the
+        # cycle before it is on the port, after any register write of the cycle.
+        for port, (status, _) in self.emitted.items():
+            if port[0] == "m" and status == 1:
+                self.correction_count = min(self.correction_count + 1, 0xFFFF)
         return {"ready": list(self.ready), "checker_ready": checker_ready,
                 "responses": dict(self.emitted),
                 "reg_ack": self.reg_acks.pop(t + 1, None),

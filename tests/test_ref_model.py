@@ -176,3 +176,15 @@ end 30
 """
     with pytest.raises(lsm_ref.CaseError):
         lsm_ref.run(lsm_ref.Case(write_case(tmp_path, text)))
+
+
+def test_counters_of_both_pairs():
+    master = port_stream("both_pairs_counters", "m0") + port_stream("both_pairs_counters", "m1")
+    assert (21, 1, 0x1111111122222222) in master and (21, 1, 0x3333333344444444) in master
+    values = dict(registers("both_pairs_counters"))
+    # the clear is carried out in the cycle of the two increments, so it reads 2
+    assert values[22] == 2 and values[23] == 2
+    # both pairs count in cycle 40 and pair 1 is kept, then pair 0 alone in cycle 42
+    assert values[43] == 0x800013F1
+    assert values[45] == 0x800003F2
+    assert values[46] == 0 and values[47] == 2
