@@ -15,3 +15,7 @@ include tb/bench.mk
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
+
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks; prints one line a step and a closing count
+set -u
+
+out=${BUILD:-build}/signoff_steps
+threads=${THREADS:-8}
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        printf '%-24s PASS  %6d s\n' "$name" $((SECONDS - start))
+        passed=$((passed + 1))
+    else
+        printf '%-24s FAIL  %6d s  (see %s)\n' "$name" $((SECONDS - start)) "$out/$name.log"
+        tail -5 "$out/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# Layout of both levels
+step partition-layout make bank-finish bank-views THREADS="$threads"
+step top-layout make top-finish THREADS="$threads"
+
+# The sign-off command, partition first, since the top reads its whole run
+step signoff-lsm_bank signoff run signoff/lsm_bank.toml
+step signoff-lsm_top signoff run signoff/lsm_top.toml
+
+# The project's own checks
+step flat-timing python3 scripts/flat_timing.py --threads "$threads"
+step bank-floorplan make bank-check
+step top-floorplan make top-check
+step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 158
+step scan-shift make bank-scan-shift top-scan-shift
+step four-state make xcheck
+
+echo "signoff: $passed passed, $failed failed"
+test "$failed" -eq 0
