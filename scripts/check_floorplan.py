@@ -40,11 +40,15 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
+            rects = {}
             for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 pins[pin] = direction.group(1) if direction else "INOUT"
+                rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
+                if rect:
+                    rects[pin] = tuple(float(value) for value in rect.groups())
             macros[name] = {"size": (float(size.group(1)), float(size.group(2))),
-                            "class": kind.group(1) if kind else "CORE", "pins": pins}
+                            "class": kind.group(1) if kind else "CORE", "pins": pins, "rects": rects}
     return macros, sites
 
 
@@ -397,7 +401,41 @@ def check_bank(design, macros, sites, settings, pin_file, report):
                      f"clk at {(box[0] + box[2]) / 2:.2f} um, middle of the edge {middle:.2f} um")
 
 
-def check_top(design, macros, settings, partition_def, report):
+def read_pin_order(pin_file):
+    with open(pin_file) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
+
+def check_instance_pins(design, macros, banks, spine, pin_file, report):
+    """Every partition instance has the pin order of the one pin-order file, on the edge facing the spine."""
+    order = read_pin_order(pin_file)
+    for index, box in sorted(banks.items()):
+        master = macros[design["components"][f"u_bank{index}"]["master"]]
+        x0, y0, x1, y1 = box[:4]
+        north = index < 2
+        placed = []
+        off_edge = []
+        for pin in order:
+            rect = master["rects"].get(pin)
+            if rect is None:
+                off_edge.append(pin)
+                continue
+            centre_x = x0 + (rect[0] + rect[2]) / 2
+            # North instances face the spine with their lower edge; the
+            # mirrored south ones with their upper edge
+            low, high = (y0 + rect[1], y0 + rect[3]) if north else (y1 - rect[3], y1 - rect[1])
+            edge = spine[1] if not north else spine[3]
+            if min(abs(low - edge), abs(high - edge)) > 1.0:
+                off_edge.append(pin)
+            placed.append(centre_x)
+        in_order = all(a < b for a, b in zip(placed, placed[1:]))
+        report.check(not off_edge and in_order and len(placed) == len(order),
+                     f"u_bank{index}: {len(placed)} of {len(order)} pins in file order on the edge facing the spine"
+                     + (f", first off the edge {off_edge[0]}" if off_edge else "")
+                     + ("" if in_order else ", order broken"))
+
+
+def check_top(design, macros, settings, partition_def, report, pin_file=None):
     x0, y0, x1, y1 = design["die"]
     report.figure(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um")
     banks = {}
@@ -420,6 +458,9 @@ def check_top(design, macros, settings, partition_def, report):
                                             f"at most {limit} um")
     spine = (x0, banks[2][3], x1, banks[0][1])
     report.figure(f"spine {spine[3] - spine[1]:.2f} um high, {spine[1]:.2f} to {spine[3]:.2f} um")
+
+    if pin_file:
+        check_instance_pins(design, macros, banks, spine, pin_file, report)
 
     rows_outside = [r for r in design["rows"] if r[1] < spine[1] or r[1] > spine[3]]
     report.check(not rows_outside, f"rows only in the spine: {len(rows_outside)} outside")
@@ -456,6 +497,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's settings.tcl")
     parser.add_argument("--pins", help="pin order file (partition)")
     parser.add_argument("--partition-def", help="placed partition DEF, to count its chains (top)")
+    parser.add_argument("--partition-pins", help="the partition's pin order file, checked on every instance (top)")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's cells and SRAMs")
     args = parser.parse_args()
 
@@ -484,7 +526,7 @@ def main():
         check_bank(design, macros, sites, settings, args.pins, report)
         check_chains(design, macros, settings, report)
     else:
-        check_top(design, macros, settings, args.partition_def, report)
+        check_top(design, macros, settings, args.partition_def, report, args.partition_pins)
     check_layers(design, settings, report)
 
     print(f"{report.misses} misses")
