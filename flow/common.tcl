@@ -179,8 +179,9 @@ proc read_pin_order {file} {
 }
 
 # Corners
-# The cells' fast views are at -40 C and the SRAMs' at -55 C. Partition
-# views are not read here.
+# The cells' fast views are at -40 C and the SRAMs' at -55 C. A partition has
+# one view a corner, named by EXTRA_VIEWS with %s for the corner (slow, typ,
+# fast).
 set corner_views {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p20V_25C}
@@ -202,7 +203,20 @@ proc read_corner_timing {names} {
     foreach sram $::env(SRAMS) {
       read_liberty {*}$option [macro_view $sram lib _$sram_suffix.lib]
     }
+    foreach view [corner_views_of $name] {
+      read_liberty {*}$option $view
+    }
   }
+}
+
+proc corner_views_of {name} {
+  set views {}
+  if {[info exists ::env(EXTRA_VIEWS)]} {
+    foreach pattern $::env(EXTRA_VIEWS) {
+      lappend views [format $pattern $name]
+    }
+  }
+  return $views
 }
 
 # Wire estimates from the flow platform's values, which were fitted to
@@ -230,15 +244,17 @@ proc clock_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
-proc is_sram_pin {pin} {
-  return [expr {[get_property [$pin instance] ref_name] in $::env(SRAMS)}]
+# Clock pin of an SRAM or a partition
+proc is_macro_pin {pin} {
+  set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+  return [expr {$master ne "NULL" && [$master isBlock]}]
 }
 
 # Mean, earliest and latest clock arrival over the flops
 proc flop_clock_arrivals {scene} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![is_sram_pin $pin]} {
+    if {![is_macro_pin $pin]} {
       lappend arrivals [clock_arrival $pin $scene]
     }
   }
@@ -251,7 +267,7 @@ proc flop_clock_arrivals {scene} {
 proc report_sram_clock_advance {scenes} {
   set sram_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[is_sram_pin $pin]} {
+    if {[is_macro_pin $pin]} {
       lappend sram_pins $pin
     }
   }
@@ -270,4 +286,101 @@ proc report_sram_clock_advance {scenes} {
     dict set least $scene [tcl::mathfunc::min {*}$advances]
   }
   return $least
+}
+
+# Clock latency inside a partition, from the clock tree path of its timing
+# view at the slew on its clock pin: max for the flops, min for the SRAMs
+proc view_clock_latency {file pin kind slew} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+  if {$start < 0 || $arc < 0
+      || ![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]
+      || ![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template] $text -> slews]} {
+    error "no ${kind}_clock_tree_path at $pin in $file"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  set last [expr {[llength $slews] - 1}]
+  set slew [expr {min(max($slew, [lindex $slews 0]), [lindex $slews $last])}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  set low [lindex $slews $i]
+  set high [lindex $slews [expr {$i + 1}]]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  return [expr {[lindex $values $i] + $share * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
+}
+
+# Buffer tree below a net: nets, levels and largest fanout
+proc buffer_tree {net {depth 0}} {
+  set loads 0
+  set nets 1
+  set deepest $depth
+  set widest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] child_nets child_depth child_widest
+        incr nets $child_nets
+        set deepest [expr {max($deepest, $child_depth)}]
+        set widest [expr {max($widest, $child_widest)}]
+      }
+    }
+  }
+  return [list $nets $deepest [expr {max($widest, $loads)}]]
+}
+
+# Partition clocks: the arrival at each partition's clock pin, and at its
+# flops and SRAMs by the clock tree paths of its view
+proc partition_clock_arrivals {scene} {
+  set view [lindex [corner_views_of $scene] 0]
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_macro_pin $pin]} {
+      continue
+    }
+    set name [lindex [split [get_full_name $pin] /] end]
+    set slew [get_property $pin slew_max_rise]
+    set arrival [clock_arrival $pin $scene]
+    lappend arrivals [list $pin $arrival \
+      [expr {$arrival + [view_clock_latency $view $name max $slew]}] \
+      [expr {$arrival + [view_clock_latency $view $name min $slew]}]]
+  }
+  return $arrivals
+}
+
+proc mean_partition_flop_arrival {scene} {
+  set sum 0.0
+  set arrivals [partition_clock_arrivals $scene]
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 2]}]
+  }
+  return [expr {$sum / [llength $arrivals]}]
+}
+
+# Insertion delay to the top's flops and into the partitions; returns the
+# latest arrival of each scene
+proc report_partition_clocks {scenes} {
+  set latest {}
+  foreach scene $scenes {
+    lassign [flop_clock_arrivals $scene] mean earliest last
+    puts [format "clock: %s top flops at %.3f to %.3f ns, mean %.3f ns" $scene $earliest $last $mean]
+    foreach entry [partition_clock_arrivals $scene] {
+      lassign $entry pin arrival flops srams
+      puts [format "clock: %s %s at %.3f ns, its flops at %.3f ns and its SRAMs at %.3f ns" \
+        $scene [get_full_name $pin] $arrival $flops $srams]
+      set last [expr {max($last, $flops, $srams)}]
+    }
+    dict set latest $scene $last
+  }
+  return $latest
 }

@@ -22,13 +22,15 @@ BANK_DIR = $(BUILD)/lsm_bank
 BANK_NETLIST ?= $(BANK_DIR)/synth/lsm_bank.v
 BANK_SDC ?= constraints/lsm_bank.func.sdc
 BANK_LEF = $(BANK_DIR)/abstract/lsm_bank.lef
-BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank.lib
+# The top reads the routed partition's slow view. The placement's stand-in
+# (abstract/lsm_bank.lib) has ideal clocks.
+BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank_slow.lib
 BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl
 BANK_GDS = $(BANK_DIR)/final/lsm_bank.gds
 BANK_VIEW_CORNERS = slow typ fast
 BANK_VIEW_SDC = $(BANK_DIR)/abstract/lsm_bank.views.sdc
-BANK_GDS_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
-	$(foreach sram,$(SRAM_MASTERS),$(call sram_view,$(sram),lef))
+PLATFORM_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef
+BANK_GDS_LEFS = $(PLATFORM_LEFS) $(foreach sram,$(SRAM_MASTERS),$(call sram_view,$(sram),lef))
 BANK_GDS_INPUTS = $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$(SRAM_MASTERS),$(call sram_view,$(sram),gds))
 
@@ -96,7 +98,7 @@ $(BANK_DIR)/abstract/lsm_bank_%.lib: flow/lsm_bank/views.tcl $(BANK_DIR)/final/l
 	$(BANK_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) \
 	  $(PNR_RUN) -log $(BANK_DIR)/abstract/views_$*.log $<
 
-$(BANK_LEF) $(BANK_LIB): $(BANK_DIR)/place/lsm_bank.odb
+$(BANK_LEF): $(BANK_DIR)/abstract/lsm_bank_slow.lib
 
 $(PICTURES)/lsm_bank_place.png: $(BANK_DIR)/place/lsm_bank.odb flow/image.tcl
 	mkdir -p $(@D)
@@ -112,15 +114,21 @@ TOP_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_top/settings.tcl
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(TOP_DIR)) \
 	NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-	SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB))
+	SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB)) \
+	EXTRA_VIEWS=$(abspath $(BANK_DIR))/abstract/lsm_bank_%s.lib
+TOP_VIEWS = $(addprefix $(BANK_DIR)/abstract/lsm_bank_,$(addsuffix .lib,$(BANK_VIEW_CORNERS)))
+TOP_GDS = $(TOP_DIR)/final/lsm_top.gds
 
 TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_top/settings.tcl \
 	--def $(TOP_DIR)/place/lsm_top.def --partition-def $(BANK_DIR)/place/lsm_bank.def
 
-.PHONY: top-floorplan top-pdn top-place top-check
+.PHONY: top-floorplan top-pdn top-place top-check top-cts top-route top-finish
 top-floorplan: $(TOP_DIR)/floorplan/lsm_top.odb
 top-pdn: $(TOP_DIR)/pdn/lsm_top.odb
 top-place: $(TOP_DIR)/place/lsm_top.odb $(PICTURES)/lsm_top_place.png
+top-cts: $(TOP_DIR)/cts/lsm_top.odb
+top-route: $(TOP_DIR)/route/lsm_top.odb
+top-finish: $(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(PICTURES)/lsm_top_route.png $(DOC_PICTURE)
 top-check: $(TOP_DIR)/place/lsm_top.odb
 	$(TOP_CHECK)
 
@@ -136,6 +144,31 @@ $(TOP_DIR)/place/lsm_top.odb: flow/lsm_top/place.tcl $(TOP_DIR)/pdn/lsm_top.odb 
 	mkdir -p $(@D)
 	$(TOP_ENV) $(PNR_RUN) -log $(@D)/place.log $<
 
+$(TOP_DIR)/cts/lsm_top.odb: flow/lsm_top/cts.tcl $(TOP_DIR)/place/lsm_top.odb $(TOP_COMMON) $(TOP_VIEWS)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/cts.log $<
+
+$(TOP_DIR)/route/lsm_top.odb: flow/lsm_top/route.tcl $(TOP_DIR)/cts/lsm_top.odb $(TOP_COMMON) $(TOP_VIEWS)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/route.log $<
+
+$(TOP_DIR)/final/lsm_top.odb: flow/lsm_top/finish.tcl $(TOP_DIR)/route/lsm_top.odb $(TOP_COMMON) $(TOP_VIEWS)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PNR_RUN) -log $(@D)/finish.log $<
+
+# The partitions come into the top's GDS as their own finished layout, in
+# place of the abstract that the DEF names.
+$(TOP_GDS): $(TOP_DIR)/final/lsm_top.odb $(BANK_GDS) flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(TOP_DIR)/final/lsm_top.def \
+	  --lef $(PLATFORM_LEFS) $(abspath $(BANK_LEF)) --gds $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
+	  --partition $(abspath $(BANK_GDS)) \
+	  --map $(PLATFORM_VIEWS)/sg13g2.map --out $@
+
+$(PICTURES)/lsm_top_route.png: $(TOP_DIR)/final/lsm_top.odb flow/image.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/final/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
+	  $(IMAGE_RUN) -log $(TOP_DIR)/final/image.log flow/image.tcl
+
 $(PICTURES)/lsm_top_place.png: $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
 	mkdir -p $(@D)
 	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
@@ -145,6 +178,6 @@ $(PICTURES)/lsm_top_place.png: $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
 .PHONY: top-picture
 top-picture: $(DOC_PICTURE)
 
-$(DOC_PICTURE): $(TOP_DIR)/place/lsm_top.odb flow/image.tcl
-	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/place/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=500 \
-	  $(IMAGE_RUN) -log $(TOP_DIR)/place/image_small.log flow/image.tcl
+$(DOC_PICTURE): $(TOP_DIR)/final/lsm_top.odb flow/image.tcl
+	$(TOP_ENV) DEF=$(abspath $(TOP_DIR)/final/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=500 \
+	  $(IMAGE_RUN) -log $(TOP_DIR)/final/image_small.log flow/image.tcl

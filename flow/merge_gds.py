@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS with the layouts of its cells and SRAMs."""
+"""Stream a routed DEF to GDS with the layouts of its cells, SRAMs and partitions."""
 
 import argparse
 import sys
@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
+    parser.add_argument("--partition", nargs="*", default=[], help="layouts of hardened partitions")
     parser.add_argument("--map", required=True, help="layer map of the DEF's layers and purposes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -34,6 +35,15 @@ def main():
     layout.dbu = 0.001
     layout.read(args.def_file, options)
     top = layout.top_cell()
+
+    # A partition's GDS brings the same cells and vias as the top. Read as a
+    # macro layout, its copies are renamed (sg13g2_inv_1$1), so it is read
+    # over the DEF instead: each cell of the same name, the partition's
+    # abstract too, is replaced by the one from its GDS.
+    for partition in args.partition:
+        merge = db.LoadLayoutOptions()
+        merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+        layout.read(partition, merge)
 
     # Every placed master must have come with its layout
     empty = set()

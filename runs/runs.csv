@@ -3,3 +3,4 @@ lsm_bank_first_route,9367db9,lsm_bank,final,0.555,0.000,0.131,0,0,133311,"sign-o
 lsm_bank_side_by_side,3965add,lsm_bank,place,0.79,0.000,,0,,111477,"SRAMs side by side; aspect 2.61 fails the floorplan check; ideal clocks"
 lsm_bank_stacked,b4e4840,lsm_bank,place,0.86,0.000,,0,,111477,"SRAM pairs stacked around one channel; 2:1 at 52%; global route probe WNS 0.64, no overflow; ideal clocks"
 lsm_top_stacked,b4e4840,lsm_top,place,1.66,0.000,,,,122828,"placeholder partition view from the placed partition; ideal clocks"
+lsm_top_first_route,2f1c112,lsm_top,final,1.058,0.000,0.109,0,,161025,"sign-off figures with the partitions timed by their views; layout stages not yet committed; lvs passed on the mended GDS, drc and levels not finished"

@@ -9,7 +9,8 @@ bank_view_fast = "build/lsm_bank/abstract/lsm_bank_fast.lib"
 
 [files]
 synth = "build/lsm_top/synth/lsm_top.v"
-def = "build/lsm_top/place/lsm_top.def"
+def = "build/lsm_top/final/lsm_top.def"
+gds = "build/lsm_top/final/lsm_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -70,14 +71,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and joins the partitions' chains and the top's flops into eight chains; the RTL ties scan_out low and leaves scan_in open"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each top chain, open while clk is low, ahead of the partition chains that it feeds"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the register port is wider than 17 bits, so write data above bit 16 has no reader (reg_wdata_unused in lsm_top.sv)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pin and released through the two-flop synchronizer u_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_en holds the synchronizer released while the chains shift, so rst_n reaches no register in this mode"

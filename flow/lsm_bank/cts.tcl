@@ -79,31 +79,6 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 # Scan enable tree
 # Repair buffered scan_en at placement. Its nets are walked here, so that a
 # missing tree or a net over the fanout limit shows in the log.
-proc buffer_tree {net {depth 0}} {
-  set loads 0
-  set nets 1
-  set deepest $depth
-  set widest 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] child_nets child_depth child_widest
-        incr nets $child_nets
-        set deepest [expr {max($deepest, $child_depth)}]
-        set widest [expr {max($widest, $child_widest)}]
-      }
-    }
-  }
-  return [list $nets $deepest [expr {max($widest, $loads)}]]
-}
 lassign [buffer_tree [[$block findBTerm scan_en] getNet]] nets depth fanout
 puts "cts: scan_en tree of $nets nets, $depth levels, largest fanout $fanout"
 

@@ -42,3 +42,30 @@ set partition_chains 4
 set scan_band 20.0
 set lockup_latch sg13g2_dllrq_1
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+# The trunk runs along the middle of the spine from the clock port to the
+# middle of the die, where the top's tree and the branches to the partitions'
+# clock pins leave it. Cells ahead of the top's tree make up the latency
+# inside the partitions, so that their flops and the top's are clocked
+# together.
+set trunk_buffer sg13g2_buf_8
+set trunk_pitch 250.0
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set clock_delay_cell sg13g2_buf_2
+set clock_balance_tolerance 0.1
+set clock_latency_limit 5.1
+
+# Timing repair
+set repair_corners {slow fast}
+set hold_margin 0.1
+set routed_setup_margin 0.2
+set routed_slew_margin 25
+set routed_cap_margin 15
+
+# Routing stages
+set routing_adjustment 0.3
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
