@@ -427,8 +427,20 @@ module lsm_bank
   end
 
   // Link order: a checker copy or drop marker comes exactly two cycles after its master copy
+  // The partition's reset comes from a register of the top, which holds no
+  // known value before the first clock edges, so the checks wait until the
+  // reset has been seen low once.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
 
-  checker_meets_master : assert property (@(posedge clk) disable iff (!rst_n)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  checker_meets_master : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pop_slot == (capture_valid && !capture_copy)
     && (!pop_slot || input_pair == capture_pair));
 

@@ -110,8 +110,21 @@ module lsm_bank_queue #(
   assign head_valid = ~empty;
 
   // Schedule
-  push_into_full : assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  pop_from_empty : assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
-  occupancy_limit : assert property (@(posedge clk) disable iff (!rst_n) occupancy <= POINTER_WIDTH'(2));
+  // The partition's reset comes from a register of the top, which holds no
+  // known value before the first clock edges, so the checks wait until the
+  // reset has been seen low once.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  push_into_full : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && full));
+  pop_from_empty : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
+  occupancy_limit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) occupancy <= POINTER_WIDTH'(2));
 
 endmodule
