@@ -66,10 +66,10 @@ name = ["clk"]
 driver = "sg13g2_buf_8"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and joins the partitions' chains and the top's flops into eight chains; the RTL ties scan_out low and leaves scan_in open"
+reason = "the layout flow swaps in scan flops and joins the partitions' chains and the top's flops into eight chains; the RTL ties scan_out low and leaves scan_in open, and ties each partition's scan_in low, which the layout joins into a top chain"
 
 [[allow]]
 what = "latch"
