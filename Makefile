@@ -1,7 +1,9 @@
 # Celadonite-LSM build
 
 BUILD ?= build
-THREADS ?= 8
+# Every tool runs on this many threads, since placement repeats exactly only
+# at a fixed count
+THREADS ?= 4
 
 .PHONY: all
 all: bank-place top-place

@@ -3,7 +3,7 @@
 set -u
 
 out=${BUILD:-build}/ci
-threads=${THREADS:-8}
+threads=${THREADS:-4}
 mkdir -p "$out"
 passed=0
 failed=0

@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--bank", default="build/signoff/lsm_bank", help="sign-off output of lsm_bank")
     parser.add_argument("--out", default="build/flat", help="folder for logs and the table")
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--threads", default="8")
+    parser.add_argument("--threads", default="4")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 

@@ -4,7 +4,7 @@
 set -u
 
 out=${BUILD:-build}/signoff_steps
-threads=${THREADS:-8}
+threads=${THREADS:-4}
 mkdir -p "$out"
 passed=0
 failed=0

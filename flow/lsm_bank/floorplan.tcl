@@ -225,26 +225,4 @@ puts [format "floorplan: %d pins, %.2f um apart west of clk and %.2f um east of 
 # Scan flops
 swap_scan_flops scan_en
 
-# Capture flops
-# They belong in the channel, under the read data pins of both SRAM pairs. At
-# some thread counts the placer left a few in the band below, so a region holds
-# them there; the region admits other cells too. It is made after the scan
-# swap, which replaces the flop instances.
-set region [odb::dbRegion_create $block capture_channel]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $core_left] [dbu [expr {$south_y + $sram_height + $sram_halo}]] \
-  [dbu [expr {$core_left + $block_width}]] [dbu [expr {$north_y - $sram_halo}]]
-set capture_group [odb::dbGroup_create $region capture_flops]
-set grouped 0
-foreach inst [$block getInsts] {
-  foreach pattern $capture_pattern {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $capture_group addInst $inst
-      incr grouped
-      break
-    }
-  }
-}
-puts "floorplan: $grouped capture flops held in the channel"
-
 save_stage floorplan
