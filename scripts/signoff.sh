@@ -23,9 +23,13 @@ step() {
     fi
 }
 
-# Layout of both levels
+# Layout of both levels; nothing after it can run without them
 step partition-layout make bank-finish bank-views THREADS="$threads"
 step top-layout make top-finish THREADS="$threads"
+if [ "$failed" -ne 0 ]; then
+    echo "signoff: $passed passed, $failed failed, layout incomplete, nothing else run"
+    exit 1
+fi
 
 # The sign-off command, partition first, since the top reads its whole run
 step signoff-lsm_bank signoff run signoff/lsm_bank.toml
