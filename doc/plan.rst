@@ -395,10 +395,10 @@ side of the channel, with its capture flop between them.
      - 812.16, 510.30
      - R0
    * - ``u_data0``
-     - 7.68, 257.04
+     - 7.68, 241.92
      - MX
    * - ``u_check0``
-     - 812.16, 257.04
+     - 812.16, 241.92
      - MX
 
 East of the block the core stays open from the interface band up to the
@@ -406,7 +406,7 @@ channel, 1,390.08 - 1,041.28 - 10 = 338.80 um wide beyond the halo.
 The address, write data and mask wires and the read data run through it on
 Metal2 to Metal4 and turn along the channel on Metal3 and Metal5, so none of
 them crosses an SRAM.
-Below the south row a band of 239.48 um holds the request queues, the bank
+Below the south row a band of 224.36 um holds the request queues, the bank
 compare and the input and output registers, next to the pins.
 Every SRAM has a 10 um keep-out.
 
@@ -415,23 +415,27 @@ Channel
 
 The channel holds the read capture flops of the 64 data and 14 check bits and
 the pair select in front of them.
-The floorplan script finds the capture flops by name and walks their fan-in
-back to the SRAMs and their fan-out forward to the next registers, which gives
-974 cells and 14,383 um2 with the decoders.
-Spread at a placement density of 0.40 along the 1,041.28 um block they need
-34.5 um, or 10 rows, and with a 10 um halo on each side the channel is
-61.92 um.
-The placer puts the capture flops and the pair select in the channel and most
-decoder cells beside the output register in the band.
-A placement region that held the decoders in the channel overflowed its
-routing, so none is used.
+It is sized for two needs, and the larger one sets it.
+Its cells (the capture flops, the pair select and the decoders behind them,
+974 cells and 14,430 um2) need 10 rows at a placement density of 0.40 along the
+1,041.28 um block.
+Its wires need more: every SRAM input net and every capture flop output, 174
+nets, leaves the channel through its east mouth along the channel on Metal3
+and Metal5, because the SRAMs block Metal1 to Metal4 and the grid takes Metal5
+over them.
+At a track pitch of 0.42 um on two layers, of which global routing uses 70%,
+that is 174 x 0.42 / 1.4 = 52.2 um, or 14 rows.
+With a 10 um halo on each side the channel is 77.04 um, and the band below the
+south row is 224.36 um.
+A first channel sized from cell area alone (10 rows) left its mouth without
+enough tracks: a placement region that held the capture flops there overflowed
+global routing, and without it the placer pulled eleven capture flops into the
+band, 200 um from the SRAM pins.
 
-The channel is sized from cell area, and its mouth must also carry the wires.
-SRAMs block Metal1 to Metal4 and the grid takes Metal5 over them, so every wire
-between the band and the channel passes the mouth on Metal3 and Metal5.
-About 180 to 255 nets (write data, bit mask, address, enables, read data,
-clock and scan) meet about 230 free tracks there, so the mouth is the place to
-watch in global routing, and the channel grows if it overflows.
+The placer puts most decoder cells beside the output register in the band.
+A capture flop that global placement leaves outside the channel is moved back
+to its middle at its own x before legalization, which in the present layout
+concerns one flop.
 
 Partition pins and grid
 -----------------------

@@ -72,7 +72,8 @@ set block_width [expr {$data_width + $sram_gap + $check_width}]
 # Channel
 # Sized for the read capture flops, the pair select in front of them and the
 # decoders behind them, spread at the placement density along the SRAM block,
-# with a halo on each side and whole rows between the halos. Most decoder
+# or for the wires through its mouth, whichever needs more, with a halo on each
+# side and whole rows between the halos. Most decoder
 # cells are placed in the band beside the output register, and the rows they
 # leave free carry the SRAM wires. A region that held them in the channel
 # overflowed its routing.
@@ -129,7 +130,33 @@ if {[llength $capture_flops] == 0} {
 set select_cells [logic_cone $capture_flops in]
 set decode_cells [logic_cone $capture_flops out]
 set channel_area [scan_area [concat $capture_flops $select_cells $decode_cells]]
-set channel_rows [expr {int(ceil($channel_area / ($block_width * $place_density * $row_height) - 1e-9))}]
+set area_rows [expr {int(ceil($channel_area / ($block_width * $place_density * $row_height) - 1e-9))}]
+
+# Every SRAM input net and every capture flop output leaves the channel through
+# its east mouth, along the channel on the two horizontal layers (Metal3 and
+# Metal5), of which global routing uses 1 - routing_adjustment.
+set mouth_nets {}
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      dict set mouth_nets [$net getName] 1
+    }
+  }
+}
+foreach inst $capture_flops {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set mouth_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set track_pitch [microns [[[ord::get_db_tech] findLayer Metal3] getPitchY]]
+set wire_height [expr {[dict size $mouth_nets] * $track_pitch / (2 * (1 - $routing_adjustment))}]
+set wire_rows [expr {int(ceil($wire_height / $row_height - 1e-9))}]
+set channel_rows [expr {max($area_rows, $wire_rows)}]
+puts [format "floorplan: channel rows %d for cell area, %d for %d nets through its mouth" \
+  $area_rows $wire_rows [dict size $mouth_nets]]
 
 set north_y [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]
 set channel_top [expr {$core_bottom + floor(($north_y - $sram_halo - $core_bottom) / $row_height) * $row_height}]
@@ -224,5 +251,6 @@ puts [format "floorplan: %d pins, %.2f um apart west of clk and %.2f um east of 
 
 # Scan flops
 swap_scan_flops scan_en
+
 
 save_stage floorplan

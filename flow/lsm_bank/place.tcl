@@ -4,6 +4,42 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/lsm_bank/settings.tcl
 
+# Capture flops back into the channel
+# The placer pulls a few capture flops towards the decoders in the band, away
+# from the SRAM pins that they capture. A region that held them overflowed the
+# channel's routing, so instead each one that lands outside the channel moves
+# to its middle at its own x, and legalization puts it in a row there.
+proc hold_capture_flops {} {
+  global capture_pattern sram_halo
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set low [expr {[lindex $rows 0 1] + [dbu $sram_halo]}]
+  set high [expr {[lindex $rows end 0] - [dbu $sram_halo]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pattern $capture_pattern {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        if {[$box yMin] < $low || [$box yMax] > $high} {
+          $inst setLocation [$box xMin] [expr {($low + $high) / 2}]
+          incr moved
+        }
+        break
+      }
+    }
+  }
+  puts "place: $moved capture flops moved into the channel"
+}
+
 load_stage pdn
 set_dont_use $dont_use
 repair_tie_fanout sg13g2_tielo/L_LO
@@ -11,6 +47,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Global placement
 global_placement -timing_driven -density $place_density
+hold_capture_flops
 
 # Scan chains
 # Stitched by location after the first placement, then placed again.
@@ -22,6 +59,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 report_chains $groups
 global_connect
 global_placement -incremental -timing_driven -density $place_density
+hold_capture_flops
 
 # Repair and legalization
 estimate_parasitics -placement
