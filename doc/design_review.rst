@@ -300,9 +300,10 @@ timing sections were reviewed once more.
      - The channel height follows from cell area only, and its mouth may not
        carry the 180 to 255 wires.
      - minor
-     - The mouth is watched in global routing, and the channel grows if it
-       overflows.
-     - partition global routing (open)
+     - The channel is sized for the 174 nets through its mouth as well as for
+       its cells, 14 rows instead of 10.
+     - partition global routing (no overflow); run record of the partition
+       floorplan
    * - U6
      - The release cycle is not exact when ``rst_n`` rises close to an edge.
      - minor

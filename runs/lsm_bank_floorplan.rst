@@ -62,3 +62,51 @@ vertical, on wires from the channel down to the decoders, and cleared in eight
 rounds.
 The channel mouth was never congested.
 Not checked at this stage: clock tree, detailed routing and hold.
+
+Channel sized for its wires
+===========================
+
+The first full rebuild from a clean checkout placed eleven capture flops in
+the band below the south row, about 200 um from the SRAM pins they capture,
+and the floorplan check failed::
+
+     MISS 78 capture flops in the channel: 11 are not, first capture_check\[0\]$_SDFF_PP0_
+
+A placement region that held the capture flops in the channel made global
+routing fail instead::
+
+     [WARNING GRT-1285] 858 nets must cross the edge of the area from (0.0, 424.8)
+     to (1036.8, 511.2) um, but at these settings the router counts 405 tracks
+     across it, so the route can't finish.
+
+The channel had been sized from its cells alone (10 rows, 61.92 um), while
+every SRAM input net and every capture flop output passes its east mouth on
+the two horizontal layers.
+The floorplan script now counts those nets (174) and sizes the channel for
+them too, which gives 14 rows (77.04 um), and the place script moves a capture
+flop that global placement leaves outside the channel back into it before
+legalization (one flop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 10 rows
+     - 10 rows, region
+     - 14 rows
+   * - capture flops outside the channel
+     - 11
+     - 0
+     - 0 (one moved back)
+   * - global route
+     - no overflow
+     - fails (GRT-0116)
+     - no overflow
+   * - WNS after placement (ns)
+     - +0.75
+     - -0.06
+     - +0.85
+
+These runs were made at four threads from the synthesized netlist of the
+clean rebuild, with the same slow-corner settings as above.
