@@ -26,8 +26,8 @@ step() {
 step pytest python3 -m pytest -q tests
 
 # Function checks of the sign-off command at both levels
-step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,mutants --out "$out/top_function"
-step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,mutants --out "$out/bank_function"
+step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
+step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
 
 # Partition through global placement, then its floorplan and equivalence
 step bank-place make bank-place THREADS="$threads"

@@ -65,6 +65,23 @@ global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+
+# Slow SRAM inputs
+# Repair leaves an SRAM input over its slew limit where the driver is weak and
+# has no larger size (the merge's XOR gates come in one size). Such a net gets
+# a buffer after its driver.
+set slew_target [expr {$sram_input_slew * (1 - $routed_slew_margin / 100.0)}]
+set slow_nets {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  if {![get_property $pin is_clock] && [get_property $pin slew_max] > $slew_target} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+foreach net [dict keys $slow_nets] {
+  insert_buffer -buffer_cell $sram_input_buffer -net $net -buffer_name sram_input_buffer -net_name sram_input_net
+}
+puts "route: [dict size $slow_nets] SRAM input nets buffered after their drivers"
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -62,6 +62,10 @@ set hold_margin 0.1
 set routed_setup_margin 0.2
 set routed_slew_margin 25
 set routed_cap_margin 15
+# Input transition limit of the SRAMs' data, mask and address pins in their
+# slow Liberty, and the buffer that drives a slow SRAM input net
+set sram_input_slew 0.5952
+set sram_input_buffer sg13g2_buf_4
 
 # Routing stages
 set routing_adjustment 0.3
