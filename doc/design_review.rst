@@ -309,3 +309,40 @@ timing sections were reviewed once more.
      - minor
      - The exact cycle is stated for a release at least 1 ns before an edge.
      - bench run ``reset``
+
+Model check
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Pair 1 reads bank 0 in cycle 0 and writes bank 0 in cycle 3, and pair 0
+       writes bank 0 from cycle 1. Pair 0 fails parity, then meets the
+       reservation, parity again, write spacing and the reservation, and is
+       granted in cycle 6, 11 cycles before its response. The interface gave
+       no bound.
+     - minor
+     - The bound of five cycles' wait under contention is stated.
+     - pipeline model (wait bound); directed case ``contended_wait``
+   * - M2
+     - Pair 0 starts at bank 1 in cycle 0 and pair 1 at bank 1 in cycle 1;
+       pair 1 is granted in cycle 4, three cycles to find its parity.
+     - minor
+     - Stated (see T4).
+     - pipeline model (settling of two streams); directed case
+       ``parity_three_cycles``
+   * - M3
+     - A lone checker copy between the reissue's acceptance and its refusal
+       cycle, and a window member that also mismatches, had no stated
+       outcome.
+     - minor
+     - Both are stated: the lone copy is in the window, and the member is not
+       counted and opens no window.
+     - message model

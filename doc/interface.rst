@@ -159,6 +159,8 @@ A pair alone on sequential reads (``addr`` stepping by one every cycle) is never
 blocked, so it completes one access a cycle, and so does each of two pairs once
 each has found its parity.
 Finding the parity can cost a pair up to three cycles.
+A request whose bank the other pair contends can wait up to five cycles, so its
+master response comes at most 11 cycles after acceptance.
 For example, pair 1 starts alone at bank 0 in cycle 0 and reserves bank 0 for
 cycle 2, pair 0 starts at bank 0 in cycle 1 and fails the parity rule in cycles
 1 and 3, and meets the reservation in cycle 2, so it is granted in cycle 4.
@@ -287,7 +289,10 @@ Copies that exist alone
   The master port gets no response for it.
 
 Either case counts as one refusal.
-A lone checker copy accepted while a window is open is in the window.
+A lone checker copy accepted while a window is open is in the window, up to
+and including the cycle before the refusal cycle of the reissue.
+A window member that mismatches, or is a lone master, is refused as a member:
+it is not counted and opens no window of its own.
 
 Refusal window
 --------------

@@ -344,6 +344,38 @@ before the one of g + 4 arrives.
 At most two entries of a pair are ever live, and ``DEPTH`` is 2.
 An assertion in the partition checks this in every bench run.
 
+Model check
+===========
+
+Two Murphi models, run by ``make model`` with rumur outside CI, explore every
+state of the port protocol and of the bank pipeline.
+The message model has one pair in full, with up to three requests in flight and
+any compare free to fail, against a second pair that sends any reads and
+writes, on two banks with one address each.
+It checks the order of answers, that a refused write never lands, that stores
+to one address land in program order across a refusal and its window, and that
+the third counted refusal answers status 3 and no earlier one does.
+The pipeline model runs all four banks cycle by cycle with up to three requests
+of each pair in flight, and two read streams from every start bank and cycle.
+It checks bank slots, queue depth, that no write lands between the two reads of
+a read or inside a read-modify-write, the 8-cycle read latency and the settling
+of two streams, which takes a pair at most three cycles.
+The message model explores 3,732,848 states and the pipeline model 1,150,650,
+each in under three minutes on four threads.
+
+Writing the models settled three points, which the interface description now
+states.
+A request that the other pair contends can wait five cycles for its bank, so
+its master response comes 11 cycles after acceptance.
+A lone checker copy accepted before the refusal cycle of the reissue is in the
+window.
+A window member that mismatches, or is a lone master, opens no window of its
+own and is not counted.
+Each counterexample is a directed case of the testbench.
+The models leave out data values, SEC-DED, error injection, the register port,
+reset and faults of the second pair, and the pipeline model folds full writes
+into half writes and drop markers into refusals.
+
 Floorplan
 =========
 
