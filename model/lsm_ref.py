@@ -186,24 +186,11 @@ class Model:
             request.reissue = True
             self.window[pair] = None
 
-    def window_closing(self, t, pair):
-        """True when a master request accepted in cycle t - 1 or t is the reissue."""
-        window = self.window[pair]
-        extra_used = window.extra_used
-        for cycle in (t - 1, t):
-            request = self.master_accepted[pair].get(cycle)
-            if request is None:
-                continue
-            member, extra_used = self.in_window(window, request, extra_used)
-            if not member:
-                return True
-        return False
-
     def compare(self, t, pair, master, checker):
         if master is None:
+            # The window stays open until the reissue is compared, so a lone
+            # copy in the cycle of the reissue's acceptance or the next is a member.
             if self.window[pair] is not None:
-                if self.window_closing(t, pair):
-                    raise CaseError("cycle %d: lone checker copy next to the reissue that closes a window" % t)
                 self.note(t, "lone checker p%d in a window" % pair)
                 self.schedule(t + 6, "c%d" % pair, 2, 0)
                 return

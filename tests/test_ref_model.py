@@ -1,5 +1,6 @@
 """Checks of the reference model against the examples of the interface description."""
 
+import io
 import pathlib
 import sys
 
@@ -23,6 +24,19 @@ def responses(name):
 
 def port_stream(name, port):
     return [(cycle, int(rest[0]), int(rest[1], 16)) for cycle, p, rest in responses(name) if p == port]
+
+
+def grants(name):
+    """Grants of a case as (cycle, pair, addr, wen, accepted), from the model's trace."""
+    trace = io.StringIO()
+    lsm_ref.run(lsm_ref.Case(str(CASES / (name + ".case"))), trace)
+    result = []
+    for line in trace.getvalue().splitlines():
+        words = line.split()
+        if words[1] == "grant":
+            accepted = int(words[8].rstrip(")"))
+            result.append((int(words[0]), int(words[2][1]), int(words[4], 16), int(words[6]), accepted))
+    return result
 
 
 def write_case(tmp_path, text):
@@ -165,17 +179,13 @@ end 30
     assert master == [3, 2, 3]
 
 
-def test_lone_checker_next_to_reissue_is_rejected(tmp_path):
-    # the reissue of A is accepted in cycle 7, and a lone checker copy in
-    # cycle 8 is neither clearly in the window nor after it
-    text = """
-0 m0 000 3 0000000000000001 wdata 0000000000000002
-7 m0 000 3 0000000000000001
-8 c0 010 0 0000000000000000
-end 30
-"""
-    with pytest.raises(lsm_ref.CaseError):
-        lsm_ref.run(lsm_ref.Case(write_case(tmp_path, text)))
+def test_lone_checker_at_reissue():
+    checker = port_stream("lone_checker_at_reissue", "c0")
+    # the copies of cycles 11 and 12 are members, the one of cycle 14 is counted
+    assert checker == [(12, 2, 0), (17, 2, 0), (18, 2, 0), (19, 0, 0), (20, 2, 0)]
+    assert [status for _, status, _ in port_stream("lone_checker_at_reissue", "m0")] == [2, 0]
+    assert registers("lone_checker_at_reissue") == [(2, 0), (15, 0x80000021), (22, 0x80000039), (23, 0), (24, 0)]
+    assert not [line for line in responses("lone_checker_at_reissue") if line[1] == "fault"]
 
 
 def test_counters_of_both_pairs():
@@ -188,3 +198,39 @@ def test_counters_of_both_pairs():
     assert values[43] == 0x800013F1
     assert values[45] == 0x800003F2
     assert values[46] == 0 and values[47] == 2
+
+
+def test_contended_wait():
+    events = grants("contended_wait")
+    write = [(cycle, accepted) for cycle, pair, _, wen, accepted in events if pair == 0 and wen == 3]
+    assert write == [(26, 21)]
+    # pair 1 reads bank 0 and bank 1, then writes bank 0 in the cycle it wins by parity
+    contender = [(cycle, addr) for cycle, pair, addr, _, _ in events if pair == 1 and cycle >= 20]
+    assert contender == [(20, 0x010), (22, 0x011), (23, 0x020)]
+    master = port_stream("contended_wait", "m0")
+    assert master[0] == (32, 0, 0)
+    assert master[0][0] - write[0][1] == 11
+    assert master[1] == (46, 0, 0xA20)
+
+
+def test_parity_three_cycles():
+    reads = grants("parity_three_cycles")
+    cycles = [[cycle for cycle, pair, _, wen, _ in reads if pair == p and wen == 0] for p in (0, 1)]
+    assert cycles[0] == [30, 32, 33, 34, 35, 36, 37, 38]
+    assert cycles[1] == list(range(34, 42))
+    # pair 1 starts in cycle 31 and needs three cycles to find its parity
+    assert cycles[1][0] - 31 == 3
+    stream = port_stream("parity_three_cycles", "m1")
+    assert [cycle for cycle, _, _ in stream] == list(range(40, 48))
+    assert [data for _, _, data in stream] == [0xB0000101 + i for i in range(8)]
+
+
+def test_member_mismatch():
+    master = port_stream("member_mismatch", "m1")
+    assert [status for _, status, _ in master] == [2, 2, 2, 0, 0, 0, 0, 0, 0]
+    assert [data for _, _, data in master[-3:]] == [0xA1A1, 0xB2B2, 0xC3C3]
+    # C had no checker copy, so the checker port answers A and B only
+    checker = port_stream("member_mismatch", "c1")
+    assert [(cycle, status) for cycle, status, _ in checker[:2]] == [(12, 2), (13, 2)]
+    assert len(checker) == 8
+    assert registers("member_mismatch") == [(2, 0), (32, 0x80001021), (33, 0), (34, 0)]
