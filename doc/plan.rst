@@ -376,6 +376,18 @@ The models leave out data values, SEC-DED, error injection, the register port,
 reset and faults of the second pair, and the pipeline model folds full writes
 into half writes and drop markers into refusals.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ee82c31.
+From there on an RTL change needs a reason from a report, a review or a failing
+test, and the coverage check runs in CI with the other function checks.
+The partition outline is fixed from the frozen netlist (4,755 cells, 111,372
+um2 with scan flops) at 52%: the core is 1,390.08 x 695.52 um and the
+partition 1,405.44 x 710.64 um.
+The top's die follows from it, 3,031.20 x 2,041.20 um, with about 100 um spare
+on each side.
+
 Floorplan
 =========
 
