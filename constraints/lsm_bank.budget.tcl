@@ -28,7 +28,28 @@ dict set bank_budget first scan_output 5.70
 dict set bank_budget first scan_input_shift 30.0
 dict set bank_budget first scan_output_shift 30.0
 
-set bank_budget_set first
+# Rebudget from flat timing
+# Flat timing of the routed design (func mode, slow corner, four contexts)
+# against the partition's own slack under the first budget. The outside part of
+# a path takes the first budget less the slack it left unused; the new budget is
+# that time plus 0.5 ns kept for the top, rounded up to 0.05 ns.
+#   group      flat slack (worst context)   partition slack   unused
+#   request    4.181 (u_bank1)              1.164             3.017
+#   injection  6.395 (u_bank0)              1.451             4.944
+#   reset      1.499 (u_bank2)              0.612             0.887
+#   response   1.490 (u_bank1)              1.744             -0.254
+# The response path runs longer outside than first budgeted, so its budget
+# grows and the partition gets less of it.
+dict set bank_budget rebudget request_input 3.20
+dict set bank_budget rebudget inject_input 1.30
+dict set bank_budget rebudget reset_input 5.35
+dict set bank_budget rebudget response_output 6.50
+dict set bank_budget rebudget scan_input 5.70
+dict set bank_budget rebudget scan_output 5.70
+dict set bank_budget rebudget scan_input_shift 30.0
+dict set bank_budget rebudget scan_output_shift 30.0
+
+set bank_budget_set rebudget
 
 proc bank_budget {name} {
     global bank_budget bank_budget_set

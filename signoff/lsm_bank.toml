@@ -20,11 +20,31 @@ sdc = ["constraints/lsm_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/lsm_bank.shift.sdc"]
 
-# Port budgets, as the partition budget file gives them
+# Port budgets, as the partition budget file gives them after the rebudget
 [[timing.port]]
-name = ["req_*", "inject_pos*", "rst_n", "rsp_*"]
-input_ns = [0.0, 5.7]
-output_ns = [0.0, 5.7]
+name = ["req_*"]
+input_ns = [0.0, 3.2]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["inject_pos*"]
+input_ns = [0.0, 1.3]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 5.35]
+against = "mean"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["rsp_*"]
+output_ns = [0.0, 6.5]
 against = "mean"
 driver = "sg13g2_buf_2"
 load_ff = 10

@@ -98,6 +98,24 @@ global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Port buffers again
+# Timing repair can hang logic straight on an input port beside the port's own
+# buffer. Such a port gets a new buffer, which takes every load of the port.
+set rebuffered 0
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_property $port is_clock]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name port_buffer -net_name port_net
+  incr rebuffered
+}
+puts "route: $rebuffered input ports buffered again"
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -60,6 +60,8 @@ set clock_latency_limit 5.1
 # Timing repair
 set repair_corners {slow fast}
 set hold_margin 0.1
+# Buffer between an input port and its logic
+set port_buffer sg13g2_buf_2
 set routed_setup_margin 0.2
 set routed_slew_margin 25
 set routed_cap_margin 15
