@@ -20,7 +20,7 @@ ci:
 
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
 
 # Views for chip integration, from the final layouts and the sign-off runs
 HANDOFF := $(BUILD)/handoff

@@ -31,9 +31,12 @@ if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
-# The sign-off command, partition first, since the top reads its whole run
-step signoff-lsm_bank signoff run signoff/lsm_bank.toml
-step signoff-lsm_top signoff run signoff/lsm_top.toml
+# The sign-off command, partition first, since the top reads its whole run.
+# RECORD=1 renews runs/signoff.csv from this run, after a change that moves
+# its figures.
+record=${RECORD:+--record}
+step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record
+step signoff-lsm_top signoff run signoff/lsm_top.toml $record
 
 # The project's own checks
 step flat-timing python3 scripts/flat_timing.py --threads "$threads"
