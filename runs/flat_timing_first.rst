@@ -6,7 +6,8 @@ This run timed the assembled design flat: the top's final netlist with the
 four partitions' final netlist linked at ``u_bank0`` to ``u_bank3``, each
 level's parasitics as its whole sign-off run extracted them, and the top's
 constraints with propagated clocks and 5% derate (``scripts/flat_timing.py``,
-``make signoff`` of commit 0f6a0ad with the first budget).
+``make signoff`` started on the layout scripts of commit 09f1fd1 with the
+first budget).
 Every slack is positive in both modes at both corners in all four contexts,
 and the insertion delay from ``clk`` to every flop and SRAM of both levels is
 2.96 ns at the slow corner, against the limit of 5.1 ns.

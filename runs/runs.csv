@@ -4,3 +4,5 @@ lsm_bank_side_by_side,3965add,lsm_bank,place,0.79,0.000,,0,,111477,"SRAMs side b
 lsm_bank_stacked,b4e4840,lsm_bank,place,0.86,0.000,,0,,111477,"SRAM pairs stacked around one channel; 2:1 at 52%; global route probe WNS 0.64, no overflow; ideal clocks"
 lsm_top_stacked,b4e4840,lsm_top,place,1.66,0.000,,,,122828,"placeholder partition view from the placed partition; ideal clocks"
 lsm_top_first_route,2f1c112,lsm_top,final,1.058,0.000,0.109,0,,161025,"sign-off figures with the partitions timed by their views; layout stages not yet committed; lvs passed on the mended GDS, drc and levels not finished"
+full_pass_first_budget,09f1fd1,lsm_bank,final,0.620,0.000,0.119,0,0,131020,"whole sign-off OPEN on record only (28 passed)"
+full_pass_first_budget,09f1fd1,lsm_top,final,0.910,0.000,0.118,0,0,159530,"whole sign-off: bench run cases (test files changing during the run), port buffers on 4 inputs, levels and record open; flat timing positive in four contexts, insertion 2.96 ns"
