@@ -6,3 +6,5 @@ lsm_top_stacked,b4e4840,lsm_top,place,1.66,0.000,,,,122828,"placeholder partitio
 lsm_top_first_route,2f1c112,lsm_top,final,1.058,0.000,0.109,0,,161025,"sign-off figures with the partitions timed by their views; layout stages not yet committed; lvs passed on the mended GDS, drc and levels not finished"
 full_pass_first_budget,09f1fd1,lsm_bank,final,0.620,0.000,0.119,0,0,131020,"whole sign-off OPEN on record only (28 passed)"
 full_pass_first_budget,09f1fd1,lsm_top,final,0.910,0.000,0.118,0,0,159530,"whole sign-off: bench run cases (test files changing during the run), port buffers on 4 inputs, levels and record open; flat timing positive in four contexts, insertion 2.96 ns"
+full_pass_rebudget,07522f3,lsm_bank,final,0.708,0.000,0.108,0,0,131103,"SIGNOFF PASS, 28 checks; rebudgeted constraints"
+full_pass_rebudget,07522f3,lsm_top,final,0.985,0.000,0.136,0,0,162020,"SIGNOFF PASS, 30 checks; flat timing worst setup 1.004 ns, hold 0.128 ns in four contexts; insertion 2.95 ns"
