@@ -95,7 +95,8 @@ First review
        slow corner by 0.35 ns.
      - minor
      - Clock the SRAMs about 1.0 ns ahead of the partition's flops.
-     - placed and routed hold at both corners (open, clock tree not built yet)
+     - routed hold of the partition at both corners (+0.108 ns, sign-off of
+       07522f3)
    * - R11
      - At the largest accepted queue depth the first outline reaches 57.5% and
        the die has 5 um to spare.
@@ -109,14 +110,14 @@ First review
      - minor
      - Port pins on Metal3 and Metal5; spine height derived from pins and
        wires.
-     - top floorplan; global route congestion of the top (open)
+     - top floorplan; global route of the top without overflow
    * - R13
      - 5.2 ns and 3.5 ns of budget fill the period, so 5% derate on two
        unshared clock paths fails flat.
      - minor
      - Top 5.0 ns and partition 3.0 ns, each less uncertainty, the rest kept as
        reserve.
-     - flat timing in four contexts before and after the rebudget (open)
+     - flat timing in four contexts before and after the rebudget
 
 Second review
 =============
@@ -271,7 +272,7 @@ timing sections were reviewed once more.
      - Port delays of both levels count from the mean clock arrival at the
        level's registers, as the constraints already set them.
      - partition constraints (mean clock arrival); flat timing in four
-       contexts (open)
+       contexts
    * - U2
      - With the link registers reset by a register after the synchronizer and
        the rest of the top cleared asynchronously, a link register can load
@@ -289,13 +290,13 @@ timing sections were reviewed once more.
      - minor
      - Budget each SRAM pin class; keep the merge logic near the channel
        mouth and watch its slack.
-     - partition placement and routing slack (open)
+     - partition routing slack (+0.708 ns at the slow corner)
    * - U4
      - The plan did not share the IR-drop limit between the levels.
      - minor
      - 2% in a partition fed at its TopMetal1 pins, 1% at the top fed at its
        TopMetal2 pins.
-     - sign-off IR drop at both levels (open)
+     - sign-off IR drop at both levels (0.04% and 0.08%)
    * - U5
      - The channel height follows from cell area only, and its mouth may not
        carry the 180 to 255 wires.
