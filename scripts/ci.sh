@@ -32,8 +32,8 @@ step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,
 # Partition through global placement, then its floorplan and equivalence
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check
-# Two entries of 77 bits and two 2-bit pointers in every copy
-step bank-queue-copies python3 scripts/check_queue_copies.py build/lsm_bank/place/lsm_bank.v --bits 158
+# Six entries of 77 bits and two 4-bit pointers in every copy
+step bank-queue-copies python3 scripts/check_queue_copies.py build/lsm_bank/place/lsm_bank.v --bits 470
 step bank-equivalence make bank-equivalence THREADS="$threads"
 step bank-scan-shift make bank-scan-shift
 step four-state make xcheck

@@ -42,7 +42,7 @@ step signoff-lsm_top signoff run signoff/lsm_top.toml $record
 step flat-timing python3 scripts/flat_timing.py --threads "$threads"
 step bank-floorplan make bank-check
 step top-floorplan make top-check
-step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 158
+step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470
 step scan-shift make bank-scan-shift top-scan-shift
 step four-state make xcheck
 

@@ -9,7 +9,7 @@
 module lsm_bank
   import lsm_bank_pkg::*;
 #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

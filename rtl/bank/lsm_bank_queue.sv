@@ -2,12 +2,12 @@
 // A push writes the entry at the voted write pointer in all three copies, and the voter takes the
 // head from each copy at the voted read pointer, so a single upset flop is outvoted. The pointers of
 // every copy reload from the voted pointers each cycle. An upset entry stays outvoted until it is
-// written again.
+// written again. A pointer is an entry index that wraps at DEPTH and a lap bit that flips at the
+// wrap, so DEPTH need not be a power of two and every entry is used in turn.
 
 module lsm_bank_queue #(
-  parameter int DEPTH = 2,
+  parameter int DEPTH = 6,
   parameter int WIDTH = 77,
-  // The pointers have one bit more than the index and wrap by themselves, so DEPTH is a power of two
   localparam int INDEX_WIDTH = $clog2(DEPTH),
   localparam int POINTER_WIDTH = INDEX_WIDTH + 1
 ) (
@@ -26,14 +26,23 @@ module lsm_bank_queue #(
   logic [2:0][POINTER_WIDTH-1:0]    copy_read_pointer;
   logic [POINTER_WIDTH-1:0]         write_pointer;
   logic [POINTER_WIDTH-1:0]         read_pointer;
+  logic [INDEX_WIDTH-1:0]           write_index;
+  logic [INDEX_WIDTH-1:0]           read_index;
+  logic                             same_lap;
   logic [POINTER_WIDTH-1:0]         occupancy;
   logic                             empty;
   logic                             full;
   logic                             accepted_pop;
 
-  assign occupancy = write_pointer - read_pointer;
-  assign empty = (write_pointer == read_pointer);
-  assign full = (occupancy == POINTER_WIDTH'(DEPTH));
+  assign write_index = write_pointer[INDEX_WIDTH-1:0];
+  assign read_index = read_pointer[INDEX_WIDTH-1:0];
+  assign same_lap = (write_pointer[INDEX_WIDTH] == read_pointer[INDEX_WIDTH]);
+  assign empty = same_lap & (write_index == read_index);
+  assign full = ~same_lap & (write_index == read_index);
+
+  // Occupancy, for the schedule checks
+  assign occupancy = same_lap ? POINTER_WIDTH'(write_index) - POINTER_WIDTH'(read_index)
+                              : POINTER_WIDTH'(DEPTH) + POINTER_WIDTH'(write_index) - POINTER_WIDTH'(read_index);
 
   // A pop of an empty queue would move the read pointer past the write pointer and misalign
   // every later compare of the pair, so it leaves the pointers alone.
@@ -126,5 +135,9 @@ module lsm_bank_queue #(
   push_into_full : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && full));
   pop_from_empty : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
   occupancy_limit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) occupancy <= POINTER_WIDTH'(2));
+
+  // Both pointers pass the last entry, so every entry is written and read
+  write_wrap : cover property (@(posedge clk) disable iff (!rst_n || !reset_seen) push && write_index == INDEX_WIDTH'(DEPTH - 1));
+  read_wrap : cover property (@(posedge clk) disable iff (!rst_n || !reset_seen) accepted_pop && read_index == INDEX_WIDTH'(DEPTH - 1));
 
 endmodule

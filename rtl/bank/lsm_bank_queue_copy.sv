@@ -1,7 +1,7 @@
 // One copy of a request queue, with its entries and pointers
 
 module lsm_bank_queue_copy #(
-  parameter int DEPTH = 2,
+  parameter int DEPTH = 6,
   parameter int WIDTH = 77,
   localparam int INDEX_WIDTH = $clog2(DEPTH),
   localparam int POINTER_WIDTH = INDEX_WIDTH + 1
@@ -23,14 +23,26 @@ module lsm_bank_queue_copy #(
 
   assign write_index = voted_write_pointer[INDEX_WIDTH-1:0];
 
+  // Step of a pointer, wrapping at DEPTH
+  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
+    logic [INDEX_WIDTH-1:0] index;
+    logic                   lap;
+    index = pointer[INDEX_WIDTH-1:0];
+    lap = pointer[INDEX_WIDTH];
+    if (index == INDEX_WIDTH'(DEPTH - 1)) begin
+      return {~lap, INDEX_WIDTH'(0)};
+    end
+    return {lap, index + INDEX_WIDTH'(1)};
+  endfunction
+
   // Pointers reload from the voted ones every cycle, so an upset copy is repaired at the next edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      write_pointer <= voted_write_pointer + POINTER_WIDTH'(push);
-      read_pointer <= voted_read_pointer + POINTER_WIDTH'(pop);
+      write_pointer <= push ? advance(voted_write_pointer) : voted_write_pointer;
+      read_pointer <= pop ? advance(voted_read_pointer) : voted_read_pointer;
     end
   end
 

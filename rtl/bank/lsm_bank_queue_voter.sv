@@ -1,7 +1,7 @@
 // Majority vote of the three queue copies over both pointers and the head entry
 
 module lsm_bank_queue_voter #(
-  parameter int DEPTH = 2,
+  parameter int DEPTH = 6,
   parameter int WIDTH = 77,
   localparam int INDEX_WIDTH = $clog2(DEPTH),
   localparam int POINTER_WIDTH = INDEX_WIDTH + 1
