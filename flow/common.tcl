@@ -228,6 +228,56 @@ proc set_fitted_wire_values {} {
   set_routing_layers -signal $layers -clock $layers
 }
 
+# Extracted wires by corner
+# The kit's extraction rules are nominal. Sign-off times the slow corner with
+# 12% more capacitance and the fast corner with 12% less, so every repair and
+# report after routing reads a copy of the SPEF scaled the same way.
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc scale_spef {source target factor} {
+  set input [open $source r]
+  set output [open $target w]
+  set section header
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set keyword [lindex [split $line] 0]
+      switch -- $keyword {
+        *D_NET {
+          set section net
+          set fields [split $line]
+          lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+          set line [join $fields]
+        }
+        *CAP {
+          set section cap
+        }
+        *RES - *CONN - *END {
+          set section net
+        }
+      }
+    } elseif {$section eq "cap" && [llength [split $line]] >= 3} {
+      set fields [split $line]
+      lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+      set line [join $fields]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+proc read_extracted {spef names} {
+  foreach name $names {
+    set scaled [file rootname $spef]_$name.spef
+    scale_spef $spef $scaled [dict get $::extraction_scale $name]
+    if {[llength $names] > 1} {
+      read_spef -corner $name $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}
+
 proc load_stage_corners {stage names} {
   read_db [stage_path $stage].odb
   read_corner_timing $names

@@ -55,12 +55,12 @@ detailed_route -output_drc [stage_path route].drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # Repair on extracted wires
-# Sign-off extracts the slow corner with 12% more capacitance than these
-# rules give, so slew, load and setup are repaired to margins.
+# The wires are read as sign-off scales them for each corner, and slew, load
+# and setup are repaired to margins.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path route].spef
-read_spef [stage_path route].spef
+read_extracted [stage_path route].spef $repair_corners
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
@@ -94,7 +94,7 @@ save_stage route
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path route].spef
-read_spef [stage_path route].spef
+read_extracted [stage_path route].spef $repair_corners
 report_stage "lsm_bank routed"
 report_worst_slack -min
 report_tns -min

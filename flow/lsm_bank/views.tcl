@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_db [stage_path final].odb
 read_corner_timing [list $corner]
 read_sdc $::env(VIEW_SDC)
-read_spef [stage_path final].spef
+read_extracted [stage_path final].spef [list $corner]
 
 report_worst_slack -max
 report_worst_slack -min

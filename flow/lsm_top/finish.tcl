@@ -26,7 +26,7 @@ write_verilog [stage_path final].v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path final].spef
-read_spef [stage_path final].spef
+read_extracted [stage_path final].spef $repair_corners
 report_stage "lsm_top final"
 report_worst_slack -min
 report_tns -min

@@ -93,7 +93,7 @@ detailed_route -output_drc [stage_path route].drc.rpt \
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path route].spef
-read_spef [stage_path route].spef
+read_extracted [stage_path route].spef $repair_corners
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
@@ -128,7 +128,7 @@ save_stage route
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path route].spef
-read_spef [stage_path route].spef
+read_extracted [stage_path route].spef $repair_corners
 report_stage "lsm_top routed"
 report_worst_slack -min
 report_tns -min
