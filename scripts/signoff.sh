@@ -46,5 +46,9 @@ step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/l
 step scan-shift make bank-scan-shift top-scan-shift
 step four-state make xcheck
 
+# Stricter antenna deck on both final GDS, which sign-off does not run
+step strict-antenna-bank scripts/strict_antenna.sh build/lsm_bank/final/lsm_bank.gds lsm_bank build/strict_antenna/lsm_bank
+step strict-antenna-top scripts/strict_antenna.sh build/lsm_top/final/lsm_top.gds lsm_top build/strict_antenna/lsm_top
+
 echo "signoff: $passed passed, $failed failed"
 test "$failed" -eq 0

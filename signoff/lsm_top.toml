@@ -86,9 +86,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pin and released through the two-flop synchronizer u_reset_sync"
-
-# The top holds about 45,000 cells; the kit's extra rules run on one core and
-# did not finish within the top's run, so they are left out here as at a
-# release of this size. The partition's own runs check them.
-[decks]
-extra_rules = false
