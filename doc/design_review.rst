@@ -88,8 +88,12 @@ First review
    * - R9
      - A queue of depth 4 can never hold more than two entries of a pair.
      - minor
-     - ``DEPTH`` is 2, derived in the plan.
-     - occupancy assertion in the bank RTL, active in every bench run
+     - ``DEPTH`` was 2, derived in the plan. After the trial synthesis it was
+       set to 6, the accepted depth nearest the size estimate, with pointers
+       that wrap at the depth so that every entry is used in turn. The bound
+       of two live entries stays.
+     - occupancy assertion in the bank RTL, active in every bench run, and the
+       bench's check that every queue's pointers wrap
    * - R10
      - An SRAM clock 0.5 ns early misses the SRAM input hold of 1.03 ns at the
        slow corner by 0.35 ns.

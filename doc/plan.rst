@@ -176,8 +176,13 @@ majority-voted, pointers included.
 An entry holds a master copy from its slot until its checker copy has compared
 and executed, which is exactly two slots.
 A pair can have master grants to one bank in cycles g and g + 1 only (g + 2 and
-g + 3 are then reserved), so at most two entries of a pair are ever live, and
-the depth ``DEPTH`` is 2.
+g + 3 are then reserved), so at most two entries of a pair are ever live.
+The depth ``DEPTH`` is 6 (see *Queue depth*).
+A pointer is an entry index that wraps at ``DEPTH`` and a lap bit that flips
+at the wrap, so a queue is empty when both pointers are equal and full when
+only their lap bits differ.
+Pushes and pops advance the pointers in turn, so every entry of every copy is
+written and read in ordinary traffic.
 Each copy sits in a module of its own that synthesis and layout must keep, so
 that an upset in one flop is outvoted.
 
@@ -312,24 +317,31 @@ not yet swapped in, which leaves the count unchanged).
    * - ``lsm_bank``, ``DEPTH`` 2
      - 4,764
      - 1,210
-     - the design's depth
+     - the depth of the first freeze
    * - ``lsm_bank``, ``DEPTH`` 4 (trial only)
      - 6,786
      - 2,146
-     - two entries a queue copy that can never fill
+     -
+   * - ``lsm_bank``, ``DEPTH`` 6
+     - 8,439
+     - 3,082
+     - the design's depth
    * - ``lsm_top`` alone
      - 5,042
      - 1,373
      - the partitions counted apart
 
-The three copies of the queues are 948 of the partition's 1,210 flops, and the
-voters and the SEC-DED merge most of the rest of its logic.
+At ``DEPTH`` 6 the three copies of the queues are 2,820 of the partition's
+3,082 flops (two pairs, three copies of six 77-bit entries and two 4-bit
+pointers), and the voters and the SEC-DED merge most of the rest of its logic.
 At the top the request crossbar is about half of the cells.
 The first estimates (16,000 cells a partition and 11,000 at the top, about
-75,000 placed) were about three times the measured size, and the planned size
-is corrected to about 5,500 cells a partition and 5,500 at the top once scan,
-clock tree and repair buffers are in, or about 27,500 placed cells in all.
-No logic is added to reach the first estimate.
+75,000 placed) were about three times the measured size at ``DEPTH`` 2.
+With ``DEPTH`` 6 the planned size is corrected to about 12,400 placed cells a
+partition (scan, clock tree, repair buffers and port diodes in, fill out) and
+about 9,900 at the top, or about 59,500 placed cells and 16 SRAMs in all.
+The figures of the placed design are in the README.
+No logic is added beyond the specification's own depth parameter.
 
 Queue depth
 -----------
@@ -341,8 +353,18 @@ and g + 1, and the next one no earlier than g + 4.
 An entry lives from its master slot to its checker slot, two cycles, so the
 entries of g and g + 1 are both live in cycle g + 3, and the entry of g is gone
 before the one of g + 4 arrives.
-At most two entries of a pair are ever live, and ``DEPTH`` is 2.
+At most two entries of a pair are ever live.
 An assertion in the partition checks this in every bench run.
+
+The requirements plan four entries and accept two to six after the trial
+synthesis.
+The trial measured the partition at about a third of its estimate (4,764 cells
+at ``DEPTH`` 2 and 6,786 at 4, against about 16,000), so the depth is set to
+the value of the accepted range that comes nearest the estimate, 6.
+Because the pointers wrap at the depth, the entries rotate, and each of the six
+entries of every copy holds a request in turn, so no entry is idle logic.
+A deeper queue changes no schedule: the occupancy bound of two stays, and the
+bench checks that both pointers of every queue pass the last entry.
 
 Model check
 ===========
@@ -379,14 +401,33 @@ into half writes and drop markers into refusals.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ee82c31.
+The RTL was first frozen at commit ee82c31 with ``DEPTH`` 2.
+The queue depth then moved to 6 (see *Queue depth*), and the RTL is frozen
+again at commit ea676cc.
 From there on an RTL change needs a reason from a report, a review or a failing
 test, and the coverage check runs in CI with the other function checks.
-The partition outline is fixed from the frozen netlist (4,755 cells, 111,372
-um2 with scan flops) at 52%: the core is 1,390.08 x 695.52 um and the
-partition 1,405.44 x 710.64 um.
-The top's die follows from it, 3,031.20 x 2,041.20 um, with about 100 um spare
+The partition outline is fixed from the frozen netlist (8,439 cells, 248,377
+um2 with scan flops) at 52%: the core is 1,568.16 x 786.24 um and the
+partition 1,583.52 x 801.36 um.
+The top's die follows from it, 3,387.36 x 2,222.64 um, with about 100 um spare
 on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - First freeze (ee82c31, ``DEPTH`` 2)
+     - Second freeze (ea676cc, ``DEPTH`` 6)
+   * - partition core (um)
+     - 1,390.08 x 695.52
+     - 1,568.16 x 786.24
+   * - partition (um)
+     - 1,405.44 x 710.64
+     - 1,583.52 x 801.36
+   * - top die (um)
+     - 3,031.20 x 2,041.20
+     - 3,387.36 x 2,222.64
 
 Floorplan
 =========
@@ -398,24 +439,28 @@ interface edge faces the spine.
 Mirroring about the x axis keeps the west-to-east order of the partition pins,
 so one pin order serves all four instances.
 The layout scripts compute every size below from the netlist at each run, and
-the figures given are those of the first netlists.
+the figures given are those of the netlists of the second freeze.
 
 Partition outline
 -----------------
 
 Utilization counts the standard cells (flops at the size of their scan flops,
 no fill or decap) and the SRAMs over the core.
-For the first netlist the cells take 111,477 um2 and the four SRAMs
-390,823 um2, so at 52% the core needs 502,300 / 0.52 = 965,962 um2.
-At 2:1 that is 1,389.9 um by 695.0 um, which snaps to 1,390.08 um (2,896
-sites) by 695.52 um (184 rows).
+For the frozen netlist the cells take 248,377 um2 and the four SRAMs
+390,823 um2, so at 52% the core needs 639,200 / 0.52 = 1,229,231 um2.
+At 2:1 that is 1,568.0 um by 784.0 um, which snaps to 1,568.16 um (3,267
+sites) by 786.24 um (208 rows), 51.8% full.
 The die adds 16 sites at each side and two rows at top and bottom, which gives
-1,405.44 um by 710.64 um.
+1,583.52 um by 801.36 um.
 
-Side by side, the two 512x64 SRAMs and the gap between them would be
-1,588.96 um wide and force the core to 2.61:1, because the partition is about a
-third of its first estimate.
-We therefore stack the SRAMs in two rows.
+Side by side, the two 512x64 SRAMs and the gap between them are 1,588.96 um
+wide, more than the 2:1 core.
+At ``DEPTH`` 2 that arrangement forced the core to 2.61:1.
+At ``DEPTH`` 6 it would need a core of at least 2.05:1 with the data row
+across its whole width, and the data flow argues against it as well: the read
+data pins of one bit of the two pairs would sit 804 um apart, so each of the
+78 capture flops and its pair select would pull two wires of about 400 um.
+We therefore keep the SRAMs stacked in two rows.
 Each row is a data SRAM at the west end of the core with its check SRAM 20 um
 east of it, so the SRAM block is 784.48 + 20 + 236.80 = 1,041.28 um wide.
 Pair 1 (row bit 9 high) lies along the far edge, upright, with its pins on its
@@ -433,24 +478,24 @@ side of the channel, with its capture flop between them.
      - Lower left corner (um)
      - Orientation
    * - ``u_data1``
-     - 7.68, 510.30
+     - 7.68, 601.02
      - R0
    * - ``u_check1``
-     - 812.16, 510.30
+     - 812.16, 601.02
      - R0
    * - ``u_data0``
-     - 7.68, 241.92
+     - 7.68, 332.64
      - MX
    * - ``u_check0``
-     - 812.16, 241.92
+     - 812.16, 332.64
      - MX
 
 East of the block the core stays open from the interface band up to the
-channel, 1,390.08 - 1,041.28 - 10 = 338.80 um wide beyond the halo.
+channel, 1,568.16 - 1,041.28 - 10 = 516.88 um wide beyond the halo.
 The address, write data and mask wires and the read data run through it on
 Metal2 to Metal4 and turn along the channel on Metal3 and Metal5, so none of
 them crosses an SRAM.
-Below the south row a band of 224.36 um holds the request queues, the bank
+Below the south row a band of 315.08 um holds the request queues, the bank
 compare and the input and output registers, next to the pins.
 Every SRAM has a 10 um keep-out.
 
@@ -461,7 +506,7 @@ The channel holds the read capture flops of the 64 data and 14 check bits and
 the pair select in front of them.
 It is sized for two needs, and the larger one sets it.
 Its cells (the capture flops, the pair select and the decoders behind them,
-974 cells and 14,430 um2) need 10 rows at a placement density of 0.40 along the
+978 cells and 14,421 um2) need 10 rows at a placement density of 0.40 along the
 1,041.28 um block.
 Its wires need more: every SRAM input net and every capture flop output, 174
 nets, leaves the channel through its east mouth along the channel on Metal3
@@ -470,7 +515,7 @@ over them.
 At a track pitch of 0.42 um on two layers, of which global routing uses 70%,
 that is 174 x 0.42 / 1.4 = 52.2 um, or 14 rows.
 With a 10 um halo on each side the channel is 77.04 um, and the band below the
-south row is 224.36 um.
+south row is 315.08 um.
 A first channel sized from cell area alone (10 rows) left its mouth without
 enough tracks: a placement region that held the capture flops there overflowed
 global routing, and without it the placer pulled eleven capture flops into the
@@ -506,8 +551,8 @@ Die and spine
 
 The die is two partitions and one 20 um channel wide, and two partitions and
 the spine high, with about 100 um spare on each side.
-Its width is 2 x 1,405.44 + 20 + 2 x 100 = 3,030.88 um, which snaps to
-3,031.20 um.
+Its width is 2 x 1,583.52 + 20 + 2 x 100 = 3,387.04 um, which snaps to
+3,387.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -526,10 +571,10 @@ Its width is 2 x 1,405.44 + 20 + 2 x 100 = 3,030.88 um, which snaps to
        on half the tracks, 354 x 0.42 / (2 x 0.5)
      - 148.7 um
    * - top cells
-     - 122,828 um2 at 50% over the die width
-     - 81.0 um
+     - 124,023 um2 at 50% over the die width
+     - 73.2 um
 
-The pins set the spine at 110 rows, 415.80 um, from y = 812.70 to 1,228.50 um.
+The pins set the spine at 110 rows, 415.80 um, from y = 903.42 to 1,319.22 um.
 The register, reset and scan ports (93 pins) sit on the east end at the same
 pitch, and ``clk`` is at the middle of the west end.
 
@@ -541,13 +586,13 @@ pitch, and ``clk`` is at the middle of the west end.
      - Position (um)
      - Orientation
    * - die
-     - 3,031.20 x 2,041.20
+     - 3,387.36 x 2,222.64
      -
    * - ``u_bank0``, ``u_bank1``
-     - x 100.32 and 1,525.92, y 1,228.50
+     - x 100.32 and 1,704.00, y 1,319.22
      - R0
    * - ``u_bank2``, ``u_bank3``
-     - x 100.32 and 1,525.92, y 102.06
+     - x 100.32 and 1,704.00, y 102.06
      - MX
    * - channel between partitions
      - 20.16 wide
