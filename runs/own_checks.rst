@@ -3,7 +3,7 @@ The project's own checks on a bad input
 ==========================================
 
 Each check that the project writes was seen to fail once on a bad input.
-The first two run as tests in CI; the others were run by hand on commit
+The first three run as tests in CI; the others were run by hand on commit
 63623c2 or later with the inputs given here.
 
 .. list-table::
@@ -22,6 +22,12 @@ The first two run as tests in CI; the others were run by hand on commit
      - a netlist in which one copy has lost a queue bit
        (``tests/test_check_queue_copies.py``)
      - ``entry[1] held by [1, 1, 0]``, exit 1
+   * - marker counter
+     - a report with one marker, one with no rule categories, a cut-off
+       report, a layer properties file and a missing report
+       (``tests/test_count_markers.py``)
+     - ``Ant.b_Metal2: 1``, exit 1; ``is not a report with rule
+       categories``, exit 1; ``cannot read``, exit 1
    * - scan shift
      - ``make bank-scan-shift CHAINS="+chain0=304 +chain1=303 +chain2=302
        +chain3=302"``, one chain length off by one
@@ -38,3 +44,69 @@ The first two run as tests in CI; the others were run by hand on commit
      - each model broken on purpose in turn (window rule removed, fault one
        refusal early, write spacing removed, queue depth 1, wait bound 4)
      - each run reports an error
+   * - strict antenna deck
+     - ``scripts/strict_antenna.sh bad.gds antenna_bad OUT``, an inverter
+       input with 100 um2 of Metal1 and 150 um2 of Metal2 and no diode
+     - ``31 rule categories, 14 markers``, ``Ant.b_Metal1: 2`` up to
+       ``Ant.b_TopMetal2: 2``, exit 1
+   * - strict antenna deck
+     - ``diode_m3.gds`` (top cell ``antenna_diode_m3``), the same wire with a
+       diode that only Metal3 joins to the net
+     - ``Ant.b_Metal1: 2`` up to ``Ant.b_TopMetal2: 2``, exit 1, where the
+       kit's deck gives ``0 markers``
+   * - strict antenna deck
+     - ``diode_e.gds`` (top cell ``antenna_diode_e``), a diode on Metal1 and
+       a ratio of 25800, over the 20000 allowed with a diode
+     - not caught: ``0 markers``, exit 0, where the kit's deck gives
+       ``Ant.e_Metal1: 2`` up to ``Ant.e_TopMetal2: 2``
+
+Antenna cases
+=============
+
+The three GDS files are written by ``tests/cases/antenna/make_bad_antenna.py``
+into a build folder, and only the generator is kept in the repository.
+It reads the kit's standard cells at run time::
+
+    $PYTHON_EXE tests/cases/antenna/make_bad_antenna.py /var/cache/lsm-antenna-case
+    scripts/strict_antenna.sh /var/cache/lsm-antenna-case/bad.gds antenna_bad \
+        /var/cache/lsm-antenna-case/out_bad
+
+Each case holds one ``sg13g2_inv_1``, whose gate is 0.242 um2, so the wire
+gives a ratio of 410 on Metal1 and 1030 through Metal2 against the 200
+allowed without a diode.
+Every count is 2 because the n and p gates of the inverter each get a marker.
+The kit's own deck was run alone on the same files (``klayout -b -r`` on
+its ``antenna.drc`` with the same input, top cell and report, and
+``-rd threads=2``).
+It reports the same 14 markers on ``bad.gds``, so both decks see a plain
+antenna.
+The second case is the one the strict deck was written for.
+The kit's deck credits the diode on every layer and passes it, while the
+strict deck credits it only from Metal3 up and fails it.
+A wrong top cell and a missing GDS also end the script with exit 1.
+
+The third case shows a gap in the strict deck.
+It sets the ratio of a net to zero on every layer that reaches a diode and
+never marks a net as protected, so the Ant.e and Ant.f limits (20000 for
+metal and 500 for vias with a diode) are never applied.
+A net with a diode and a ratio over 20000 is caught only where the kit's
+deck also runs, so the strict deck does not replace it.
+
+The script's comment now says that the limits with a diode are left to the
+kit's deck, which sign-off runs.
+
+These runs also led to three changes of the script.
+It passed no thread count to KLayout, which then took every processor (15 on
+this machine), so the runs above were held to two cores with ``taskset -c
+0,1``, and it now passes ``THREADS`` (4 by default).
+For a wrong top cell the reason was only in ``strict_antenna.log``, and the
+script now prints the end of that log::
+
+    strict antenna: the deck stopped, see /tmp/sa_wrong/strict_antenna.log
+    ERROR: In /tmp/sa_wrong/strict_antenna.drc: 'source': Cell name nosuchcell not found in input layout
+
+It also removes an old report before the deck runs, so that a run which
+writes none cannot be judged on an earlier one.
+Not shown on a bad input are the via rules (Ant.d, Ant.f), the poly and
+contact rules (Ant.a, Ant.c), the diode rules (Ant.g to Ant.i) and any case on
+a partition GDS.

@@ -5,8 +5,10 @@
 # The kit's deck credits a gate with a diode anywhere on its net, even one
 # that only a higher metal joins, so a partition input that the top reaches on
 # Metal5 passes while its lower metals charge the gate. This copy credits a
-# diode only on the layers up to the one being judged. The copy is made at run
-# time in OUTDIR and never committed.
+# diode only on the layers up to the one being judged. A net with a diode then
+# has no ratio at all, so the limits with a diode are left to the kit's deck,
+# which sign-off runs. The copy is made at run time in OUTDIR and never
+# committed.
 set -eu
 
 gds=$1
@@ -30,6 +32,11 @@ if [ "$changed" -ne 4 ]; then
     exit 1
 fi
 
-klayout -b -r "$out/strict_antenna.drc" -rd input="$gds" -rd topcell="$topcell" \
-    -rd report="$out/strict_antenna.lyrdb" > "$out/strict_antenna.log" 2>&1
+rm -f "$out/strict_antenna.lyrdb"
+if ! klayout -b -r "$out/strict_antenna.drc" -rd input="$gds" -rd topcell="$topcell" \
+    -rd report="$out/strict_antenna.lyrdb" -rd threads="${THREADS:-4}" > "$out/strict_antenna.log" 2>&1; then
+    echo "strict antenna: the deck stopped, see $out/strict_antenna.log"
+    tail -5 "$out/strict_antenna.log"
+    exit 1
+fi
 python3 "$(dirname "$0")/count_markers.py" "$out/strict_antenna.lyrdb"
