@@ -53,12 +53,25 @@ proc worst {kind args} {
 
 set report [open $::env(REPORT) w]
 puts $report "mode,corner,context,group,setup_ns,hold_ns"
+file delete $::env(PATHS)
 proc record {context group args} {
   global report mode corner
   set setup [worst max {*}$args]
   set hold [worst min {*}$args]
   puts $report "$mode,$corner,$context,$group,$setup,$hold"
   puts "$mode $corner $context $group setup $setup hold $hold"
+
+  # Worst path of each path group, setup then hold
+  foreach {kind slack} [list max $setup min $hold] {
+    set title "path: $mode $corner $context $group $kind $slack"
+    set channel [open $::env(PATHS) a]
+    puts $channel "\n$title"
+    close $channel
+    if {$slack ne "none"} {
+      report_checks -path_delay $kind {*}$args -group_path_count 1 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 3 >> $::env(PATHS)
+    }
+  }
 }
 
 # Whole design, then each partition's context by port group and inside

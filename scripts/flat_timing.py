@@ -4,7 +4,8 @@
 Reads the final netlists and the extracted parasitics that the sign-off runs of
 both levels left, times the whole design flat with the top's constraints, and
 prints the worst setup and hold slack of each partition context and boundary
-port group. Exits 1 on a negative slack or a run that fails.
+port group. The worst path of each goes to MODE_CORNER_paths.rpt. Exits 1 on a
+negative slack, a missing path or a run that fails.
 """
 
 import argparse
@@ -31,6 +32,25 @@ def largest_latency(path):
     if not values:
         raise ValueError(f"no latency line in {path}")
     return max(values)
+
+
+def missing_worst_paths(path, rows):
+    """Groups of the table whose worst setup or hold path is not in the path report."""
+    with open(path) as handle:
+        text = handle.read()
+    missing = []
+    for row in rows:
+        for kind, column in (("max", "setup_ns"), ("min", "hold_ns")):
+            title = f"path: {row['mode']} {row['corner']} {row['context']} {row['group']} {kind} {row[column]}"
+            start = text.find(title + "\n")
+            if start < 0:
+                missing.append(f"{row['context']} {row['group']} {kind}")
+                continue
+            if row[column] != "none":
+                following = text.find("\npath: ", start + len(title))
+                if "slack" not in text[start:following if following > 0 else len(text)]:
+                    missing.append(f"{row['context']} {row['group']} {kind}")
+    return missing
 
 
 def main():
@@ -60,9 +80,11 @@ def main():
                 failures += 1
                 continue
             report = f"{args.out}/{mode}_{corner}.csv"
-            if os.path.exists(report):
-                os.remove(report)
-            environment = dict(os.environ, MODE=mode, CORNER=corner, REPORT=report, **inputs)
+            paths = f"{args.out}/{mode}_{corner}_paths.rpt"
+            for old in (report, paths):
+                if os.path.exists(old):
+                    os.remove(old)
+            environment = dict(os.environ, MODE=mode, CORNER=corner, REPORT=report, PATHS=paths, **inputs)
             log = f"{args.out}/{mode}_{corner}.log"
             with open(log, "w") as handle:
                 result = subprocess.run([args.sta, "-threads", args.threads, "-no_splash", "-exit",
@@ -73,7 +95,15 @@ def main():
                 failures += 1
                 continue
             with open(report) as handle:
-                rows += list(csv.DictReader(handle))
+                run_rows = list(csv.DictReader(handle))
+            rows += run_rows
+            try:
+                missing_paths = missing_worst_paths(paths, run_rows)
+            except OSError as error:
+                missing_paths = [str(error)]
+            if missing_paths:
+                print(f"{mode} {corner}: FAIL, worst paths missing from {paths}: {', '.join(missing_paths[:5])}")
+                failures += 1
             if corner == "slow" and mode == "func":
                 try:
                     latency = largest_latency(report + ".latency")
@@ -98,7 +128,8 @@ def main():
         for kind in ("setup_ns", "hold_ns"):
             if row[kind] != "none" and float(row[kind]) < 0:
                 failures += 1
-    print(f"{len(rows)} groups read from {len(MODES) * len(CORNERS)} runs; table in {table}")
+    print(f"{len(rows)} groups read from {len(MODES) * len(CORNERS)} runs; table in {table}, "
+          f"worst paths in {args.out}/MODE_CORNER_paths.rpt")
     print(f"flat timing: {failures} misses")
     return 1 if failures else 0
 

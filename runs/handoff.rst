@@ -1,0 +1,210 @@
+==================================
+Hand-off views and their read-back
+==================================
+
+``make handoff`` used to copy files from the build, among them the project's
+SDCs, which source sign-off's SDC script and the budget file, and the layout
+flow's own netlists and nominal parasitics, with no view of the top for chip
+integration.
+It now builds the top's abstract and timing views, writes stand-alone SDCs,
+takes the netlists and parasitics from the sign-off runs, adds the worst flat
+paths, lists everything in a manifest and reads the result back in fresh
+sessions of the open tools.
+
+The run below is ``make handoff`` in a checkout of 92da860 with these changes,
+on the build that ``make signoff RECORD=1`` left on commit 07522f3.
+That checkout's files are newer by date than the build, so make wanted to
+redo both layouts and both sign-off runs.
+Their content is unchanged (the two sign-off reports list the hashes of all
+63 inputs, and every one equals the checkout's file, and 07522f3 to 92da860
+touches no source of the build), so the final databases, GDS, partition views
+and sign-off reports were marked current with make's ``-o``.
+Flat timing ran again, because its script changed, and gave exactly the table
+of ``runs/signoff/flat_timing.csv``.
+The whole hand-off then took 53 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Before
+     - After
+   * - top abstract and timing views
+     - none
+     - ``lsm_top.lef``, ``lsm_top_{slow,typ,fast}.lib``
+   * - SDCs
+     - the project's, which read sign-off's SDC script and the budget file
+     - written from the loaded constraints, stand alone
+   * - netlists
+     - layout flow's, with fill cells
+     - sign-off's exports
+   * - parasitics
+     - one nominal file a level
+     - sign-off's, one a corner
+   * - flat timing
+     - the table
+     - the table and the worst path of every row
+   * - record of the files
+     - none
+     - ``manifest.tsv`` with size, sha256, commit and run
+   * - read-back
+     - none
+     - 74 checks, all passed
+
+Stand-alone SDCs
+================
+
+The written SDCs keep ``-reference_pin`` on every port delay, and the writer's
+second session found every port's setup and hold slack unchanged at all three
+corners (528 port and corner pairs at the partition, 2,049 at the top).
+The first read-back still failed on them at the typical and fast corners::
+
+   Error 115: lsm_bank.func.sdc line 440, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
+
+write_sdc names the slow library on every ``set_driving_cell``, which the
+writer's own session, with all three corners loaded, could not notice.
+The writer now takes the library out of those lines, and every hand-off SDC
+loads at every corner.
+
+The place and route tool, in which the SDCs are written because only it reads
+the routed database, times an output delay against the reference pin's early
+clock arrival with derate and reconvergence credit, while OpenSTA and
+sign-off take the pin's late arrival.
+The top's ``scan_out`` slacks differ by up to 0.18 ns between the two for the
+same SDC.
+So the writer compares loaded and written constraints within the place and
+route tool, and the read-back compares against sign-off in OpenSTA.
+
+Read-back
+=========
+
+Every slack of the read-back is within 3.5 ps of sign-off's, the largest being
+the partition's functional setup at the slow corner, where the hand-off SDC's
+reference register is 3.4 ps off the mean arrival that sign-off used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level, mode, corner
+     - Read-back setup / hold (ns)
+     - Sign-off setup / hold (ns)
+     - Kit's cell views setup / hold (ns)
+   * - ``lsm_bank`` func slow
+     - 0.7119 / 0.3423
+     - 0.7084 / 0.3454
+     - 0.6521 / 0.2966
+   * - ``lsm_bank`` func fast
+     - 1.5305 / 0.1074
+     - 1.5317 / 0.1085
+     - 1.5311 / 0.0821
+   * - ``lsm_top`` func slow
+     - 0.9839 / 0.3996
+     - 0.9847 / 0.3996
+     - 0.8345 / 0.3831
+   * - ``lsm_top`` func fast
+     - 3.0137 / 0.1355
+     - 3.0146 / 0.1355
+     - 2.9885 / 0.1149
+   * - ``lsm_top`` shift slow
+     - 4.2353 / 0.3996
+     - 4.2353 / 0.3996
+     -
+
+The last column uses the kit's own cell and SRAM Liberty.
+The flow platform, whose views the layout and sign-off read, carries revision
+0.1.3 of the cell Liberty and the kit revision 0.1.4, and with the kit's files
+the top loses 0.15 ns of setup slack.
+Every slack stays positive, and the integration notes give both sets.
+
+Passing run, from ``build/handoff_check`` and the make output::
+
+   sign-off lsm_bank: SIGNOFF PASS (signoff 1.6d), run of 2026-12-20 18:49 UTC, its 29 inputs as in this checkout
+   sign-off lsm_top: SIGNOFF PASS (signoff 1.6d), run of 2026-12-20 19:35 UTC, its 34 inputs as in this checkout
+   handoff: 29 files and manifest.tsv in build/handoff, commit 92da860+changes
+   PASS  signoff: lsm_top ran on this checkout's 34 inputs
+   PASS  signoff: lsm_top signed off these very files: lsm_bank.gds, lsm_bank.lef, lsm_bank_fast.lib, lsm_bank_slow.lib, lsm_bank_typ.lib, lsm_top.gds
+   PASS  layout: lsm_top: LEF macro lsm_top 3032.16 x 2041.2 um, GDS top cells ['lsm_top'] with box [0.0, 0.0, 3032.16, 2041.2]
+   PASS  layout: lsm_top: every one of the 686 LEF pins has its GDS label on its shape
+   PASS  link: chip netlist links u_block at slow: linked u_block to lsm_top, 3032160 by 2041200 dbu, 686 pins
+   PASS  sdc: lsm_top.func.sdc loads on lsm_top.v, lsm_top func fast, without a warning
+   PASS  timing: lsm_top func slow setup slack 0.9839 ns, sign-off 0.9847 ns (within 10 ps)
+   PASS  flat: a worst setup and hold path for every group
+   handoff read-back: 74 passed, 0 failed
+
+Failing runs
+============
+
+Each check was run once on a bad input.
+An SDC that names a missing port, ``tests/cases/handoff/missing_port.sdc`` in
+place of ``lsm_top.func.sdc`` (``--only sdc``)::
+
+   FAIL  sdc: lsm_top.func.sdc on lsm_top.v, lsm_top func slow: Warning 366: missing_port.sdc line 7, port 'scan_in[8]' not found., Warning 366: missing_port.sdc line 8, port 'scan_in[8]' not found.
+   handoff read-back: 12 passed, 6 failed
+
+A top LEF with ``reg_ack`` renamed to ``reg_acq`` (``--only layout,link``)::
+
+   FAIL  layout: lsm_top: LEF pins without a GDS label on their shape: reg_acq; GDS labels that are no LEF pin: reg_ack
+   FAIL  layout: lsm_top: lsm_top.v against the LEF, missing reg_acq, not in the LEF reg_ack, other direction none
+   FAIL  link: at slow: [WARNING ORD-2001] LEF macro lsm_top pin reg_acq missing from liberty cell., [WARNING ORD-2002] Liberty cell lsm_top pin reg_acq missing from LEF macro., check: pin reg_acq is not connected
+   handoff read-back: 7 passed, 8 failed
+
+The partition's typical view in place of its slow one (``--only
+manifest,signoff``)::
+
+   FAIL  manifest: differ from the manifest: lsm_bank_slow.lib
+   FAIL  signoff: not the files that lsm_top signed off: lsm_bank_slow.lib
+   handoff read-back: 7 passed, 2 failed
+
+A sign-off report that ended ``SIGNOFF OPEN`` on other sources,
+``tests/cases/handoff/signoff_open/report.json`` in place of the top's run
+(``--only signoff``)::
+
+   FAIL  signoff: lsm_top ended SIGNOFF OPEN
+   FAIL  signoff: lsm_top ran on other inputs than this checkout's: constraints/lsm_top.func.sdc
+   FAIL  signoff: not the files that lsm_top signed off: it read none
+   handoff read-back: 3 passed, 3 failed
+
+A worst-path report cut after its first path,
+``tests/cases/handoff/flat_func_slow_paths_cut.rpt`` (``--only flat``), which
+``scripts/flat_timing.py`` also finds short by 49 paths::
+
+   FAIL  flat: paths missing in func_slow
+   handoff read-back: 1 passed, 1 failed
+
+The writer's second session, given
+``tests/cases/handoff/bank_func_no_reference.sdc``, which counts every port
+delay from the clock pin::
+
+   standalone_sdc: inject_pos0[0] slow setup slack 6.1496 ns as loaded, 7.4391 ns as written
+   standalone_sdc: inject_pos0[0] slow hold slack 0.4581 ns as loaded, -0.7086 ns as written
+   standalone_sdc: 528 port and corner pairs, 1050 slacks differ
+
+The renamed-pin LEF is not kept, because it is a 280 kB copy of a generated
+view that the resize replaces.
+It was made from the hand-off with
+``sed -e 's/^  PIN reg_ack$/  PIN reg_acq/' -e 's/^  END reg_ack$/  END reg_acq/'``.
+
+Not checked
+===========
+
+- A clean checkout was not built, since it takes about an hour.
+  ``make -n handoff`` in an export of the checkout with no build lists the
+  whole chain, from synthesis through both layouts, the partition views, both
+  sign-off runs, the top views, the SDC writer and flat timing to the
+  manifest and the read-back.
+- The sign-off rules go by dates, as the layout stages do, so a fresh
+  checkout of an unchanged design runs both sign-offs again.
+- The manifest gives each file the commit of the checkout in which
+  ``make handoff`` ran, and its run by log and date.
+  Files made by an earlier run carry no commit of their own, so here the
+  layout and sign-off files, made on 07522f3, are listed under 92da860.
+  Its header line that each sign-off run's inputs equal the checkout's is what
+  ties them together.
+- No chip flow has placed the block, connected a grid to its TopMetal2 straps
+  or routed to its pins.
+- The partition's views of this build were written on the layout flow's
+  nominal extraction.
+  The flow has since scaled it by corner as sign-off does (b99a809), which no
+  hand-off has been built with yet.

@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+"""Read the hand-off back as chip integration would, and fail on any bad view."""
+
+import argparse
+import concurrent.futures
+import csv
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+MODES = ("func", "shift")
+SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
+LEVELS = {
+    "lsm_bank": {"srams": SRAMS, "views": []},
+    "lsm_top": {"srams": [], "views": ["lsm_bank_{corner}.lib"]},
+}
+FLAT_RUNS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+# Groups of each flat run: the whole design, then six for each partition
+FLAT_GROUPS = 1 + 4 * 6
+# Slack read back against sign-off's, in ns
+TOLERANCE_NS = 0.010
+SESSION_TIMEOUT_S = 900
+CHECKS = ("manifest", "signoff", "layout", "link", "sdc", "timing", "flat")
+
+
+def expected_names():
+    names = ["lsm_bank.budget.tcl", "lsm_bank.pins", "flat_timing.csv"]
+    names += [f"flat_{run}_paths.rpt" for run in FLAT_RUNS]
+    for level in LEVELS:
+        names += [f"{level}.lef", f"{level}.gds", f"{level}.v"]
+        names += [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+        names += [f"{level}.{mode}.sdc" for mode in MODES]
+    return names
+
+
+class Results:
+    def __init__(self, only):
+        self.only = only
+        self.passed = 0
+        self.failed = 0
+        self.unread = []
+
+    def wanted(self, check):
+        return check in self.only
+
+    def record(self, check, ok, text):
+        if not self.wanted(check):
+            return
+        print(f"{'PASS' if ok else 'FAIL'}  {check}: {text}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def not_read(self, check, text):
+        self.unread.append(f"{check}: {text}")
+        self.record(check, False, f"not read, {text}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def listed(names, limit=5):
+    names = sorted(names)
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return ", ".join(names[:limit]) + more
+
+
+# Readers
+
+def read_lef(path):
+    """Macro name, size and pins (direction, use, shapes by layer) of a one-macro LEF."""
+    macro = {"name": None, "size": None, "pins": {}}
+    pin = None
+    layer = None
+    in_obstruction = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO":
+                macro["name"] = words[1]
+            elif key == "SIZE" and macro["size"] is None:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif key == "PIN":
+                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                macro["pins"][words[1]] = pin
+            elif key == "OBS":
+                in_obstruction = True
+            elif key == "END" and len(words) == 1:
+                in_obstruction = False
+            elif key == "END" and pin is not None and words[1] in macro["pins"]:
+                pin = None
+            elif pin is not None and key == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and key == "USE":
+                pin["use"] = words[1]
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT" and pin is not None and not in_obstruction:
+                pin["shapes"].append((layer, *map(float, words[-4:])))
+    if macro["name"] is None or macro["size"] is None:
+        raise ValueError(f"no MACRO with a SIZE in {path}")
+    return macro
+
+
+def read_liberty_pins(path):
+    """Cell name and pin directions of a one-cell Liberty file (bit-blasted pins)."""
+    with open(path) as handle:
+        text = handle.read()
+    cell = re.search(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)', text)
+    if not cell:
+        raise ValueError(f"no cell in {path}")
+    pins = {}
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"([^"]+)"\s*\)\s*\{', text)]
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        direction = re.search(r"\bdirection\s*:\s*(\w+)", text[start:end])
+        pins[name] = direction.group(1) if direction else None
+    return cell.group(1), pins
+
+
+def read_verilog_ports(path, module):
+    """Bit-blasted ports of a module, with their directions, and its declarations."""
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(rf"^module\s+{re.escape(module)}\b", text, re.M)
+    if not start:
+        raise ValueError(f"no module {module} in {path}")
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+    ports = {}
+    declarations = []
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", body, re.M):
+        for name in (word.strip() for word in names.split(",")):
+            declarations.append((direction, msb, lsb, name))
+            if msb:
+                step = 1 if int(lsb) <= int(msb) else -1
+                for bit in range(int(lsb), int(msb) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    if not ports:
+        raise ValueError(f"no ports of {module} in {path}")
+    return ports, declarations
+
+
+def pin_label_layers(map_path):
+    """LEF layer name to the GDS layer and datatype of its pin labels."""
+    layers = {}
+    with open(map_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[0] == "NAME" and words[1].endswith("/PIN"):
+                layers[words[1][:-4]] = (int(words[2]), int(words[3]))
+    if not layers:
+        raise ValueError(f"no pin label layers in {map_path}")
+    return layers
+
+
+def gds_summary(path):
+    """Top cells, bounding box and top-level labels of a GDS; runs under KLayout's Python."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    summary = {"tops": [cell.name for cell in tops], "bbox": None, "labels": []}
+    if len(tops) == 1:
+        box = tops[0].dbbox()
+        summary["bbox"] = [box.left, box.bottom, box.right, box.top]
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            for shape in tops[0].shapes(index).each(db.Shapes.STexts):
+                text = shape.dtext
+                summary["labels"].append([info.layer, info.datatype, text.string, text.x, text.y])
+    return summary
+
+
+# Checks
+
+def check_manifest(handoff, replaced, results):
+    path = os.path.join(handoff, "manifest.tsv")
+    try:
+        with open(path) as handle:
+            lines = [line for line in handle if not line.startswith("#")]
+        rows = list(csv.DictReader(lines, delimiter="\t"))
+        columns = {"file", "bytes", "sha256", "commit", "run", "made"}
+        if any(not columns <= set(row) or None in row.values() for row in rows):
+            raise ValueError(f"a line without the columns {', '.join(sorted(columns))}")
+    except (OSError, ValueError) as error:
+        results.not_read("manifest", f"{path}: {error}")
+        return
+    print(f"read: {path}, {len(rows)} files")
+    listed_names = {row["file"] for row in rows}
+    missing = set(expected_names()) - listed_names
+    results.record("manifest", not missing,
+                   "every view is listed" if not missing else f"not listed: {listed(missing)}")
+    present = set(os.listdir(handoff)) - {"manifest.tsv"}
+    unlisted = present - listed_names
+    results.record("manifest", not unlisted,
+                   "no file outside the manifest" if not unlisted else f"not in the manifest: {listed(unlisted)}")
+    differing = []
+    for row in rows:
+        file_path = replaced.get(row["file"], os.path.join(handoff, row["file"]))
+        if not os.path.isfile(file_path):
+            differing.append(f"{row['file']} (missing)")
+        elif str(os.path.getsize(file_path)) != row["bytes"] or sha256(file_path) != row["sha256"]:
+            differing.append(row["file"])
+    results.record("manifest", not differing,
+                   f"{len(rows)} files match their size and sha256" if not differing
+                   else f"differ from the manifest: {listed(differing)}")
+
+
+def check_signoff(handoff, replaced, signoff_runs, results):
+    for folder in signoff_runs:
+        path = os.path.join(folder, "report.json")
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            verdict, inputs = report["verdict"], report["inputs"]
+        except (OSError, ValueError, KeyError) as error:
+            results.not_read("signoff", f"{path}: {error}")
+            continue
+        print(f"read: {path}")
+        results.record("signoff", verdict == "PASS", f"{report.get('name')} ended SIGNOFF {verdict}")
+        changed = [recorded for recorded, digest in inputs.items()
+                   if not os.path.isfile(recorded) or sha256(recorded) != digest]
+        results.record("signoff", not changed,
+                       f"{report.get('name')} ran on this checkout's {len(inputs)} inputs" if not changed
+                       else f"{report.get('name')} ran on other inputs than this checkout's: {listed(changed)}")
+        # Layouts and views that the run read must be the hand-off's very files.
+        # The netlists and SDCs of the hand-off are others: sign-off's exports
+        # and the stand-alone SDCs.
+        compared, differing = [], []
+        for recorded, digest in inputs.items():
+            name = os.path.basename(recorded)
+            file_path = replaced.get(name, os.path.join(handoff, name))
+            if name in expected_names() and name.endswith((".gds", ".lef", ".lib")):
+                compared.append(name)
+                if not os.path.isfile(file_path) or sha256(file_path) != digest:
+                    differing.append(name)
+        results.record("signoff", compared and not differing,
+                       f"{report.get('name')} signed off these very files: {', '.join(sorted(compared))}"
+                       if compared and not differing else
+                       f"not the files that {report.get('name')} signed off: {listed(differing) or 'it read none'}")
+
+
+def check_layout(handoff, replaced, level, klayout_python, label_layers, results):
+    def view(name):
+        return replaced.get(name, os.path.join(handoff, name))
+
+    try:
+        lef = read_lef(view(f"{level}.lef"))
+        ports, _ = read_verilog_ports(view(f"{level}.v"), level)
+        liberties = {corner: read_liberty_pins(view(f"{level}_{corner}.lib")) for corner in CORNERS}
+        run = subprocess.run([klayout_python, os.path.abspath(__file__), "--gds-summary", view(f"{level}.gds")],
+                             capture_output=True, text=True, timeout=SESSION_TIMEOUT_S)
+        if run.returncode != 0:
+            raise RuntimeError(f"KLayout's Python ended with {run.returncode}: {run.stderr.strip()[-300:]}")
+        gds = json.loads(run.stdout)
+    except (OSError, ValueError, IndexError, RuntimeError, subprocess.TimeoutExpired) as error:
+        results.not_read("layout", f"{level}: {error}")
+        return
+    print(f"read: {level}.lef ({len(lef['pins'])} pins), {level}.gds ({len(gds['labels'])} labels), "
+          f"{level}.v ({len(ports)} ports), {level}_{{{','.join(CORNERS)}}}.lib")
+
+    # Outline
+    width, height = lef["size"]
+    ok = gds["tops"] == [level] and gds["bbox"] is not None and all(
+        abs(got - want) < 0.0005 for got, want in zip(gds["bbox"], [0, 0, width, height]))
+    results.record("layout", ok, f"{level}: LEF macro {lef['name']} {width} x {height} um, GDS top cells "
+                   f"{gds['tops']} with box {gds['bbox']}")
+    if lef["name"] != level:
+        results.record("layout", False, f"{level}: the LEF's macro is named {lef['name']}")
+
+    # Pin names and places against the GDS labels
+    labels = {}
+    for layer, datatype, text, x, y in gds["labels"]:
+        labels.setdefault(text, []).append((layer, datatype, x, y))
+    misplaced = []
+    for name, pin in lef["pins"].items():
+        spots = labels.get(name, [])
+        inside = any(label_layers.get(shape[0]) == (layer, datatype)
+                     and shape[1] - 1e-6 <= x <= shape[3] + 1e-6 and shape[2] - 1e-6 <= y <= shape[4] + 1e-6
+                     for layer, datatype, x, y in spots for shape in pin["shapes"])
+        if not inside:
+            misplaced.append(name)
+    extra = set(labels) - set(lef["pins"])
+    results.record("layout", not misplaced and not extra,
+                   f"{level}: every one of the {len(lef['pins'])} LEF pins has its GDS label on its shape"
+                   if not misplaced and not extra else
+                   f"{level}: LEF pins without a GDS label on their shape: {listed(misplaced) or 'none'}; "
+                   f"GDS labels that are no LEF pin: {listed(extra) or 'none'}")
+
+    # Signal pins against the netlist and the Liberty views
+    signals = {name: str(pin["direction"]).lower() for name, pin in lef["pins"].items()
+               if pin["use"] not in ("POWER", "GROUND")}
+    for source, pins in [(f"{level}.v", ports)] + [
+            (f"{level}_{corner}.lib", liberty[1]) for corner, liberty in liberties.items()]:
+        only_lef = set(signals) - set(pins)
+        only_other = set(pins) - set(signals)
+        turned = [name for name in set(signals) & set(pins) if signals[name] != pins[name]]
+        ok = not only_lef and not only_other and not turned
+        results.record("layout", ok,
+                       f"{level}: {source} has the {len(signals)} signal pins of the LEF, same directions" if ok
+                       else f"{level}: {source} against the LEF, missing {listed(only_lef) or 'none'}, "
+                            f"not in the LEF {listed(only_other) or 'none'}, other direction {listed(turned) or 'none'}")
+    for corner, (cell, _) in liberties.items():
+        if cell != level:
+            results.record("layout", False, f"{level}: {level}_{corner}.lib names its cell {cell}")
+
+
+def run_session(command, environment, log):
+    """Exit code (or what stopped the session) and the session's output."""
+    try:
+        with open(log, "w") as handle:
+            run = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                 timeout=SESSION_TIMEOUT_S)
+        code = run.returncode
+    except subprocess.TimeoutExpired:
+        code = f"a time-out after {SESSION_TIMEOUT_S} s"
+    except OSError as error:
+        return f"no start ({error})", ""
+    with open(log) as handle:
+        return code, handle.read()
+
+
+def check_link(handoff, replaced, work, threads, results):
+    """The top's abstract and each timing view, linked into a chip netlist in openroad."""
+    try:
+        _, declarations = read_verilog_ports(replaced.get("lsm_top.v", os.path.join(handoff, "lsm_top.v")), "lsm_top")
+    except (OSError, ValueError) as error:
+        results.not_read("link", str(error))
+        return
+    chip = os.path.join(work, "chip.v")
+    names = [name for _, _, _, name in declarations]
+    with open(chip, "w") as handle:
+        handle.write("module chip (\n    " + ",\n    ".join(names) + ");\n")
+        for direction, msb, lsb, name in declarations:
+            width = f"[{msb}:{lsb}] " if msb else ""
+            handle.write(f"  {direction} {width}{name};\n")
+        handle.write("\n  lsm_top u_block (\n    " + ",\n    ".join(f".{name}({name})" for name in names) + ");\n")
+        handle.write("endmodule\n")
+    for corner in CORNERS:
+        log = os.path.join(work, f"link_{corner}.log")
+        environment = dict(os.environ, TASK="link", CORNER=corner, CELL_VIEWS="kit", SRAMS="", CHIP_NETLIST=chip,
+                           BLOCK_LEF=os.path.abspath(replaced.get("lsm_top.lef", os.path.join(handoff, "lsm_top.lef"))),
+                           BLOCK_LIB=os.path.abspath(replaced.get(f"lsm_top_{corner}.lib",
+                                                                  os.path.join(handoff, f"lsm_top_{corner}.lib"))))
+        code, text = run_session(["openroad", "-threads", str(threads), "-no_splash", "-exit",
+                                   "flow/check_handoff.tcl"], environment, log)
+        if code != 0 or "check: done" not in text:
+            results.not_read("link", f"openroad ended with {code} at {corner} (see {log})")
+            continue
+        print(f"read: lsm_top.lef and lsm_top_{corner}.lib with the kit's own LEF and Liberty, and {chip}")
+        complaints = [line.strip() for line in text.splitlines()
+                      if re.search(r"\b(WARNING|Warning|ERROR|Error)\b", line) or "is not connected" in line]
+        linked = re.search(r"check: linked u_block to (\S+), .*", text)
+        results.record("link", not complaints and linked is not None,
+                       f"chip netlist links u_block at {corner}: {linked.group(0)[7:] if linked else 'no instance'}"
+                       if not complaints else f"at {corner}: {listed(complaints, 4)}")
+
+
+def timing_sessions(handoff, replaced, work, threads):
+    """Each level in each mode and corner with the platform's cell views, then
+    in functional mode with the kit's own."""
+    def view(name):
+        return os.path.abspath(replaced.get(name, os.path.join(handoff, name)))
+
+    runs = [(level, mode, corner, "platform") for level in LEVELS for mode in MODES for corner in CORNERS]
+    runs += [(level, "func", corner, "kit") for level in LEVELS for corner in CORNERS]
+    sessions = []
+    for level, mode, corner, cells in runs:
+        environment = dict(
+            os.environ, TASK="timing", CORNER=corner, CELL_VIEWS=cells, DESIGN=level,
+            SRAMS=" ".join(LEVELS[level]["srams"]),
+            VIEWS=" ".join(view(pattern.format(corner=corner)) for pattern in LEVELS[level]["views"]),
+            NETLIST=view(f"{level}.v"), SPEF=view(f"{level}_{corner}.spef"), SDC=view(f"{level}.{mode}.sdc"))
+        log = os.path.join(work, f"timing_{level}_{mode}_{corner}_{cells}.log")
+        sessions.append(((level, mode, corner, cells), environment, log))
+
+    def start(session):
+        key, environment, log = session
+        return key, log, run_session(["sta", "-threads", str(threads), "-no_splash", "-exit",
+                                      "flow/check_handoff.tcl"], environment, log)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        return list(pool.map(start, sessions))
+
+
+def check_sdc_and_timing(handoff, replaced, signoff_runs, work, threads, results):
+    reports = {}
+    for folder in signoff_runs:
+        try:
+            with open(os.path.join(folder, "report.json")) as handle:
+                report = json.load(handle)
+            reports[report["name"]] = report["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            results.not_read("timing", f"{folder}: {error}")
+
+    for (level, mode, corner, cells), log, (code, text) in timing_sessions(handoff, replaced, work, threads):
+        sdc = f"{level}.{mode}.sdc"
+        where = f"{level} {mode} {corner}" + (" with the kit's own cell views" if cells == "kit" else "")
+        if code != 0 or "check: done" not in text:
+            tail = " ".join(text.strip().splitlines()[-2:])[-200:]
+            results.not_read("sdc" if results.wanted("sdc") else "timing",
+                             f"{sdc}, {where}: sta ended with {code} ({tail}; see {log})")
+            continue
+        start = text.find("check: reading")
+        end = text.find("check: read ", start)
+        warnings = [line.strip() for line in text[start:end].splitlines() if re.search(r"Warning|Error", line)]
+        others = [line.strip() for line in text[:start].splitlines() + text[end:].splitlines()
+                  if re.search(r"Warning|Error", line)]
+        print(f"read: {level}.v, {level}_{corner}.spef and {sdc} in sta" + (", kit's cell views" if cells == "kit" else ""))
+        results.record("sdc", not warnings,
+                       f"{sdc} loads on {level}.v, {where}, without a warning" if not warnings
+                       else f"{sdc} on {level}.v, {where}: {listed(warnings, 3)}")
+        if others:
+            results.record("timing", False, f"{where}: {listed(others, 3)}")
+
+        slacks = {kind: re.search(rf"check: worst {kind} (\S+)", text) for kind in ("setup", "hold")}
+        if any(found is None for found in slacks.values()):
+            results.not_read("timing", f"{where}: no worst slack in the session (see {log})")
+            continue
+        slacks = {kind: float(found.group(1)) for kind, found in slacks.items()}
+
+        # The kit's own cell views are not those of sign-off, so they only have to meet.
+        if cells == "kit":
+            results.record("timing", min(slacks.values()) >= 0,
+                           f"{where}: setup {slacks['setup']:.4f} ns, hold {slacks['hold']:.4f} ns")
+            continue
+        for kind, got in slacks.items():
+            name = f"{kind}_slack_{mode}_{CORNERS[corner]}_ns"
+            if name not in reports.get(level, {}):
+                results.not_read("timing", f"{where} {kind}: no {name} in the report")
+                continue
+            want = reports[level][name]
+            results.record("timing", abs(got - want) <= TOLERANCE_NS,
+                           f"{where} {kind} slack {got:.4f} ns, sign-off {want:.4f} ns "
+                           f"(within {TOLERANCE_NS * 1000:.0f} ps)")
+
+
+def check_flat(handoff, replaced, results):
+    path = replaced.get("flat_timing.csv", os.path.join(handoff, "flat_timing.csv"))
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle))
+        paths = {}
+        for run in FLAT_RUNS:
+            name = f"flat_{run}_paths.rpt"
+            with open(replaced.get(name, os.path.join(handoff, name))) as handle:
+                paths[run] = handle.read()
+    except OSError as error:
+        results.not_read("flat", str(error))
+        return
+    print(f"read: flat_timing.csv ({len(rows)} rows) and the worst paths of {len(paths)} runs")
+    negative = [f"{row['mode']} {row['corner']} {row['context']} {row['group']}" for row in rows
+                for column in ("setup_ns", "hold_ns") if row[column] != "none" and float(row[column]) < 0]
+    results.record("flat", len(rows) == len(FLAT_RUNS) * FLAT_GROUPS and not negative,
+                   f"{len(rows)} groups, none negative" if not negative else f"negative: {listed(negative)}")
+    short = [run for run, text in paths.items() if text.count("\npath: ") != 2 * FLAT_GROUPS]
+    results.record("flat", not short, "a worst setup and hold path for every group" if not short
+                   else f"paths missing in {', '.join(short)}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", default="build/handoff")
+    parser.add_argument("--signoff", nargs="+", default=["build/signoff/lsm_bank", "build/signoff/lsm_top"])
+    parser.add_argument("--work", default="build/handoff_check")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", sys.executable))
+    parser.add_argument("--replace", nargs="*", default=[], metavar="NAME=PATH",
+                        help="read PATH in place of the hand-off's NAME")
+    parser.add_argument("--only", default=",".join(CHECKS), help=f"some of {','.join(CHECKS)}")
+    parser.add_argument("--gds-summary", help=argparse.SUPPRESS)
+    args = parser.parse_args()
+
+    if args.gds_summary:
+        print(json.dumps(gds_summary(args.gds_summary)))
+        return 0
+
+    unknown = set(args.only.split(",")) - set(CHECKS)
+    if unknown or any("=" not in item for item in args.replace):
+        parser.error(f"--only takes {','.join(CHECKS)}, --replace NAME=PATH")
+    replaced = dict(item.split("=", 1) for item in args.replace)
+    results = Results(args.only.split(","))
+    os.makedirs(args.work, exist_ok=True)
+    for name, path in replaced.items():
+        print(f"read: {path} in place of {name}")
+
+    if results.wanted("manifest"):
+        check_manifest(args.handoff, replaced, results)
+    if results.wanted("signoff"):
+        check_signoff(args.handoff, replaced, args.signoff, results)
+    if results.wanted("layout"):
+        try:
+            label_layers = pin_label_layers(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.map"))
+        except (OSError, KeyError, ValueError) as error:
+            results.not_read("layout", f"layer map: {error}")
+        else:
+            for level in LEVELS:
+                check_layout(args.handoff, replaced, level, args.klayout_python, label_layers, results)
+    if results.wanted("link"):
+        check_link(args.handoff, replaced, args.work, args.threads, results)
+    if results.wanted("sdc") or results.wanted("timing"):
+        check_sdc_and_timing(args.handoff, replaced, args.signoff, args.work, args.threads, results)
+    if results.wanted("flat"):
+        check_flat(args.handoff, replaced, results)
+
+    for line in results.unread:
+        print(f"not read: {line}")
+    print(f"handoff read-back: {results.passed} passed, {results.failed} failed")
+    return 1 if results.failed or not results.passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
