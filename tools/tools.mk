@@ -103,7 +103,9 @@ bank-depth-trial:
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one level below. Scan is held
 # off and scan_out is taken off both sides, because the chains exist only in
-# the netlist.
+# the netlist. At DEPTH 6 a queue index of 6 or 7 selects no entry, an x of
+# the RTL that synthesis fills in, so an x of the reference may take any value
+# (golden_x: dont_care); with free x the check ended undecided.
 BANK_EQ_NETLIST ?= $(BUILD)/lsm_bank/place/lsm_bank.v
 BANK_EQ := $(BUILD)/lsm_bank/eqcheck
 EQCHECK_WALL_S ?= 3600
@@ -130,7 +132,7 @@ $(BANK_EQ)/passed: $(BANK_EQ)/inputs.sha
 	  echo "verilog_design2_top: 'lsm_bank'"; \
 	  echo "liberty_files: [$(eqcheck_libs)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
