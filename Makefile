@@ -20,6 +20,6 @@ ci:
 
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
 include flow/handoff.mk

@@ -33,10 +33,11 @@ fi
 
 # The sign-off command, partition first, since the top reads its whole run.
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves
-# its figures.
+# its figures, and RELEASE=1 applies the release bars.
 record=${RECORD:+--record}
-step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record
-step signoff-lsm_top signoff run signoff/lsm_top.toml $record
+release=${RELEASE:+--release}
+step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record $release
+step signoff-lsm_top signoff run signoff/lsm_top.toml $record $release
 
 # The project's own checks
 step flat-timing python3 scripts/flat_timing.py --threads "$threads"
