@@ -462,7 +462,8 @@ def check_top(design, macros, settings, partition_def, report, pin_file=None):
     if pin_file:
         check_instance_pins(design, macros, banks, spine, pin_file, report)
 
-    rows_outside = [r for r in design["rows"] if r[1] < spine[1] or r[1] > spine[3]]
+    # Edges are sums of micron values, so they are compared to a thousandth of a micron
+    rows_outside = [r for r in design["rows"] if r[1] < spine[1] - 1e-3 or r[1] > spine[3] + 1e-3]
     report.check(not rows_outside, f"rows only in the spine: {len(rows_outside)} outside")
 
     for side, patterns, edge in (("west", settings["west_ports"] + ["clk"], x0),

@@ -3,6 +3,13 @@
 # project's own checks; prints one line a step and a closing count
 set -u
 
+# The release bars compare figures with the record, so a release run cannot
+# also write it.
+if [ -n "${RECORD:-}" ] && [ -n "${RELEASE:-}" ]; then
+    echo "signoff: RECORD=1 and RELEASE=1 need runs of their own, record first"
+    exit 2
+fi
+
 out=${BUILD:-build}/signoff_steps
 threads=${THREADS:-4}
 mkdir -p "$out"
