@@ -8,7 +8,7 @@ full_pass_first_budget,09f1fd1,lsm_bank,final,0.620,0.000,0.119,0,0,131020,"whol
 full_pass_first_budget,09f1fd1,lsm_top,final,0.910,0.000,0.118,0,0,159530,"whole sign-off: bench run cases (test files changing during the run), port buffers on 4 inputs, levels and record open; flat timing positive in four contexts, insertion 2.96 ns"
 full_pass_rebudget,07522f3,lsm_bank,final,0.708,0.000,0.108,0,0,131103,"SIGNOFF PASS, 28 checks; rebudgeted constraints"
 full_pass_rebudget,07522f3,lsm_top,final,0.985,0.000,0.136,0,0,162020,"SIGNOFF PASS, 30 checks; flat timing worst setup 1.004 ns, hold 0.128 ns in four contexts; insertion 2.95 ns"
-lsm_bank_depth6_nominal_rc,ea676cc,lsm_bank,final,-0.312,-1.335,,0,0,,"DEPTH 6, flop tree without its delay cell (committed in b99a809); flow +0.20 ns on nominal wires, sign-off setup miss on the queue head to check-SRAM input"
+lsm_bank_depth6_nominal_rc,ea676cc,lsm_bank,final,-0.312,-1.335,,0,,,"DEPTH 6, flop tree without its delay cell (committed in b99a809); flow +0.20 ns on nominal wires, sign-off setup miss on the queue head to check-SRAM input"
 lsm_bank_depth6_scaled_rc,b99a809,lsm_bank,final,0.242,0.000,0.114,0,,,"flow reads wires scaled by corner; signoff --only slack,electrical"
 trial_depth6,ceaaa00,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"whole sign-off from a clean checkout: only record failed (DEPTH 2 figures on record)"
 trial_depth6,ceaaa00,lsm_top,final,0.382,0.000,0.130,0,0,163918,"whole sign-off: record and levels failed (the partition's run failed its record); flat timing +0.252/+0.107 ns in four contexts, insertion 3.38 ns"
