@@ -265,7 +265,8 @@ SRAM clock advance
 The SRAM inputs need 1.03 to 1.38 ns of hold at the slow corner, and a flop's
 clock-to-output delay is about 0.35 ns, so an SRAM clocked with its flops
 misses hold by up to 1.03 ns on every input pin.
-We clock the SRAMs about 1.0 ns ahead of the partition's flops.
+We clock the SRAMs about 1.0 ns ahead of the partition's flops (0.89 ns at the
+slow corner in the layout at ``DEPTH`` 6).
 The read path can afford this, because the read data leaves the SRAM 6.4 to
 6.7 ns after its clock and the capture flops have the rest of the cycle.
 The cost is on the SRAM inputs, whose setup slack drops by the same 1.0 ns.
@@ -397,6 +398,8 @@ Each counterexample is a directed case of the testbench.
 The models leave out data values, SEC-DED, error injection, the register port,
 reset and faults of the second pair, and the pipeline model folds full writes
 into half writes and drop markers into refusals.
+The pipeline model holds two queue entries a pair, the bound it proves, so the
+RTL's deeper queue changes nothing that it checks.
 
 RTL freeze
 ==========
