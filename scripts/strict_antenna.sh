@@ -11,9 +11,11 @@
 # committed.
 set -eu
 
-gds=$1
+# KLayout takes a relative report path from the GDS's folder, so every path
+# is made absolute.
+gds=$(realpath -m "$1")
 topcell=$2
-out=$3
+out=$(realpath -m "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 
