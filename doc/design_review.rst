@@ -99,15 +99,17 @@ First review
        slow corner by 0.35 ns.
      - minor
      - Clock the SRAMs about 1.0 ns ahead of the partition's flops.
-     - routed hold of the partition at both corners (+0.108 ns, sign-off of
-       07522f3)
+     - routed hold of the partition at both corners (+0.114 ns at
+       ``DEPTH`` 6, sign-off of 123a725; +0.108 ns at ``DEPTH`` 2, 07522f3)
    * - R11
      - At the largest accepted queue depth the first outline reaches 57.5% and
        the die has 5 um to spare.
      - minor
      - Derive the outline from the frozen netlist at 52% and the die from the
        outline with about 100 um spare each way.
-     - floorplan script and floorplan check
+     - floorplan script and floorplan check (at ``DEPTH`` 6 the core is
+       1,568.16 x 786.24 um at 51.8%, and the die has about 100 um to
+       spare on each side)
    * - R12
      - 591 port pins on the west end of a 300 um spine, and 680 link wires, not
        340, leave the crossbar.

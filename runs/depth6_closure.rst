@@ -168,6 +168,19 @@ The edge is computed as 102.06 + 801.36 um, which in floating point lies
 above 903.42, so the check now compares edges to a thousandth of a micron.
 A row moved one row height below the spine still fails it.
 
+Stricter antenna deck
+=====================
+
+``make signoff`` now runs the stricter antenna deck on both final GDS.
+In its first run from a clean checkout the deck ran to its end on the
+partition and then could not write its report, because KLayout takes a
+relative report path from the GDS's folder::
+
+   ERROR: RuntimeError: Unable to open file: /var/cache/clean-build/lsm_bank/final//build/strict_antenna/lsm_bank/strict_antenna.lyrdb
+
+and the marker count, which found no report, failed the step.
+The script now makes every path absolute.
+
 Not run or not checked
 ======================
 

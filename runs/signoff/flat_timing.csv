@@ -1,102 +1,101 @@
-# Flat timing of lsm_top with its four partitions, written by scripts/flat_timing.py in make signoff on commit 07522f3
 mode,corner,context,group,setup_ns,hold_ns
-func,slow,all,all,1.004,0.383
-func,slow,u_bank0,request,6.042,0.683
-func,slow,u_bank0,injection,5.976,0.828
-func,slow,u_bank0,reset,1.721,4.098
-func,slow,u_bank0,response,2.016,1.098
-func,slow,u_bank0,scan,1.439,1.466
-func,slow,u_bank0,inside,1.312,0.383
-func,slow,u_bank1,request,4.471,1.019
-func,slow,u_bank1,injection,6.342,0.767
-func,slow,u_bank1,reset,4.567,1.814
-func,slow,u_bank1,response,2.447,2.107
-func,slow,u_bank1,scan,1.946,1.219
-func,slow,u_bank1,inside,1.312,0.383
-func,slow,u_bank2,request,6.162,0.724
-func,slow,u_bank2,injection,6.286,0.824
-func,slow,u_bank2,reset,1.707,4.111
-func,slow,u_bank2,response,2.042,1.281
-func,slow,u_bank2,scan,1.511,1.467
-func,slow,u_bank2,inside,1.312,0.383
-func,slow,u_bank3,request,4.678,0.978
-func,slow,u_bank3,injection,6.261,0.770
-func,slow,u_bank3,reset,4.569,1.812
-func,slow,u_bank3,response,2.426,2.011
-func,slow,u_bank3,scan,1.727,1.202
-func,slow,u_bank3,inside,1.312,0.383
-func,fast,all,all,3.038,0.128
-func,fast,u_bank0,request,7.527,0.238
-func,fast,u_bank0,injection,7.544,0.290
-func,fast,u_bank0,reset,5.924,1.505
-func,fast,u_bank0,response,6.036,0.389
-func,fast,u_bank0,scan,3.038,0.524
-func,fast,u_bank0,inside,5.694,0.128
-func,fast,u_bank1,request,7.046,0.353
-func,fast,u_bank1,injection,7.652,0.285
-func,fast,u_bank1,reset,6.944,0.689
-func,fast,u_bank1,response,6.210,0.763
-func,fast,u_bank1,scan,3.239,0.428
-func,fast,u_bank1,inside,5.694,0.128
-func,fast,u_bank2,request,7.573,0.245
-func,fast,u_bank2,injection,7.645,0.292
-func,fast,u_bank2,reset,5.912,1.517
-func,fast,u_bank2,response,6.090,0.436
-func,fast,u_bank2,scan,3.064,0.524
-func,fast,u_bank2,inside,5.694,0.128
-func,fast,u_bank3,request,7.117,0.343
-func,fast,u_bank3,injection,7.636,0.286
-func,fast,u_bank3,reset,6.946,0.686
-func,fast,u_bank3,response,6.175,0.699
-func,fast,u_bank3,scan,3.175,0.423
-func,fast,u_bank3,inside,5.694,0.128
-shift,slow,all,all,4.235,0.383
-shift,slow,u_bank0,request,37.342,0.683
-shift,slow,u_bank0,injection,37.276,0.829
-shift,slow,u_bank0,reset,33.021,4.098
-shift,slow,u_bank0,response,33.316,1.098
-shift,slow,u_bank0,scan,17.926,1.466
-shift,slow,u_bank0,inside,32.612,0.383
-shift,slow,u_bank1,request,35.771,1.019
-shift,slow,u_bank1,injection,37.642,0.767
-shift,slow,u_bank1,reset,35.867,1.815
-shift,slow,u_bank1,response,33.747,2.108
-shift,slow,u_bank1,scan,17.643,1.219
-shift,slow,u_bank1,inside,32.612,0.383
-shift,slow,u_bank2,request,37.462,0.724
-shift,slow,u_bank2,injection,37.586,0.824
-shift,slow,u_bank2,reset,33.007,4.111
-shift,slow,u_bank2,response,33.342,1.281
-shift,slow,u_bank2,scan,18.088,1.467
-shift,slow,u_bank2,inside,32.612,0.383
-shift,slow,u_bank3,request,35.978,0.978
-shift,slow,u_bank3,injection,37.561,0.770
-shift,slow,u_bank3,reset,35.869,1.812
-shift,slow,u_bank3,response,33.726,2.011
-shift,slow,u_bank3,scan,17.960,1.202
-shift,slow,u_bank3,inside,32.612,0.383
-shift,fast,all,all,4.302,0.128
-shift,fast,u_bank0,request,38.827,0.238
-shift,fast,u_bank0,injection,38.844,0.290
-shift,fast,u_bank0,reset,37.224,1.505
-shift,fast,u_bank0,response,37.336,0.389
-shift,fast,u_bank0,scan,19.054,0.523
-shift,fast,u_bank0,inside,36.994,0.128
-shift,fast,u_bank1,request,38.346,0.353
-shift,fast,u_bank1,injection,38.952,0.285
-shift,fast,u_bank1,reset,38.244,0.689
-shift,fast,u_bank1,response,37.510,0.763
-shift,fast,u_bank1,scan,18.917,0.428
-shift,fast,u_bank1,inside,36.994,0.128
-shift,fast,u_bank2,request,38.873,0.245
-shift,fast,u_bank2,injection,38.945,0.291
-shift,fast,u_bank2,reset,37.212,1.517
-shift,fast,u_bank2,response,37.390,0.436
-shift,fast,u_bank2,scan,19.109,0.523
-shift,fast,u_bank2,inside,36.994,0.128
-shift,fast,u_bank3,request,38.417,0.343
-shift,fast,u_bank3,injection,38.936,0.286
-shift,fast,u_bank3,reset,38.246,0.686
-shift,fast,u_bank3,response,37.475,0.699
-shift,fast,u_bank3,scan,19.062,0.423
-shift,fast,u_bank3,inside,36.994,0.128
+func,slow,all,all,0.252,0.370
+func,slow,u_bank0,request,5.617,0.820
+func,slow,u_bank0,injection,5.965,0.869
+func,slow,u_bank0,reset,2.857,2.973
+func,slow,u_bank0,response,1.997,1.162
+func,slow,u_bank0,scan,1.522,1.553
+func,slow,u_bank0,inside,0.252,0.398
+func,slow,u_bank1,request,3.794,1.316
+func,slow,u_bank1,injection,5.956,0.918
+func,slow,u_bank1,reset,2.946,2.653
+func,slow,u_bank1,response,2.197,1.795
+func,slow,u_bank1,scan,1.622,1.460
+func,slow,u_bank1,inside,0.253,0.398
+func,slow,u_bank2,request,5.752,0.814
+func,slow,u_bank2,injection,5.950,0.856
+func,slow,u_bank2,reset,3.023,2.816
+func,slow,u_bank2,response,1.717,1.054
+func,slow,u_bank2,scan,1.485,1.553
+func,slow,u_bank2,inside,0.252,0.398
+func,slow,u_bank3,request,3.813,1.243
+func,slow,u_bank3,injection,5.720,0.823
+func,slow,u_bank3,reset,3.792,1.996
+func,slow,u_bank3,response,2.152,1.860
+func,slow,u_bank3,scan,1.844,1.507
+func,slow,u_bank3,inside,0.253,0.398
+func,fast,all,all,3.053,0.107
+func,fast,u_bank0,request,7.382,0.313
+func,fast,u_bank0,injection,7.512,0.330
+func,fast,u_bank0,reset,6.342,1.101
+func,fast,u_bank0,response,6.013,0.375
+func,fast,u_bank0,scan,3.053,0.552
+func,fast,u_bank0,inside,5.353,0.130
+func,fast,u_bank1,request,6.765,0.533
+func,fast,u_bank1,injection,7.532,0.326
+func,fast,u_bank1,reset,6.390,0.983
+func,fast,u_bank1,response,6.198,0.586
+func,fast,u_bank1,scan,3.136,0.510
+func,fast,u_bank1,inside,5.354,0.130
+func,fast,u_bank2,request,7.401,0.312
+func,fast,u_bank2,injection,7.499,0.334
+func,fast,u_bank2,reset,6.405,1.040
+func,fast,u_bank2,response,5.916,0.337
+func,fast,u_bank2,scan,3.053,0.552
+func,fast,u_bank2,inside,5.353,0.130
+func,fast,u_bank3,request,6.756,0.506
+func,fast,u_bank3,injection,7.451,0.297
+func,fast,u_bank3,reset,6.665,0.771
+func,fast,u_bank3,response,6.103,0.614
+func,fast,u_bank3,scan,3.208,0.526
+func,fast,u_bank3,inside,5.354,0.130
+shift,slow,all,all,4.234,0.370
+shift,slow,u_bank0,request,36.917,0.820
+shift,slow,u_bank0,injection,37.266,0.868
+shift,slow,u_bank0,reset,34.157,2.973
+shift,slow,u_bank0,response,33.297,1.162
+shift,slow,u_bank0,scan,17.435,1.553
+shift,slow,u_bank0,inside,31.552,0.398
+shift,slow,u_bank1,request,35.094,1.316
+shift,slow,u_bank1,injection,37.256,0.918
+shift,slow,u_bank1,reset,34.246,2.653
+shift,slow,u_bank1,response,33.497,1.795
+shift,slow,u_bank1,scan,17.555,1.460
+shift,slow,u_bank1,inside,31.553,0.398
+shift,slow,u_bank2,request,37.052,0.814
+shift,slow,u_bank2,injection,37.250,0.856
+shift,slow,u_bank2,reset,34.323,2.816
+shift,slow,u_bank2,response,33.017,1.054
+shift,slow,u_bank2,scan,17.315,1.553
+shift,slow,u_bank2,inside,31.551,0.398
+shift,slow,u_bank3,request,35.113,1.243
+shift,slow,u_bank3,injection,37.020,0.823
+shift,slow,u_bank3,reset,35.092,1.995
+shift,slow,u_bank3,response,33.452,1.860
+shift,slow,u_bank3,scan,17.540,1.508
+shift,slow,u_bank3,inside,31.553,0.398
+shift,fast,all,all,4.302,0.107
+shift,fast,u_bank0,request,38.682,0.313
+shift,fast,u_bank0,injection,38.812,0.330
+shift,fast,u_bank0,reset,37.642,1.101
+shift,fast,u_bank0,response,37.313,0.375
+shift,fast,u_bank0,scan,18.831,0.552
+shift,fast,u_bank0,inside,36.653,0.130
+shift,fast,u_bank1,request,38.065,0.533
+shift,fast,u_bank1,injection,38.831,0.326
+shift,fast,u_bank1,reset,37.690,0.983
+shift,fast,u_bank1,response,37.498,0.586
+shift,fast,u_bank1,scan,18.836,0.510
+shift,fast,u_bank1,inside,36.654,0.130
+shift,fast,u_bank2,request,38.701,0.312
+shift,fast,u_bank2,injection,38.799,0.334
+shift,fast,u_bank2,reset,37.705,1.040
+shift,fast,u_bank2,response,37.216,0.337
+shift,fast,u_bank2,scan,18.794,0.552
+shift,fast,u_bank2,inside,36.653,0.130
+shift,fast,u_bank3,request,38.056,0.506
+shift,fast,u_bank3,injection,38.751,0.297
+shift,fast,u_bank3,reset,37.965,0.771
+shift,fast,u_bank3,response,37.403,0.614
+shift,fast,u_bank3,scan,18.858,0.526
+shift,fast,u_bank3,inside,36.654,0.130
