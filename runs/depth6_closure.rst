@@ -179,7 +179,23 @@ relative report path from the GDS's folder::
    ERROR: RuntimeError: Unable to open file: /var/cache/clean-build/lsm_bank/final//build/strict_antenna/lsm_bank/strict_antenna.lyrdb
 
 and the marker count, which found no report, failed the step.
-The script now makes every path absolute.
+The script now makes every path absolute, and in the recorded run (123a725)
+it found no marker on either GDS, in 7.7 minutes on the partition and 13.9
+on the top::
+
+   read /var/cache/final-build/strict_antenna/lsm_bank/strict_antenna.lyrdb: 31 rule categories, 0 markers
+   read /var/cache/final-build/strict_antenna/lsm_top/strict_antenna.lyrdb: 31 rule categories, 0 markers
+
+Recorded run
+============
+
+``make signoff RECORD=1`` in a clean checkout of 123a725 took 96 minutes on
+four threads and ended ``signoff: 12 passed, 0 failed``: layout of both
+levels, ``SIGNOFF PASS`` on ``lsm_bank`` (28 checks) and ``lsm_top`` (30
+checks), flat timing, both floorplan checks, queue copies, scan shift,
+four-state run and the stricter antenna deck on both GDS.
+Its figures equal those of the trial run above, and ``runs/signoff/`` holds
+its report excerpts and flat timing table.
 
 Not run or not checked
 ======================

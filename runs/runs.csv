@@ -12,3 +12,5 @@ lsm_bank_depth6_nominal_rc,ea676cc,lsm_bank,final,-0.312,-1.335,,0,,,"DEPTH 6, f
 lsm_bank_depth6_scaled_rc,b99a809,lsm_bank,final,0.242,0.000,0.114,0,,,"flow reads wires scaled by corner; signoff --only slack,electrical"
 trial_depth6,ceaaa00,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"whole sign-off from a clean checkout: only record failed (DEPTH 2 figures on record)"
 trial_depth6,ceaaa00,lsm_top,final,0.382,0.000,0.130,0,0,163918,"whole sign-off: record and levels failed (the partition's run failed its record); flat timing +0.252/+0.107 ns in four contexts, insertion 3.38 ns"
+full_pass_depth6,123a725,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 28 checks; stricter antenna deck 0 markers; release bars SIGNOFF PASS"
+full_pass_depth6,123a725,lsm_top,final,0.382,0.000,0.130,0,0,163918,"make signoff RECORD=1: SIGNOFF PASS, 30 checks; flat timing +0.252/+0.107 ns in four contexts, insertion 3.38 ns; stricter antenna deck 0 markers; 12 of 12 steps passed"
