@@ -12,11 +12,11 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-The queue depth ``DEPTH`` is being raised from 2 to 6, which brings a new
-partition outline and die.
-Figures marked (07522f3) below come from the build of that commit
-(``make signoff RECORD=1``, its record in ``runs/signoff.csv``) and will change
-with the resize.
+The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc.
+The figures below come from ``make signoff RECORD=1`` in a clean checkout of
+commit 123a725 (its record in ``runs/signoff.csv``) and from the
+``make handoff`` that followed it on the same build.
+Figures from any other run say where they come from.
 For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
@@ -28,7 +28,9 @@ Hand-off views
 ``build/handoff/``.
 It rebuilds whatever is stale, from synthesis through both layouts and both
 sign-off runs to flat timing, so on a fresh checkout it takes as long as
-``make signoff`` (about an hour) and on a current build under a minute.
+``make signoff`` (about an hour and a half).
+After ``make signoff`` it only writes the top's views, the stand-alone SDCs
+and the manifest and reads everything back, which took 2 min 11 s.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +99,6 @@ The top's views use sign-off's parasitics of their corner.
 The partition's views use the layout flow's own extraction, scaled for their
 corner by the factors that sign-off applies (12% more capacitance at the slow
 corner and 12% less at the fast one).
-Those of the 07522f3 build predate that scaling and were written on the
-nominal extraction, and flat timing, which reads sign-off's parasitics at
-both levels, timed the same paths and met.
 
 Stand-alone SDCs
 ----------------
@@ -119,14 +118,14 @@ nearest the mean clock arrival at all three corners at once.
      - Reference register
      - Off the mean (slow, typ, fast)
    * - ``lsm_top.*.sdc``
-     - ``u_port_master0.buffer_wdata[49]$_DFF_P_/CLK``
-     - +1.0, -0.3, -0.8 ps (07522f3)
+     - ``u_request_xbar.g_link[2].wdata[48]$_DFF_P_/CLK``
+     - -0.2, -0.2, -1.0 ps
    * - ``lsm_bank.*.sdc``
-     - ``u_queue_pair1.u_copy1/g_entry[1].entry[29]$_SDFF_PP0_/CLK``
-     - -3.4, -1.8, -1.1 ps (07522f3)
+     - ``u_queue_pair0.u_copy0/g_entry[1].entry[28]$_SDFF_PP0_/CLK``
+     - -1.3, +0.1, -1.2 ps
 
 Sign-off picks the register nearest the mean at each corner on its own, so the
-hand-off SDCs time the ports a few picoseconds apart from it.
+hand-off SDCs time the ports up to 1.3 ps apart from it.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -139,6 +138,7 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
+All 74 of its checks passed on this build.
 
 - The manifest matches every file.
   Both sign-off runs ended ``SIGNOFF PASS``, on the checkout's sources and on
@@ -160,22 +160,28 @@ and fails on any view that does not load, link or agree.
 
 The layout flow and sign-off read the cell views of the flow platform, whose
 cell Liberty is revision 0.1.3, while the kit itself carries revision 0.1.4.
-With the kit's files the slacks move, and the top's setup slack at the slow
-corner is 0.834 ns instead of 0.985 ns (07522f3).
+With the kit's files the slacks move.
+At the slow corner the partition keeps only 0.043 ns of setup slack instead of
+the 0.242 ns that sign-off reports, and the top 0.218 ns instead of 0.382 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack with the kit's cell views, func (07522f3)
+   * - Worst slack with the kit's cell views, func
      - Setup (ns)
      - Hold (ns)
    * - ``lsm_top`` (slow, fast)
-     - 0.834, 2.989
-     - 0.383, 0.115
+     - 0.2176, 2.9883
+     - 0.3446, 0.1025
    * - ``lsm_bank`` (slow, fast)
-     - 0.652, 1.531
-     - 0.297, 0.082
+     - 0.0429, 1.5229
+     - 0.3182, 0.0885
+
+This is a weakness for an integrator who times with the kit's cell views.
+The partition still meets, but by 43 ps, and its Liberty views and the top's
+were written with the platform's cell views, so they carry the platform's
+timing, not the kit's.
 
 An integrator's own first check can be the same timing run.
 For the top at the slow corner in OpenSTA, with the kit's cell Liberty::
@@ -187,9 +193,11 @@ For the top at the slow corner in OpenSTA, with the kit's cell Liberty::
    link_design lsm_top
    read_spef lsm_top_slow.spef
    read_sdc lsm_top.func.sdc
-   report_worst_slack -max
+   set sta_recovery_removal_checks_enabled 1
+   set sta_gated_clock_checks_enabled 1
+   report_worst_slack -max -digits 4
 
-which reports 0.834 ns (07522f3).
+which reports 0.2176 ns.
 
 Clock
 =====
@@ -199,7 +207,9 @@ Clock
 It enters at the middle of the west edge.
 Inside the block a trunk along the spine feeds the top's tree and the branches
 to the partitions, balanced so that the partitions' flops and the top's are
-clocked together, and the SRAMs about 1 ns ahead of them.
+clocked together.
+The SRAMs are clocked ahead of the flops, by 0.89 ns at the slow corner and
+0.38 ns at the fast one (the partition's clock tree log).
 
 .. list-table::
    :header-rows: 1
@@ -209,27 +219,31 @@ clocked together, and the SRAMs about 1 ns ahead of them.
      - slow
      - typ
      - fast
-   * - mean over the top's registers (sign-off, 07522f3)
-     - 2.727
-     - 1.683
-     - 1.107
+   * - mean over the top's registers (sign-off)
+     - 3.172
+     - 1.996
+     - 1.350
    * - mean over a partition's registers, from its own ``clk`` pin
-       (sign-off, 07522f3)
-     - 1.232
-     - 0.763
-     - 0.495
+       (sign-off)
+     - 1.352
+     - 0.857
+     - 0.580
 
-The insertion delay to every flop and SRAM of both levels is 1.63 to 2.95 ns
-at the slow corner (flat timing, 07522f3), within the 5.1 ns limit of the
+The insertion delay to every flop and SRAM of both levels is 2.06 to 3.38 ns
+at the slow corner (flat timing), within the 5.1 ns limit of the
 specification.
-``lsm_top_slow.lib`` carries the same as its clock tree path, 1.65 ns (min,
-SRAMs) and 2.76 ns (max, flops) at a sharp clock edge.
+``lsm_top_slow.lib`` carries a clock tree path of 2.13 ns (min) to 3.17 ns
+(max) at a sharp clock edge.
+Its maximum equals the mean arrival at the top's registers, not the latest
+register (3.22 ns in sign-off, 3.38 ns in flat timing, where derate counts),
+so a chip tool that reads only the view sees the latest flops up to 0.21 ns
+early.
 
 Every port delay counts from the mean clock arrival at the block's registers,
 not from the ``clk`` pin.
 The chip's registers that face the block must therefore be clocked at that
 mean arrival, so the chip's tree delivers ``clk`` to the block's pin earlier by
-the block's own insertion delay, 2.73 ns at the slow corner (07522f3).
+the block's own insertion delay, 3.17 ns at the slow corner.
 A chip tool that reads the clock tree path of ``lsm_top_*.lib`` balances for
 this by itself.
 
@@ -297,8 +311,8 @@ While ``scan_en`` is high the internal reset is held released.
 Scan
 ====
 
-Every flop of both levels is a scan flop, 1,379 in the top and 1,210 in each
-partition (07522f3).
+Every flop of both levels is a scan flop, 1,379 in the top and 3,082 in each
+partition.
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]``,
 timed at 25 MHz.
 Top chain k runs through its strip of the top's flops, then a lockup latch
@@ -313,53 +327,53 @@ The lockup latch adds no bit.
    * - Chain
      - Top flops
      - Partition chains (flops)
-     - Length (07522f3)
+     - Length
    * - 0
      - 173
-     - ``u_bank0`` 0, 1 (303, 303)
-     - 779
+     - ``u_bank0`` 0, 1 (771, 771)
+     - 1,715
    * - 1
      - 173
-     - ``u_bank0`` 2, 3 (302, 302)
-     - 777
+     - ``u_bank0`` 2, 3 (770, 770)
+     - 1,713
    * - 2
      - 173
-     - ``u_bank1`` 0, 1 (303, 303)
-     - 779
+     - ``u_bank1`` 0, 1 (771, 771)
+     - 1,715
    * - 3
      - 172
-     - ``u_bank1`` 2, 3 (302, 302)
-     - 776
+     - ``u_bank1`` 2, 3 (770, 770)
+     - 1,712
    * - 4
      - 172
-     - ``u_bank2`` 0, 1 (303, 303)
-     - 778
+     - ``u_bank2`` 0, 1 (771, 771)
+     - 1,714
    * - 5
      - 172
-     - ``u_bank2`` 2, 3 (302, 302)
-     - 776
+     - ``u_bank2`` 2, 3 (770, 770)
+     - 1,712
    * - 6
      - 172
-     - ``u_bank3`` 0, 1 (303, 303)
-     - 778
+     - ``u_bank3`` 0, 1 (771, 771)
+     - 1,714
    * - 7
      - 172
-     - ``u_bank3`` 2, 3 (302, 302)
-     - 776
+     - ``u_bank3`` 2, 3 (770, 770)
+     - 1,712
 
 The lengths are those that the scan shift run traced and shifted through the
 placed netlists (``make top-scan-shift``).
 The timing views are of the functional mode, in which ``scan_en`` is held, so
 they give ``scan_en`` no arc.
 Shift timing at the chip is therefore run on the netlists with
-``lsm_top.shift.sdc``, in which the block's own worst shift slack is 4.235 ns
-setup (slow) and 0.136 ns hold (fast) (sign-off, 07522f3).
+``lsm_top.shift.sdc``, in which the block's own worst shift slack is 4.234 ns
+setup (slow) and 0.130 ns hold (fast) (sign-off).
 
 Power
 =====
 
 The block's supply pins are its TopMetal2 straps, 5 um wide, running east to
-west from x = 7.68 to 3,024.48 um (07522f3).
+west from x = 7.68 to 3,379.68 um.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +381,13 @@ west from x = 7.68 to 3,024.48 um (07522f3).
 
    * - Net
      - Straps
-     - Centre lines of the straps (07522f3)
+     - Centre lines of the straps
    * - ``VDD``
-     - 20
-     - y = 82.56 + 100 k um, k = 0 to 19
+     - 22
+     - y = 82.56 + 100 k um, k = 0 to 21
    * - ``VSS``
-     - 21
-     - y = 32.56 + 100 k um, k = 0 to 20
+     - 22
+     - y = 32.56 + 100 k um, k = 0 to 21
 
 The static IR drop limit of 3% a rail is the specification's, and it is shared
 out by level.
@@ -393,21 +407,21 @@ budget.
      - VSS drop
    * - ``lsm_bank``
      - 2%
-     - 0.040% (0.47 mV)
-     - 0.035% (0.42 mV)
+     - 0.033% (0.39 mV)
+     - 0.038% (0.46 mV)
    * - ``lsm_top``
      - 1%
-     - 0.080% (0.96 mV)
-     - 0.074% (0.89 mV)
+     - 0.077% (0.92 mV)
+     - 0.094% (1.13 mV)
 
-Both drops are static with ideal supplies at the pins (sign-off, 07522f3).
-At the bench workload the block takes 38.2 mW at the typical corner, 28.7 mW
-of it in the four partitions (sign-off of ``lsm_top``, 07522f3).
+Both drops are static with ideal supplies at the pins (sign-off).
+At the bench workload the block takes 43.7 mW at the typical corner, 33.8 mW
+of it in the four partitions (sign-off of ``lsm_top``).
 
 Placement
 =========
 
-The block is 3,032.16 um wide and 2,041.20 um high (07522f3).
+The block is 3,387.36 um wide and 2,222.64 um high.
 Its signal pins alternate between Metal3 and Metal5, three tracks apart on
 each layer.
 
@@ -418,15 +432,15 @@ each layer.
    * - Edge
      - Pins
      - Count
-     - y range (07522f3)
+     - y range of the pin centres
    * - west
-     - core ports, ``pair_fault``, ``clk`` (Metal5, y = 1,020.6 um)
+     - core ports, ``pair_fault``, ``clk`` (Metal5, y = 1,111.32 um)
      - 591
-     - 834.86 to 1,206.56 um
+     - 925.68 to 1,297.38 um
    * - east
      - register port, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 93
-     - 991.52 to 1,049.48 um
+     - 1,082.34 to 1,140.30 um
 
 The core pairs should sit against the west edge, since their ports take 3.5
 ns of the cycle outside the block.
@@ -436,6 +450,33 @@ edges.
 The abstract gives no halo.
 The pins lie on the outline, so the chip keeps the space in front of both
 pin groups free for the wires that reach them.
+
+Inside the block the four partitions, 1,583.52 x 801.36 um each, sit in two
+rows 20.16 um apart.
+Between the rows runs the spine (y = 903.42 to 1,319.22 um), which holds the
+top's own cells and ends in the two pin groups.
+Each partition faces the spine with its interface edge, so the southern row is
+flipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Partition
+     - Origin (x, y)
+     - Orientation
+   * - ``u_bank0``
+     - 100.32, 1,319.22 um
+     - N
+   * - ``u_bank1``
+     - 1,704.00, 1,319.22 um
+     - N
+   * - ``u_bank2``
+     - 100.32, 102.06 um
+     - FS
+   * - ``u_bank3``
+     - 1,704.00, 102.06 um
+     - FS
 
 Timing
 ======
@@ -447,18 +488,18 @@ the assembled design meets flat in all four contexts.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack (07522f3)
+   * - Worst slack
      - Setup (ns)
      - Hold (ns)
    * - ``lsm_bank`` alone, sign-off
-     - 0.708 (func, slow)
-     - 0.108 (func, fast)
+     - 0.242 (func, slow)
+     - 0.114 (func, fast)
    * - ``lsm_top`` with partition views, sign-off
-     - 0.985 (func, slow)
-     - 0.136 (func, fast)
+     - 0.382 (func, slow)
+     - 0.130 (func, fast)
    * - flat, four contexts
-     - 1.004 (func, slow)
-     - 0.128 (fast)
+     - 0.252 (func, slow)
+     - 0.107 (fast)
 
 Partition budgets
 -----------------
@@ -472,10 +513,14 @@ Flat timing of the routed design (``make signoff`` on the layout scripts of
 the time the outside part of each path really took plus 0.5 ns kept for the
 top.
 The budget file keeps both sets.
+Both of those flat runs and the partition slack below are of the design at
+``DEPTH`` 2.
+The rebudgeted set was kept unchanged for ``DEPTH`` 6, and the last column
+gives the flat slacks of this build on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 24 16 14 16
+   :widths: 12 12 16 12 12 18 18
 
    * - Group
      - First (ns)
@@ -483,36 +528,42 @@ The budget file keeps both sets.
      - Partition slack
      - Rebudget (ns)
      - Flat slack after (context)
+     - ``DEPTH`` 6, flat slack (context)
    * - request
      - 5.70
      - 4.181 (``u_bank1``)
      - 1.164
      - 3.20
      - 4.471 (``u_bank1``)
+     - 3.794 (``u_bank1``)
    * - injection
      - 5.70
      - 6.395 (``u_bank0``)
      - 1.451
      - 1.30
      - 5.976 (``u_bank0``)
+     - 5.720 (``u_bank3``)
    * - reset
      - 5.70
      - 1.499 (``u_bank2``)
      - 0.612
      - 5.35
      - 1.707 (``u_bank2``)
+     - 2.857 (``u_bank0``)
    * - response
      - 5.70
      - 1.490 (``u_bank1``)
      - 1.744
      - 6.50
      - 2.016 (``u_bank0``)
+     - 1.717 (``u_bank2``)
    * - scan
      - 5.70, 30.0 in shift
      - 1.594 (``u_bank1``)
      -
      - unchanged
      - 1.439 (``u_bank0``)
+     - 1.485 (``u_bank2``)
 
 All slacks are setup at the slow corner in functional mode.
 The "after" column is from ``make signoff`` on 07522f3
@@ -521,23 +572,34 @@ The response path runs longer outside the partition than first budgeted,
 mostly on the way to the east partitions, so its budget grew.
 The request and injection paths start at the west end of the spine and used
 far less than theirs.
+At ``DEPTH`` 6 every group keeps at least 1.48 ns, and the worst flat path of
+the design, 0.252 ns, lies inside a partition, not across its boundary.
 
 Open items
 ==========
 
-- The resize to ``DEPTH`` 6 changes the outline, the pins' positions, the
-  chains, the clock figures and every slack above, and the hand-off must be
-  built and read back again from it.
+- Release 1.0 is not cut.
+  It waits for the locked limits to hold a ``die_area_um2`` goal for the
+  re-frozen outline (partition 1,583.52 x 801.36 um, top die
+  3,387.36 x 2,222.64 um).
+  Sign-off's release bars were run on both levels (``signoff run --release``),
+  on the same inputs as the recorded run, and both ended ``SIGNOFF PASS``.
+  In a release run of over 10,000 cells the sign-off command leaves out the
+  kit's extra DRC rules, so the partition's release run did not run them.
+  The recorded run did, and they found nothing.
 - The abstract puts its TopMetal2 obstruction over the supply straps too.
   A chip flow that will not connect to pins under an obstruction needs it cut
   around the straps, and no chip grid has yet been connected to the block.
 - The block was built and signed off with the flow platform's cell Liberty
   (revision 0.1.3).
-  The kit's revision 0.1.4 leaves 0.15 ns less setup slack at the top and
-  26 ps less hold slack in a partition, still positive at every corner.
+  With the kit's revision 0.1.4 the partition keeps 0.043 ns of setup slack
+  at the slow corner instead of 0.242 ns, and the top 0.218 ns instead of
+  0.382 ns.
+  The worst hold slack, at the fast corner, drops by 25 ps in a partition and
+  by 27 ps at the top.
+  Every slack stays positive, but the partition's setup margin is small.
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
-- In the 07522f3 build the top's DRC ran without the kit's density rules, and
-  the stricter antenna deck ran only on an earlier top GDS of the same flow.
-  ``make signoff`` now runs both, so the next build's hand-off is the first
-  with them.
+- The kit's density rules were not checked at either level.
+  The stricter antenna deck ran on both final GDS in ``make signoff`` and
+  found no marker.

@@ -6,7 +6,8 @@ With the partition constraints on the rebudgeted set, both levels were built
 again from their sources and signed off (``make signoff RECORD=1`` on commit
 07522f3): the partition and the top each end ``SIGNOFF PASS``.
 Flat timing of the assembled design then meets in both modes at both corners
-in all four contexts, and its full table is ``runs/signoff/flat_timing.csv``.
+in all four contexts, and its full table was ``runs/signoff/flat_timing.csv``
+at that commit (the file now holds the table of the ``DEPTH`` 6 run).
 
 .. list-table::
    :header-rows: 1

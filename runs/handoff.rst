@@ -11,8 +11,9 @@ takes the netlists and parasitics from the sign-off runs, adds the worst flat
 paths, lists everything in a manifest and reads the result back in fresh
 sessions of the open tools.
 
-The run below is ``make handoff`` in a checkout of 92da860 with these changes,
-on the build that ``make signoff RECORD=1`` left on commit 07522f3.
+The first run below is ``make handoff`` in a checkout of 92da860 with these
+changes, on the build that ``make signoff RECORD=1`` left on commit 07522f3 at
+``DEPTH`` 2.
 That checkout's files are newer by date than the build, so make wanted to
 redo both layouts and both sign-off runs.
 Their content is unchanged (the two sign-off reports list the hashes of all
@@ -20,8 +21,9 @@ Their content is unchanged (the two sign-off reports list the hashes of all
 touches no source of the build), so the final databases, GDS, partition views
 and sign-off reports were marked current with make's ``-o``.
 Flat timing ran again, because its script changed, and gave exactly the table
-of ``runs/signoff/flat_timing.csv``.
+of ``runs/signoff/flat_timing.csv`` as committed at 07522f3.
 The whole hand-off then took 53 s.
+The last section records the hand-off of the recorded run at ``DEPTH`` 6.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,88 @@ Not checked
   nominal extraction.
   The flow has since scaled it by corner as sign-off does (b99a809), which no
   hand-off has been built with yet.
+
+Recorded run at DEPTH 6
+=======================
+
+``make handoff`` ran in the clean checkout of 123a725, on the build that
+``make signoff RECORD=1`` had made there.
+That build already held both layouts, the partition's views, both sign-off
+runs and flat timing, so the hand-off wrote the stand-alone SDCs of both
+levels, the top's abstract and timing views and the manifest, and then read
+everything back.
+It took 2 min 11 s.
+This is the first hand-off built from a clean checkout, and the first whose
+partition views use the extraction scaled by corner.
+
+The manifest gives the commit as ``123a725+changes``, because ``make signoff``
+had rewritten its record ``runs/signoff.csv`` and two of the top's layout
+pictures in the checkout.
+None of them is an input of the build, and both sign-off reports list their
+inputs as in the checkout.
+
+Every slack of the read-back is within 1.3 ps of sign-off's (24 pairs), and
+the SDC writer's second session found every port's slack unchanged (528 port
+and corner pairs at the partition, 2,049 at the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level, mode, corner
+     - Read-back setup / hold (ns)
+     - Sign-off setup / hold (ns)
+     - Kit's cell views setup / hold (ns)
+   * - ``lsm_bank`` func slow
+     - 0.2430 / 0.3573
+     - 0.2417 / 0.3584
+     - 0.0429 / 0.3182
+   * - ``lsm_bank`` func fast
+     - 1.5227 / 0.1125
+     - 1.5240 / 0.1136
+     - 1.5229 / 0.0885
+   * - ``lsm_top`` func slow
+     - 0.3827 / 0.3792
+     - 0.3824 / 0.3792
+     - 0.2176 / 0.3446
+   * - ``lsm_top`` func fast
+     - 3.0901 / 0.1295
+     - 3.0890 / 0.1295
+     - 2.9883 / 0.1025
+   * - ``lsm_top`` shift slow
+     - 4.2338 / 0.3794
+     - 4.2338 / 0.3794
+     -
+
+With the kit's own cell views the partition's functional setup slack at the
+slow corner is 0.0429 ns, against 0.242 ns with the platform's views that
+sign-off reads.
+This is a weakness for an integrator who times with the kit's views, who will
+find only 43 ps of setup margin in the partition.
+The read-back passes it because it asks the kit's run only to meet, not to
+agree with sign-off.
+The top loses 0.165 ns the same way, to 0.218 ns.
+
+From the make output::
+
+   sign-off lsm_bank: SIGNOFF PASS (signoff 1.6d), run of 2026-12-20 21:58 UTC, its 29 inputs as in this checkout
+   sign-off lsm_top: SIGNOFF PASS (signoff 1.6d), run of 2026-12-20 22:46 UTC, its 34 inputs as in this checkout
+   handoff: 29 files and manifest.tsv in build/handoff, commit 123a725+changes
+   PASS  layout: lsm_top: LEF macro lsm_top 3387.36 x 2222.64 um, GDS top cells ['lsm_top'] with box [0.0, 0.0, 3387.36, 2222.64]
+   PASS  link: chip netlist links u_block at slow: linked u_block to lsm_top, 3387360 by 2222640 dbu, 686 pins
+   PASS  timing: lsm_bank func slow setup slack 0.2430 ns, sign-off 0.2417 ns (within 10 ps)
+   PASS  timing: lsm_bank func slow with the kit's own cell views: setup 0.0429 ns, hold 0.3182 ns
+   PASS  timing: lsm_top func slow with the kit's own cell views: setup 0.2176 ns, hold 0.3446 ns
+   PASS  flat: 100 groups, none negative
+   handoff read-back: 74 passed, 0 failed
+
+Not checked in this run:
+
+- ``make handoff`` started while ``make signoff`` was still in its last two
+  steps, the stricter antenna deck on both final GDS, which later ended with
+  no marker.
+  The deck only reads the GDS and writes its own report folder, so no view
+  depends on it.
+- The kit's cell views are held to no margin, only to a positive slack.
+- No chip flow has placed the block, connected a grid to its TopMetal2 straps
+  or routed to its pins.
