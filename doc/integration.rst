@@ -12,10 +12,15 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
+This is release 1.0.
 The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit 123a725 (its record in ``runs/signoff.csv``) and from the
-``make handoff`` that followed it on the same build.
+commit 4923bdd (its record in ``runs/signoff.csv``), from the release runs of
+the sign-off command and from the ``make handoff`` that followed them on the
+same build (``runs/release_1_0.rst``).
+The partition occupies 1,583.52 x 801.36 um and the block's die
+3,387.36 x 2,222.64 um, within the area goals of the specification's limits
+(at most 1,269,000 um2 and 7,529,000 um2).
 Figures from any other run say where they come from.
 For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
@@ -30,7 +35,7 @@ It rebuilds whatever is stale, from synthesis through both layouts and both
 sign-off runs to flat timing, so on a fresh checkout it takes as long as
 ``make signoff`` (about an hour and a half).
 After ``make signoff`` it only writes the top's views, the stand-alone SDCs
-and the manifest and reads everything back, which took 2 min 11 s.
+and the manifest and reads everything back, which took 1 min 41 s.
 
 .. list-table::
    :header-rows: 1
@@ -578,15 +583,9 @@ the design, 0.252 ns, lies inside a partition, not across its boundary.
 Open items
 ==========
 
-- Release 1.0 is not cut.
-  It waits for the locked limits to hold a ``die_area_um2`` goal for the
-  re-frozen outline (partition 1,583.52 x 801.36 um, top die
-  3,387.36 x 2,222.64 um).
-  Sign-off's release bars were run on both levels (``signoff run --release``),
-  on the same inputs as the recorded run, and both ended ``SIGNOFF PASS``.
-  In a release run of over 10,000 cells the sign-off command leaves out the
+- In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules, so the partition's release run did not run them.
-  The recorded run did, and they found nothing.
+  The recorded run did, at both levels, and they found nothing.
 - The abstract puts its TopMetal2 obstruction over the supply straps too.
   A chip flow that will not connect to pins under an obstruction needs it cut
   around the straps, and no chip grid has yet been connected to the block.
@@ -603,3 +602,7 @@ Open items
 - The kit's density rules were not checked at either level.
   The stricter antenna deck ran on both final GDS in ``make signoff`` and
   found no marker.
+- Sign-off's comparison of the partition's RTL with its netlist proves all but
+  4 of its 10,067 compare points.
+  Those four, data inputs of the check-bit SRAMs, rest on 20,000 random
+  cycles.

@@ -295,3 +295,33 @@ Not checked in this run:
 - The kit's cell views are held to no margin, only to a positive slack.
 - No chip flow has placed the block, connected a grid to its TopMetal2 straps
   or routed to its pins.
+
+Release 1.0
+===========
+
+For release 1.0, ``make handoff`` ran in a clean checkout of 4923bdd after
+``make signoff RECORD=1`` and both release runs had ended (``runs/release_1_0.rst``).
+It wrote the stand-alone SDCs, the top's abstract and timing views and the
+manifest, and read everything back, in 1 min 41 s.
+The checkout had no changed tracked file, so the manifest names the commit
+without a mark, and it names both sign-off runs by their time.
+
+Every view has the same hash as in the hand-off of 123a725, except the six
+SPEF files, whose only difference is the date line in their header.
+The read-back's slacks are the same as in the table above to the last digit.
+
+From the make output::
+
+   sign-off lsm_bank: SIGNOFF PASS (signoff 1.6d), run of 2026-12-21 00:25 UTC, its 29 inputs as in this checkout
+   sign-off lsm_top: SIGNOFF PASS (signoff 1.6d), run of 2026-12-21 01:19 UTC, its 34 inputs as in this checkout
+   handoff: 29 files and manifest.tsv in build/handoff, commit 4923bdd
+   PASS  layout: lsm_top: LEF macro lsm_top 3387.36 x 2222.64 um, GDS top cells ['lsm_top'] with box [0.0, 0.0, 3387.36, 2222.64]
+   PASS  link: chip netlist links u_block at slow: linked u_block to lsm_top, 3387360 by 2222640 dbu, 686 pins
+   PASS  timing: lsm_bank func slow setup slack 0.2430 ns, sign-off 0.2417 ns (within 10 ps)
+   PASS  timing: lsm_bank func slow with the kit's own cell views: setup 0.0429 ns, hold 0.3182 ns
+   PASS  timing: lsm_top func slow with the kit's own cell views: setup 0.2176 ns, hold 0.3446 ns
+   PASS  flat: 100 groups, none negative
+   handoff read-back: 74 passed, 0 failed
+
+The items under *Not checked* above still hold, except the first: this time
+each step started only after the one before it had ended.

@@ -14,3 +14,5 @@ trial_depth6,ceaaa00,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"whole sign-off
 trial_depth6,ceaaa00,lsm_top,final,0.382,0.000,0.130,0,0,163918,"whole sign-off: record and levels failed (the partition's run failed its record); flat timing +0.252/+0.107 ns in four contexts, insertion 3.38 ns"
 full_pass_depth6,123a725,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 28 checks; stricter antenna deck 0 markers; release bars SIGNOFF PASS"
 full_pass_depth6,123a725,lsm_top,final,0.382,0.000,0.130,0,0,163918,"make signoff RECORD=1: SIGNOFF PASS, 30 checks; flat timing +0.252/+0.107 ns in four contexts, insertion 3.38 ns; stricter antenna deck 0 markers; 12 of 12 steps passed"
+release_1_0,4923bdd,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 29 checks, die_area_um2 goal met; release bars SIGNOFF PASS, 30 checks; stricter antenna deck 0 markers"
+release_1_0,4923bdd,lsm_top,final,0.382,0.000,0.130,0,0,163918,"make signoff RECORD=1: SIGNOFF PASS, 30 checks, both goals met; release bars SIGNOFF PASS, 31 checks; flat timing +0.252/+0.107 ns in four contexts; 12 of 12 steps; make handoff read-back 74 of 74"
