@@ -8,10 +8,13 @@ import hashlib
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
+import time
 
 from check_floorplan import read_top_pins
+from cut_abstract import CORRIDOR_REACH, SUPPLY_USES, clearance, corridors, read_spacing_rules, subtract
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
@@ -26,7 +29,8 @@ FLAT_GROUPS = 1 + 4 * 6
 # Slack read back against sign-off's, in ns
 TOLERANCE_NS = 0.010
 SESSION_TIMEOUT_S = 900
-CHECKS = ("manifest", "signoff", "layout", "pins", "link", "sdc", "timing", "flat")
+CHECKS = ("manifest", "signoff", "abstract", "chipgrid", "layout", "pins", "link", "sdc", "timing", "flat")
+CUT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cut_abstract.py")
 
 
 def expected_names():
@@ -80,8 +84,9 @@ def listed(names, limit=5):
 # Readers
 
 def read_lef(path):
-    """Macro name, size and pins (direction, use, shapes by layer) of a one-macro LEF."""
-    macro = {"name": None, "size": None, "pins": {}}
+    """Macro name, size, pins (direction, use, shapes by layer) and obstructions
+    of a one-macro LEF, with the lines of shapes that it does not read."""
+    macro = {"name": None, "size": None, "pins": {}, "obstructions": {}, "unread": []}
     pin = None
     layer = None
     in_obstruction = False
@@ -110,8 +115,14 @@ def read_lef(path):
                 pin["use"] = words[1]
             elif key == "LAYER":
                 layer = words[1]
+                if len(words) != 2:
+                    macro["unread"].append(line.strip())
             elif key == "RECT" and pin is not None and not in_obstruction:
                 pin["shapes"].append((layer, *map(float, words[-4:])))
+            elif key == "RECT" and in_obstruction and len(words) == 5:
+                macro["obstructions"].setdefault(layer, []).append(tuple(map(float, words[1:])))
+            elif key in ("POLYGON", "VIA", "RECT"):
+                macro["unread"].append(line.strip())
     if macro["name"] is None or macro["size"] is None:
         raise ValueError(f"no MACRO with a SIZE in {path}")
     return macro
@@ -172,6 +183,57 @@ def pin_label_layers(map_path):
     return layers
 
 
+def metal_layers(map_path):
+    """LEF layer name to the GDS layers and datatypes of its wires, pins and fill."""
+    layers = {}
+    with open(map_path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 4 and words[0] != "NAME" and set(words[1].split(",")) - {"LEFOBS"}:
+                layers.setdefault(words[0], set()).add((int(words[2]), int(words[3])))
+    if not layers:
+        raise ValueError(f"no layers in {map_path}")
+    return {layer: sorted(pairs) for layer, pairs in layers.items()}
+
+
+def gds_opened(path, areas):
+    """Per layer, the metal of a GDS in the given open areas off its pin shapes,
+    and the pins' own wires within their clearance; runs under KLayout's Python."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ValueError(f"{len(tops)} top cells in {path}")
+
+    def region(rects):
+        found = db.Region()
+        for rect in rects:
+            found.insert(db.DBox(*rect).to_itype(layout.dbu))
+        return found
+
+    found = {}
+    for layer, area in areas.items():
+        opened = region(area["open"])
+        metal = db.Region()
+        for number, datatype in area["gds"]:
+            index = layout.find_layer(number, datatype)
+            if index is None:
+                continue
+            shapes = tops[0].begin_shapes_rec(index)
+            shapes.region = opened
+            metal += db.Region(shapes)
+        pins = region(area["pins"])
+        stray = ((metal & opened) - pins).merged()
+        own = stray.interacting(pins).inside(region(area["clearance"]) - region(area["corridors"]))
+        stray -= own
+        found[layer] = {"shapes": stray.count(), "area": stray.area() * layout.dbu ** 2,
+                        "own": own.count(), "own_area": own.area() * layout.dbu ** 2,
+                        "first": [[value * layout.dbu for value in (box.left, box.bottom, box.right, box.top)]
+                                  for box in (polygon.bbox() for polygon in list(stray.each())[:3])]}
+    return found
+
+
 def gds_summary(path):
     """Top cells, bounding box and top-level labels of a GDS; runs under KLayout's Python."""
     import klayout.db as db
@@ -225,7 +287,17 @@ def check_manifest(handoff, replaced, results):
                    else f"differ from the manifest: {listed(differing)}")
 
 
-def check_signoff(handoff, replaced, signoff_runs, results):
+def cut_lef(source, tech, out):
+    """sha256 of the hand-off cut of a written abstract, made afresh, or None
+    and the reason."""
+    run = subprocess.run([sys.executable, CUT_SCRIPT, source, "--tech", tech, "--out", out],
+                         capture_output=True, text=True, timeout=SESSION_TIMEOUT_S)
+    if run.returncode != 0 or not os.path.isfile(out):
+        return None, (run.stdout + run.stderr).strip()[-200:]
+    return sha256(out), ""
+
+
+def check_signoff(handoff, replaced, signoff_runs, work, tech, results):
     for folder in signoff_runs:
         path = os.path.join(folder, "report.json")
         try:
@@ -245,18 +317,257 @@ def check_signoff(handoff, replaced, signoff_runs, results):
         # Layouts and views that the run read must be the hand-off's very files.
         # The netlists and SDCs of the hand-off are others: sign-off's exports
         # and the stand-alone SDCs.
-        compared, differing = [], []
+        # The hand-off's abstracts are cut open around their pins, so each must
+        # equal the cut of the abstract that sign-off read, made here again.
+        compared, cut, differing = [], [], []
         for recorded, digest in inputs.items():
             name = os.path.basename(recorded)
             file_path = replaced.get(name, os.path.join(handoff, name))
-            if name in expected_names() and name.endswith((".gds", ".lef", ".lib")):
+            if name not in expected_names() or not name.endswith((".gds", ".lef", ".lib")):
+                continue
+            if not os.path.isfile(file_path):
+                differing.append(f"{name} (missing)")
+            elif not name.endswith(".lef"):
                 compared.append(name)
-                if not os.path.isfile(file_path) or sha256(file_path) != digest:
+                if sha256(file_path) != digest:
                     differing.append(name)
-        results.record("signoff", compared and not differing,
-                       f"{report.get('name')} signed off these very files: {', '.join(sorted(compared))}"
-                       if compared and not differing else
+            elif not os.path.isfile(recorded) or sha256(recorded) != digest:
+                differing.append(f"{name} (the LEF that sign-off read is gone or changed, so it cannot be cut again)")
+            else:
+                out = os.path.join(work, f"signoff_{report.get('name')}_{name}")
+                made, reason = cut_lef(recorded, tech, out)
+                cut.append(name)
+                if made is None:
+                    differing.append(f"{name} (the cut of {recorded} failed: {reason})")
+                elif sha256(file_path) != made:
+                    differing.append(f"{name} (not the cut of {recorded})")
+        read = compared + cut
+        summary = ", ".join(sorted(compared))
+        if cut:
+            summary += " and " if compared else ""
+            summary += f"{', '.join(sorted(cut))} as scripts/cut_abstract.py cuts the LEF that it read"
+        results.record("signoff", read and not differing,
+                       f"{report.get('name')} signed off these very files: {summary}"
+                       if read and not differing else
                        f"not the files that {report.get('name')} signed off: {listed(differing) or 'it read none'}")
+
+
+def uncovered_area(outline, covers):
+    """Area of the outline that no cover reaches, in the units of the rectangles squared."""
+    left, bottom, right, top = outline
+    covers = [(max(x0, left), max(y0, bottom), min(x1, right), min(y1, top)) for x0, y0, x1, y1 in covers]
+    covers = sorted(cover for cover in covers if cover[0] < cover[2] and cover[1] < cover[3])
+    edges = sorted({bottom, top} | {cover[1] for cover in covers} | {cover[3] for cover in covers})
+    total = 0
+    for low, high in zip(edges, edges[1:]):
+        covered = 0
+        reach = left
+        for x0, _, x1, _ in (cover for cover in covers if cover[1] <= low and cover[3] >= high):
+            if x1 > max(x0, reach):
+                covered += x1 - max(x0, reach)
+                reach = x1
+        total += (right - left - covered) * (high - low)
+    return total
+
+
+def overlaps(rect, others):
+    x0, y0, x1, y1 = rect
+    return any(ox0 < x1 and ox1 > x0 and oy0 < y1 and oy1 > y0 for ox0, oy0, ox1, oy1 in others)
+
+
+def check_abstract(handoff, replaced, tech, klayout_python, metal, results, levels=LEVELS):
+    """Pins clear of same-layer obstructions, supply corridors open to the outline,
+    the rest of each layer's outline obstructed, and the GDS bare where it is open."""
+    # Lengths in tenths of a nanometre, so that every LEF grid is exact
+    scale = 10000
+    reach = round(CORRIDOR_REACH * scale)
+    try:
+        rules = read_spacing_rules(tech)
+    except (OSError, ValueError, IndexError) as error:
+        results.not_read("abstract", f"{tech}: {error}")
+        return
+    routing = [layer for layer, rule in rules.items() if rule["type"] == "ROUTING"]
+    print(f"read: {tech}, spacing rules of {', '.join(routing)}")
+
+    for level in levels:
+        path = replaced.get(f"{level}.lef", os.path.join(handoff, f"{level}.lef"))
+        try:
+            lef = read_lef(path)
+            if lef["unread"]:
+                raise ValueError(f"shapes that the check does not read: {listed(lef['unread'], 3)}")
+            shapes = [(name, *shape) for name, pin in lef["pins"].items() for shape in pin["shapes"]]
+            used = {shape[1] for shape in shapes} | set(lef["obstructions"])
+            foreign = used - set(routing)
+            if foreign:
+                raise ValueError(f"layers that are no routing layer of the technology: {listed(foreign)}")
+            layers = routing[:max(routing.index(layer) for layer in used) + 1]
+            unmapped = [layer for layer in routing if layer not in metal]
+            if unmapped:
+                raise ValueError(f"no GDS layer for {listed(unmapped)} in the layer map")
+            spaced = []
+            for name, layer, x0, y0, x1, y1 in shapes:
+                width, length = sorted((x1 - x0, y1 - y0))
+                value, rule = clearance(rules, layer, width, length)
+                spaced.append((name, layer, value, rule, tuple(round(value * scale) for value in (x0, y0, x1, y1))))
+        except (OSError, ValueError, IndexError) as error:
+            results.not_read("abstract", f"{level}: {path}: {error}")
+            continue
+        width, height = lef["size"]
+        outline = (0, 0, round(width * scale), round(height * scale))
+        counts = ", ".join(f"{len(rects)} on {layer}" for layer, rects in lef["obstructions"].items())
+        print(f"read: {path}, {len(shapes)} pin shapes and obstruction rectangles {counts or 'none'}")
+
+        missing = [layer for layer in layers if layer not in lef["obstructions"]]
+        results.record("abstract", not missing,
+                       f"{level}: obstructions on every layer from {layers[0]} to {layers[-1]}" if not missing
+                       else f"{level}: no obstruction on {', '.join(missing)}, below its top layer {layers[-1]}")
+        opened = {}
+        for layer in routing:
+            obstacles = [tuple(round(value * scale) for value in rect) for rect in lef["obstructions"].get(layer, [])]
+            pins = []
+            grown = []
+            bands = []
+            blocked = set()
+            closed = set()
+            taken = set()
+            for name, pin_layer, value, rule, (x0, y0, x1, y1) in spaced:
+                if pin_layer != layer:
+                    continue
+                margin = round(value * scale)
+                area = (x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+                pins.append((x0, y0, x1, y1))
+                grown.append(area)
+                taken.add(f"{value:g} um ({rule})")
+                if overlaps(area, obstacles):
+                    blocked.add(name)
+                if lef["pins"][name]["use"] in SUPPLY_USES:
+                    for band in corridors(outline, (x0, y0, x1, y1), margin, reach):
+                        bands.append(band)
+                        if overlaps(band, obstacles):
+                            closed.add(name)
+            opened[layer] = {"gds": metal[layer]}
+            for key, rects in (("open", subtract(outline, obstacles)), ("pins", pins), ("clearance", grown),
+                               ("corridors", bands)):
+                opened[layer][key] = [[value / scale for value in rect] for rect in rects]
+            if layer not in layers or layer in missing:
+                continue
+
+            # Pin clearance
+            if grown:
+                shown = len([shape for shape in spaced if shape[1] == layer])
+                results.record("abstract", not blocked,
+                               f"{level} {layer}: none of its {shown} pin shapes has a {layer} obstruction "
+                               f"nearer than {'; '.join(sorted(taken))}" if not blocked else
+                               f"{level} {layer}: pins under or nearer than {'; '.join(sorted(taken))} to a "
+                               f"{layer} obstruction: {listed(blocked)}")
+
+            # Supply corridors
+            if bands:
+                results.record("abstract", not closed,
+                               f"{level} {layer}: the {len(bands)} corridors from supply pin ends within "
+                               f"{CORRIDOR_REACH:g} um of the outline to its edge are free of obstruction"
+                               if not closed else
+                               f"{level} {layer}: corridors from supply pin ends to the outline edge under a "
+                               f"{layer} obstruction: {listed(closed)}")
+
+            free = uncovered_area(outline, obstacles) / scale ** 2
+            stray = uncovered_area(outline, obstacles + grown + bands) / scale ** 2
+            allowed = "the pins' clearance" + (" and the supply corridors" if bands else "")
+            results.record("abstract", stray == 0,
+                           (f"{level} {layer}: the outline is obstructed but for {free:.4f} um2 within {allowed}"
+                            if free else f"{level} {layer}: the whole outline is obstructed")
+                           if stray == 0 else
+                           f"{level} {layer}: {stray:.4f} um2 of the outline is neither obstructed nor within "
+                           f"{allowed}")
+
+        # Metal under the open areas
+        # Chip routing will be placed in every area that the abstract leaves
+        # open, so the level's GDS must hold no metal there but its pins. A
+        # signal pin's own wire runs on from its inner end through the pin's
+        # clearance, so metal that touches a pin and stays inside that pin's
+        # clearance is taken as the pin. The corridors must be bare.
+        opened = {layer: area for layer, area in opened.items() if area["open"]}
+        if not opened:
+            continue
+        gds = replaced.get(f"{level}.gds", os.path.join(handoff, f"{level}.gds"))
+        try:
+            run = subprocess.run([klayout_python, os.path.abspath(__file__), "--gds-opened", gds],
+                                 input=json.dumps(opened), capture_output=True, text=True, timeout=SESSION_TIMEOUT_S)
+            if run.returncode != 0:
+                raise RuntimeError(f"KLayout's Python ended with {run.returncode}: {run.stderr.strip()[-300:]}")
+            found = json.loads(run.stdout)
+            if set(found) != set(opened):
+                raise ValueError(f"no answer for {listed(set(opened) - set(found))}")
+        except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
+            results.not_read("abstract", f"{level}: {gds}: {error}")
+            continue
+        print(f"read: {gds}, metal in the open areas of {', '.join(opened)}")
+        for layer, area in opened.items():
+            size = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in area["open"])
+            stray = found[layer]
+            where = "; ".join("(" + " ".join(f"{value:.3f}" for value in box) + ")" for box in stray["first"])
+            kept = f", but for its {len(area['pins'])} pin shapes" if area["pins"] else ""
+            if stray["own"]:
+                kept += f" and {stray['own']} wires of theirs ({stray['own_area']:.4f} um2) within their clearance"
+            results.record("abstract", stray["shapes"] == 0,
+                           f"{level} {layer}: {os.path.basename(gds)} has no {layer} in the {size:.4f} um2 that "
+                           f"the abstract leaves open{kept}"
+                           if stray["shapes"] == 0 else
+                           f"{level} {layer}: {os.path.basename(gds)} has {stray['shapes']} {layer} shapes of "
+                           f"{stray['area']:.4f} um2 off the pins where the abstract leaves it open, at {where}")
+
+
+def check_chip_grid(handoff, replaced, work, threads, pnr, results):
+    """The top's abstract in a small chip whose grid is joined to its supply pins."""
+    lef = os.path.abspath(replaced.get("lsm_top.lef", os.path.join(handoff, "lsm_top.lef")))
+    if not pnr:
+        results.not_read("chipgrid", "no layout tool given (--pnr or PNR)")
+        return
+    if not os.path.isfile(lef):
+        results.not_read("chipgrid", f"no {lef}")
+        return
+    log = os.path.join(work, "chip_trial.log")
+    environment = dict(os.environ, BLOCK_LEF=lef, WORK=os.path.abspath(work))
+    start = time.monotonic()
+    code, text = run_session(shlex.split(pnr) + ["-threads", str(threads), "-no_splash", "-exit",
+                                                 "flow/chip_trial.tcl"], environment, log)
+    seconds = time.monotonic() - start
+    if code != 0 or "chip: done" not in text:
+        tail = " ".join(text.strip().splitlines()[-2:])[-200:]
+        results.not_read("chipgrid", f"the chip trial ended with {code} ({tail}; see {log})")
+        return
+    placed = re.search(r"^chip: u_block of (.*)$", text, re.M)
+    print(f"read: {lef} in a chip trial, u_block of {placed.group(1) if placed else 'unknown size'} (log {log})")
+
+    pins = re.findall(r"^chip: pin (\S+) (\S+) \(([^)]*)\) (reached|not reached), (\d+) landings free of obstruction, "
+                      r"([\d.]+) um of chip strap over obstruction$", text, re.M)
+    for line in re.findall(r"^chip: pin .*$", text, re.M):
+        print(f"  {line[6:]}")
+    total = re.search(r"^chip: (\d+) of (\d+) supply pin shapes reached$", text, re.M)
+    if not pins or total is None or int(total.group(2)) != len(pins):
+        results.not_read("chipgrid", f"no pin lines or no total in the chip trial (see {log})")
+        return
+    unreached = [f"{name} at ({box})" for name, _, box, state, _, _ in pins if state != "reached"]
+    results.record("chipgrid", not unreached and int(total.group(1)) == len(pins),
+                   f"lsm_top.lef in a chip: {total.group(1)} of {len(pins)} supply pin shapes reached by same-net "
+                   f"chip straps, which land outside the block's obstructions; {seconds:.1f} s"
+                   if not unreached else
+                   f"lsm_top.lef in a chip: {total.group(1)} of {len(pins)} supply pin shapes reached, "
+                   f"not reached outside the block's obstructions: {listed(unreached, 3)}")
+    crossing = [(float(length), f"{name} at ({box})") for name, _, box, _, _, length in pins if float(length) > 0]
+    results.record("chipgrid", not crossing,
+                   f"lsm_top.lef in a chip: no chip strap crosses an obstruction of the block on its way to any "
+                   f"of the {len(pins)} supply pin shapes" if not crossing else
+                   f"lsm_top.lef in a chip: chip straps cross up to {max(crossing)[0]:.3f} um of the block's "
+                   f"obstructions to reach {len(crossing)} supply pin shapes: "
+                   f"{listed([where for _, where in crossing], 3)}")
+    for net in ("VDD", "VSS"):
+        verdict = re.search(rf"^chip: grid check {net} (passed|failed: .*)$", text, re.M)
+        results.record("chipgrid", verdict is not None and verdict.group(1) == "passed",
+                       f"grid check of {net} in the chip: " + (verdict.group(1) if verdict else "no result"))
+    errors = [line.strip() for line in text.splitlines() if "[ERROR" in line]
+    results.record("chipgrid", not errors, "no error in the chip trial" if not errors
+                   else f"errors in the chip trial: {listed(errors, 3)}")
 
 
 def check_layout(handoff, replaced, level, klayout_python, label_layers, results):
@@ -560,14 +871,19 @@ def main():
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", sys.executable))
+    parser.add_argument("--pnr", default=os.environ.get("PNR"), help="layout tool for the chip trial")
     parser.add_argument("--replace", nargs="*", default=[], metavar="NAME=PATH",
                         help="read PATH in place of the hand-off's NAME")
     parser.add_argument("--only", default=",".join(CHECKS), help=f"some of {','.join(CHECKS)}")
     parser.add_argument("--gds-summary", help=argparse.SUPPRESS)
+    parser.add_argument("--gds-opened", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     if args.gds_summary:
         print(json.dumps(gds_summary(args.gds_summary)))
+        return 0
+    if args.gds_opened:
+        print(json.dumps(gds_opened(args.gds_opened, json.load(sys.stdin))))
         return 0
 
     unknown = set(args.only.split(",")) - set(CHECKS)
@@ -581,8 +897,18 @@ def main():
 
     if results.wanted("manifest"):
         check_manifest(args.handoff, replaced, results)
+    tech = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
     if results.wanted("signoff"):
-        check_signoff(args.handoff, replaced, args.signoff, results)
+        check_signoff(args.handoff, replaced, args.signoff, args.work, tech, results)
+    if results.wanted("abstract"):
+        try:
+            metal = metal_layers(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.map"))
+        except (OSError, KeyError, ValueError) as error:
+            results.not_read("abstract", f"layer map: {error}")
+        else:
+            check_abstract(args.handoff, replaced, tech, args.klayout_python, metal, results)
+    if results.wanted("chipgrid"):
+        check_chip_grid(args.handoff, replaced, args.work, args.threads, args.pnr, results)
     if results.wanted("layout"):
         try:
             label_layers = pin_label_layers(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.map"))
