@@ -24,7 +24,7 @@ BANK_SIGNOFF_INPUTS = signoff/lsm_bank.toml signoff/lsm_bank.limits.toml designs
 	$(BANK_DIR)/final/lsm_bank.odb $(BANK_GDS)
 TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml design.json \
 	$(TOP_RTL) $(BENCH_FILES) $(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-	$(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(BANK_LEF) $(TOP_VIEWS) $(BANK_SIGNOFF)/report.json
+	$(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json
 
 $(BANK_SIGNOFF)/report.json: $(BANK_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_bank.toml
@@ -89,6 +89,62 @@ $(TOP_STANDALONE)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(STANDALONE_SCRIPTS)
 		$(TOP_DIR)/final/lsm_top.odb $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
 	$(call write_standalone_sdc,TOP_ENV,$(TOP_SIGNOFF))
 
+# Views that bound their netlists
+# The layout tool's views come within a few picoseconds of the routed netlist
+# at most ports, but up to 0.1 ns short at some and 2.9 ns at the top's
+# asynchronous reset, and their clock tree path gives the mean arrival. Each
+# arc is moved by what its port lacks against the netlist, in the worse mode,
+# plus a guard. The top is signed off on the moved partition views, while its
+# layout keeps the ones it was built with.
+BANK_BOUND = $(BANK_DIR)/bound
+TOP_BOUND = $(TOP_DIR)/bound
+BANK_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(BANK_BOUND)/lsm_bank_$(corner).lib)
+TOP_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BOUND)/lsm_top_$(corner).lib)
+ACCURACY_SCRIPTS = scripts/view_accuracy.py flow/view_accuracy.tcl scripts/check_handoff.py
+
+# Hand-off names of a level's netlist, parasitics, SDCs and written views
+accuracy_files = $1.v=$2/layout/final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).spef=$2/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $1_$(corner).lib=$3/abstract/$1_$(corner).lib) \
+	$(foreach mode,func shift,$1.$(mode).sdc=$3/standalone/$1.$(mode).sdc)
+
+# The views are moved again only when the content of their inputs changes, so
+# that a later sign-off run of the same layout, as the release bars make one,
+# does not date the top's sign-off.
+define bound_views
+	find $(@D) -mindepth 1 -not -name inputs.sha -delete
+	$(PYTHON) scripts/view_accuracy.py --levels $1 --handoff $(@D) --work $(@D)/work --threads $(THREADS) \
+	  --correct-into $(@D) --table $(@D)/accuracy.csv --replace $2 > $(@D)/accuracy.log \
+	  || { cat $(@D)/accuracy.log; exit 1; }
+	touch $@
+endef
+
+bank_bound_files = $(call accuracy_files,lsm_bank,$(BANK_SIGNOFF),$(BANK_DIR))
+top_bound_files = $(call accuracy_files,lsm_top,$(TOP_SIGNOFF),$(TOP_DIR)) \
+	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).lib=$(BANK_BOUND)/lsm_bank_$(corner).lib)
+bound_inputs = $(ACCURACY_SCRIPTS) $(foreach item,$1,$(lastword $(subst =, ,$(item))))
+
+$(BANK_BOUND)/inputs.sha: force $(TOP_VIEWS) $(BANK_SIGNOFF)/report.json \
+		$(BANK_STANDALONE)/lsm_bank.func.sdc $(BANK_STANDALONE)/lsm_bank.shift.sdc
+	$(call stamp,$@,$(call bound_inputs,$(bank_bound_files)))
+
+$(BANK_BOUND)/done: $(BANK_BOUND)/inputs.sha
+	$(call bound_views,lsm_bank,$(bank_bound_files))
+
+$(TOP_BOUND)/inputs.sha: force $(TOP_HANDOFF_VIEWS) $(BANK_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
+		$(TOP_STANDALONE)/lsm_top.func.sdc $(TOP_STANDALONE)/lsm_top.shift.sdc
+	$(call stamp,$@,$(call bound_inputs,$(top_bound_files)))
+
+$(TOP_BOUND)/done: $(TOP_BOUND)/inputs.sha
+	$(call bound_views,lsm_top,$(top_bound_files))
+
+$(BANK_BOUND_VIEWS): $(BANK_BOUND)/done
+$(TOP_BOUND_VIEWS): $(TOP_BOUND)/done
+
+.PHONY: bank-bound-views top-bound-views
+bank-bound-views: $(BANK_BOUND_VIEWS)
+top-bound-views: $(TOP_BOUND_VIEWS)
+
 # Hand-off
 # Each file goes in under its hand-off name, with the log or script of the
 # run that made it, and the manifest lists them. The read-back then loads
@@ -99,11 +155,24 @@ top_spef = $(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$1).spef
 BANK_EXTRACTION_LOG = $(BANK_SIGNOFF)/parasitics/slow_1p08V_125C.log
 TOP_EXTRACTION_LOG = $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.log
 
+# Hand-off abstracts
+# The layout flow and sign-off read the abstracts as written, with every used
+# layer obstructed over the whole outline. Chip integration gets a copy that is
+# opened around each pin by the layer's spacing, or its flow cannot reach them.
+# A supply strap that ends within 10 um of the edge also gets a corridor of its
+# width plus the spacing out to that edge, where the chip's strap joins it.
+TECH_LEF = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
+BANK_HANDOFF_LEF = $(BANK_DIR)/abstract/lsm_bank.handoff.lef
+TOP_HANDOFF_LEF = $(TOP_DIR)/abstract/lsm_top.handoff.lef
+
+$(BANK_HANDOFF_LEF) $(TOP_HANDOFF_LEF): %.handoff.lef: %.lef scripts/cut_abstract.py
+	$(PYTHON) scripts/cut_abstract.py $< --tech $(TECH_LEF) --out $@ > $*.cut.log || { rm -f $@; exit 1; }
+
 HANDOFF_FILES = \
-	lsm_bank.lef $(BANK_LEF) $(BANK_DIR)/abstract/views_slow.log \
+	lsm_bank.lef $(BANK_HANDOFF_LEF) $(BANK_DIR)/abstract/lsm_bank.cut.log \
 	lsm_bank.gds $(BANK_GDS) flow/merge_gds.py \
-	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).lib $(BANK_DIR)/abstract/lsm_bank_$(corner).lib \
-	  $(BANK_DIR)/abstract/views_$(corner).log) \
+	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).lib $(BANK_BOUND)/lsm_bank_$(corner).lib \
+	  $(BANK_BOUND)/accuracy.log) \
 	lsm_bank.v $(BANK_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/export.log \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).spef $(call bank_spef,$(corner)) $(BANK_EXTRACTION_LOG)) \
 	$(foreach mode,func shift,lsm_bank.$(mode).sdc $(BANK_STANDALONE)/lsm_bank.$(mode).sdc \
@@ -112,9 +181,9 @@ HANDOFF_FILES = \
 	lsm_bank.pins flow/lsm_bank.pins repository \
 	lsm_top.pins flow/lsm_top.pins repository \
 	lsm_top.gds $(TOP_GDS) flow/merge_gds.py \
-	lsm_top.lef $(TOP_LEF) $(TOP_DIR)/abstract/views_slow.log \
-	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).lib $(TOP_DIR)/abstract/lsm_top_$(corner).lib \
-	  $(TOP_DIR)/abstract/views_$(corner).log) \
+	lsm_top.lef $(TOP_HANDOFF_LEF) $(TOP_DIR)/abstract/lsm_top.cut.log \
+	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).lib $(TOP_BOUND)/lsm_top_$(corner).lib \
+	  $(TOP_BOUND)/accuracy.log) \
 	lsm_top.v $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/export.log \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).spef $(call top_spef,$(corner)) $(TOP_EXTRACTION_LOG)) \
 	$(foreach mode,func shift,lsm_top.$(mode).sdc $(TOP_STANDALONE)/lsm_top.$(mode).sdc \
@@ -122,21 +191,27 @@ HANDOFF_FILES = \
 	flat_timing.csv $(FLAT)/flat_timing.csv $(FLAT)/func_slow.log \
 	$(foreach run,$(FLAT_RUNS),flat_$(run)_paths.rpt $(FLAT)/$(run)_paths.rpt $(FLAT)/$(run).log)
 
-HANDOFF_INPUTS = $(BANK_LEF) $(BANK_GDS) $(TOP_VIEWS) $(BANK_SIGNOFF)/report.json \
+HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json \
 	$(BANK_STANDALONE)/lsm_bank.func.sdc $(BANK_STANDALONE)/lsm_bank.shift.sdc \
-	$(TOP_GDS) $(TOP_LEF) $(TOP_HANDOFF_VIEWS) $(TOP_SIGNOFF)/report.json \
+	$(TOP_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
 	$(TOP_STANDALONE)/lsm_top.func.sdc $(TOP_STANDALONE)/lsm_top.shift.sdc \
 	$(FLAT)/flat_timing.csv
 
+VIEW_ACCURACY = $(PYTHON) scripts/view_accuracy.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK)/view_accuracy \
+	--threads $(THREADS) --table $(HANDOFF_CHECK)/view_accuracy.csv
+
 READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
-	--work $(HANDOFF_CHECK) --threads $(THREADS) --klayout-python $(KLAYOUT_PYTHON)
+	--work $(HANDOFF_CHECK) --threads $(THREADS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl
+handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl \
+		flow/chip_trial.tcl
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	  --files $(HANDOFF_FILES)
 	$(READ_BACK)
+	$(VIEW_ACCURACY)
 
 # The read-back alone, on the hand-off as it stands
 handoff-check:
 	$(READ_BACK)
+	$(VIEW_ACCURACY)

@@ -38,12 +38,14 @@ if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
-# The sign-off command, partition first, since the top reads its whole run.
+# The sign-off command, partition first, since the top reads its whole run
+# and is timed with the partition's views that bound its routed netlist.
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves
 # its figures, and RELEASE=1 applies the release bars.
 record=${RECORD:+--record}
 release=${RELEASE:+--release}
 step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record $release
+step partition-views make bank-bound-views THREADS="$threads"
 step signoff-lsm_top signoff run signoff/lsm_top.toml $record $release
 
 # The project's own checks

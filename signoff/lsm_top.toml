@@ -1,11 +1,12 @@
 include = "signoff/lsm_top.limits.toml"
 design = "design.json"
 
-# Timing views of the partition, one a corner, as the layout flow writes them
+# Timing views of the partition, one a corner, as they are handed over: the
+# layout flow's views, each arc moved to bound the routed partition
 [vars]
-bank_view_slow = "build/lsm_bank/abstract/lsm_bank_slow.lib"
-bank_view_typical = "build/lsm_bank/abstract/lsm_bank_typ.lib"
-bank_view_fast = "build/lsm_bank/abstract/lsm_bank_fast.lib"
+bank_view_slow = "build/lsm_bank/bound/lsm_bank_slow.lib"
+bank_view_typical = "build/lsm_bank/bound/lsm_bank_typ.lib"
+bank_view_fast = "build/lsm_bank/bound/lsm_bank_fast.lib"
 
 # Die of release 1.1, the project's own target, inside the locked bound
 [[goal]]
