@@ -108,14 +108,16 @@ accuracy_files = $1.v=$2/layout/final.v \
 	  $1_$(corner).lib=$3/abstract/$1_$(corner).lib) \
 	$(foreach mode,func shift,$1.$(mode).sdc=$3/standalone/$1.$(mode).sdc)
 
-# The views are moved again only when the content of their inputs changes, so
-# that a later sign-off run of the same layout, as the release bars make one,
-# does not date the top's sign-off.
+# The views are moved again only when the content of their inputs changes, and
+# a view is replaced only when its content does, so that a later sign-off run
+# of the same layout, as the release bars make one, does not date the top's
+# sign-off.
 define bound_views
-	find $(@D) -mindepth 1 -not -name inputs.sha -delete
-	$(PYTHON) scripts/view_accuracy.py --levels $1 --handoff $(@D) --work $(@D)/work --threads $(THREADS) \
-	  --correct-into $(@D) --table $(@D)/accuracy.csv --replace $2 > $(@D)/accuracy.log \
+	rm -rf $(@D)/work $(@D)/new
+	$(PYTHON) scripts/view_accuracy.py --levels $1 --handoff $(@D)/work --work $(@D)/work --threads $(THREADS) \
+	  --correct-into $(@D)/new --table $(@D)/accuracy.csv --replace $2 > $(@D)/accuracy.log \
 	  || { cat $(@D)/accuracy.log; exit 1; }
+	for view in $(@D)/new/*.lib; do cmp -s $$view $(@D)/$$(basename $$view) || mv $$view $(@D)/; done
 	touch $@
 endef
 
