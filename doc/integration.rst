@@ -12,15 +12,19 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.1.
+This is release 1.2.
 The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit cc7aec2 (its record in ``runs/signoff.csv``), from the release runs of
+commit 99fb82f (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command and from the ``make handoff`` that followed them on the
-same build (``runs/release_1_1.rst``).
-Release 1.1 differs from release 1.0 only in the top's layout: the die is
-smaller and the pins of both ends have moved (see *Pin map change from
-release 1.0*).
+same build (``runs/release_1_2.rst``).
+Release 1.2 changes only the hand-off views: the timing views bound the
+routed netlists at every port (see *View accuracy*), and the abstracts are
+open around every pin, so a chip grid can reach the supply straps (see
+*Power*).
+The layouts of both levels are those of release 1.1, which differs from
+release 1.0 in the top's layout: the die is smaller and the pins of both ends
+have moved (see *Pin map change from release 1.0*).
 The partition occupies 1,583.52 x 801.36 um and the block's die
 3,201.60 x 1,901.34 um, within the area goals of the specification's limits
 (at most 1,269,000 um2 and 7,529,000 um2) and the release's own target for the
@@ -38,8 +42,9 @@ Hand-off views
 It rebuilds whatever is stale, from synthesis through both layouts and both
 sign-off runs to flat timing, so on a fresh checkout it takes as long as
 ``make signoff`` (about an hour and a half).
-After ``make signoff`` it only writes the top's views, the stand-alone SDCs
-and the manifest and reads everything back, which took 1 min 29 s.
+After ``make signoff`` it writes the top's views, the stand-alone SDCs, the
+moved views of the top and the cut abstracts, and the manifest, and reads
+everything back, which took 6 min 43 s.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +57,13 @@ and the manifest and reads everything back, which took 1 min 29 s.
      - the block as placed in the chip, with the partition GDS merged in
      - GDS merge after the top's layout
    * - ``lsm_top.lef``
-     - abstract of the block: pins, obstructions by layer, supply pins
-     - top views, slow corner
+     - abstract of the block: pins, supply pins, and obstructions by layer,
+       open around every pin
+     - top views, slow corner, then ``scripts/cut_abstract.py``
    * - ``lsm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views of the block, one a corner
-     - top views, one session a corner
+     - timing views of the block, one a corner, each arc bounding the routed
+       netlist
+     - top views, one session a corner, then ``scripts/view_accuracy.py``
    * - ``lsm_top.v``
      - final netlist of the top, partitions as instances of ``lsm_bank``
      - sign-off run of ``lsm_top``
@@ -67,11 +74,13 @@ and the manifest and reads everything back, which took 1 min 29 s.
      - the top's constraints in functional and scan shift mode
      - stand-alone SDC writer
    * - ``lsm_bank.gds``, ``lsm_bank.lef``
-     - the partition layout and its abstract
-     - partition layout and views
+     - the partition layout and its abstract, open around every pin
+     - partition layout and views, then ``scripts/cut_abstract.py``
    * - ``lsm_bank_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views of the partition, which time the top
-     - partition views, one session a corner
+     - timing views of the partition, which time the top, each arc bounding
+       the routed partition
+     - partition views, one session a corner, then
+       ``scripts/view_accuracy.py``
    * - ``lsm_bank.v``, ``lsm_bank_*.spef``
      - final netlist and parasitics of the partition
      - sign-off run of ``lsm_bank``
@@ -98,8 +107,12 @@ and the manifest and reads everything back, which took 1 min 29 s.
      - ``scripts/handoff_manifest.py``
 
 The netlists and parasitics are the ones the sign-off runs exported and timed,
-and the GDS, LEF and partition views are the very files they read, which the
+and the GDS and the partition views are the very files they read, which the
 read-back checks by their hashes.
+The layout flow and sign-off read each abstract as the layout tool wrote it,
+with every used layer obstructed over the whole outline, and the hand-off
+LEFs are those files cut open around the pins, which the read-back cuts again
+from the files sign-off read and compares.
 
 Views are written one corner a session, because with several corners loaded
 every view takes the slow corner's clock-to-output times.
@@ -111,6 +124,132 @@ The top's views use sign-off's parasitics of their corner.
 The partition's views use the layout flow's own extraction, scaled for their
 corner by the factors that sign-off applies (12% more capacitance at the slow
 corner and 12% less at the fast one).
+
+View accuracy
+-------------
+
+The layout tool writes each view with its own timer, and the partition's on
+its own extraction, so at some ports the views disagree with the sign-off
+timer on the extracted netlist.
+We measure that with ``scripts/view_accuracy.py``.
+It times each level's view alone in a one-instance context with the level's
+hand-off SDC, whose budgets count from the reference register's early or late
+clock arrival in the netlist, as the timer takes them there.
+It then times the same ports on the netlist with its SPEF, and compares every
+port's worst setup and hold slack at all three corners in both modes.
+It also compares the earliest and latest clock arrival at any flop, SRAM or
+partition register, which the view gives by its clock tree path.
+A view may be pessimistic, and it may be optimistic by at most 5 ps.
+
+Release 1.1's views failed it at 60 of its 66 port groups.
+The partition's view was up to 96 ps optimistic (clock to ``scan_out[0]``,
+fast corner), the top's up to 10 ps at its ports and 2.9 ns at ``rst_n``,
+whose bound ignores the clock latency that the view's arc holds, and the
+top's clock tree path ended 0.15 ns before the latest flop.
+The hand-off views are therefore the written views with each arc moved by
+what its port lacked against the netlist, in the worse of the two modes,
+plus 2 ps: setup, hold and late clock-to-output arcs later, early
+clock-to-output arcs earlier, and the clock tree path wider.
+The shape of each table over slew and load stays the writer's.
+The top is signed off on the moved partition views, with the same figures as
+on the written ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 28 28
+
+   * - Level
+     - Port group
+     - Ports timed
+     - Least pessimism (ps), any corner and mode
+     - Most pessimism (ps), any corner and mode
+   * - ``lsm_bank``
+     - request
+     - 83
+     - 2.0 (req_copy setup, func slow)
+     - 30.1 (req_verdict[1] hold, func slow)
+   * - ``lsm_bank``
+     - injection
+     - 14
+     - 2.0 (inject_pos0[6] setup, func slow)
+     - 26.6 (inject_pos1[1] hold, func slow)
+   * - ``lsm_bank``
+     - response
+     - 69
+     - 2.0 (rsp_rdata[58] hold, func slow)
+     - 38.2 (rsp_rdata[7] setup, func slow)
+   * - ``lsm_bank``
+     - reset
+     - 1
+     - 2.0 (rst_n setup, func slow)
+     - 36.4 (rst_n hold, func slow)
+   * - ``lsm_bank``
+     - scan
+     - 8
+     - 2.0 (scan_in[3] setup, func slow)
+     - 93.1 (scan_out[0] hold, func fast)
+   * - ``lsm_bank``
+     - clock
+     - 1
+     - 1.9 (clk setup, func slow)
+     - 3.3 (clk hold, func slow)
+   * - ``lsm_top``
+     - core
+     - 590
+     - 2.0 (p0m_req_addr[11] setup, func slow)
+     - 12.6 (p0m_rsp_rdata[57] setup, func slow)
+   * - ``lsm_top``
+     - register
+     - 60
+     - 2.0 (reg_req setup, func slow)
+     - 7.2 (reg_rdata[5] setup, shift slow)
+   * - ``lsm_top``
+     - scan
+     - 16
+     - 2.0 (scan_in[7] setup, func slow)
+     - 12.7 (scan_in[5] setup, func slow)
+   * - ``lsm_top``
+     - reset
+     - 1
+     - 2.0 (rst_n setup, func slow)
+     - 1918.6 (rst_n setup, shift slow)
+   * - ``lsm_top``
+     - clock
+     - 1
+     - 1.6 (clk setup, func slow)
+     - 8.3 (clk hold, func slow)
+
+Pessimism is the netlist's slack less the view's, and the clock's is how far
+the view's earliest and latest arrival lie outside the netlist's.
+No check of either view is optimistic.
+
+The views hold each corner's delays without the 5% on-chip variation.
+A chip tool applies the specification's early and late derate to the block's
+instance as to its own cells, as the hand-off SDCs do and as the block's own
+sign-off does to the partitions, and the accuracy above is measured that way.
+Without the derate the views are optimistic, by 0.28 ns at the core ports of
+release 1.1's top view at the slow corner.
+
+The clock tree path of each view gives the earliest and the latest clock
+arrival at any register or SRAM inside the block, from its ``clk`` pin,
+partitions included.
+A chip tool uses it for latency and skew, and never adds it to a port's arc,
+which already holds the arrival at that port's own registers.
+The port budgets count from the mean arrival at the port registers, which is
+not in the view (see *Clock*).
+
+The views leave out crosstalk, noise and power.
+They are written in functional mode, with ``scan_en`` held, so ``scan_en``
+has no arc and the switch between modes is timed by the chip.
+The scan ports' arcs were checked against the netlist in shift mode as well.
+They are judged only at the specification's drivers and loads
+(``sg13g2_buf_2``, 10 and 50 fF, ``sg13g2_buf_8`` at ``clk``), and at other
+slews and loads the writer's tables are trusted.
+The typical views are checked like the others, but no sign-off times the
+typical corner.
+``rst_n`` keeps an arc against the clock, moved by the clock latency, so a
+chip bound that ignores clock latency (as in ``lsm_top.func.sdc``) holds, and
+a chip that times it against the clock sees it pessimistic by the latency.
 
 Stand-alone SDCs
 ----------------
@@ -150,11 +289,13 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
-All 84 of its checks passed on this build.
+All 117 of its checks passed on this build, and the view
+accuracy after them (*View accuracy*).
 
 - The manifest matches every file.
   Both sign-off runs ended ``SIGNOFF PASS``, on the checkout's sources and on
-  the hand-off's GDS, LEF and partition views.
+  the hand-off's GDS and partition views, and each hand-off LEF is the cut of
+  the LEF that sign-off read.
 - The LEF's macro size equals the GDS top cell's box, every LEF pin has its
   GDS label on its own shape, and the netlist and each Liberty view have the
   same signal pins with the same directions.
@@ -172,6 +313,12 @@ All 84 of its checks passed on this build.
 - Both levels also meet in functional mode at every corner with the kit's own
   cell and SRAM Liberty in place of the flow platform's.
 - The flat timing table has every row non-negative and a path for each.
+- Every pin of both abstracts is clear of same-layer obstruction by the
+  layer's spacing, every other part of the outline is obstructed on every
+  layer that the block uses, and the GDS has nothing but the pins and their
+  own wires where the abstract is open.
+- The chip trial joins a chip grid to every supply strap of ``lsm_top.lef``
+  without crossing an obstruction, and the router's grid check passes.
 
 The layout flow and sign-off read the cell views of the flow platform, whose
 cell Liberty is revision 0.1.3, while the kit itself carries revision 0.1.4.
@@ -247,20 +394,22 @@ The SRAMs are clocked ahead of the flops, by 0.89 ns at the slow corner and
 The insertion delay to every flop and SRAM of both levels is 2.02 to 3.36 ns
 at the slow corner (flat timing), within the 5.1 ns limit of the
 specification.
-``lsm_top_slow.lib`` carries a clock tree path of 2.09 ns (min) to 3.15 ns
-(max) at a sharp clock edge.
-Its maximum is the mean arrival at the top's registers, not the latest
-register (the latest port register at 3.20 ns in sign-off, 3.36 ns in flat
-timing, where derate counts), so a chip tool that reads only the view sees the
-latest flops up to 0.21 ns early.
+``lsm_top_slow.lib`` carries a clock tree path of 1.960 ns (min) to
+3.306 ns (max) at a sharp clock edge, the earliest and latest arrival
+at any register or SRAM of the block.
+With the specification's derate it covers the arrivals that flat timing finds
+(2.02 to 3.36 ns at the slow corner).
+In release 1.1 its maximum was 3.15 ns, the mean arrival at the top's
+registers, so a chip tool that read only the view saw the latest flops up to
+0.21 ns early.
 
 Every port delay counts from the mean clock arrival at the block's registers,
 not from the ``clk`` pin.
 The chip's registers that face the block must therefore be clocked at that
 mean arrival, so the chip's tree delivers ``clk`` to the block's pin earlier by
-the block's own insertion delay, 3.13 ns at the slow corner.
-A chip tool that reads the clock tree path of ``lsm_top_*.lib`` balances for
-this by itself.
+3.134 ns at the slow corner (1.972 ns typical, 1.330 ns fast).
+Balance the chip's tree to these figures, not to the clock tree path of the
+views, which gives the earliest and the latest arrival.
 
 Port budgets
 ------------
@@ -378,11 +527,12 @@ The lockup latch adds no bit.
 
 The lengths are those that the scan shift run traced and shifted through the
 placed netlists (``make top-scan-shift``).
-The timing views are of the functional mode, in which ``scan_en`` is held, so
-they give ``scan_en`` no arc.
-Shift timing at the chip is therefore run on the netlists with
-``lsm_top.shift.sdc``, in which the block's own worst shift slack is 4.128 ns
-setup (slow) and 0.113 ns hold (fast) (sign-off).
+The timing views are written in functional mode, in which ``scan_en`` is
+held, so they give ``scan_en`` no arc.
+Their ``scan_in`` and ``scan_out`` arcs bound the netlist in shift mode too
+(*View accuracy*), but the switch of ``scan_en`` is timed only on the
+netlists, with ``lsm_top.shift.sdc``, in which the block's own worst shift
+slack is 4.128 ns setup (slow) and 0.113 ns hold (fast) (sign-off).
 
 Power
 =====
@@ -403,6 +553,19 @@ west from x = 7.68 to 3,193.92 um.
    * - ``VSS``
      - 19
      - y = 25 + 100 k um, k = 0 to 18
+
+The chip joins each strap at both ends with a TopMetal2 strap of the same
+width, exactly in line with it, that overlaps the pin by at least 10 um and
+leaves the block over its west or east edge to the chip's ring or straps.
+The abstract is open for this on TopMetal2 within 2 um of each strap, the
+layer's spacing, and along a corridor 9 um wide from each strap end to the
+edge, where the layout has no TopMetal2.
+All other chip metal stays off the outline on every layer up to TopMetal2.
+The read-back does exactly this in a small chip (``flow/chip_trial.tcl``): the
+block's abstract in a die 40 um larger on each side, a TopMetal2 and
+TopMetal1 ring, straps in line with the block's, and the joins.
+The router's grid check passes on ``VDD`` and ``VSS``, and all 38 supply
+straps are reached with no chip metal over an obstruction.
 
 The static IR drop limit of 3% a rail is the specification's, and it is shared
 out by level.
@@ -462,8 +625,12 @@ the hand-off, and the read-back checks the abstract against it.
 The core pairs should sit against the west edge, since their ports take 3.5
 ns of the cycle outside the block.
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-outline, so the chip routes nothing over the block and reaches the pins at the
-edges.
+outline except around its pins, so the chip routes nothing over the block and
+reaches the pins at the edges.
+Each pin is clear of obstruction by its layer's spacing (0.21 um on Metal3
+and Metal5, 2 um on TopMetal2), and the read-back proves from the GDS that
+nothing but the pins and their own wires lies in what is open.
+In release 1.1 the obstructions covered every pin, supply straps included.
 The abstract gives no halo.
 The pins lie on the outline, so the chip keeps the space in front of both
 pin groups free for the wires that reach them.
@@ -552,7 +719,7 @@ the assembled design meets flat in all four contexts.
    * - ``lsm_bank`` alone, sign-off
      - 0.242 (func, slow)
      - 0.114 (func, fast)
-   * - ``lsm_top`` with partition views, sign-off
+   * - ``lsm_top`` with the moved partition views, sign-off
      - 0.875 (func, slow)
      - 0.113 (func, fast)
    * - flat, four contexts
@@ -574,8 +741,8 @@ The budget file keeps both sets.
 Both of those flat runs and the partition slack below are of the design at
 ``DEPTH`` 2.
 The rebudgeted set was kept unchanged for ``DEPTH`` 6 and for the smaller
-die of release 1.1, and the last column gives the flat slacks of this build on
-it.
+die of releases 1.1 and 1.2, and the last column gives the flat slacks of
+this build on it, the same as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +754,7 @@ it.
      - Partition slack
      - Rebudget (ns)
      - Flat slack after (context)
-     - release 1.1, flat slack (context)
+     - release 1.2, flat slack (context)
    * - request
      - 5.70
      - 4.181 (``u_bank1``)
@@ -631,7 +798,7 @@ The response path runs longer outside the partition than first budgeted,
 mostly on the way to the east partitions, so its budget grew.
 The request and injection paths start at the west end of the spine and used
 far less than theirs.
-In release 1.1 every group keeps at least 1.57 ns, and the worst flat path of
+In release 1.2 every group keeps at least 1.57 ns, and the worst flat path of
 the design, 0.253 ns, lies inside a partition, not across its boundary.
 
 Open items
@@ -639,15 +806,17 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top now has 10,009 placed cells, so in release 1.1 neither level's
-  release run ran them.
+  The top now has 10,009 placed cells, so in releases 1.1 and 1.2 neither
+  level's release run ran them.
   The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
-- The abstract puts its TopMetal2 obstruction over the supply straps too.
-  A chip flow that will not connect to pins under an obstruction needs it cut
-  around the straps, and no chip grid has yet been connected to the block.
+- The views are moved to bound the netlist at the specification's drivers
+  and loads only, and hold no on-chip variation of their own, so a chip that
+  does not derate the block's instance times it optimistically.
+- The chip trial of the read-back joins its grid to the supply pins, but no
+  chip has yet placed the block or routed to its signal pins.
 - The block was built and signed off with the flow platform's cell Liberty
   (revision 0.1.3).
   With the kit's revision 0.1.4 the partition keeps 0.043 ns of setup slack

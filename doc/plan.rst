@@ -298,6 +298,9 @@ delay is not charged to its 3.0 ns.
 For example, a partition output must leave its register and reach its pin
 within 3.0 ns less uncertainty after the partition's flops are clocked.
 The top sees the partition through its timing views.
+Its layout is built on the views as the layout tool writes them, and its
+sign-off reads them after each arc is moved to bound the routed partition
+at every port (integration notes, *View accuracy*).
 The budgets were set once more from flat timing of the routed design of
 release 1.0, and the budget file keeps both sets and the flat slacks that
 moved them.
