@@ -354,3 +354,37 @@ From the make output::
    handoff read-back: 84 passed, 0 failed
 
 The items under *Not checked* above still hold, except the first.
+
+Release 1.2
+===========
+
+For release 1.2, ``make handoff`` ran in a clean checkout of 99fb82f after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_2.rst``), in 6 min 43 s.
+Besides the stand-alone SDCs and the top's written views it made the moved
+timing views of the top, the cut abstracts of both levels, and then the view
+accuracy on the hand-off.
+The partition's moved views were made by ``make signoff`` already, between
+the two sign-off runs, since the top's sign-off reads them.
+
+The manifest now names the view accuracy log as the run of each Liberty view
+and the cut's log as the run of each LEF.
+The read-back gains the ``abstract`` and ``chipgrid`` checks, and its
+``signoff`` check takes each hand-off LEF as the cut of the LEF that sign-off
+read (``runs/handoff_views.rst``).
+
+From the make output::
+
+   handoff: 30 files and manifest.tsv in build/handoff, commit 99fb82f
+   PASS  signoff: lsm_top signed off these very files: lsm_bank.gds, lsm_bank_fast.lib, lsm_bank_slow.lib, lsm_bank_typ.lib, lsm_top.gds and lsm_bank.lef as scripts/cut_abstract.py cuts the LEF that it read
+   PASS  abstract: lsm_top TopMetal2: none of its 38 pin shapes has a TopMetal2 obstruction nearer than 2 um (SPACING)
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   handoff read-back: 117 passed, 0 failed
+   PASS  lsm_bank func fast scan: 16 checks of 8 ports, view optimistic by at most -2.0 ps (scan_out[3] setup), pessimistic by up to 93.1 ps (scan_out[0] hold)
+   PASS  lsm_top func slow clock: 2 checks of 1 ports, view optimistic by at most -1.6 ps (clk setup), pessimistic by up to 8.3 ps (clk hold)
+   PASS  lsm_top func slow reset: 1 checks of 1 ports, view optimistic by at most -2.0 ps (rst_n setup), pessimistic by up to 2.0 ps (rst_n setup)
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism
+
+Every file of the hand-off has the hash it had in release 1.1 except the two
+abstracts and the six timing views, which are new, the six SPEF files, which
+differ in their date line only, and the manifest.

@@ -3,7 +3,7 @@ The project's own checks on a bad input
 ==========================================
 
 Each check that the project writes was seen to fail once on a bad input.
-The first five run as tests in CI; the others were run by hand on commit
+The first eight run as tests in CI; the others were run by hand on commit
 63623c2 or later with the inputs given here.
 
 .. list-table::
@@ -34,6 +34,25 @@ The first five run as tests in CI; the others were run by hand on commit
        release 1.0's abstract, whose pins are 0.42 and 0.84 um apart
      - each reported as a failed check (``pitch 0.630 um, but neighbours are
        0.420 to 0.840 um apart``)
+   * - hand-off read-back of the abstracts
+     - a LEF whose obstruction covers the whole outline, one with an
+       obstruction inside a pin's clearance, one with a closed corridor, one
+       with part of the outline open, one without a layer, one it cannot
+       read, and a layout with metal in a corridor
+       (``tests/test_check_handoff.py``); also release 1.1's abstracts
+     - each reported as a failed check; on release 1.1, 9 of 28 failed
+       (``pins under or nearer than 2 um (SPACING) to a TopMetal2
+       obstruction: VDD, VSS``)
+   * - chip trial of the top's abstract
+     - a session that crosses an obstruction, reaches no pin or ends early
+       (``tests/test_check_handoff.py``); also release 1.1's abstract
+     - ``0 of 38 supply pin shapes reached``
+   * - view accuracy
+     - a port group with an optimistic check, one with a check missing from
+       the view, a budget that counts from a reference pin outside a port
+       delay (``tests/test_view_accuracy.py``); also release 1.1's views
+     - each fails; on release 1.1, 60 of 66 port groups failed
+       (``view optimistic by at most 96.2 ps (scan_out[0] setup)``)
    * - queue copies
      - a netlist in which one copy has lost a queue bit
        (``tests/test_check_queue_copies.py``)

@@ -24,3 +24,7 @@ die_recovery_channel,343c49d,lsm_top,pdn,,,,,,,"trial before 34f36f6: 12.48 um c
 die_recovery_final,34f36f6,lsm_top,route,0.90,0.000,0.14,0,0,,"14.40 um channel, die 6,087,330 um2; 179 gcell edges above the adjusted capacity between x 288 and 886 um; the layout of release 1.1"
 release_1_1,cc7aec2,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 29 checks, as in release 1.0 (DEF and GDS byte for byte); release bars SIGNOFF PASS, 30 checks; stricter antenna deck 0 markers"
 release_1_1,cc7aec2,lsm_top,final,0.875,0.000,0.113,0,0,163672,"make signoff RECORD=1: SIGNOFF PASS, 30 checks, three goals met, die 6,087,330 um2; release bars SIGNOFF PASS, 31 checks; flat timing +0.253/+0.083 ns in four contexts, insertion 3.36 ns; 12 of 12 steps; make handoff read-back 84 of 84"
+view_accuracy_release_1_1,0a89032,both,handoff,,,,,,,"view accuracy on release 1.1's hand-off (clean build of cc7aec2): 60 of 66 port groups failed; partition up to 96.2 ps optimistic (scan_out[0]), top 2923.9 ps at rst_n, top clock tree path 154.7 ps short of the latest flop"
+abstract_release_1_1,bd14ac8,both,handoff,,,,,,,"abstract and chip trial checks on release 1.1's abstracts: 19 passed, 9 failed; every pin under a same-layer obstruction, 0 of 38 supply straps reached"
+release_1_2,99fb82f,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 29 checks, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 30 checks; moved views: view accuracy 36 groups, 0 failed"
+release_1_2,99fb82f,lsm_top,final,0.875,0.000,0.113,0,0,163672,"make signoff RECORD=1: SIGNOFF PASS, 30 checks on the moved partition views, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 31 checks; 13 of 13 steps; make handoff read-back 117 of 117, view accuracy 66 groups, 0 failed"
