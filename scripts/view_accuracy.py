@@ -67,7 +67,23 @@ def read_slacks(path):
     return references, ports
 
 
-def context_sdc(sdc_text, design, references):
+def varied_sdc(sdc_text, drive=None, load_scale=None, derate=True):
+    """The SDC with another driver on the data inputs, its port loads scaled,
+    or its derates left out, for a context other than the specification's."""
+    lines = []
+    for line in sdc_text.replace("\\\n", " ").splitlines():
+        if drive and line.startswith("set_driving_cell") and "[get_ports {clk}]" not in line:
+            line = re.sub(r"-lib_cell \S+", f"-lib_cell {drive}", line)
+        if load_scale and line.startswith("set_load -pin_load "):
+            value = float(line.split()[2])
+            line = line.replace(f"-pin_load {line.split()[2]}", f"-pin_load {value * load_scale:.6f}", 1)
+        if not derate and line.startswith("set_timing_derate"):
+            continue
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+def context_sdc(sdc_text, references):
     """The level's SDC for its view in a one-instance context. A budget that
     counts from a reference pin counts from that pin's arrival instead, early
     for -min and late for -max, as the timer takes it on the netlist."""
@@ -260,10 +276,15 @@ def main():
                         help="write views moved to bound their netlists into DIR, then judge those")
     parser.add_argument("--passes", type=int, default=2)
     parser.add_argument("--guard-ps", type=float, default=2.0)
+    parser.add_argument("--drive", metavar="CELL", help="another driving cell on the data inputs, in both timings")
+    parser.add_argument("--load-scale", type=float, help="port loads times this, in both timings")
+    parser.add_argument("--without-derate", action="store_true", help="the view's context without derates")
     args = parser.parse_args()
 
     if any("=" not in item for item in args.replace):
         parser.error("--replace takes NAME=PATH")
+    if args.correct_into and (args.drive or args.load_scale or args.without_derate):
+        parser.error("views are moved in the specification's context only")
     replaced = dict(item.split("=", 1) for item in args.replace)
     for name, path in replaced.items():
         print(f"read: {path} in place of {name}")
@@ -277,10 +298,15 @@ def main():
 
     def netlist_session(run, work):
         level, mode, corner = run
+        out = os.path.join(work, f"{level}_{mode}_{corner}_netlist.tsv")
         sdc = view(f"{level}.{mode}.sdc")
         with open(sdc) as handle:
-            pins = sorted(set(REFERENCE.findall(handle.read().replace("\\\n", " "))))
-        out = os.path.join(work, f"{level}_{mode}_{corner}_netlist.tsv")
+            sdc_text = handle.read()
+        pins = sorted(set(REFERENCE.findall(sdc_text.replace("\\\n", " "))))
+        if args.drive or args.load_scale:
+            sdc = out.replace(".tsv", ".sdc")
+            with open(sdc, "w") as handle:
+                handle.write(varied_sdc(sdc_text, args.drive, args.load_scale))
         environment = dict(base, CORNER=corner, DESIGN=level, SRAMS=" ".join(LEVELS[level]["srams"]),
                            VIEWS=" ".join(view(item.format(corner=corner)) for item in BELOW[level]),
                            NETLIST=view(f"{level}.v"), SPEF=view(f"{level}_{corner}.spef"), SDC=sdc,
@@ -292,8 +318,9 @@ def main():
         prefix = os.path.join(work, f"{level}_{mode}_{corner}")
         with open(view(f"{level}.{mode}.sdc")) as handle:
             sdc_text = handle.read()
+        sdc_text = varied_sdc(sdc_text, args.drive, args.load_scale, not args.without_derate)
         with open(prefix + "_context.sdc", "w") as handle:
-            handle.write(context_sdc(sdc_text, "context", references))
+            handle.write(context_sdc(sdc_text, references))
         context_netlist(view(f"{level}.v"), level, prefix + "_context.v")
         environment = dict(base, CORNER=corner, DESIGN="context", SRAMS="",
                            VIEWS=" ".join(view(item.format(corner=corner)) for item in LEVELS[level]["views"]),
@@ -381,7 +408,10 @@ def main():
             writer = csv.DictWriter(handle, columns, extrasaction="ignore")
             writer.writeheader()
             writer.writerows(rows)
-    print(f"view accuracy: {len(rows)} groups, {failed} failed, limit {args.limit_ps:g} ps of optimism")
+    varied = [f"drive {args.drive}" if args.drive else "", f"loads x {args.load_scale:g}" if args.load_scale else "",
+              "view without derate" if args.without_derate else ""]
+    context = ", ".join(item for item in varied if item) or "the specification's context"
+    print(f"view accuracy: {len(rows)} groups, {failed} failed, limit {args.limit_ps:g} ps of optimism, in {context}")
     return 1 if failed or not rows else 0
 
 

@@ -83,7 +83,7 @@ LIBERTY = """library (block_slow) {
 
 
 def test_context_sdc_counts_from_the_reference_arrival():
-    text = view_accuracy.context_sdc(SDC, "context", {"u_port.q_reg/CLK": (3.0, 3.3)})
+    text = view_accuracy.context_sdc(SDC, {"u_port.q_reg/CLK": (3.0, 3.3)})
     assert "current_design context" in text
     assert "reference_pin" not in text
     assert "set_input_delay 3.000000 -clock [get_clocks {clk}] -min -add_delay [get_ports {a}]" in text
@@ -95,7 +95,7 @@ def test_context_sdc_counts_from_the_reference_arrival():
 
 def test_reference_outside_a_port_delay_is_refused():
     with pytest.raises(ValueError):
-        view_accuracy.context_sdc(f"set_max_delay 1.0 {REFERENCE} -to [get_ports y]\n", "context",
+        view_accuracy.context_sdc(f"set_max_delay 1.0 {REFERENCE} -to [get_ports y]\n",
                                   {"u_port.q_reg/CLK": (3.0, 3.3)})
 
 
@@ -144,3 +144,16 @@ def test_groups_fail_on_optimism_and_missing_checks():
     assert rows["request"]["pessimism_ps"] == "3.0" and rows["request"]["pessimism_at"] == "req_row[0] setup"
     assert not rows["response"]["ok"] and rows["response"]["missing"] == 1
     assert rows["reset"]["ok"]
+
+
+def test_varied_context():
+    text = ("set_driving_cell -lib_cell sg13g2_buf_8 -pin {X} [get_ports {clk}]\n"
+            "set_driving_cell -lib_cell sg13g2_buf_2 -pin {X} [get_ports {a}]\n"
+            "set_load -pin_load 0.010000 [get_ports {y}]\n"
+            "set_timing_derate -early 0.950000\n")
+    varied = view_accuracy.varied_sdc(text, "sg13g2_buf_1", 5.0, derate=False)
+    assert "-lib_cell sg13g2_buf_8 -pin {X} [get_ports {clk}]" in varied
+    assert "-lib_cell sg13g2_buf_1 -pin {X} [get_ports {a}]" in varied
+    assert "set_load -pin_load 0.050000 [get_ports {y}]" in varied
+    assert "set_timing_derate" not in varied
+    assert view_accuracy.varied_sdc(text) == text
