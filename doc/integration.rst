@@ -227,8 +227,8 @@ The views hold each corner's delays without the 5% on-chip variation.
 A chip tool applies the specification's early and late derate to the block's
 instance as to its own cells, as the hand-off SDCs do and as the block's own
 sign-off does to the partitions, and the accuracy above is measured that way.
-Without the derate the views are optimistic, by 0.28 ns at the core ports of
-release 1.1's top view at the slow corner.
+Without the derate the views are optimistic, by up to 0.28 ns at the top's
+core ports and 0.15 ns at the partition's scan output at the slow corner.
 
 The clock tree path of each view gives the earliest and the latest clock
 arrival at any register or SRAM inside the block, from its ``clk`` pin,
@@ -242,9 +242,12 @@ The views leave out crosstalk, noise and power.
 They are written in functional mode, with ``scan_en`` held, so ``scan_en``
 has no arc and the switch between modes is timed by the chip.
 The scan ports' arcs were checked against the netlist in shift mode as well.
-They are judged only at the specification's drivers and loads
-(``sg13g2_buf_2``, 10 and 50 fF, ``sg13g2_buf_8`` at ``clk``), and at other
-slews and loads the writer's tables are trusted.
+They are moved and judged at the specification's drivers and loads
+(``sg13g2_buf_2``, 10 and 50 fF, ``sg13g2_buf_8`` at ``clk``).
+Judged once more with ``sg13g2_buf_8`` and five times the loads, and with
+``sg13g2_buf_1`` and a fifth of them, no check was more than 2.3 ps
+optimistic (``runs/handoff_views.rst``), and at other slews and loads the
+writer's tables are trusted.
 The typical views are checked like the others, but no sign-off times the
 typical corner.
 ``rst_n`` keeps an arc against the clock, moved by the clock latency, so a
@@ -813,8 +816,9 @@ Open items
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
 - The views are moved to bound the netlist at the specification's drivers
-  and loads only, and hold no on-chip variation of their own, so a chip that
-  does not derate the block's instance times it optimistically.
+  and loads, and were judged in two other contexts only.
+  They hold no on-chip variation of their own, so a chip that does not derate
+  the block's instance times it optimistically, by up to 0.28 ns.
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
 - The block was built and signed off with the flow platform's cell Liberty

@@ -387,16 +387,44 @@ A first cut without the corridors passed the pins' clearance but failed the
 chip trial: every join crossed 11.36 um of obstruction, the 5.68 um at each
 strap end between the clearance and the edge.
 
+Other contexts
+==============
+
+The arcs are moved at the specification's drivers and loads
+(``sg13g2_buf_2`` into the inputs, 10 and 50 fF on the outputs,
+``sg13g2_buf_8`` at ``clk``), so the check in that context confirms the move
+rather than testing the tables.
+After the release, the view accuracy (commit 68039c2) was run again on the
+release build's hand-off with other drivers and loads on both sides, and with
+the view's derates left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Context
+     - Groups failed
+     - Most optimistic check
+   * - ``--drive sg13g2_buf_8 --load-scale 5``
+     - 0 of 66
+     - 2.3 ps (top, ``reg_rdata[7]`` setup, shift, fast), partition 0.6 ps
+   * - ``--drive sg13g2_buf_1 --load-scale 0.2``
+     - 0 of 66
+     - 1.0 ps (top, ``scan_in[5]`` hold, func, typ), partition none
+   * - ``--without-derate``
+     - 38 of 66
+     - 279.2 ps (top, ``pair_fault[1]`` setup, func, slow), partition
+       153.3 ps (``scan_out[0]`` setup)
+
+The tables keep their shape well enough that the moved views hold to 2.3 ps
+at five times the loads and a stronger driver, against the 2 ps guard.
+Without the derate the views are optimistic by up to 0.28 ns, so a chip tool
+must derate the block's instance.
+
 Not checked
 ===========
 
-- The views are moved and judged at the specification's drivers and loads
-  only (``sg13g2_buf_2`` into the inputs, 10 and 50 fF on the outputs,
-  ``sg13g2_buf_8`` at ``clk``).
-  At other slews and loads the writer's table shapes are trusted.
-- The context applies the specification's 5% derate to the views.
-  Without it they are optimistic, by 0.28 ns at the core ports of release
-  1.1's top view at the slow corner.
+- Drivers and loads other than the specification's and the two above.
 - Crosstalk is in neither the views nor the netlist timing.
 - The abstract check allows the wire pieces of a signal pin's own net that lie
   within the pin's clearance, since the layout joins them to the pin.

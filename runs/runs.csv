@@ -28,3 +28,4 @@ view_accuracy_release_1_1,0a89032,both,handoff,,,,,,,"view accuracy on release 1
 abstract_release_1_1,bd14ac8,both,handoff,,,,,,,"abstract and chip trial checks on release 1.1's abstracts: 19 passed, 9 failed; every pin under a same-layer obstruction, 0 of 38 supply straps reached"
 release_1_2,99fb82f,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 29 checks, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 30 checks; moved views: view accuracy 36 groups, 0 failed"
 release_1_2,99fb82f,lsm_top,final,0.875,0.000,0.113,0,0,163672,"make signoff RECORD=1: SIGNOFF PASS, 30 checks on the moved partition views, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 31 checks; 13 of 13 steps; make handoff read-back 117 of 117, view accuracy 66 groups, 0 failed"
+view_accuracy_contexts,68039c2,both,handoff,,,,,,,"view accuracy on release 1.2's hand-off (build of 99fb82f) in other contexts: sg13g2_buf_8 and loads x5, 0 of 66 groups failed (worst 2.3 ps optimistic); sg13g2_buf_1 and loads x0.2, 0 failed (1.0 ps); view without derate, 38 of 66 failed (279.2 ps top, 153.3 ps partition)"
