@@ -1,37 +1,28 @@
 # Read-back of the hand-off views in a fresh session, as chip integration reads them
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $::env(LIBERTY_DIR)
 set corner $::env(CORNER)
 
 # The cells' fast views are at -40 C and the SRAMs' at -55 C.
 array set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
-# Cell and SRAM views: the flow platform's, which the layout and sign-off
-# read, or with CELL_VIEWS=kit the kit's own release, which differs from them
-set cell_views $platform
-if {$::env(CELL_VIEWS) eq "kit"} {
-  set cell_views $kit/sg13g2_stdcell
-}
-
+# Cell and SRAM timing views: the kit's Liberty, as the layout and sign-off
+# read it
 proc read_cell_timing {} {
-  global platform kit corner cell_suffix sram_suffix cell_views
-  read_liberty $cell_views/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+  global liberty corner cell_suffix sram_suffix
+  read_liberty $liberty/sg13g2_stdcell_$cell_suffix($corner).lib
   foreach sram $::env(SRAMS) {
-    set view $platform/lib/${sram}_$sram_suffix($corner).lib
-    if {$::env(CELL_VIEWS) eq "kit" || ![file exists $view]} {
-      set view $kit/sg13g2_sram/lib/${sram}_$sram_suffix($corner).lib
-    }
-    read_liberty $view
+    read_liberty $liberty/${sram}_$sram_suffix($corner).lib
   }
 }
 
 # A chip netlist around the block, against the cell views and the block's
 # abstract and timing view (openroad)
 if {$::env(TASK) eq "link"} {
-  read_lef $cell_views/lef/sg13g2_tech.lef
-  read_lef $cell_views/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   read_lef $::env(BLOCK_LEF)
   read_cell_timing
   read_liberty $::env(BLOCK_LIB)

@@ -2,13 +2,15 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set liberty $::env(LIBERTY_DIR)
 set corner slow_1p08V_125C
 set supply_voltage 1.08
 
 # Views
-# The technology and cell views are the flow platform's, which sign-off reads
+# The technology and cell LEF are the flow platform's, which sign-off reads
 # too. Its technology LEF names the generated via rules differently from the
-# kit's, and a DEF that names the kit's rules cannot be read against it.
+# kit's, and a DEF that names the kit's rules cannot be read against it. The
+# timing views are the kit's Liberty, linked into LIBERTY_DIR by make views.
 proc macro_view {name kind suffix} {
   global kit platform
   set candidate $platform/$kind/$name$suffix
@@ -31,10 +33,10 @@ proc read_layouts {} {
 }
 
 proc read_timing {} {
-  global platform corner
-  read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+  global liberty corner
+  read_liberty $liberty/sg13g2_stdcell_$corner.lib
   foreach sram $::env(SRAMS) {
-    read_liberty [macro_view $sram lib _$corner.lib]
+    read_liberty $liberty/${sram}_$corner.lib
   }
   foreach lib $::env(EXTRA_LIBS) {
     read_liberty $lib
@@ -189,7 +191,7 @@ set corner_views {
 }
 
 proc read_corner_timing {names} {
-  global platform corner_views
+  global liberty corner_views
   set option {}
   if {[llength $names] > 1} {
     define_corners {*}$names
@@ -199,9 +201,9 @@ proc read_corner_timing {names} {
       set option [list -corner $name]
     }
     lassign [dict get $corner_views $name] cell_suffix sram_suffix
-    read_liberty {*}$option $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+    read_liberty {*}$option $liberty/sg13g2_stdcell_$cell_suffix.lib
     foreach sram $::env(SRAMS) {
-      read_liberty {*}$option [macro_view $sram lib _$sram_suffix.lib]
+      read_liberty {*}$option $liberty/${sram}_$sram_suffix.lib
     }
     foreach view [corner_views_of $name] {
       read_liberty {*}$option $view

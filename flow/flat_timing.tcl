@@ -1,7 +1,6 @@
 # Flat timing of lsm_top with its four partitions, one mode and one corner
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $::env(LIBERTY_DIR)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
@@ -10,13 +9,9 @@ set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
 # The cells' fast views are at -40 C and the SRAMs' at -55 C.
 array set cell_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
-read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+read_liberty $liberty/sg13g2_stdcell_$cell_suffix($corner).lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
-  set view $platform/lib/${sram}_$sram_suffix($corner).lib
-  if {![file exists $view]} {
-    set view $kit/sg13g2_sram/lib/${sram}_$sram_suffix($corner).lib
-  }
-  read_liberty $view
+  read_liberty $liberty/${sram}_$sram_suffix($corner).lib
 }
 
 # Netlists of both levels, linked with the partitions as hierarchy

@@ -25,7 +25,7 @@ BANK_LEF = $(BANK_DIR)/abstract/lsm_bank.lef
 # The top reads the routed partition's slow view. The placement's stand-in
 # (abstract/lsm_bank.lib) has ideal clocks.
 BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank_slow.lib
-BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl
+BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl $(VIEWS_LIST)
 BANK_GDS = $(BANK_DIR)/final/lsm_bank.gds
 BANK_VIEW_CORNERS = slow typ fast
 BANK_VIEW_SDC = $(BANK_DIR)/abstract/lsm_bank.views.sdc
@@ -36,7 +36,7 @@ BANK_GDS_INPUTS = $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
 
 BANK_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_bank STAGE_DIR=$(abspath $(BANK_DIR)) \
 	NETLIST=$(abspath $(BANK_NETLIST)) SDC=$(abspath $(BANK_SDC)) \
-	SRAMS="$(SRAM_MASTERS)" EXTRA_LEFS= EXTRA_LIBS=
+	SRAMS="$(SRAM_MASTERS)" EXTRA_LEFS= EXTRA_LIBS= LIBERTY_DIR=$(abspath $(VIEWS))
 
 BANK_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_bank/settings.tcl \
 	--pins flow/lsm_bank.pins --def $(BANK_DIR)/place/lsm_bank.def
@@ -110,11 +110,11 @@ $(PICTURES)/lsm_bank_place.png: $(BANK_DIR)/place/lsm_bank.odb flow/image.tcl
 TOP_DIR = $(BUILD)/lsm_top
 TOP_NETLIST ?= $(TOP_DIR)/synth/lsm_top.v
 TOP_SDC ?= constraints/lsm_top.func.sdc
-TOP_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_top/settings.tcl
+TOP_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_top/settings.tcl $(VIEWS_LIST)
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(TOP_DIR)) \
 	NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-	SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB)) \
+	SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB)) LIBERTY_DIR=$(abspath $(VIEWS)) \
 	EXTRA_VIEWS=$(abspath $(BANK_DIR))/abstract/lsm_bank_%s.lib
 TOP_VIEWS = $(addprefix $(BANK_DIR)/abstract/lsm_bank_,$(addsuffix .lib,$(BANK_VIEW_CORNERS)))
 TOP_GDS = $(TOP_DIR)/final/lsm_top.gds

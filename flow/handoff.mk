@@ -37,9 +37,9 @@ FLAT := $(BUILD)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
 $(FLAT)/flat_timing.csv: scripts/flat_timing.py flow/flat_timing.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-		$(BANK_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+		$(BANK_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json $(VIEWS_LIST)
 	$(PYTHON) scripts/flat_timing.py --threads $(THREADS) --top $(TOP_SIGNOFF) --bank $(BANK_SIGNOFF) \
-	  --out $(@D) || { rm -f $@; exit 1; }
+	  --liberty $(VIEWS) --setup-target 0.10 --out $(@D) || { rm -f $@; exit 1; }
 
 # Top views, one session a corner
 # The view SDC leaves out the driving cells, which name the slow library and
@@ -100,7 +100,7 @@ BANK_BOUND = $(BANK_DIR)/bound
 TOP_BOUND = $(TOP_DIR)/bound
 BANK_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(BANK_BOUND)/lsm_bank_$(corner).lib)
 TOP_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BOUND)/lsm_top_$(corner).lib)
-ACCURACY_SCRIPTS = scripts/view_accuracy.py flow/view_accuracy.tcl scripts/check_handoff.py
+ACCURACY_SCRIPTS = scripts/view_accuracy.py flow/view_accuracy.tcl scripts/check_handoff.py $(VIEWS_LIST)
 
 # Hand-off names of a level's netlist, parasitics, SDCs and written views
 accuracy_files = $1.v=$2/layout/final.v \
@@ -115,7 +115,7 @@ accuracy_files = $1.v=$2/layout/final.v \
 define bound_views
 	rm -rf $(@D)/work $(@D)/new
 	$(PYTHON) scripts/view_accuracy.py --levels $1 --handoff $(@D)/work --work $(@D)/work --threads $(THREADS) \
-	  --correct-into $(@D)/new --table $(@D)/accuracy.csv --replace $2 > $(@D)/accuracy.log \
+	  --liberty $(VIEWS) --correct-into $(@D)/new --table $(@D)/accuracy.csv --replace $2 > $(@D)/accuracy.log \
 	  || { cat $(@D)/accuracy.log; exit 1; }
 	for view in $(@D)/new/*.lib; do cmp -s $$view $(@D)/$$(basename $$view) || mv $$view $(@D)/; done
 	touch $@
@@ -200,10 +200,10 @@ HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGN
 	$(FLAT)/flat_timing.csv
 
 VIEW_ACCURACY = $(PYTHON) scripts/view_accuracy.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK)/view_accuracy \
-	--threads $(THREADS) --table $(HANDOFF_CHECK)/view_accuracy.csv
+	--threads $(THREADS) --liberty $(VIEWS) --table $(HANDOFF_CHECK)/view_accuracy.csv
 
 READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
-	--work $(HANDOFF_CHECK) --threads $(THREADS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
+	--work $(HANDOFF_CHECK) --threads $(THREADS) --liberty $(VIEWS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl \

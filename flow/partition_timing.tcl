@@ -1,12 +1,11 @@
 # Worst slack of the partition's own boundary paths under its budget, slow corner
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $::env(LIBERTY_DIR)
 
 # Views of the slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $liberty/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $liberty/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $liberty/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
 read_verilog $::env(BANK_NETLIST)
 link_design lsm_bank

@@ -1,21 +1,16 @@
 # Worst setup and hold slack at every port, from a level's routed netlist or from its view in a context (sta)
 
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $::env(LIBERTY_DIR)
 
 # The cells' fast views are at -40 C and the SRAMs' at -55 C.
 array set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 define_corners $corner
-read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+read_liberty $liberty/sg13g2_stdcell_$cell_suffix($corner).lib
 foreach sram $::env(SRAMS) {
-  set view $platform/lib/${sram}_$sram_suffix($corner).lib
-  if {![file exists $view]} {
-    set view $kit/sg13g2_sram/lib/${sram}_$sram_suffix($corner).lib
-  }
-  read_liberty $view
+  read_liberty $liberty/${sram}_$sram_suffix($corner).lib
 }
 foreach view $::env(VIEWS) {
   read_liberty $view

@@ -744,7 +744,7 @@ def check_link(handoff, replaced, work, threads, results):
         handle.write("endmodule\n")
     for corner in CORNERS:
         log = os.path.join(work, f"link_{corner}.log")
-        environment = dict(os.environ, TASK="link", CORNER=corner, CELL_VIEWS="kit", SRAMS="", CHIP_NETLIST=chip,
+        environment = dict(os.environ, TASK="link", CORNER=corner, SRAMS="", CHIP_NETLIST=chip,
                            BLOCK_LEF=os.path.abspath(replaced.get("lsm_top.lef", os.path.join(handoff, "lsm_top.lef"))),
                            BLOCK_LIB=os.path.abspath(replaced.get(f"lsm_top_{corner}.lib",
                                                                   os.path.join(handoff, f"lsm_top_{corner}.lib"))))
@@ -763,22 +763,20 @@ def check_link(handoff, replaced, work, threads, results):
 
 
 def timing_sessions(handoff, replaced, work, threads):
-    """Each level in each mode and corner with the platform's cell views, then
-    in functional mode with the kit's own."""
+    """Each level in each mode and corner."""
     def view(name):
         return os.path.abspath(replaced.get(name, os.path.join(handoff, name)))
 
-    runs = [(level, mode, corner, "platform") for level in LEVELS for mode in MODES for corner in CORNERS]
-    runs += [(level, "func", corner, "kit") for level in LEVELS for corner in CORNERS]
+    runs = [(level, mode, corner) for level in LEVELS for mode in MODES for corner in CORNERS]
     sessions = []
-    for level, mode, corner, cells in runs:
+    for level, mode, corner in runs:
         environment = dict(
-            os.environ, TASK="timing", CORNER=corner, CELL_VIEWS=cells, DESIGN=level,
+            os.environ, TASK="timing", CORNER=corner, DESIGN=level,
             SRAMS=" ".join(LEVELS[level]["srams"]),
             VIEWS=" ".join(view(pattern.format(corner=corner)) for pattern in LEVELS[level]["views"]),
             NETLIST=view(f"{level}.v"), SPEF=view(f"{level}_{corner}.spef"), SDC=view(f"{level}.{mode}.sdc"))
-        log = os.path.join(work, f"timing_{level}_{mode}_{corner}_{cells}.log")
-        sessions.append(((level, mode, corner, cells), environment, log))
+        log = os.path.join(work, f"timing_{level}_{mode}_{corner}.log")
+        sessions.append(((level, mode, corner), environment, log))
 
     def start(session):
         key, environment, log = session
@@ -799,9 +797,9 @@ def check_sdc_and_timing(handoff, replaced, signoff_runs, work, threads, results
         except (OSError, ValueError, KeyError) as error:
             results.not_read("timing", f"{folder}: {error}")
 
-    for (level, mode, corner, cells), log, (code, text) in timing_sessions(handoff, replaced, work, threads):
+    for (level, mode, corner), log, (code, text) in timing_sessions(handoff, replaced, work, threads):
         sdc = f"{level}.{mode}.sdc"
-        where = f"{level} {mode} {corner}" + (" with the kit's own cell views" if cells == "kit" else "")
+        where = f"{level} {mode} {corner}"
         if code != 0 or "check: done" not in text:
             tail = " ".join(text.strip().splitlines()[-2:])[-200:]
             results.not_read("sdc" if results.wanted("sdc") else "timing",
@@ -812,7 +810,7 @@ def check_sdc_and_timing(handoff, replaced, signoff_runs, work, threads, results
         warnings = [line.strip() for line in text[start:end].splitlines() if re.search(r"Warning|Error", line)]
         others = [line.strip() for line in text[:start].splitlines() + text[end:].splitlines()
                   if re.search(r"Warning|Error", line)]
-        print(f"read: {level}.v, {level}_{corner}.spef and {sdc} in sta" + (", kit's cell views" if cells == "kit" else ""))
+        print(f"read: {level}.v, {level}_{corner}.spef and {sdc} in sta")
         results.record("sdc", not warnings,
                        f"{sdc} loads on {level}.v, {where}, without a warning" if not warnings
                        else f"{sdc} on {level}.v, {where}: {listed(warnings, 3)}")
@@ -825,11 +823,6 @@ def check_sdc_and_timing(handoff, replaced, signoff_runs, work, threads, results
             continue
         slacks = {kind: float(found.group(1)) for kind, found in slacks.items()}
 
-        # The kit's own cell views are not those of sign-off, so they only have to meet.
-        if cells == "kit":
-            results.record("timing", min(slacks.values()) >= 0,
-                           f"{where}: setup {slacks['setup']:.4f} ns, hold {slacks['hold']:.4f} ns")
-            continue
         for kind, got in slacks.items():
             name = f"{kind}_slack_{mode}_{CORNERS[corner]}_ns"
             if name not in reports.get(level, {}):
@@ -870,6 +863,7 @@ def main():
     parser.add_argument("--signoff", nargs="+", default=["build/signoff/lsm_bank", "build/signoff/lsm_top"])
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--liberty", default="build/views", help="folder of the cell and SRAM timing views")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", sys.executable))
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="layout tool for the chip trial")
     parser.add_argument("--replace", nargs="*", default=[], metavar="NAME=PATH",
@@ -890,6 +884,7 @@ def main():
     if unknown or any("=" not in item for item in args.replace):
         parser.error(f"--only takes {','.join(CHECKS)}, --replace NAME=PATH")
     replaced = dict(item.split("=", 1) for item in args.replace)
+    os.environ["LIBERTY_DIR"] = os.path.abspath(args.liberty)
     results = Results(args.only.split(","))
     os.makedirs(args.work, exist_ok=True)
     for name, path in replaced.items():

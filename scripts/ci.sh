@@ -25,6 +25,9 @@ step() {
 # Specification side: reference model and floorplan check
 step pytest python3 -m pytest -q tests
 
+# Cell and SRAM timing views of the kit, which sign-off and the flow name
+step views make views
+
 # Function checks of the sign-off command at both levels
 step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"

@@ -60,7 +60,10 @@ def main():
     parser.add_argument("--out", default="build/flat", help="folder for logs and the table")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--liberty", default="build/views", help="folder of the cell and SRAM timing views")
+    parser.add_argument("--setup-target", type=float, default=0.0, help="least setup slack of every group, ns")
     args = parser.parse_args()
+    os.environ["LIBERTY_DIR"] = os.path.abspath(args.liberty)
     os.makedirs(args.out, exist_ok=True)
 
     rows = []
@@ -125,12 +128,12 @@ def main():
     for row in rows:
         print(f"{row['mode']:6} {row['corner']:6} {row['context']:8} {row['group']:10} "
               f"{row['setup_ns']:>8} {row['hold_ns']:>8}")
-        for kind in ("setup_ns", "hold_ns"):
-            if row[kind] != "none" and float(row[kind]) < 0:
+        for kind, least in (("setup_ns", args.setup_target), ("hold_ns", 0.0)):
+            if row[kind] != "none" and float(row[kind]) < least:
                 failures += 1
     print(f"{len(rows)} groups read from {len(MODES) * len(CORNERS)} runs; table in {table}, "
           f"worst paths in {args.out}/MODE_CORNER_paths.rpt")
-    print(f"flat timing: {failures} misses")
+    print(f"flat timing: {failures} misses, setup target {args.setup_target:.2f} ns, hold target 0 ns")
     return 1 if failures else 0
 
 

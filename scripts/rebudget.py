@@ -41,12 +41,14 @@ def main():
     parser.add_argument("--budget-file", default="constraints/lsm_bank.budget.tcl")
     parser.add_argument("--set", default="first", help="the budget set in force")
     parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--liberty", default="build/views", help="folder of the cell and SRAM timing views")
     args = parser.parse_args()
 
     report = f"{args.out}/partition_timing.csv"
     environment = dict(os.environ, BANK_NETLIST=f"{args.bank}/layout/final.v",
                        BANK_SPEF=f"{args.bank}/parasitics/slow_1p08V_125C.spef",
-                       BANK_SDC="constraints/lsm_bank.func.sdc", REPORT=report)
+                       BANK_SDC="constraints/lsm_bank.func.sdc", REPORT=report,
+                       LIBERTY_DIR=os.path.abspath(args.liberty))
     for name in ("BANK_NETLIST", "BANK_SPEF"):
         if not os.path.exists(environment[name]):
             print(f"rebudget: FAIL, missing {environment[name]}")

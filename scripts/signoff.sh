@@ -49,7 +49,11 @@ step partition-views make bank-bound-views THREADS="$threads"
 step signoff-lsm_top signoff run signoff/lsm_top.toml $record $release
 
 # The project's own checks
-step flat-timing python3 scripts/flat_timing.py --threads "$threads"
+# Flat timing keeps the release's own setup target, as both sign-off
+# configurations do.
+setup_target=0.10
+step flat-timing python3 scripts/flat_timing.py --threads "$threads" --liberty "${BUILD:-build}/views" \
+    --setup-target "$setup_target"
 step bank-floorplan make bank-check
 step top-floorplan make top-check
 step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470

@@ -265,6 +265,7 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--work", default="build/view_accuracy")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--liberty", default="build/views", help="folder of the cell and SRAM timing views")
     parser.add_argument("--limit-ps", type=float, default=5.0)
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--corners", default=",".join(CORNERS))
@@ -294,7 +295,7 @@ def main():
 
     runs = [(level, mode, corner) for level in args.levels.split(",")
             for mode in args.modes.split(",") for corner in args.corners.split(",")]
-    base = dict(os.environ, THREADS=str(max(1, args.threads // 2)))
+    base = dict(os.environ, THREADS=str(max(1, args.threads // 2)), LIBERTY_DIR=os.path.abspath(args.liberty))
 
     def netlist_session(run, work):
         level, mode, corner = run

@@ -6,11 +6,34 @@ synth = "build/lsm_bank/synth/lsm_bank.v"
 def = "build/lsm_bank/final/lsm_bank.def"
 gds = "build/lsm_bank/final/lsm_bank.gds"
 
+# Cell timing views: the kit's Liberty, linked under build/views by make views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/views/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/views/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/views/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Release target of the project's own, in every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+lib = { slow = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[mode]]
 name = "func"
