@@ -1,4 +1,4 @@
-# Synthesis of one level: gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR -files {..} [options]
+# Synthesis of one level: gatesyn tools/synth.tcl -top NAME -sdc FILE -cell_lib LIB -out DIR -files {..} [options]
 
 set options [dict merge {
     -threads 4
@@ -8,7 +8,7 @@ set options [dict merge {
     -keep_modules {}
     -netlist {}
 } $argv]
-foreach key {-top -sdc -out -files} {
+foreach key {-top -sdc -cell_lib -out -files} {
     if {![dict exists $options $key]} { error "synth.tcl: $key is missing" }
 }
 set top [dict get $options -top]
@@ -19,9 +19,9 @@ set_thread_count [dict get $options -threads]
 # Libraries
 # The first Liberty file sets the units, so the cells come first and the
 # macros after them.
-# Cell views are the flow platform's, the ones that layout and sign-off read.
+# Cell views are the kit's slow Liberty that layout and sign-off read too.
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [dict get $options -cell_lib]
 foreach lib [dict get $options -macro_libs] {
     read_liberty $lib
 }

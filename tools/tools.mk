@@ -8,9 +8,9 @@ SIM := poppy
 EQCHECK := eqcheck
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW = $(VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
-SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_LIBS_SLOW = $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name)_slow_1p08V_125C.lib)
 
 # RTL in dependency order, as the sign-off design files list it
 design_files = $(shell jq -r '.files[]' $1)
@@ -46,8 +46,8 @@ synth_version = $(shell $(SYNTH) --version)
 bank_view = $(wildcard $(BANK_LIB))
 
 bank_synth_words = -top lsm_bank -sdc $(BANK_SDC_FUNC) -keep_modules lsm_bank_queue_copy \
-	-macro_libs '$(SRAM_LIBS_SLOW)' -files '$(BANK_RTL)'
-top_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank \
+	-cell_lib $(CELL_LIB_SLOW) -macro_libs '$(SRAM_LIBS_SLOW)' -files '$(BANK_RTL)'
+top_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank -cell_lib $(CELL_LIB_SLOW) \
 	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(TOP_RTL)'
 
 .PHONY: synth bank-synth top-synth
@@ -61,8 +61,8 @@ define replace_if_changed
 	if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 endef
 
-$(BANK_SYNTH)/inputs.sha: force
-	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC_FUNC) $(BANK_BUDGET) tools/synth.tcl,"$(synth_version)" "$(bank_synth_words)")
+$(BANK_SYNTH)/inputs.sha: force $(VIEWS_LIST)
+	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC_FUNC) $(BANK_BUDGET) tools/synth.tcl $(VIEWS_LIST),"$(synth_version)" "$(bank_synth_words)")
 
 $(BANK_SYNTH)/synth.done: $(BANK_SYNTH)/inputs.sha
 	rm -rf $(BANK_SYNTH)/stages
@@ -74,8 +74,8 @@ $(BANK_SYNTH)/synth.done: $(BANK_SYNTH)/inputs.sha
 $(BANK_SYNTH)/lsm_bank.v: $(BANK_SYNTH)/synth.done
 	@:
 
-$(TOP_SYNTH)/inputs.sha: force
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC_FUNC) $(bank_view) tools/synth.tcl,"$(synth_version)" "$(top_synth_words)")
+$(TOP_SYNTH)/inputs.sha: force $(VIEWS_LIST)
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC_FUNC) $(bank_view) tools/synth.tcl $(VIEWS_LIST),"$(synth_version)" "$(top_synth_words)")
 
 $(TOP_SYNTH)/synth.done: $(TOP_SYNTH)/inputs.sha
 	rm -rf $(TOP_SYNTH)/stages
@@ -115,7 +115,7 @@ eqcheck_libs = $(subst $(space),$(comma)$(space),$(CELL_LIB_SLOW) $(SRAM_LIBS_SL
 bank-equivalence: $(BANK_EQ)/passed
 
 $(BANK_EQ)/inputs.sha: force $(BANK_SYNTH)/synth.done $(BANK_EQ_NETLIST)
-	$(call stamp,$@,$(BANK_RTL) $(BANK_EQ_NETLIST) $(BANK_SYNTH)/lsm_bank.v tools/drop_ports.py,"$(shell $(EQCHECK) --version)" "$(EQCHECK_WALL_S)")
+	$(call stamp,$@,$(BANK_RTL) $(BANK_EQ_NETLIST) $(BANK_SYNTH)/lsm_bank.v tools/drop_ports.py $(VIEWS_LIST),"$(shell $(EQCHECK) --version)" "$(EQCHECK_WALL_S)")
 
 $(BANK_EQ)/passed: $(BANK_EQ)/inputs.sha
 	rm -rf $(BANK_EQ)/inputs $(BANK_EQ)/report.json $@
