@@ -51,7 +51,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # The SRAMs are clocked about 1.0 ns ahead of the flops. The cells ahead of
 # the flop tree make up what the tree's own latency leaves short.
 set cts_cluster_size 8
-set flop_clock_delay_cells {}
+set flop_clock_delay_cells {sg13g2_buf_16}
 set sram_clock_buffer sg13g2_buf_16
 set sram_clock_advance 1.0
 set sram_clock_tolerance 0.15
