@@ -711,6 +711,57 @@ def check_pin_map(handoff, replaced, results):
                    if not unfiled else f"signal pins of lsm_top.lef not in lsm_top.pins: {listed(unfiled)}")
 
 
+def check_release_pins(handoff, replaced, pin_map, results):
+    """Every pin shape of both abstracts and both pin-order files as the pin map of an earlier release gives them."""
+    def view(name):
+        return replaced.get(name, os.path.join(handoff, name))
+
+    try:
+        with open(pin_map) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+        release = open(pin_map).readline().strip("# \n")
+    except OSError as error:
+        results.not_read("pins", f"pin map: {error}")
+        return
+    files = {row[1]: row[2] for row in rows if row[0] == "file"}
+    wanted = {}
+    for row in rows:
+        if row[0] == "pin":
+            wanted.setdefault(row[1], set()).add(tuple(row[2:]))
+    if set(files) != {f"{level}.pins" for level in LEVELS} or set(wanted) != set(LEVELS):
+        results.not_read("pins", f"{pin_map} does not hold both levels and both pin-order files")
+        return
+    print(f"read: {pin_map} ({release}), {sum(len(shapes) for shapes in wanted.values())} pin shapes")
+    for name, digest in sorted(files.items()):
+        try:
+            got = sha256(view(name))
+        except OSError as error:
+            results.not_read("pins", str(error))
+            continue
+        results.record("pins", got == digest, f"{name} as in the pin map" if got == digest
+                       else f"{name} differs from the pin map's (sha256 {got[:12]}, map {digest[:12]})")
+    for level in LEVELS:
+        try:
+            macro = read_lef(view(f"{level}.lef"))
+        except (OSError, ValueError) as error:
+            results.not_read("pins", str(error))
+            continue
+        shapes = set()
+        for name, pin in macro["pins"].items():
+            for layer, x0, y0, x1, y1 in pin["shapes"]:
+                shapes.add((name, pin["direction"] or "", pin["use"], layer,
+                            f"{x0:.3f}", f"{y0:.3f}", f"{x1:.3f}", f"{y1:.3f}"))
+        lost = wanted[level] - shapes
+        added = shapes - wanted[level]
+        pins = len({shape[0] for shape in wanted[level]})
+        results.record("pins", not lost and not added,
+                       f"{level}.lef: all {len(shapes)} shapes of its {pins} pins as in the pin map"
+                       if not lost and not added else
+                       f"{level}.lef: {len(lost)} shapes of the pin map missing "
+                       f"({listed(sorted({shape[0] for shape in lost}))}), {len(added)} new "
+                       f"({listed(sorted({shape[0] for shape in added}))})")
+
+
 def run_session(command, environment, log):
     """Exit code (or what stopped the session) and the session's output."""
     try:
@@ -864,6 +915,7 @@ def main():
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--liberty", default="build/views", help="folder of the cell and SRAM timing views")
+    parser.add_argument("--pin-map", default="flow/pins_release_1_2.tsv", help="pin map of the release that chip integration follows")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", sys.executable))
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="layout tool for the chip trial")
     parser.add_argument("--replace", nargs="*", default=[], metavar="NAME=PATH",
@@ -914,6 +966,7 @@ def main():
                 check_layout(args.handoff, replaced, level, args.klayout_python, label_layers, results)
     if results.wanted("pins"):
         check_pin_map(args.handoff, replaced, results)
+        check_release_pins(args.handoff, replaced, args.pin_map, results)
     if results.wanted("link"):
         check_link(args.handoff, replaced, args.work, args.threads, results)
     if results.wanted("sdc") or results.wanted("timing"):

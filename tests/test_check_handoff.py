@@ -292,3 +292,35 @@ def test_trial_without_a_layout_tool_fails(tmp_path):
         check_handoff.check_chip_grid(str(CASE / "no_handoff"), {"lsm_top.lef": str(CUT)}, str(tmp_path), 1, None,
                                       results)
     assert results.failed == 1 and "not read, no layout tool given" in output.getvalue()
+
+
+def release_pins(tmp_path, bank_lef="top_pins.lef"):
+    """Pin map made from the small abstracts, then read back against them."""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_handoff
+
+    handoff = tmp_path / "handoff"
+    handoff.mkdir()
+    shutil.copy(CASE / "top_pins.lef", handoff / "lsm_top.lef")
+    shutil.copy(CASE / "top_pins.lef", handoff / "lsm_bank.lef")
+    shutil.copy(CASE / "top.pins", handoff / "lsm_top.pins")
+    shutil.copy(CASE / "top.pins", handoff / "lsm_bank.pins")
+    subprocess.run([sys.executable, str(ROOT / "scripts" / "pin_map.py"), "--handoff", str(handoff),
+                    "--release", "test", "--out", str(tmp_path / "map.tsv")], check=True, capture_output=True)
+    results = check_handoff.Results(["pins"])
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        check_handoff.check_release_pins(str(handoff), {"lsm_bank.lef": str(CASE / bank_lef)},
+                                         str(tmp_path / "map.tsv"), results)
+    return results, output.getvalue()
+
+
+def test_release_pins_pass(tmp_path):
+    results, output = release_pins(tmp_path)
+    assert results.failed == 0 and results.passed == 4, output
+
+
+def test_moved_pin_fails_against_the_release(tmp_path):
+    results, output = release_pins(tmp_path, "top_pins_swapped.lef")
+    assert results.failed == 1, output
+    assert "FAIL  pins: lsm_bank.lef: 2 shapes of the pin map missing" in output
