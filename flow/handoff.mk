@@ -206,10 +206,10 @@ READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(
 	--work $(HANDOFF_CHECK) --threads $(THREADS) --liberty $(VIEWS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv \
+handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
 		flow/chip_trial.tcl
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
-	  --files $(HANDOFF_FILES)
+	  --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
 

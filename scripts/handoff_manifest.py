@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--signoff", nargs="+", default=[], help="sign-off runs that the views come from")
+    parser.add_argument("--views", help="list of the cell and SRAM timing views that every run read")
     parser.add_argument("--files", nargs="+", required=True,
                         help="triples: name in the hand-off, file in the build, and the log or script "
                              f"of the run that made it ('{REPOSITORY}' for a file of the checkout)")
@@ -78,6 +79,11 @@ def main():
     try:
         revision = commit()
         header = [signoff_line(folder) for folder in args.signoff]
+        if args.views:
+            with open(args.views) as handle:
+                lines = handle.read().splitlines()
+            header.append(f"timing views read: {lines[0]}, "
+                          + ", ".join(os.path.basename(line.split()[-1]) for line in lines[1:]))
     except (RuntimeError, OSError, KeyError, ValueError, subprocess.CalledProcessError) as error:
         print(f"handoff: {error}")
         return 1
