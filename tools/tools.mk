@@ -105,11 +105,12 @@ bank-depth-trial:
 # off and scan_out is taken off both sides, because the chains exist only in
 # the netlist. At DEPTH 6 a queue index of 6 or 7 selects no entry, an x of
 # the RTL that synthesis fills in, so an x of the reference may take any value
-# (golden_x: dont_care); with free x the check ended undecided.
+# (golden_x: dont_care); with free x the check ended undecided. The Liberty
+# files are named by their real paths, since the check runs in its own folder
+# and refuses a path through a link.
 BANK_EQ_NETLIST ?= $(BUILD)/lsm_bank/place/lsm_bank.v
 BANK_EQ := $(BUILD)/lsm_bank/eqcheck
 EQCHECK_WALL_S ?= 3600
-eqcheck_libs = $(subst $(space),$(comma)$(space),$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW))
 
 .PHONY: bank-equivalence
 bank-equivalence: $(BANK_EQ)/passed
@@ -130,7 +131,7 @@ $(BANK_EQ)/passed: $(BANK_EQ)/inputs.sha
 	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'lsm_bank'"; \
 	  echo "verilog_design2_top: 'lsm_bank'"; \
-	  echo "liberty_files: [$(eqcheck_libs)]"; \
+	  echo "liberty_files: [$$(realpath $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) | paste -sd, - | sed 's/,/, /g')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
