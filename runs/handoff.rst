@@ -388,3 +388,43 @@ From the make output::
 Every file of the hand-off has the hash it had in release 1.1 except the two
 abstracts and the six timing views, which are new, the six SPEF files, which
 differ in their date line only, and the manifest.
+
+Release 1.3
+===========
+
+For release 1.3, ``make handoff`` ran in a clean checkout of 68f65b7 after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_3.rst``), in 5 min 11 s.
+Every view is made from the new layouts, and every session that reads cell
+or SRAM timing reads the kit's Liberty of revision 0.1.4 from
+``build/views/``.
+
+The manifest gains a header row that names the revision and the nine
+Liberty files read.
+The read-back drops the 12 checks that timed both levels with the kit's cell
+views beside the platform's, since every check now reads the kit's, and gains
+4 that hold both pin-order files and all 940 pin shapes of both abstracts to
+release 1.2's pin map (``flow/pins_release_1_2.tsv``, written by
+``scripts/pin_map.py`` from release 1.2's hand-off).
+
+From the make output::
+
+   # timing views read: cell views revision 0.1.4, sg13g2_stdcell_slow_1p08V_125C.lib, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib, ...
+   handoff: 30 files and manifest.tsv in build/handoff, commit 68f65b7+changes
+   PASS  signoff: lsm_top signed off these very files: lsm_bank.gds, lsm_bank_fast.lib, lsm_bank_slow.lib, lsm_bank_typ.lib, lsm_top.gds and lsm_bank.lef as scripts/cut_abstract.py cuts the LEF that it read
+   PASS  pins: lsm_bank.pins as in the pin map
+   PASS  pins: lsm_top.pins as in the pin map
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   PASS  abstract: lsm_top TopMetal2: none of its 38 pin shapes has a TopMetal2 obstruction nearer than 2 um (SPACING)
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   handoff read-back: 109 passed, 0 failed
+   PASS  lsm_bank func fast scan: 16 checks of 8 ports, view optimistic by at most -2.0 ps (scan_out[3] setup), pessimistic by up to 30.6 ps (scan_out[1] hold)
+   PASS  lsm_top func slow clock: 2 checks of 1 ports, view optimistic by at most -1.6 ps (clk setup), pessimistic by up to 7.2 ps (clk hold)
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and layout
+pictures of the recorded run, which the commit of the release record carries.
+Both pin-order files, ``lsm_bank.budget.tcl`` and every pin shape of both
+LEFs are as in release 1.2; the GDS, netlists, SPEF, timing views and SDCs are
+new.

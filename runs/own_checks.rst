@@ -3,7 +3,7 @@ The project's own checks on a bad input
 ==========================================
 
 Each check that the project writes was seen to fail once on a bad input.
-The first eight run as tests in CI; the others were run by hand on commit
+The first ten run as tests in CI; the others were run by hand on commit
 63623c2 or later with the inputs given here.
 
 .. list-table::
@@ -53,6 +53,17 @@ The first eight run as tests in CI; the others were run by hand on commit
        delay (``tests/test_view_accuracy.py``); also release 1.1's views
      - each fails; on release 1.1, 60 of 66 port groups failed
        (``view optimistic by at most 96.2 ps (scan_out[0] setup)``)
+   * - timing views of the kit
+     - cell views of another revision, and an SRAM view missing
+       (``tests/test_link_views.py``)
+     - ``is revision 0.1.3, not 0.1.4``, exit 1, nothing linked;
+       ``memory_typ_1p20V_25C.lib is missing``, exit 1
+   * - hand-off read-back against release 1.2's pin map
+     - an abstract with two end pins swapped (``tests/test_check_handoff.py``);
+       also release 1.2's partition LEF with one supply strap moved by
+       0.01 um, and the top's pin-order file with two pins swapped
+     - ``1 shapes of the pin map missing (VDD), 1 new (VDD)``;
+       ``lsm_top.pins differs from the pin map's``, each a failed check
    * - queue copies
      - a netlist in which one copy has lost a queue bit
        (``tests/test_check_queue_copies.py``)
@@ -75,6 +86,10 @@ The first eight run as tests in CI; the others were run by hand on commit
      - sign-off outputs missing (run before any whole sign-off run), and a
        latency report with no latency line
      - ``flat timing: 4 misses``, exit 1; ``no latency line``
+   * - flat timing, setup target
+     - release 1.2's routed netlists and SPEF on the kit's views, with
+       ``--setup-target 0.10``
+     - ``flat timing: 5 misses``, exit 1 (0.047 ns inside every partition)
    * - model check
      - each model broken on purpose in turn (window rule removed, fault one
        refusal early, write spacing removed, queue depth 1, wait bound 4)

@@ -29,3 +29,8 @@ abstract_release_1_1,bd14ac8,both,handoff,,,,,,,"abstract and chip trial checks 
 release_1_2,99fb82f,lsm_bank,final,0.242,0.000,0.114,0,0,288938,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 29 checks, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 30 checks; moved views: view accuracy 36 groups, 0 failed"
 release_1_2,99fb82f,lsm_top,final,0.875,0.000,0.113,0,0,163672,"make signoff RECORD=1: SIGNOFF PASS, 30 checks on the moved partition views, figures, DEF and GDS as in release 1.1; release bars SIGNOFF PASS, 31 checks; 13 of 13 steps; make handoff read-back 117 of 117, view accuracy 66 groups, 0 failed"
 view_accuracy_contexts,68039c2,both,handoff,,,,,,,"view accuracy on release 1.2's hand-off (build of 99fb82f) in other contexts: sg13g2_buf_8 and loads x5, 0 of 66 groups failed (worst 2.3 ps optimistic); sg13g2_buf_1 and loads x0.2, 0 failed (1.0 ps); view without derate, 38 of 66 failed (279.2 ps top, 153.3 ps partition)"
+release_1_2_kit_views,68f65b7,lsm_bank,final,0.043,0.000,0.090,,,,"release 1.2's layouts (rebuild of 99fb82f, figures as recorded) timed by signoff run --only timing with release 1.3's configurations on the kit's views, revision 0.1.4: partition setup 0.2417 -> 0.0429 ns at slow, hold 0.1136 -> 0.0895 ns at fast"
+release_1_2_kit_views,68f65b7,lsm_top,final,0.794,0.000,0.075,,,,"same run at the top: setup 0.8755 -> 0.7935 ns, hold 0.1130 -> 0.0751 ns; flat timing on the kit's views 5 misses of the 0.10 ns setup target (0.047 ns inside every partition), hold 0.043 ns"
+release_1_3,68f65b7,lsm_bank,final,0.458,0.000,0.095,0,0,288419,"make signoff RECORD=1, clean checkout, kit's views revision 0.1.4: SIGNOFF PASS, 29 checks, setup goal 0.10 ns met; 12,436 placed cells (12,408 in 1.2); release bars SIGNOFF PASS, 30 checks; moved views: view accuracy 36 groups, 0 failed"
+release_1_3,68f65b7,lsm_top,final,0.692,0.000,0.125,0,0,164225,"make signoff RECORD=1: SIGNOFF PASS, 30 checks, setup goal met; 10,133 placed cells (10,009 in 1.2); flat 0.455/0.018 ns, 0 misses of the 0.10 ns target; 13 of 13 steps; release bars SIGNOFF PASS, 31 checks; make handoff read-back 109 of 109, pin map held, view accuracy 66 groups, 0 failed"
+view_accuracy_contexts_1_3,68f65b7,both,handoff,,,,,,,"view accuracy on release 1.3's hand-off in other contexts: sg13g2_buf_8 and loads x5, 0 of 66 failed (worst 3.7 ps optimistic); sg13g2_buf_1 and loads x0.2, 0 failed (0.3 ps); without derate, 30 of 66 failed (277.6 ps top, 135.9 ps partition)"

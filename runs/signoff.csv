@@ -1,28 +1,28 @@
 name,figure,value
 lsm_bank,bench_pair_reads_per_cycle,1
-lsm_bank,cell_area_um2,288938
+lsm_bank,cell_area_um2,288419
 lsm_bank,core_area_um2,1.23295e+06
 lsm_bank,die_area_um2,1.26897e+06
 lsm_bank,excepted_endpoints,0
 lsm_bank,exceptions,2
-lsm_bank,hold_slack_ns,0.113633
+lsm_bank,hold_slack_ns,0.095437
 lsm_bank,period_ns,8.7
-lsm_bank,power_mw,8.45754
-lsm_bank,setup_slack_ns,0.241696
-lsm_bank,synth_cells,8435
+lsm_bank,power_mw,8.27942
+lsm_bank,setup_slack_ns,0.457682
+lsm_bank,synth_cells,8438
 lsm_bank,timed_endpoints,13270
-lsm_bank,wire_length_um,1.24634e+06
+lsm_bank,wire_length_um,1.284e+06
 lsm_top,bench_pair_reads_per_cycle,1
-lsm_top,cell_area_um2,163672
+lsm_top,cell_area_um2,164225
 lsm_top,core_area_um2,903299
 lsm_top,die_area_um2,6.08733e+06
 lsm_top,excepted_endpoints,6
 lsm_top,exceptions,6
-lsm_top,hold_slack_ns,0.112998
+lsm_top,hold_slack_ns,0.125409
 lsm_top,max_delays_ns,4.35
 lsm_top,period_ns,8.7
-lsm_top,power_mw,43.7653
-lsm_top,setup_slack_ns,0.875485
-lsm_top,synth_cells,5137
+lsm_top,power_mw,42.7039
+lsm_top,setup_slack_ns,0.692008
+lsm_top,synth_cells,5182
 lsm_top,timed_endpoints,7331
-lsm_top,wire_length_um,1.5873e+06
+lsm_top,wire_length_um,1.58857e+06
