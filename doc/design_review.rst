@@ -467,8 +467,13 @@ requirements and the plan (V1 to V15).
      - Some partition figures are stale or lack their corner (enable budgets,
        SRAM clock advance, uncertainty on both sides of a boundary path).
      - note
-     - Not changed in this release; listed as an open weakness of the plan.
-     - open
+     - Renewed in release 1.3 from its run, each with its corner: the SRAM
+       clock lead (0.92 ns slow, 0.37 ns fast), the SRAM pins' setup over the
+       kit's tables and their setup and hold slack in sign-off (slow and
+       fast), the access-stage time labelled as the slow corner's, the
+       partition's flop arrival at three corners, and the setup uncertainty,
+       charged to each level's own share and once to a flat path.
+     - release 1.3 sign-off and layout logs (release 1.3 record)
    * - V15
      - Pins on every track leave no room for the Metal5 pins' vias or for
        link wires in the column.

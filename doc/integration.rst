@@ -12,19 +12,26 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.2.
+This is release 1.3.
 The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit 99fb82f (its record in ``runs/signoff.csv``), from the release runs of
+commit 68f65b7 (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command and from the ``make handoff`` that followed them on the
-same build (``runs/release_1_2.rst``).
-Release 1.2 changes only the hand-off views: the timing views bound the
-routed netlists at every port (see *View accuracy*), and the abstracts are
-open around every pin, so a chip grid can reach the supply straps (see
-*Power*).
-The layouts of both levels are those of release 1.1, which differs from
-release 1.0 in the top's layout: the die is smaller and the pins of both ends
-have moved (see *Pin map change from release 1.0*).
+same build (``runs/release_1_3.rst``).
+Release 1.3 lays out and signs off both levels on the kit's own cell timing
+views, revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's
+SRAM Liberty (see *Timing views assumed*).
+Synthesis, every layout stage, sign-off, flat timing and every hand-off view
+read those files; releases 1.0 to 1.2 read the flow platform's revision
+0.1.3.
+The floorplan, the partition's outline, the top's die, the pin order, every
+pin shape and the budget file are those of release 1.2; the layouts differ
+only where the optimizer, the clock tree and repair saw other delays.
+The hand-off views bound the routed netlists at every port (see *View
+accuracy*), and the abstracts are open around every pin, so a chip grid can
+reach the supply straps (see *Power*).
+The pins of both ends moved once, from release 1.0 to 1.1 (see *Pin map
+change from release 1.0*).
 The partition occupies 1,583.52 x 801.36 um and the block's die
 3,201.60 x 1,901.34 um, within the area goals of the specification's limits
 (at most 1,269,000 um2 and 7,529,000 um2) and the release's own target for the
@@ -41,10 +48,10 @@ Hand-off views
 ``build/handoff/``.
 It rebuilds whatever is stale, from synthesis through both layouts and both
 sign-off runs to flat timing, so on a fresh checkout it takes as long as
-``make signoff`` (about an hour and a half).
+``make signoff`` (48 minutes for release 1.3, at four threads).
 After ``make signoff`` it writes the top's views, the stand-alone SDCs, the
 moved views of the top and the cut abstracts, and the manifest, and reads
-everything back, which took 6 min 43 s.
+everything back, which took 5 min 11 s.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +158,9 @@ what its port lacked against the netlist, in the worse of the two modes,
 plus 2 ps: setup, hold and late clock-to-output arcs later, early
 clock-to-output arcs earlier, and the clock tree path wider.
 The shape of each table over slew and load stays the writer's.
-The top is signed off on the moved partition views, with the same figures as
-on the written ones.
+The top is signed off on the moved partition views; in release 1.2 its
+figures on them equalled those on the written ones, and release 1.3 was
+signed off on the moved views only.
 
 .. list-table::
    :header-rows: 1
@@ -166,58 +174,58 @@ on the written ones.
    * - ``lsm_bank``
      - request
      - 83
-     - 2.0 (req_copy setup, func slow)
-     - 30.1 (req_verdict[1] hold, func slow)
+     - 2.0 (req_wdata[38] hold, func slow)
+     - 31.9 (req_inject setup, func slow)
    * - ``lsm_bank``
      - injection
      - 14
-     - 2.0 (inject_pos0[6] setup, func slow)
-     - 26.6 (inject_pos1[1] hold, func slow)
+     - 2.0 (inject_pos0[6] hold, func slow)
+     - 28.9 (inject_pos0[2] setup, func slow)
    * - ``lsm_bank``
      - response
      - 69
-     - 2.0 (rsp_rdata[58] hold, func slow)
-     - 38.2 (rsp_rdata[7] setup, func slow)
+     - 2.0 (rsp_pair setup, func slow)
+     - 50.3 (rsp_rdata[30] hold, func slow)
    * - ``lsm_bank``
      - reset
      - 1
-     - 2.0 (rst_n setup, func slow)
-     - 36.4 (rst_n hold, func slow)
+     - 2.0 (rst_n hold, func slow)
+     - 20.6 (rst_n setup, func slow)
    * - ``lsm_bank``
      - scan
      - 8
-     - 2.0 (scan_in[3] setup, func slow)
-     - 93.1 (scan_out[0] hold, func fast)
+     - 2.0 (scan_in[3] hold, func slow)
+     - 30.6 (scan_out[1] hold, func fast)
    * - ``lsm_bank``
      - clock
      - 1
-     - 1.9 (clk setup, func slow)
-     - 3.3 (clk hold, func slow)
+     - 1.8 (clk setup, func slow)
+     - 2.7 (clk hold, func slow)
    * - ``lsm_top``
      - core
      - 590
-     - 2.0 (p0m_req_addr[11] setup, func slow)
-     - 12.6 (p0m_rsp_rdata[57] setup, func slow)
+     - 2.0 (p0c_req_addr[7] setup, func slow)
+     - 12.3 (p0c_rsp_rdata[31] setup, func slow)
    * - ``lsm_top``
      - register
      - 60
-     - 2.0 (reg_req setup, func slow)
-     - 7.2 (reg_rdata[5] setup, shift slow)
+     - 2.0 (reg_addr[7] setup, func slow)
+     - 9.4 (reg_rdata[5] setup, func slow)
    * - ``lsm_top``
      - scan
      - 16
-     - 2.0 (scan_in[7] setup, func slow)
-     - 12.7 (scan_in[5] setup, func slow)
+     - 2.0 (scan_out[3] setup, func slow)
+     - 3.8 (scan_in[3] hold, func slow)
    * - ``lsm_top``
      - reset
      - 1
      - 2.0 (rst_n setup, func slow)
-     - 1918.6 (rst_n setup, shift slow)
+     - 896.6 (rst_n setup, shift slow)
    * - ``lsm_top``
      - clock
      - 1
      - 1.6 (clk setup, func slow)
-     - 8.3 (clk hold, func slow)
+     - 7.2 (clk hold, func slow)
 
 Pessimism is the netlist's slack less the view's, and the clock's is how far
 the view's earliest and latest arrival lie outside the netlist's.
@@ -228,7 +236,8 @@ A chip tool applies the specification's early and late derate to the block's
 instance as to its own cells, as the hand-off SDCs do and as the block's own
 sign-off does to the partitions, and the accuracy above is measured that way.
 Without the derate the views are optimistic, by up to 0.28 ns at the top's
-core ports and 0.15 ns at the partition's scan output at the slow corner.
+core ports and 0.14 ns at the partition's scan output at the slow corner
+(30 of 66 port groups fail then; ``runs/release_1_3.rst``).
 
 The clock tree path of each view gives the earliest and the latest clock
 arrival at any register or SRAM inside the block, from its ``clk`` pin,
@@ -245,11 +254,13 @@ The scan ports' arcs were checked against the netlist in shift mode as well.
 They are moved and judged at the specification's drivers and loads
 (``sg13g2_buf_2``, 10 and 50 fF, ``sg13g2_buf_8`` at ``clk``).
 Judged once more with ``sg13g2_buf_8`` and five times the loads, and with
-``sg13g2_buf_1`` and a fifth of them, no check was more than 2.3 ps
-optimistic (``runs/handoff_views.rst``), and at other slews and loads the
+``sg13g2_buf_1`` and a fifth of them, no check was more than 3.7 ps
+optimistic (``reg_rdata[23]`` setup, shift, fast, at the strong driver and
+heavy loads; ``runs/release_1_3.rst``), and at other slews and loads the
 writer's tables are trusted.
-The typical views are checked like the others, but no sign-off times the
-typical corner.
+The typical views are checked like the others; the specification's sign-off
+judges the slow and fast corners, and sign-off reports the typical one
+besides.
 ``rst_n`` keeps an arc against the clock, moved by the clock latency, so a
 chip bound that ignores clock latency (as in ``lsm_top.func.sdc``) holds, and
 a chip that times it against the clock sees it pessimistic by the latency.
@@ -272,14 +283,16 @@ nearest the mean clock arrival at all three corners at once.
      - Reference register
      - Off the mean (slow, typ, fast)
    * - ``lsm_top.*.sdc``
-     - ``u_request_xbar.g_link[2].wdata[48]$_DFF_P_/CLK``
-     - -0.2, -0.2, -1.0 ps
+     - ``u_skew_line0.due_wdata[17]$_DFF_P_/CLK``
+     - +0, +0, -1 ps
    * - ``lsm_bank.*.sdc``
-     - ``u_queue_pair0.u_copy0/g_entry[1].entry[28]$_SDFF_PP0_/CLK``
-     - -1.3, +0.1, -1.2 ps
+     - ``u_queue_pair0.u_copy0/g_entry[3].entry[18]$_SDFF_PP0_/CLK``
+     - -1, -1, -1 ps
 
+The offsets are the midpoint of the register's early and late arrival, as the
+read-back reports it to 1 ps, less sign-off's mean.
 Sign-off picks the register nearest the mean at each corner on its own, so the
-hand-off SDCs time the ports up to 1.3 ps apart from it.
+hand-off SDCs time the ports up to about 1.5 ps apart from it.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -292,7 +305,7 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
-All 117 of its checks passed on this build, and the view
+All 109 of its checks passed on this build, and the view
 accuracy after them (*View accuracy*).
 
 - The manifest matches every file.
@@ -305,6 +318,8 @@ accuracy after them (*View accuracy*).
 - Every end pin of ``lsm_top.lef`` is on its edge in the order of
   ``lsm_top.pins``, 0.42 um from the next, alternating between Metal3 and
   Metal5, and the east pins are centred on the west span.
+- Both pin-order files and every pin shape of both hand-off abstracts (940
+  shapes) are those of release 1.2's pin map (``flow/pins_release_1_2.tsv``).
 - A chip netlist that instantiates ``lsm_top`` links in OpenROAD against the
   kit's own LEF and Liberty, ``lsm_top.lef`` and each ``lsm_top_*.lib``,
   without a warning and with every signal pin connected.
@@ -313,8 +328,6 @@ accuracy after them (*View accuracy*).
   The netlist, SPEF and SDC of each level, with the partition timed by its
   hand-off Liberty, give sign-off's setup and hold slack to within 10 ps in
   both modes at all three corners.
-- Both levels also meet in functional mode at every corner with the kit's own
-  cell and SRAM Liberty in place of the flow platform's.
 - The flat timing table has every row non-negative and a path for each.
 - Every pin of both abstracts is clear of same-layer obstruction by the
   layer's spacing, every other part of the outline is obstructed on every
@@ -323,33 +336,41 @@ accuracy after them (*View accuracy*).
 - The chip trial joins a chip grid to every supply strap of ``lsm_top.lef``
   without crossing an obstruction, and the router's grid check passes.
 
-The layout flow and sign-off read the cell views of the flow platform, whose
-cell Liberty is revision 0.1.3, while the kit itself carries revision 0.1.4.
-With the kit's files the slacks move.
-At the slow corner the partition keeps only 0.043 ns of setup slack instead of
-the 0.242 ns that sign-off reports, and the top 0.794 ns instead of 0.875 ns.
+Timing views assumed
+--------------------
+
+Every view of the hand-off and both sign-off runs assume the kit's cell
+Liberty of revision 0.1.4 and the kit's SRAM Liberty, at three corners:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 42 42
 
-   * - Worst slack with the kit's cell views, func
-     - Setup (ns)
-     - Hold (ns)
-   * - ``lsm_top`` (slow, fast)
-     - 0.7943, 3.0632
-     - 0.3589, 0.0753
-   * - ``lsm_bank`` (slow, fast)
-     - 0.0429, 1.5229
-     - 0.3182, 0.0885
+   * - Corner
+     - Cells
+     - SRAMs
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib``,
+       ``RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - the two ``*_typ_1p20V_25C.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - the two ``*_fast_1p32V_m55C.lib``
 
-This is a weakness for an integrator who times with the kit's cell views.
-The partition still meets, but by 43 ps, and its Liberty views and the top's
-were written with the platform's cell views, so they carry the platform's
-timing, not the kit's.
+The fast corner pairs the cells at 1.32 V and -40 C with the SRAM views that
+the kit gives at 1.32 V and -55 C, since the kit has no SRAM view at -40 C.
+A chip that times the block at a fast corner of its own should pair the
+files the same way, or know that the SRAMs' arcs inside the block's views are
+those of -55 C.
+The manifest's header names the revision and the nine files.
+The flow names the revision once, in the Makefile, and stops if a cell view
+of the installed kit carries another.
 
-An integrator's own first check can be the same timing run.
-For the top at the slow corner in OpenSTA, with the kit's cell Liberty::
+An integrator's own first check can be a timing run of the top's netlist.
+For the top at the slow corner in OpenSTA::
 
    define_corners slow
    read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -362,7 +383,9 @@ For the top at the slow corner in OpenSTA, with the kit's cell Liberty::
    set sta_gated_clock_checks_enabled 1
    report_worst_slack -max -digits 4
 
-which reports 0.7943 ns.
+The read-back makes the same timing at every corner in both modes and holds
+it to sign-off's slack within 10 ps; at the slow corner it reports 0.6914 ns,
+and sign-off 0.6920 ns.
 
 Clock
 =====
@@ -373,8 +396,8 @@ It enters at the middle of the west edge.
 Inside the block a trunk along the spine feeds the top's tree and the branches
 to the partitions, balanced so that the partitions' flops and the top's are
 clocked together.
-The SRAMs are clocked ahead of the flops, by 0.89 ns at the slow corner and
-0.38 ns at the fast one (the partition's clock tree log).
+The SRAMs are clocked ahead of the flops, by 0.92 ns at the slow corner and
+0.37 ns at the fast one (the partition's final layout log).
 
 .. list-table::
    :header-rows: 1
@@ -385,23 +408,23 @@ The SRAMs are clocked ahead of the flops, by 0.89 ns at the slow corner and
      - typ
      - fast
    * - mean over the top's registers (sign-off)
-     - 3.134
-     - 1.972
-     - 1.330
+     - 3.054
+     - 1.910
+     - 1.278
    * - mean over a partition's registers, from its own ``clk`` pin
        (sign-off)
-     - 1.352
-     - 0.857
-     - 0.580
+     - 1.207
+     - 0.761
+     - 0.507
 
-The insertion delay to every flop and SRAM of both levels is 2.02 to 3.36 ns
+The insertion delay to every flop and SRAM of both levels is 1.78 to 3.30 ns
 at the slow corner (flat timing), within the 5.1 ns limit of the
 specification.
-``lsm_top_slow.lib`` carries a clock tree path of 1.960 ns (min) to
-3.306 ns (max) at a sharp clock edge, the earliest and latest arrival
+``lsm_top_slow.lib`` carries a clock tree path of 1.713 ns (min) to
+3.249 ns (max) at a sharp clock edge, the earliest and latest arrival
 at any register or SRAM of the block.
 With the specification's derate it covers the arrivals that flat timing finds
-(2.02 to 3.36 ns at the slow corner).
+(1.78 to 3.30 ns at the slow corner).
 In release 1.1 its maximum was 3.15 ns, the mean arrival at the top's
 registers, so a chip tool that read only the view saw the latest flops up to
 0.21 ns early.
@@ -410,7 +433,7 @@ Every port delay counts from the mean clock arrival at the block's registers,
 not from the ``clk`` pin.
 The chip's registers that face the block must therefore be clocked at that
 mean arrival, so the chip's tree delivers ``clk`` to the block's pin earlier by
-3.134 ns at the slow corner (1.972 ns typical, 1.330 ns fast).
+3.054 ns at the slow corner (1.910 ns typical, 1.278 ns fast).
 Balance the chip's tree to these figures, not to the clock tree path of the
 views, which gives the earliest and the latest arrival.
 
@@ -535,7 +558,7 @@ held, so they give ``scan_en`` no arc.
 Their ``scan_in`` and ``scan_out`` arcs bound the netlist in shift mode too
 (*View accuracy*), but the switch of ``scan_en`` is timed only on the
 netlists, with ``lsm_top.shift.sdc``, in which the block's own worst shift
-slack is 4.128 ns setup (slow) and 0.113 ns hold (fast) (sign-off).
+slack is 4.048 ns setup (slow) and 0.125 ns hold (fast) (sign-off).
 
 Power
 =====
@@ -588,15 +611,15 @@ budget.
      - VSS drop
    * - ``lsm_bank``
      - 2%
-     - 0.033% (0.39 mV)
-     - 0.038% (0.46 mV)
+     - 0.039% (0.47 mV)
+     - 0.042% (0.51 mV)
    * - ``lsm_top``
      - 1%
-     - 0.097% (1.16 mV)
-     - 0.101% (1.21 mV)
+     - 0.080% (0.95 mV)
+     - 0.083% (1.00 mV)
 
 Both drops are static with ideal supplies at the pins (sign-off).
-At the bench workload the block takes 43.8 mW at the typical corner, 33.8 mW
+At the bench workload the block takes 42.7 mW at the typical corner, 33.1 mW
 of it in the four partitions (sign-off of ``lsm_top``).
 
 Placement
@@ -710,7 +733,10 @@ Timing
 ======
 
 Both levels meet timing in both modes at all three corners at sign-off, and
-the assembled design meets flat in all four contexts.
+the assembled design meets flat in all four contexts, on the kit's timing
+views of revision 0.1.4.
+The release's own setup target of 0.10 ns holds at each level in every mode
+and corner and in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -720,14 +746,23 @@ the assembled design meets flat in all four contexts.
      - Setup (ns)
      - Hold (ns)
    * - ``lsm_bank`` alone, sign-off
-     - 0.242 (func, slow)
-     - 0.114 (func, fast)
+     - 0.458 (func, slow)
+     - 0.095 (func, fast)
    * - ``lsm_top`` with the moved partition views, sign-off
-     - 0.875 (func, slow)
-     - 0.113 (func, fast)
+     - 0.692 (func, slow)
+     - 0.125 (func, fast)
    * - flat, four contexts
-     - 0.253 (func, slow)
-     - 0.083 (fast)
+     - 0.455 (func, slow)
+     - 0.018 (fast)
+
+The worst flat hold is at the top's input ``p0m_req_valid`` into
+``u_retry_ctrl0.stale``, at the fast corner.
+Flat timing counts the input's zero minimum delay from a reference register
+inside ``u_bank0``, whose clock arrives 0.29 ns before the capturing flop's;
+the top's own sign-off counts it from the mean over the top's registers and
+finds 0.125 ns at worst.
+A chip that drives ``p0m_req_valid`` from a register clocked at the mean
+arrival of the block's registers, as *Clock* asks, has the top's figure.
 
 Partition budgets
 -----------------
@@ -743,9 +778,9 @@ top.
 The budget file keeps both sets.
 Both of those flat runs and the partition slack below are of the design at
 ``DEPTH`` 2.
-The rebudgeted set was kept unchanged for ``DEPTH`` 6 and for the smaller
-die of releases 1.1 and 1.2, and the last column gives the flat slacks of
-this build on it, the same as in release 1.1.
+The rebudgeted set was kept unchanged for ``DEPTH`` 6, for the smaller
+die of releases 1.1 and 1.2 and for the kit's views of release 1.3, and the
+last column gives the flat slacks of this build on it.
 
 .. list-table::
    :header-rows: 1
@@ -757,42 +792,42 @@ this build on it, the same as in release 1.1.
      - Partition slack
      - Rebudget (ns)
      - Flat slack after (context)
-     - release 1.2, flat slack (context)
+     - release 1.3, flat slack (context)
    * - request
      - 5.70
      - 4.181 (``u_bank1``)
      - 1.164
      - 3.20
      - 4.471 (``u_bank1``)
-     - 4.319 (``u_bank1``)
+     - 3.407 (``u_bank1``)
    * - injection
      - 5.70
      - 6.395 (``u_bank0``)
      - 1.451
      - 1.30
      - 5.976 (``u_bank0``)
-     - 5.999 (``u_bank1``)
+     - 6.067 (``u_bank0``)
    * - reset
      - 5.70
      - 1.499 (``u_bank2``)
      - 0.612
      - 5.35
      - 1.707 (``u_bank2``)
-     - 2.792 (``u_bank2``)
+     - 1.743 (``u_bank0``)
    * - response
      - 5.70
      - 1.490 (``u_bank1``)
      - 1.744
      - 6.50
      - 2.016 (``u_bank0``)
-     - 1.608 (``u_bank0``)
+     - 1.587 (``u_bank2``)
    * - scan
      - 5.70, 30.0 in shift
      - 1.594 (``u_bank1``)
      -
      - unchanged
      - 1.439 (``u_bank0``)
-     - 1.579 (``u_bank2``)
+     - 1.494 (``u_bank0``)
 
 All slacks are setup at the slow corner in functional mode.
 The "after" column is from ``make signoff`` on 07522f3
@@ -801,16 +836,21 @@ The response path runs longer outside the partition than first budgeted,
 mostly on the way to the east partitions, so its budget grew.
 The request and injection paths start at the west end of the spine and used
 far less than theirs.
-In release 1.2 every group keeps at least 1.57 ns, and the worst flat path of
-the design, 0.253 ns, lies inside a partition, not across its boundary.
+In release 1.3 every group keeps at least 1.49 ns, and the worst flat path of
+the design, 0.455 ns, lies inside a partition, not across its boundary.
+Against release 1.2 (at least 1.57 ns) the request group lost 0.91 ns and the
+reset group 1.05 ns at their worst contexts, where the spine's buffering and
+the request crossbar's placement came out anew; the reset path ends at the
+enable of a partition's clock gate near the root of its tree
+(``u_bank0/u_capture_clock_gate``), which is clocked early.
 
 Open items
 ==========
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top now has 10,009 placed cells, so in releases 1.1 and 1.2 neither
-  level's release run ran them.
+  The top has 10,133 placed cells in release 1.3 (10,009 in releases 1.1 and
+  1.2), so in releases 1.1 to 1.3 neither level's release run ran them.
   The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
@@ -819,22 +859,18 @@ Open items
   and loads, and were judged in two other contexts only.
   They hold no on-chip variation of their own, so a chip that does not derate
   the block's instance times it optimistically, by up to 0.28 ns.
+- The fast views pair the cells at -40 C with the kit's SRAM views at -55 C
+  (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The block was built and signed off with the flow platform's cell Liberty
-  (revision 0.1.3).
-  With the kit's revision 0.1.4 the partition keeps 0.043 ns of setup slack
-  at the slow corner instead of 0.242 ns, and the top 0.794 ns instead of
-  0.875 ns.
-  The worst hold slack, at the fast corner, drops by 25 ps in a partition and
-  by 38 ps at the top (0.075 ns instead of 0.113 ns).
-  Every slack stays positive, but the partition's setup margin is small.
+- The worst flat hold slack is 0.018 ns, at the top's input
+  ``p0m_req_valid``, counted from a partition register (see *Timing*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
 - The kit's density rules were not checked at either level.
   The stricter antenna deck ran on both final GDS in ``make signoff`` and
   found no marker.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
-  4 of its 10,067 compare points.
-  Those four, data inputs of the check-bit SRAMs, rest on 20,000 random
-  cycles.
+  20 of its 10,067 compare points (4 in release 1.2).
+  Those 20, inputs of the SRAMs such as ``u_data1.u_macro/A_MEN`` and data
+  inputs of the check-bit SRAMs, rest on 20,000 random cycles.

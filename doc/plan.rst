@@ -262,19 +262,27 @@ Timing
 SRAM clock advance
 ------------------
 
-The SRAM inputs need 1.03 to 1.38 ns of hold at the slow corner, and a flop's
-clock-to-output delay is about 0.35 ns, so an SRAM clocked with its flops
-misses hold by up to 1.03 ns on every input pin.
-We clock the SRAMs about 1.0 ns ahead of the partition's flops (0.89 ns at the
-slow corner in the layout at ``DEPTH`` 6).
-The read path can afford this, because the read data leaves the SRAM 6.4 to
-6.7 ns after its clock and the capture flops have the rest of the cycle.
-The cost is on the SRAM inputs, whose setup slack drops by the same 1.0 ns.
-The SRAM pins differ in their setup at the slow corner: the data, mask and
-address pins have a small negative setup, while ``A_MEN`` and ``A_WEN`` need up
-to about 0.5 ns.
-So the access-stage logic has about 7.0 ns to the data and mask pins and about
-6.0 ns to the enables, after clock-to-output, derate and uncertainty.
+At the slow corner the SRAM inputs need 1.03 to 1.38 ns of hold, and a scan
+flop's clock-to-output delay is about 0.39 ns (``sg13g2_sdfrbpq_1``), so an
+SRAM clocked with its flops misses hold by up to 1.03 ns on every input pin.
+We clock the SRAMs about 1.0 ns ahead of the partition's flops.
+In the layout of release 1.3 they lead by 0.92 ns at the slow corner and by
+0.37 ns at the fast one (the partition's final layout log).
+The read path can afford this, because at the slow corner the read data leaves
+the SRAM 6.4 to 6.7 ns after its clock and the capture flops have the rest of
+the cycle.
+The cost is on the SRAM inputs, whose setup slack drops by the same lead.
+The SRAM pins differ in their setup at the slow corner: over the kit's tables
+the data and mask pins have a negative setup (-0.31 to -1.10 ns) and the
+address pins one of -0.07 to -1.27 ns, while ``A_MEN`` and ``A_WEN`` need
+up to 0.97 ns (-0.22 ns at the sharpest slew).
+So at the slow corner the access-stage logic has about 7.0 ns to the data and
+mask pins and about 6.0 ns to the enables, after clock-to-output, derate and
+uncertainty, and before the data pins' negative setup.
+In release 1.3's sign-off the SRAM inputs keep at least 0.46 ns of setup
+slack at the slow corner (``A_DIN``; ``A_MEN`` 0.67 ns, ``A_WEN`` 0.71 ns)
+and at least 0.44 ns of hold slack at the fast corner (``A_DIN``; 1.14 ns at
+the slow corner).
 The longest of these paths is the half-write merge: capture flop, syndrome,
 correction, merge, encode and injection into ``A_DIN`` and ``A_BM``.
 Its logic must therefore sit near the channel mouth, and its slack is watched
@@ -285,8 +293,12 @@ Boundary budget
 
 A boundary path runs from a top register through the spine to a partition
 register, or back, and each side registers its end near the pins.
-Of the 8.70 ns period the top gets 5.0 ns and the partition 3.0 ns, each less
-the 0.26 ns uncertainty, and the remaining 0.70 ns is kept as reserve.
+Of the 8.70 ns period the top gets 5.0 ns and the partition 3.0 ns, and the
+remaining 0.70 ns is kept as reserve.
+Each level's own timing charges the 0.26 ns setup uncertainty to its share,
+which leaves 4.74 ns to the top and 2.74 ns to the partition.
+Flat timing charges it once to the whole path, so the reserve there is
+0.96 ns.
 The reserve pays for the 5% derate on two clock paths that share little of the
 tree: with about 4 ns of insertion delay on each side, late and early derate
 differ by 0.05 x 4 + 0.05 x 4, which is 0.40 ns.
@@ -729,8 +741,10 @@ release 1.1).
 There the top's own tree leaves it (clusters of 8 sinks, 0.15 ns skew target),
 and so do two branches of 4 buffers each, one to the clock pins of each pair
 of partitions that face each other across the spine.
-Inside a partition the clock reaches its flops about 1.3 ns after its clock
-pin at the slow corner, and its SRAMs about 0.9 ns before its flops.
+Inside a partition the clock reaches its flops 1.21 ns after its clock pin at
+the slow corner (0.76 ns typical, 0.51 ns fast, the mean over its registers in
+sign-off's timing of release 1.3), and its SRAMs 0.92 ns before its flops at
+the slow corner and 0.37 ns at the fast one.
 To balance this, the layout puts delay cells ahead of the top's tree, or at
 the head of both branches, until the partitions' flops and the top's flops are
 clocked within 0.1 ns of each other at the slow corner.
