@@ -93,7 +93,7 @@ view at -40 C.
    * - flat timing
      - slow and fast, one session each
      - that corner's files
-   * - hand-off read-back (link, SDC, slack and chip trial)
+   * - hand-off read-back (link, SDC and slack)
      - slow, typical, fast, one corner a session
      - that corner's files
 
@@ -173,6 +173,111 @@ and the run was repeated for this record.
      - 4.2667 / 0.1130
      - 4.2659 / 0.0751
 
+.. list-table:: Worst paths of release 1.2's layouts, platform and kit views
+   :header-rows: 1
+   :widths: 18 8 37 37
+
+   * - Level, mode, corner
+     - Check
+     - Platform views
+     - Kit views
+   * - ``lsm_bank`` func slow
+     - setup
+     - ``rst_n`` to ``u_queue_pair0.u_copy0/g_entry[3].u_clock_gate.u_gate``, 0.2417
+     - ``u_queue_pair1.u_copy1/read_pointer[1]`` to ``u_check0.u_macro``, 0.0429
+   * - ``lsm_bank`` func slow
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.3584
+     - same path, 0.3193
+   * - ``lsm_bank`` func typ
+     - setup
+     - ``rsp_rdata[59]`` to ``rsp_rdata[59]``, 1.2519
+     - same path, 1.2512
+   * - ``lsm_bank`` func typ
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.2042
+     - same path, 0.1754
+   * - ``lsm_bank`` func fast
+     - setup
+     - ``rsp_rdata[59]`` to ``rsp_rdata[59]``, 1.5240
+     - same path, 1.5243
+   * - ``lsm_bank`` func fast
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.1136
+     - same path, 0.0895
+   * - ``lsm_bank`` shift slow
+     - setup
+     - ``capture_data[45]`` to ``scan_out[0]``, 7.9015
+     - same path, 7.8941
+   * - ``lsm_bank`` shift slow
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.3584
+     - same path, 0.3193
+   * - ``lsm_bank`` shift typ
+     - setup
+     - ``capture_data[45]`` to ``scan_out[0]``, 8.6158
+     - same path, 8.6104
+   * - ``lsm_bank`` shift typ
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.2042
+     - same path, 0.1754
+   * - ``lsm_bank`` shift fast
+     - setup
+     - ``capture_data[45]`` to ``scan_out[0]``, 9.0079
+     - same path, 9.0048
+   * - ``lsm_bank`` shift fast
+     - hold
+     - ``inject_pos1[4]`` to ``input_inject_position1[4]``, 0.1136
+     - same path, 0.0895
+   * - ``lsm_top`` func slow
+     - setup
+     - ``p1c_req_valid`` to ``u_request_xbar.g_link[3].drop``, 0.8755
+     - same path, 0.7935
+   * - ``lsm_top`` func slow
+     - hold
+     - ``u_retry_ctrl1.count[2]`` to ``u_reg_port.mismatch_pair``, 0.3898
+     - same path, 0.3589
+   * - ``lsm_top`` func typ
+     - setup
+     - ``p0c_req_wdata[43]`` to ``u_reg_port.g_fault_count[0].u_fault_count_gate.u_gate``, 2.4777
+     - same path, 2.3639
+   * - ``lsm_top`` func typ
+     - hold
+     - ``u_retry_ctrl1.count[2]`` to ``u_reg_port.mismatch_pair``, 0.2222
+     - ``reg_req`` to ``u_reg_port.request_valid``, 0.1835
+   * - ``lsm_top`` func fast
+     - setup
+     - ``scan_lockup_3`` to ``u_bank1``, 3.0989
+     - same path, 3.0632
+   * - ``lsm_top`` func fast
+     - hold
+     - ``reg_req`` to ``u_reg_port.request_valid``, 0.1130
+     - same path, 0.0751
+   * - ``lsm_top`` shift slow
+     - setup
+     - ``rst_n`` to ``_07695_/B``, 4.1281
+     - same path, 4.1268
+   * - ``lsm_top`` shift slow
+     - hold
+     - ``u_retry_ctrl1.count[2]`` to ``u_reg_port.mismatch_pair``, 0.3899
+     - same path, 0.3589
+   * - ``lsm_top`` shift typ
+     - setup
+     - ``rst_n`` to ``_07695_/B``, 4.2167
+     - same path, 4.2158
+   * - ``lsm_top`` shift typ
+     - hold
+     - ``u_retry_ctrl1.count[2]`` to ``u_reg_port.mismatch_pair``, 0.2221
+     - ``reg_req`` to ``u_reg_port.request_valid``, 0.1835
+   * - ``lsm_top`` shift fast
+     - setup
+     - ``rst_n`` to ``_07695_/B``, 4.2667
+     - same path, 4.2659
+   * - ``lsm_top`` shift fast
+     - hold
+     - ``reg_req`` to ``u_reg_port.request_valid``, 0.1130
+     - same path, 0.0751
+
 Every check still met, but the partition kept only 0.043 ns at the slow
 corner, and flat timing of the same layouts on the kit's views
 (``scripts/flat_timing.py --setup-target 0.10``) found 5 rows under the
@@ -186,7 +291,8 @@ The partition's worst setup path on the kit's views runs from
 ``u_queue_pair1.u_copy1/read_pointer[1]`` through 33 stages to
 ``u_check0.u_macro/A_MEN`` at the slow corner.
 On the platform's views the same path had 0.2589 ns; its data arrives
-0.2075 ns later (8.2538 to 8.4613 ns), with the clock paths unchanged.
+0.2075 ns later (8.2538 to 8.4613 ns), and the capture side costs 8.5 ps
+more.
 ``scripts/compare_paths.py`` set the two reports side by side stage by stage:
 no arc is far slower, but nearly every one is a little, and most of the
 difference is in load.
@@ -286,6 +392,8 @@ nothing.
    SIGNOFF PASS lsm_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS lsm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The goal items, as each ``report.json`` gives them (level, figure, text)::
 
    lsm_bank  die_area_um2    1.269e+06 (at most 1.269e+06)
    lsm_bank  setup_slack_ns  0.45768 (at least 0.1)
@@ -444,7 +552,7 @@ sign-off figures came out as recorded):
   flop tree; 26 fewer fanout and capacitance buffers.
   On the platform's SRAM views the repair had found 128 SRAM outputs over
   their capacitance limit and could not mend them; on the kit's views, whose
-  limit has its unit, there are none.
+  ``max_capacitance`` attribute is given in another unit, there are none.
 - Top, +124: 421 more hold buffers, for the same reason as in the partition;
   326 fewer antenna diodes beside gates driven by partition outputs (313
   such gates instead of 639, with 101 fewer fanout buffers on those nets;
