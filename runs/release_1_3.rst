@@ -760,8 +760,9 @@ view's derates, each with its own ``--work`` folder outside ``build/``:
 
 In release 1.2 the same contexts gave 2.3 ps, 1.0 ps and 38 of 66 failed
 (``runs/handoff_views.rst``).
-At five times the loads the top's register outputs now come 1.7 ps past
-the 2 ps guard of the moves, still inside the 5 ps limit.
+At five times the loads a register output of the top is 3.7 ps optimistic,
+more than the 2 ps that the moves add in the specification's context, and
+inside the 5 ps limit.
 
 Not done or open
 ================
@@ -776,7 +777,8 @@ Not done or open
   views were lost in a restart of the machine; the figures above are from
   the same timing run again on a rebuild of 99fb82f, which gave the same
   figures.
-- The view accuracy and read-back judge the typical corner, but no sign-off
-  of the specification times it beyond what the sign-off command reports.
+- The layout flow still reads the flow platform's technology and cell LEF,
+  which differ from the kit's only in the bus-bit characters; the read-back's
+  link task reads the kit's own LEF.
 - The flat hold of 0.018 ns at ``p0m_req_valid`` (*Flat timing*).
 
