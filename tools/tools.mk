@@ -169,9 +169,40 @@ top-scan-shift: $(BUILD)/lsm_top/place/lsm_top.odb $(BUILD)/lsm_bank/place/lsm_b
 	  > $(BUILD)/scan/top.log 2>&1; tail -10 $(BUILD)/scan/top.log; grep -qx 'SCAN PASS' $(BUILD)/scan/top.log
 
 # Four-state run of the RTL: no control output unknown after reset
+# run_xcheck takes the RTL files, the bench and the output folder, so that the
+# ECO's patched copy runs the same way.
+define run_xcheck
+	mkdir -p $3
+	$(SIM) sim -DFUNCTIONAL --threads 4 --build-threads 4 $1 $2 $(KIT_MODELS) \
+	  --top xcheck_tb $(XCHECK_ARGS) > $3/run.log 2>&1; tail -3 $3/run.log; \
+	  grep -qx 'XCHECK PASS' $3/run.log
+endef
+
 .PHONY: xcheck
 xcheck:
-	mkdir -p $(BUILD)/xcheck
-	$(SIM) sim -DFUNCTIONAL --threads 4 --build-threads 4 $(TOP_RTL) tb/xcheck/xcheck_tb.sv $(KIT_MODELS) \
-	  --top xcheck_tb $(XCHECK_ARGS) > $(BUILD)/xcheck/run.log 2>&1; tail -3 $(BUILD)/xcheck/run.log; \
-	  grep -qx 'XCHECK PASS' $(BUILD)/xcheck/run.log
+	$(call run_xcheck,$(TOP_RTL),tb/xcheck/xcheck_tb.sv,$(BUILD)/xcheck)
+
+# Synthesis of the ECO's patched RTL
+# The same words as the top's synthesis, on the patched copy that eco-source
+# makes under $(BUILD)/eco/src. The netlist is the ECO's reference netlist,
+# from which the layout's ECO stage copies the changed cones.
+ECO_SYNTH := $(BUILD)/lsm_top_eco/synth
+ECO_TOP_RTL = $(call design_files,eco/design.json)
+eco_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank -cell_lib $(CELL_LIB_SLOW) \
+	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(ECO_TOP_RTL)'
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/synth.done
+
+$(ECO_SYNTH)/inputs.sha: force $(VIEWS_LIST) $(BUILD)/eco/src/.patched
+	$(call stamp,$@,$(ECO_TOP_RTL) $(TOP_SDC_FUNC) $(bank_view) tools/synth.tcl $(VIEWS_LIST),"$(synth_version)" "$(eco_synth_words)")
+
+$(ECO_SYNTH)/synth.done: $(ECO_SYNTH)/inputs.sha
+	rm -rf $(ECO_SYNTH)/stages
+	$(SYNTH) tools/synth.tcl $(eco_synth_words) -threads $(THREADS) -out $(ECO_SYNTH) \
+		-netlist $(ECO_SYNTH)/lsm_top.v.new 2> $(ECO_SYNTH)/synth.log
+	$(call replace_if_changed,$(ECO_SYNTH)/lsm_top.v)
+	touch $@
+
+$(ECO_SYNTH)/lsm_top.v: $(ECO_SYNTH)/synth.done
+	@:
