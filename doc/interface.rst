@@ -167,21 +167,21 @@ cycle 2, pair 0 starts at bank 0 in cycle 1 and fails the parity rule in cycles
 
 Example (pair 0 alone, bank 0 throughout):
 
-==== ================== ============================ ===========================
+===== ================== ============================ ===========================
 cycle master port        arbiter                      response
-==== ================== ============================ ===========================
-0    W1 accepted        W1 granted, bank 0 reserved
-                        for cycle 2
-1    W2 accepted        W2 waits (write spacing)
-2    R valid, not ready W2 waits (reserved)
-3    R valid, not ready W2 granted
-4    R accepted         R waits (write spacing)
-5                       R waits (reserved)
-6                       R granted                     W1 master response
-9                                                     W2 master response
-12                                                    R master response (8 after
-                                                      its acceptance)
-==== ================== ============================ ===========================
+===== ================== ============================ ===========================
+0     W1 accepted        W1 granted, bank 0 reserved
+                         for cycle 2
+1     W2 accepted        W2 waits (write spacing)
+2     R valid, not ready W2 waits (reserved)
+3     R valid, not ready W2 granted
+4     R accepted         R waits (write spacing)
+5                        R waits (reserved)
+6                        R granted                     W1 master response
+9                                                      W2 master response
+12                                                     R master response (8 after
+                                                       its acceptance)
+===== ================== ============================ ===========================
 
 Response contents
 -----------------
@@ -414,6 +414,20 @@ Addresses not in the table read as zero and ignore writes.
      - read/write
      - ``[1:0]`` bank, ``[8:2]`` position 0, ``[15:9]`` position 1, ``[16]``
        armed; reset value has both positions at 127
+   * - 0x18
+     - ``REVISION``
+     - read
+     - ``[15:8]`` major and ``[7:0]`` minor number of the release that last
+       changed the block's logic, 0x0000_0104 from release 1.4; writes are
+       ignored
+
+``REVISION`` gives the logic revision, not the release.
+Releases 1.0 to 1.3 have the same logic and read zero at 0x18, as at any
+address not in the table.
+A release that changes only the layout or the timing views keeps the value of
+the release before it, and the hand-off manifest names the release.
+Addresses 0x19 to 0x1B read zero, as do the other addresses between the
+registers.
 
 A write carried out in the same cycle as a hardware update of the same
 register is applied first, and the hardware update after it.

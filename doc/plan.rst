@@ -243,7 +243,8 @@ Top level
    * - retry controller (x2)
      - refusal windows, reissue detection, refusal count, ``pair_fault``
    * - register port
-     - registers of the interface description
+     - registers of the interface description, ``REVISION`` among them from
+       release 1.4
    * - reset synchronizer, clock gate
      - wrappers around the synchronizer flops and the kit's clock gate
 
@@ -459,6 +460,60 @@ Release 1.1 leaves the partition as it is and cuts the top's die to
    * - top die (um)
      - 3,031.20 x 2,041.20
      - 3,387.36 x 2,222.64 (release 1.0), 3,201.60 x 1,901.34 (release 1.1)
+
+Logic changes by ECO
+--------------------
+
+From release 1.4 on, the block's logic changes only by a functional ECO on the
+routed top of the release before, so that everything the ECO does not touch
+keeps its layout and its sign-off.
+The sources of release 1.3 (RTL, testbench, reference model, directed cases,
+constraints and layout scripts) stay as they are, and make still rebuilds and
+signs off release 1.3's databases from them.
+The change itself is a patch in ``eco/`` that make applies to a copy under
+``build/eco/src``.
+It reaches every file that the new behaviour reaches: the RTL, the testbench
+and its own register model, the reference model and the expected streams of
+the directed cases.
+
+Release 1.4 adds the read-only ``REVISION`` register at 0x18 (see the
+interface description).
+Its value is a constant in the read multiplexer of the register port, so no
+flop is added or removed, and only the next state of ``reg_rdata[2]`` and
+``reg_rdata[8]`` changes (0x0104 has bits 2 and 8 set).
+The ECO stage then runs on release 1.3's routed top:
+
+#. The patched RTL is synthesized again with the top's own settings, and that
+   netlist becomes the ECO's reference netlist.
+#. The fan-in cones of the two registers are copied from it into the routed
+   database. Register names match between the two netlists, gate and net names
+   do not, so the new cells get names of their own (``eco_1_4_*``).
+#. The old cones are cut off at the registers' D pins, and the cells left
+   without a load are swept.
+#. The new cells are placed beside the register port's read data registers, in
+   runs of sites that only fill cells held, and only those fill cells are taken
+   out. A register that feeds the new cells from more than 300 um away gets a
+   buffer beside it, which drives the long wire to the new cells alone.
+   Timing repair may then size and buffer the new logic, while every cell of
+   release 1.3 is locked.
+#. In a session of its own, every net that the ECO does not change, the clock
+   nets included, is turned into special wiring with exactly its shapes, and
+   only the changed nets are routed. Their wiring is spliced into the edited
+   DEF, and a script checks that no other net's wiring moved.
+#. Fill, checks, the GDS, netlist, DEF and database of the ECO follow.
+
+Release 1.4 needs 31 cells from the two cones, 7 buffers on long inputs (the
+mismatch address, both counters and the retry limit lie 1,100 to 2,200 um
+west of the read data registers) and 3 cells from repair, and removes 9 cells
+of the old cones.
+It reroutes the 36 nets of release 1.3 whose pins change, adds 41 nets and
+removes 9.
+The partitions are not touched, so their GDS and views stay release 1.3's.
+The ECO has its own sign-off configuration, ``lsm_top_eco``, with the top's
+limits, a frozen check against release 1.3's routed top, and goals that bound
+moved cells at zero and added cells and rerouted nets at these counts.
+A later ECO follows the same path, with its patch applied after this one and
+its stage run on the database that this ECO left.
 
 Floorplan
 =========

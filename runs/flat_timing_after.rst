@@ -1,6 +1,6 @@
-=============================
+==============================
 Flat timing after the rebudget
-=============================
+==============================
 
 With the partition constraints on the rebudgeted set, both levels were built
 again from their sources and signed off (``make signoff RECORD=1`` on commit
