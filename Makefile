@@ -21,6 +21,7 @@ include constraints/constraints.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include eco/eco.mk
 
 .PHONY: views
 views: $(VIEWS_LIST)
