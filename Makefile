@@ -19,6 +19,7 @@ all: bank-place top-place
 include tools/tools.mk
 include constraints/constraints.mk
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 include tb/bench.mk
 include eco/eco.mk

@@ -205,8 +205,9 @@ def chain_step(design, macros, pin_nets, net):
     return None, []
 
 
-def trace_chain(design, macros, pin_nets, start_net, partition_chains, report):
+def trace_chain(design, macros, pin_nets, start_net, partition_chains, report, order=None):
     """Follow a chain from a net to a scan output port; returns flops, the port and the latches met."""
+    order = [] if order is None else order
     flops = 0
     latches = []
     net = start_net
@@ -218,8 +219,10 @@ def trace_chain(design, macros, pin_nets, start_net, partition_chains, report):
         kind, component, pin = step
         if kind == "port":
             return flops, component, latches
+        order.extend(found)
         if kind == "flop":
             flops += 1
+            order.append(component)
             net = pin_nets.get((component, "Q"))
         else:
             if partition_chains is None:
@@ -227,11 +230,12 @@ def trace_chain(design, macros, pin_nets, start_net, partition_chains, report):
                 return flops, None, latches
             index = int(re.search(r"\[(\d+)\]", pin).group(1))
             flops += partition_chains[index]
+            order.append(f"{component}/{pin}")
             net = pin_nets.get((component, pin.replace("scan_in", "scan_out")))
     return flops, None, latches
 
 
-def check_chains(design, macros, settings, report, partition_chains=None):
+def check_chains(design, macros, settings, report, partition_chains=None, orders=None):
     pin_nets = net_index(design)
     count = int(settings["scan_chains"])
     lengths = []
@@ -241,7 +245,10 @@ def check_chains(design, macros, settings, report, partition_chains=None):
         if not start:
             report.check(False, f"{port} drives no chain")
             continue
-        flops, end, latches = trace_chain(design, macros, pin_nets, start, partition_chains, report)
+        order = []
+        flops, end, latches = trace_chain(design, macros, pin_nets, start, partition_chains, report, order)
+        if orders is not None:
+            orders[index] = order
         report.check(end == f"scan_out[{index}]", f"chain {index}: {port} to {end}, {flops} flops")
         if "lockup_latch" in settings:
             good = [c for c in latches if design["components"][c]["master"] == settings["lockup_latch"]]
@@ -648,7 +655,8 @@ def check_end_pins(design, settings, track_y, ends, spine, report):
                               + (f": {len(unfiled)} are not, first {unfiled[0]}" if unfiled else ""))
 
 
-def check_top(design, macros, settings, partition_def, report, pin_file=None, sites=None, top_pins=None):
+def check_top(design, macros, settings, partition_def, report, pin_file=None, sites=None, top_pins=None,
+              orders=None):
     x0, y0, x1, y1 = design["die"]
     report.figure(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {(x1 - x0) * (y1 - y0):.0f} um2")
     banks = {}
@@ -710,7 +718,7 @@ def check_top(design, macros, settings, partition_def, report, pin_file=None, si
         lengths = check_chains(partition, macros, {"scan_chains": settings["partition_chains"]},
                                partition_report)
         partition_chains = lengths if partition_report.misses == 0 else None
-    check_chains(design, macros, settings, report, partition_chains)
+    check_chains(design, macros, settings, report, partition_chains, orders)
 
 
 def main():
@@ -723,6 +731,7 @@ def main():
     parser.add_argument("--top-pins", help="the top's pin-order file (top); default lsm_top.pins in the "
                                            "folder above the settings' own")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's cells and SRAMs")
+    parser.add_argument("--chain-order", help="file for the order of each chain's flops, partitions and latches")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -747,16 +756,22 @@ def main():
     if missing:
         report.check(False, f"masters without a LEF: {missing[:5]}")
         return 1
+    orders = {}
     if args.pins:
         check_bank(design, macros, sites, settings, args.pins, report)
-        check_chains(design, macros, settings, report)
+        check_chains(design, macros, settings, report, orders=orders)
     else:
         top_pins = args.top_pins or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(args.settings))),
                                                  "lsm_top.pins")
         print(f"top pins: {top_pins}")
         check_top(design, macros, settings, args.partition_def, report, args.partition_pins,
-                  sites=sites, top_pins=top_pins)
+                  sites=sites, top_pins=top_pins, orders=orders)
     check_layers(design, settings, report)
+    if args.chain_order:
+        with open(args.chain_order, "w") as out:
+            for index in sorted(orders):
+                for element in orders[index]:
+                    out.write(f"{index} {element}\n")
 
     print(f"{report.misses} misses")
     return 1 if report.misses else 0
