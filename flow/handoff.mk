@@ -8,7 +8,14 @@ SIGNOFF ?= signoff
 # The sign-off command keeps its runs under build/signoff, whatever BUILD is.
 SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
-TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
+START_TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
+
+# Release 1.4 hands the top over from the ECO's database, which release 1.3's
+# routed top (lsm_top) is the start of.
+HANDOFF_RELEASE := 1.4
+LOGIC_REVISION := 1.4
+TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top_eco
+HANDOFF_TOP_DIR = $(ECO_TOP_DIR)
 
 # Sign-off's names of the corners
 signoff_corner = $(subst slow,slow_1p08V_125C,$(subst typ,typ_1p20V_25C,$(subst fast,fast_1p32V_m40C,$1)))
@@ -29,8 +36,15 @@ TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml design.jso
 $(BANK_SIGNOFF)/report.json: $(BANK_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_bank.toml
 
-$(TOP_SIGNOFF)/report.json: $(TOP_SIGNOFF_INPUTS)
+$(START_TOP_SIGNOFF)/report.json: $(TOP_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_top.toml
+
+ECO_SIGNOFF_INPUTS = signoff/lsm_top_eco.toml signoff/lsm_top_eco.limits.toml eco/design.json \
+	$(BUILD)/eco/src/.patched $(ECO_TOP_DIR)/synth/lsm_top.v $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+	$(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json
+
+$(TOP_SIGNOFF)/report.json: $(ECO_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/lsm_top_eco.toml
 
 # Flat timing of both levels in four contexts, with the worst paths
 FLAT := $(BUILD)/flat
@@ -44,9 +58,9 @@ $(FLAT)/flat_timing.csv: scripts/flat_timing.py flow/flat_timing.tcl $(TOP_SDC_F
 # Top views, one session a corner
 # The view SDC leaves out the driving cells, which name the slow library and
 # would be counted into every arc of every corner.
-TOP_VIEW_SDC = $(TOP_DIR)/abstract/lsm_top.views.sdc
-TOP_LEF = $(TOP_DIR)/abstract/lsm_top.lef
-TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/abstract/lsm_top_$(corner).lib)
+TOP_VIEW_SDC = $(HANDOFF_TOP_DIR)/abstract/lsm_top.views.sdc
+TOP_LEF = $(HANDOFF_TOP_DIR)/abstract/lsm_top.lef
+TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/abstract/lsm_top_$(corner).lib)
 
 .PHONY: top-views
 top-views: $(TOP_HANDOFF_VIEWS)
@@ -55,21 +69,21 @@ $(TOP_VIEW_SDC): $(TOP_SDC_FUNC)
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(TOP_DIR)/abstract/lsm_top_%.lib: flow/lsm_top/views.tcl $(TOP_DIR)/final/lsm_top.odb $(TOP_COMMON) \
+$(HANDOFF_TOP_DIR)/abstract/lsm_top_%.lib: flow/lsm_top/views.tcl $(HANDOFF_TOP_DIR)/final/lsm_top.odb $(TOP_COMMON) \
 		$(TOP_VIEW_SDC) $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
 	mkdir -p $(@D)
-	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
+	$(ECO_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
 	  VIEW_SPEF=$(abspath $(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef) \
 	  $(PNR_RUN) -log $(@D)/views_$*.log $<
 
-$(TOP_LEF): $(TOP_DIR)/abstract/lsm_top_slow.lib
+$(TOP_LEF): $(HANDOFF_TOP_DIR)/abstract/lsm_top_slow.lib
 
 # Stand-alone SDCs, written from the project's SDC as loaded on the routed
 # database, so that they source neither sign-off's SDC script nor the budget file.
 # A second session reads the written file back, and the SDC is removed again
 # if any port's slack moved.
 BANK_STANDALONE = $(BANK_DIR)/standalone
-TOP_STANDALONE = $(TOP_DIR)/standalone
+TOP_STANDALONE = $(HANDOFF_TOP_DIR)/standalone
 STANDALONE_SCRIPTS = flow/standalone_sdc.tcl flow/port_slack.tcl flow/common.tcl
 
 define write_standalone_sdc
@@ -86,8 +100,8 @@ $(BANK_STANDALONE)/lsm_bank.%.sdc: constraints/lsm_bank.%.sdc $(BANK_BUDGET) $(S
 	$(call write_standalone_sdc,BANK_ENV,$(BANK_SIGNOFF))
 
 $(TOP_STANDALONE)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(STANDALONE_SCRIPTS) \
-		$(TOP_DIR)/final/lsm_top.odb $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
-	$(call write_standalone_sdc,TOP_ENV,$(TOP_SIGNOFF))
+		$(HANDOFF_TOP_DIR)/final/lsm_top.odb $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
+	$(call write_standalone_sdc,ECO_ENV,$(TOP_SIGNOFF))
 
 # Views that bound their netlists
 # The layout tool's views come within a few picoseconds of the routed netlist
@@ -97,7 +111,7 @@ $(TOP_STANDALONE)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(STANDALONE_SCRIPTS)
 # plus a guard. The top is signed off on the moved partition views, while its
 # layout keeps the ones it was built with.
 BANK_BOUND = $(BANK_DIR)/bound
-TOP_BOUND = $(TOP_DIR)/bound
+TOP_BOUND = $(HANDOFF_TOP_DIR)/bound
 BANK_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(BANK_BOUND)/lsm_bank_$(corner).lib)
 TOP_BOUND_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BOUND)/lsm_top_$(corner).lib)
 ACCURACY_SCRIPTS = scripts/view_accuracy.py flow/view_accuracy.tcl scripts/check_handoff.py $(VIEWS_LIST)
@@ -122,7 +136,7 @@ define bound_views
 endef
 
 bank_bound_files = $(call accuracy_files,lsm_bank,$(BANK_SIGNOFF),$(BANK_DIR))
-top_bound_files = $(call accuracy_files,lsm_top,$(TOP_SIGNOFF),$(TOP_DIR)) \
+top_bound_files = $(call accuracy_files,lsm_top,$(TOP_SIGNOFF),$(HANDOFF_TOP_DIR)) \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).lib=$(BANK_BOUND)/lsm_bank_$(corner).lib)
 bound_inputs = $(ACCURACY_SCRIPTS) $(foreach item,$1,$(lastword $(subst =, ,$(item))))
 
@@ -165,7 +179,7 @@ TOP_EXTRACTION_LOG = $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.log
 # width plus the spacing out to that edge, where the chip's strap joins it.
 TECH_LEF = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
 BANK_HANDOFF_LEF = $(BANK_DIR)/abstract/lsm_bank.handoff.lef
-TOP_HANDOFF_LEF = $(TOP_DIR)/abstract/lsm_top.handoff.lef
+TOP_HANDOFF_LEF = $(HANDOFF_TOP_DIR)/abstract/lsm_top.handoff.lef
 
 $(BANK_HANDOFF_LEF) $(TOP_HANDOFF_LEF): %.handoff.lef: %.lef scripts/cut_abstract.py
 	$(PYTHON) scripts/cut_abstract.py $< --tech $(TECH_LEF) --out $@ > $*.cut.log || { rm -f $@; exit 1; }
@@ -182,8 +196,8 @@ HANDOFF_FILES = \
 	lsm_bank.budget.tcl $(BANK_BUDGET) repository \
 	lsm_bank.pins flow/lsm_bank.pins repository \
 	lsm_top.pins flow/lsm_top.pins repository \
-	lsm_top.gds $(TOP_GDS) flow/merge_gds.py \
-	lsm_top.lef $(TOP_HANDOFF_LEF) $(TOP_DIR)/abstract/lsm_top.cut.log \
+	lsm_top.gds $(ECO_GDS) flow/merge_gds.py \
+	lsm_top.lef $(TOP_HANDOFF_LEF) $(HANDOFF_TOP_DIR)/abstract/lsm_top.cut.log \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).lib $(TOP_BOUND)/lsm_top_$(corner).lib \
 	  $(TOP_BOUND)/accuracy.log) \
 	lsm_top.v $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/export.log \
@@ -195,7 +209,7 @@ HANDOFF_FILES = \
 
 HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json \
 	$(BANK_STANDALONE)/lsm_bank.func.sdc $(BANK_STANDALONE)/lsm_bank.shift.sdc \
-	$(TOP_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
+	$(ECO_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
 	$(TOP_STANDALONE)/lsm_top.func.sdc $(TOP_STANDALONE)/lsm_top.shift.sdc \
 	$(FLAT)/flat_timing.csv
 
@@ -208,8 +222,8 @@ READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
 		flow/chip_trial.tcl
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
-	  --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(START_TOP_SIGNOFF) $(TOP_SIGNOFF) \
+	  --release $(HANDOFF_RELEASE) --logic-revision $(LOGIC_REVISION) --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
 

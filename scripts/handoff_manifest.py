@@ -28,13 +28,14 @@ def stamp(path):
 
 
 def commit():
-    """Short commit of the checkout, marked when tracked files differ from it."""
+    """Short commit of the checkout, marked when tracked files differ from it, and those files."""
     head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
         raise RuntimeError(f"no commit: {head.stderr.strip()}")
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True, check=True).stdout.strip()
-    return head.stdout.strip() + ("+changes" if changed else "")
+                             capture_output=True, text=True, check=True).stdout.splitlines()
+    files = [line[3:] for line in changed if line.strip()]
+    return head.stdout.strip() + ("+changes" if files else ""), files
 
 
 def signoff_line(folder):
@@ -56,6 +57,9 @@ def main():
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--signoff", nargs="+", default=[], help="sign-off runs that the views come from")
     parser.add_argument("--views", help="list of the cell and SRAM timing views that every run read")
+    parser.add_argument("--release", required=True, help="release of the hand-off, such as 1.4")
+    parser.add_argument("--logic-revision", required=True,
+                        help="release that last changed the logic, which the REVISION register reads")
     parser.add_argument("--files", nargs="+", required=True,
                         help="triples: name in the hand-off, file in the build, and the log or script "
                              f"of the run that made it ('{REPOSITORY}' for a file of the checkout)")
@@ -77,8 +81,13 @@ def main():
         return 1
 
     try:
-        revision = commit()
-        header = [signoff_line(folder) for folder in args.signoff]
+        revision, changed_files = commit()
+        major, minor = (int(part) for part in args.logic_revision.split("."))
+        header = [f"release {args.release}, logic revision {args.logic_revision} "
+                  f"(REVISION register at 0x18 reads 0x{(major << 8) | minor:08x})"]
+        if changed_files:
+            header.append("tracked files that differ from the commit: " + ", ".join(changed_files))
+        header += [signoff_line(folder) for folder in args.signoff]
         if args.views:
             with open(args.views) as handle:
                 lines = handle.read().splitlines()
