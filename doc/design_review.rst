@@ -481,6 +481,79 @@ requirements and the plan (V1 to V15).
      - Dropped, as the global route also showed.
      - global route at 0.21 um a pin (die recovery record)
 
+Review of the functional ECO
+============================
+
+Release 1.4 adds the ``REVISION`` register by a functional ECO on release
+1.3's routed top (plan, *Logic changes by ECO*).
+That section of the plan was reviewed once by a reviewer who had no part in
+it and got the requirements, the whole plan and the released design.
+The reviewer also worked through the 0x18 decode, the value's bits, ignored
+writes, acknowledge timing, back-to-back requests, reset and scan, the cones
+of only two ``reg_rdata`` bits with no flop added, the frozen check's keep
+items, the locked limits under the ECO's name, coverage and mutants, and flat
+timing on the unchanged budget file, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The register-port case reads 0x18 in cycles 6 and 18 (after a write
+       of ffffffff), and its expected stream holds 00000000 where the
+       patched RTL returns 00000104, so bench, gate simulation and mutants
+       fail on the ECO. Regenerating the committed stream breaks the base
+       top's bench, and the bench's own register model sweeps 0x00 to 0x1C.
+     - serious
+     - The patch in ``eco/`` covers the RTL, the bench and its register
+       model, the reference model and the regenerated expected stream, and
+       the patched bench reads its cases from the copy.
+     - ``make eco-cases`` (every stream of the copy equals the patched
+       model's); sign-off bench and gate simulation of ``lsm_top_eco`` with
+       the register-port case; mutants on the patched RTL (ECO record)
+   * - E2
+     - The specification change would live only in the copy, so a chip test
+       written from the interface description expects 0 at 0x18 and fails
+       on a release 1.4 die.
+     - serious
+     - The interface description and the plan are edited in place for
+       release 1.4 and say what 1.0 to 1.3 return at 0x18.
+     - interface description's register table; the patched bench reads
+       ``REVISION`` after each reset, after a write to it and between other
+       register requests
+   * - E3
+     - The router also moves neighbouring wires and the clock trunks, so the
+       rerouted-net goal fails while the frozen clock tree (cells, places,
+       sinks) still passes with moved trunk wires, against a worst flat hold
+       of 0.018 ns.
+     - serious
+     - Every net that the ECO does not change, the clock nets included, is
+       held as special wiring in a session of its own, and only the changed
+       nets are routed and spliced in.
+     - ``scripts/eco_splice.py``, which fails if any other net's wiring
+       moved; frozen check and its ``nets_rerouted`` goal; flat timing after
+       the ECO (ECO record)
+   * - E4
+     - Releases 1.0 to 1.3 differ in layout and views yet all read zero, and
+       a later layout-only release would read 0x0104 like 1.4.
+     - minor
+     - The register gives the logic revision, and the hand-off manifest
+       names the release.
+     - interface description; integration notes; the manifest's release line
+   * - E5
+     - An own equivalence check of the top with the partitions as black
+       boxes would fail on scan and repeat sign-off's RTL comparison.
+     - minor
+     - Dropped.
+     - sign-off's ``equiv`` (against the resynthesized netlist, an undecided
+       point fails) and ``rtl`` (against the patched RTL) on
+       ``lsm_top_eco``
+
 Model check
 ===========
 

@@ -219,15 +219,31 @@ VIEW_ACCURACY = $(PYTHON) scripts/view_accuracy.py --handoff $(HANDOFF) --work $
 READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	--work $(HANDOFF_CHECK) --threads $(THREADS) --liberty $(VIEWS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
+PARTITION_HASHES = flow/partition_release_1_3.tsv
+
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
+		$(PARTITION_HASHES) \
 		flow/chip_trial.tcl
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(START_TOP_SIGNOFF) $(TOP_SIGNOFF) \
 	  --release $(HANDOFF_RELEASE) --logic-revision $(LOGIC_REVISION) --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
+	$(PARTITION_UNCHANGED)
 
 # The read-back alone, on the hand-off as it stands
 handoff-check:
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
+	$(PARTITION_UNCHANGED)
+
+# The partition's files against release 1.3's hashes
+# The ECO of release 1.4 touches the top alone, so every hand-off file of the
+# partition must equal release 1.3's byte for byte.
+define PARTITION_UNCHANGED
+	awk -F'\t' 'NR == FNR { if ($$0 !~ /^#/) wanted[$$1] = $$2; next } \
+	  ($$1 in wanted) { seen[$$1] = 1; if ($$3 != wanted[$$1]) { print "partition: " $$1 " differs from release 1.3"; bad = 1 } } \
+	  END { for (name in wanted) if (!(name in seen)) { print "partition: " name " is not in the hand-off"; bad = 1 }; \
+	        if (!bad) print "partition: " length(wanted) " files equal release 1.3 byte for byte"; exit bad }' \
+	  $(PARTITION_HASHES) $(HANDOFF)/manifest.tsv
+endef
