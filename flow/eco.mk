@@ -21,7 +21,8 @@ ECO_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(ECO_TOP_DIR)
 eco-cones: $(ECO_TOP_DIR)/cones.tcl
 eco-edit: $(ECO_TOP_DIR)/edit/lsm_top.def
 eco-route: $(ECO_TOP_DIR)/route/lsm_top.def
-eco-finish: $(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(PICTURES)/lsm_top_eco_route.png
+eco-finish: $(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(PICTURES)/lsm_top_eco_route.png \
+	$(PICTURES)/lsm_top_eco_cells.png
 
 # Cones of the changed registers in the resynthesized netlist
 $(ECO_TOP_DIR)/cones.tcl: $(ECO_TOP_DIR)/synth/lsm_top.v scripts/eco_cones.py $(VIEWS_LIST)
@@ -59,6 +60,11 @@ $(PICTURES)/lsm_top_eco_route.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/image.t
 	mkdir -p $(@D)
 	$(ECO_ENV) DEF=$(abspath $(ECO_TOP_DIR)/final/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
 	  $(IMAGE_RUN) -gui -log $(ECO_TOP_DIR)/final/image.log flow/image.tcl
+
+$(PICTURES)/lsm_top_eco_cells.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/eco_image.tcl
+	mkdir -p $(@D)
+	$(ECO_ENV) DEF=$(abspath $(ECO_TOP_DIR)/final/lsm_top.def) NETS=$(abspath $(ECO_TOP_DIR)/edit/lsm_top.nets) \
+	  IMAGE=$(abspath $@) IMAGE_WIDTH=1000 $(IMAGE_RUN) -gui -log $(ECO_TOP_DIR)/final/image_cells.log flow/eco_image.tcl
 
 # Floorplan and scan targets on the ECO's layout, and its scan chains in the
 # order of the start's

@@ -1,0 +1,44 @@
+# Picture of the ECO's cells and rerouted nets beside the read data registers
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_layouts
+read_def $::env(DEF)
+set block [ord::get_db_block]
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Special Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
+# Other wiring is hidden, and highlights are drawn over it: new cells
+# in red, the rerouted and new nets in green
+set xs 0
+set ys 0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(ECO_PREFIX)cell* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 4
+    set box [$inst getBBox]
+    set xs [expr {$xs + [$box xMin]}]
+    set ys [expr {$ys + [$box yMin]}]
+    incr count
+  } elseif {[string match $::env(ECO_PREFIX)* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 4
+  }
+}
+set file [open $::env(NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  if {[$block findNet $name] ne "NULL"} {
+    gui::highlight_net $name 5
+  }
+}
+close $file
+
+# A window of 500 x 160 um around the new cones
+set x [microns [expr {$xs / $count}]]
+set y [microns [expr {$ys / $count}]]
+save_image -width $::env(IMAGE_WIDTH) -area [list [expr {$x - 250}] [expr {$y - 80}] [expr {$x + 250}] [expr {$y + 80}]] \
+  $::env(IMAGE)
