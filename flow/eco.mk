@@ -84,3 +84,8 @@ eco-scan-shift: $(ECO_TOP_DIR)/final/lsm_top.odb $(BANK_DIR)/place/lsm_bank.odb
 	$(SCAN_SIM) tb/scan/scan_shift_top_tb.sv $(ECO_TOP_DIR)/final/lsm_top.v $(BANK_DIR)/place/lsm_bank.v \
 	  $(KIT_MODELS) --top scan_shift_top_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_top/settings.tcl --def $(ECO_TOP_DIR)/final/lsm_top.def --partition-def $(BANK_DIR)/place/lsm_bank.def,8)) \
 	  > $(BUILD)/scan/top_eco.log 2>&1; tail -10 $(BUILD)/scan/top_eco.log; grep -qx 'SCAN PASS' $(BUILD)/scan/top_eco.log
+
+# Four-state run of the ECO's final netlist, with the partition's
+.PHONY: eco-xcheck-netlist
+eco-xcheck-netlist: $(ECO_TOP_DIR)/final/lsm_top.odb
+	$(call run_xcheck,$(ECO_TOP_DIR)/final/lsm_top.v $(SIGNOFF_RUNS)/lsm_bank/layout/final.v,tb/xcheck/xcheck_tb.sv,$(BUILD)/xcheck_eco_netlist)

@@ -68,7 +68,7 @@ step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/l
 step scan-shift make bank-scan-shift top-scan-shift
 step scan-shift-eco make eco-scan-shift
 step four-state make xcheck
-step four-state-eco make eco-xcheck
+step four-state-eco make eco-xcheck eco-xcheck-netlist
 
 # Stricter antenna deck on both final GDS, which sign-off does not run
 step strict-antenna-bank scripts/strict_antenna.sh build/lsm_bank/final/lsm_bank.gds lsm_bank build/strict_antenna/lsm_bank

@@ -54,6 +54,42 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as special wiring, [dict size $changed_nets] to route"
 
+# Room beside the clock nets
+# New wires that run beside a clock wire for a long way couple to it and
+# delay the clock: in a first trial that made the capture clock of a
+# top flop 37 ps later and cost the design's worst flat hold path that much.
+# So each clock wire on Metal3 to Metal5 is flanked by obstructions two
+# tracks wide for this session, which keep new wires two tracks away.
+# Metal2 is left open, because the new cells reach their pins on it.
+set clock_layers {Metal3 Metal4 Metal5}
+set clearance_tracks 2
+set obstructions {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} {
+    continue
+  }
+  foreach special_wire [$net getSWires] {
+    foreach box [$special_wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $clock_layers} {
+        continue
+      }
+      set clearance [expr {$clearance_tracks * [$layer getPitch]}]
+      if {[$box getDX] >= [$box getDY]} {
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [$box xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [expr {[$box yMax] + $clearance}]]
+      } else {
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [expr {[$box xMin] - $clearance}] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+      }
+    }
+  }
+}
+puts "eco: [llength $obstructions] obstructions beside clock wires"
+
 # Route the changed nets
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -62,6 +98,10 @@ global_route -guide_file $::env(ECO_DIR)/route/lsm_top.guide \
 detailed_route -output_drc $::env(ECO_DIR)/route/lsm_top.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $::env(ECO_DIR)/route/lsm_top.antenna.rpt
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Held nets back to plain nets
 # Their special wiring is dropped here, since the DEF cannot write a patch
