@@ -88,7 +88,7 @@ STANDALONE_SCRIPTS = flow/standalone_sdc.tcl flow/port_slack.tcl flow/common.tcl
 
 define write_standalone_sdc
 	mkdir -p $(@D)
-	$($1) SPEF_DIR=$(abspath $2/parasitics) MODE_SDC=$(abspath $<) OUT_SDC=$(abspath $@) \
+	$($1) $3 SPEF_DIR=$(abspath $2/parasitics) MODE_SDC=$(abspath $<) OUT_SDC=$(abspath $@) \
 	  $(PNR_RUN) -log $(@D)/standalone_$*.log flow/standalone_sdc.tcl
 	$($1) SPEF_DIR=$(abspath $2/parasitics) WRITTEN_SDC=$(abspath $@) LOADED_SLACKS=$(abspath $@).ports.tsv \
 	  WRITTEN_SLACKS=$(abspath $@).readback.tsv \
@@ -101,7 +101,7 @@ $(BANK_STANDALONE)/lsm_bank.%.sdc: constraints/lsm_bank.%.sdc $(BANK_BUDGET) $(S
 
 $(TOP_STANDALONE)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(STANDALONE_SCRIPTS) \
 		$(HANDOFF_TOP_DIR)/final/lsm_top.odb $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
-	$(call write_standalone_sdc,ECO_ENV,$(TOP_SIGNOFF))
+	$(call write_standalone_sdc,ECO_ENV,$(TOP_SIGNOFF),PICK_CORNERS=slow)
 
 # Views that bound their netlists
 # The layout tool's views come within a few picoseconds of the routed netlist

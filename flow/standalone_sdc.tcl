@@ -3,13 +3,22 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/port_slack.tcl
 
-# All three corners with sign-off's parasitics, so that the register that the
-# port delays count from is the one nearest the mean clock arrival at every
-# corner. Sign-off takes one corner a session and may pick another register
-# at each, a few picoseconds from this one.
+# The register that the port delays count from is picked by sign-off's SDC
+# script as the project's SDC is read, nearest the mean clock arrival at the
+# corners loaded. With all three corners loaded it took a register 23 to
+# 36 ps ahead of the mean at every corner of the ECO's top, so the top's SDC is
+# read and written with the slow corner alone (PICK_CORNERS), as sign-off
+# reads it, and read back at all three. The partition keeps its pick of
+# release 1.3, within 1 ps of the mean at every corner.
 set corners {slow typ fast}
+if {![info exists ::env(WRITTEN_SDC)] && [info exists ::env(PICK_CORNERS)]} {
+  set corners $::env(PICK_CORNERS)
+}
 set ::clock_tree_built 1
 read_db [stage_path final].odb
+if {[llength $corners] == 1} {
+  define_corners {*}$corners
+}
 read_corner_timing $corners
 
 proc read_parasitics {} {
@@ -22,7 +31,8 @@ proc read_parasitics {} {
 
 # Written file, read back
 # Every port must keep the setup and hold slack that it had under the
-# project's SDC, to 1 ps, at every corner.
+# project's SDC, to 1 ps, at every corner that it was read at. The hand-off's
+# read-back compares every corner with sign-off.
 proc read_slacks {file} {
   set slacks {}
   set channel [open $file]
