@@ -223,7 +223,7 @@ PARTITION_HASHES = flow/partition_release_1_3.tsv
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
-		$(PARTITION_HASHES) \
+		$(PARTITION_HASHES) scripts/check_partition.py \
 		flow/chip_trial.tcl
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(START_TOP_SIGNOFF) $(TOP_SIGNOFF) \
 	  --release $(HANDOFF_RELEASE) --logic-revision $(LOGIC_REVISION) --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
@@ -239,11 +239,6 @@ handoff-check:
 
 # The partition's files against release 1.3's hashes
 # The ECO of release 1.4 touches the top alone, so every hand-off file of the
-# partition must equal release 1.3's byte for byte.
-define PARTITION_UNCHANGED
-	awk -F'\t' 'NR == FNR { if ($$0 !~ /^#/) wanted[$$1] = $$2; next } \
-	  ($$1 in wanted) { seen[$$1] = 1; if ($$3 != wanted[$$1]) { print "partition: " $$1 " differs from release 1.3"; bad = 1 } } \
-	  END { for (name in wanted) if (!(name in seen)) { print "partition: " name " is not in the hand-off"; bad = 1 }; \
-	        if (!bad) print "partition: " length(wanted) " files equal release 1.3 byte for byte"; exit bad }' \
-	  $(PARTITION_HASHES) $(HANDOFF)/manifest.tsv
-endef
+# partition must equal release 1.3's: byte for byte, but for the date that
+# the extraction writes into each SPEF header.
+PARTITION_UNCHANGED = $(PYTHON) scripts/check_partition.py --hashes $(PARTITION_HASHES) --handoff $(HANDOFF)
