@@ -428,3 +428,43 @@ pictures of the recorded run, which the commit of the release record carries.
 Both pin-order files, ``lsm_bank.budget.tcl`` and every pin shape of both
 LEFs are as in release 1.2; the GDS, netlists, SPEF, timing views and SDCs are
 new.
+
+Release 1.4
+===========
+
+For release 1.4, ``make handoff`` ran in a clean checkout of a7f4180 after
+``make signoff RECORD=1`` and the three release runs had ended, and again
+at ac9aa56 on the same build (``runs/release_1_4.rst``), in 5 min 23 s and
+2 min 40 s.
+The top's views come from the ECO's database (``build/lsm_top_eco``) and the
+sign-off run of ``lsm_top_eco``; the partition's are release 1.3's.
+
+The manifest's header names the release and the logic revision, lists any
+tracked file that differs from the commit, and gives the verdict of all
+three sign-off runs.
+The read-back takes the top's figures from ``lsm_top_eco``'s run, keyed by
+the design's top.
+Where sign-off counted port delays from another register than the hand-off
+SDC at a corner, it times a copy of the SDC that counts from sign-off's
+register, and reports the written SDC's own slack beside it.
+The hand-off then compares every file of the partition with release 1.3's
+hashes (``flow/partition_release_1_3.tsv``, ``scripts/check_partition.py``).
+
+From the make output of the second run::
+
+   # release 1.4, logic revision 1.4 (REVISION register at 0x18 reads 0x00000104)
+   # tracked files that differ from the commit: runs/signoff.csv
+   handoff: 30 files and manifest.tsv in build/handoff, commit ac9aa56+changes
+   PASS  signoff: lsm_top_eco signed off these very files: lsm_bank.gds, lsm_bank_fast.lib, lsm_bank_slow.lib, lsm_bank_typ.lib, lsm_top.gds and lsm_bank.lef as scripts/cut_abstract.py cuts the LEF that it read
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   note: lsm_top func slow setup slack on the hand-off SDC as written 0.6900 ns, sign-off 0.7044 ns (-14.4 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+   partition: 13 files equal the earlier release, 10 of them byte for byte, 3 without their *DATE line
+
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` of the recorded
+run, which the commit of the release record carries.
+Both pin-order files, ``lsm_bank.budget.tcl``, every pin shape of both LEFs
+and every file of the partition are as in release 1.3 (the SPEF files but
+for their date line); the top's GDS, netlist, SPEF, timing views and SDCs are
+new, and its LEF differs from release 1.3's only in the order of its pins.

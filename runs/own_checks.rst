@@ -4,7 +4,8 @@ The project's own checks on a bad input
 
 Each check that the project writes was seen to fail once on a bad input.
 The first ten run as tests in CI; the others were run by hand on commit
-63623c2 or later with the inputs given here.
+63623c2 or later with the inputs given here, and those of the release 1.4
+ECO on its development build, a copy of release 1.3's release build.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,41 @@ The first ten run as tests in CI; the others were run by hand on commit
        a ratio of 25800, over the 20000 allowed with a diode
      - not caught: ``0 markers``, exit 0, where the kit's deck gives
        ``Ant.e_Metal1: 2`` up to ``Ant.e_TopMetal2: 2``
+   * - ECO splice (``scripts/eco_splice.py``)
+     - release 1.3's routed DEF with one coordinate of net ``_00004_``,
+       which the ECO does not change, moved by 0.48 um, given as the start
+     - ``nets whose wiring moved without being changed: _00004_``, exit 1
+   * - ECO chain order (``make eco-check``)
+     - the ECO's chain order with two neighbouring flops of chain 0 swapped
+     - ``cmp`` reports the first difference (line 5), exit 1
+   * - ECO cones (``scripts/eco_cones.py``)
+     - a register name that the resynthesized netlist does not hold
+       (``u_reg_port.reg_rdata[40]$_DFF_PP0_``)
+     - ``no register ... in build/lsm_top_eco/synth/lsm_top.v``, exit 1
+   * - ECO edit, cells of the start (``flow/lsm_top/eco_edit.tcl``)
+     - a first version whose timing repair moved a neighbour of a new
+       buffer by two sites
+     - ``cell _06497_ of the start changed ... now ... 1450080 941220``,
+       exit 1; repair now runs with every cell of the start locked
+   * - ECO edit, clock nets
+     - a trial with the new cells seeded at the mean of all their loads, which
+       put a cell under a clock net's Metal2 wire
+     - ``clock net clknet_2_1__f__00308_ crosses a new cell``, exit 1
+   * - patched copy and its streams (``make eco-source eco-cases``)
+     - the patch without its expected-stream hunk, and a patch whose context
+       line no longer fits
+     - the diff at cycles 8 and 20 (00000000 against 00000104), exit 2; and
+       ``Hunk #2 FAILED``, exit 2, with no ``.patched`` mark left
+   * - patched bench (``make eco-bench``)
+     - the patch without its RTL hunk
+     - 5 of 10 runs fail (``reg_rdata is 00000000, expected 00000104``)
+   * - four-state run of the patched copy and of the ECO's netlist
+     - ``XCHECK_ARGS=+read_unwritten``, which reads SRAM words never written
+     - ``XCHECK FAIL: 2 unknown control outputs`` on both
+   * - partition against release 1.3 (``make handoff``)
+     - release 1.3's manifest with one digit of the partition GDS's hash
+       changed
+     - ``partition: lsm_bank.gds differs from release 1.3``, exit 1
 
 Antenna cases
 =============

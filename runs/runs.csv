@@ -34,3 +34,11 @@ release_1_2_kit_views,68f65b7,lsm_top,final,0.794,0.000,0.075,,,,"same run at th
 release_1_3,68f65b7,lsm_bank,final,0.458,0.000,0.095,0,0,288419,"make signoff RECORD=1, clean checkout, kit's views revision 0.1.4: SIGNOFF PASS, 29 checks, setup goal 0.10 ns met; 12,436 placed cells (12,408 in 1.2); release bars SIGNOFF PASS, 30 checks; moved views: view accuracy 36 groups, 0 failed"
 release_1_3,68f65b7,lsm_top,final,0.692,0.000,0.125,0,0,164225,"make signoff RECORD=1: SIGNOFF PASS, 30 checks, setup goal met; 10,133 placed cells (10,009 in 1.2); flat 0.455/0.018 ns, 0 misses of the 0.10 ns target; 13 of 13 steps; release bars SIGNOFF PASS, 31 checks; make handoff read-back 109 of 109, pin map held, view accuracy 66 groups, 0 failed"
 view_accuracy_contexts_1_3,68f65b7,both,handoff,,,,,,,"view accuracy on release 1.3's hand-off in other contexts: sg13g2_buf_8 and loads x5, 0 of 66 failed (worst 3.7 ps optimistic); sg13g2_buf_1 and loads x0.2, 0 failed (0.3 ps); without derate, 30 of 66 failed (277.6 ps top, 135.9 ps partition)"
+eco_1_4_no_repair,uncommitted,lsm_top_eco,final,-5.58,,0.13,0,0,,"development build (copy of release 1.3's release build): cones seeded at the mean of their loads, no repair; new gates spread over 1,500 um and _1 gates drove 2 to 3 ns into long wires; layout timing, slow corner"
+eco_1_4_repair,uncommitted,lsm_top_eco,final,0.64,0.000,0.13,0,0,,"cones held within 150 um of the read data registers, repair of the new logic only; sign-off 30 of 31 checks, capacitance failed at g_fault_count[0].count[8]/Q, 316 fF against 300; margins of 30 to 45% left 310 to 330 fF"
+eco_1_4_wire_limit,uncommitted,lsm_top_eco,final,-0.16,-0.34,0.10,0,0,,"the same with a 600 um wire length limit in repair: inverter pairs along long inputs, setup missed; dropped"
+eco_1_4_input_buffers,6e41b0b,lsm_top_eco,final,0.67,0.000,0.13,0,0,164495,"a buffer beside each of the 7 registers feeding the cones from over 300 um; sign-off SIGNOFF PASS 31 checks; flat hold -0.018 ns: new wires beside clock wires slowed clkbuf_2_0__f_clock_trunk6340 by 31 ps"
+eco_1_4_clock_clearance,2471870,lsm_top_eco,final,0.70,0.000,0.14,0,0,164495,"new wires kept two tracks off clock wires on Metal3 to Metal5; sign-off SIGNOFF PASS 31 checks; flat 0.455 / 0.019 ns, 0 misses; layout figures of the final database"
+release_1_4,a7f4180,lsm_bank,final,0.458,0.000,0.095,0,0,288419,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 28 checks passed (lock had nothing to compare), figures equal to release 1.3; release bars SIGNOFF PASS, 30 checks; partition GDS equal to release 1.3's byte for byte"
+release_1_4,a7f4180,lsm_top,final,0.692,0.000,0.125,0,0,164225,"release 1.3's top rebuilt as the ECO's start, routed DEF equal to release 1.3's byte for byte; SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 31 checks"
+release_1_4,a7f4180,lsm_top_eco,final,0.704,0.000,0.125,0,0,164495,"ECO adding REVISION: SIGNOFF PASS, 30 checks passed, frozen 9 of 9, cells moved 0, added 41, removed 9, nets rerouted 86; 10,165 placed cells; flat 0.455 / 0.019 ns, 0 misses; 21 of 21 steps; release bars SIGNOFF PASS, 32 checks; make handoff at ac9aa56 on that build: read-back 109 of 109, view accuracy 66 groups, 0 failed, partition's 13 files equal release 1.3's"

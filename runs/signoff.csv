@@ -26,3 +26,17 @@ lsm_top,setup_slack_ns,0.692008
 lsm_top,synth_cells,5182
 lsm_top,timed_endpoints,7331
 lsm_top,wire_length_um,1.58857e+06
+lsm_top_eco,bench_pair_reads_per_cycle,1
+lsm_top_eco,cell_area_um2,164495
+lsm_top_eco,core_area_um2,903299
+lsm_top_eco,die_area_um2,6.08733e+06
+lsm_top_eco,excepted_endpoints,6
+lsm_top_eco,exceptions,6
+lsm_top_eco,hold_slack_ns,0.125255
+lsm_top_eco,max_delays_ns,4.35
+lsm_top_eco,period_ns,8.7
+lsm_top_eco,power_mw,42.7034
+lsm_top_eco,setup_slack_ns,0.704429
+lsm_top_eco,synth_cells,5181
+lsm_top_eco,timed_endpoints,7331
+lsm_top_eco,wire_length_um,1.59867e+06
