@@ -12,21 +12,31 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.3.
-The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc.
+This is release 1.4.
+Its logic differs from release 1.3 in one register: ``REVISION`` at 0x18
+reads 0x0000_0104, the logic revision 1.4 (interface description, register
+port).
+Releases 1.0 to 1.3 read zero there.
+The register was added by a functional ECO on release 1.3's routed top
+(``lsm_top_eco``; plan, *Logic changes by ECO*), so the partitions and every
+hand-off file of ``lsm_bank`` are release 1.3's (byte for byte, but for the
+date line of each SPEF header), and the top
+keeps its die, pins, pin order, clock tree and every cell of release 1.3
+outside the two replaced cones (see *Release 1.4*).
+The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc, with
+the release 1.4 change as a patch in ``eco/``.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit 68f65b7 (its record in ``runs/signoff.csv``), from the release runs of
-the sign-off command and from the ``make handoff`` that followed them on the
-same build (``runs/release_1_3.rst``).
-Release 1.3 lays out and signs off both levels on the kit's own cell timing
-views, revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's
-SRAM Liberty (see *Timing views assumed*).
-Synthesis, every layout stage, sign-off, flat timing and every hand-off view
-read those files; releases 1.0 to 1.2 read the flow platform's revision
-0.1.3.
+commit a7f4180 (its record in ``runs/signoff.csv``), from the release runs of
+the sign-off command on ``lsm_bank``, ``lsm_top`` and ``lsm_top_eco`` and from
+the ``make handoff`` that followed them on the same build
+(``runs/release_1_4.rst``).
+The partition's figures equal release 1.3's.
+Both levels are laid out and signed off on the kit's own cell timing views,
+revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
+Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
+1.2 read the flow platform's revision 0.1.3.
 The floorplan, the partition's outline, the top's die, the pin order, every
-pin shape and the budget file are those of release 1.2; the layouts differ
-only where the optimizer, the clock tree and repair saw other delays.
+pin shape and the budget file are those of release 1.2.
 The hand-off views bound the routed netlists at every port (see *View
 accuracy*), and the abstracts are open around every pin, so a chip grid can
 reach the supply straps (see *Power*).
@@ -41,17 +51,67 @@ For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
 
+Release 1.4
+===========
+
+Software and chip tests tell the block's logic apart by ``REVISION``
+(0x18, read-only): 0x0000_0104 from release 1.4, zero in releases 1.0 to 1.3.
+A release that changes only the layout or the views keeps the value, and the
+manifest's header names the release and the logic revision
+(``# release 1.4, logic revision 1.4 ...``).
+A read of 0x18 is acknowledged like any other read, two cycles after its
+request, and a write there is acknowledged and changes nothing.
+
+The ECO, ``lsm_top_eco``, replaced the fan-in cones of ``reg_rdata[2]`` and
+``reg_rdata[8]`` in release 1.3's routed top: 41 cells added, 9 removed, none
+moved, and 77 nets routed with every other net's wiring, the clock nets
+included, kept as it was (``runs/eco_1_4.rst``).
+What that means for each hand-off file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Release 1.4 against release 1.3
+   * - ``lsm_bank.*``, ``lsm_bank_*``, ``lsm_bank.budget.tcl``,
+       ``lsm_bank.pins``
+     - equal byte for byte, but for the ``*DATE`` line that the extraction
+       writes into each SPEF header; ``make handoff`` checks all 13 against
+       release 1.3's hashes
+   * - ``lsm_top.pins``
+     - equal
+   * - ``lsm_top.lef``
+     - rewritten from the ECO's database; the same pins, obstructions and
+       size, with the supply pins listed first
+   * - ``lsm_top.gds``, ``lsm_top.v``, ``lsm_top_*.spef``
+     - new, from the ECO's database and its sign-off run
+   * - ``lsm_top_*.lib``
+     - written again from the ECO's database and moved to bound its netlist
+   * - ``lsm_top.func.sdc``, ``lsm_top.shift.sdc``
+     - written again; the same constraints, counted from the same reference
+       register as in release 1.3 (see *Stand-alone SDCs*)
+   * - ``flat_timing.csv``, ``flat_*_paths.rpt``
+     - flat timing with the ECO's top
+
+The block's placed cells of its own went from 10,133 to 10,165, and its
+ports, pin shapes, die, clock tree and the supply straps on TopMetal1 and
+TopMetal2 did not change (sign-off's frozen check).
+
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the checkout and collects them in
 ``build/handoff/``.
-It rebuilds whatever is stale, from synthesis through both layouts and both
-sign-off runs to flat timing, so on a fresh checkout it takes as long as
-``make signoff`` (48 minutes for release 1.3, at four threads).
+It rebuilds whatever is stale, from synthesis through both layouts, the ECO
+and the sign-off runs to flat timing, so on a fresh checkout it takes as long
+as ``make signoff``.
+The top's views come from the ECO's database (``build/lsm_top_eco``) and its
+sign-off run.
 After ``make signoff`` it writes the top's views, the stand-alone SDCs, the
 moved views of the top and the cut abstracts, and the manifest, and reads
-everything back, which took 5 min 11 s.
+everything back, which took 5 min 23 s in release 1.4 (2 min 40 s for the
+rerun described in ``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +122,7 @@ everything back, which took 5 min 11 s.
      - Made by
    * - ``lsm_top.gds``
      - the block as placed in the chip, with the partition GDS merged in
-     - GDS merge after the top's layout
+     - GDS merge after the ECO
    * - ``lsm_top.lef``
      - abstract of the block: pins, supply pins, and obstructions by layer,
        open around every pin
@@ -73,10 +133,10 @@ everything back, which took 5 min 11 s.
      - top views, one session a corner, then ``scripts/view_accuracy.py``
    * - ``lsm_top.v``
      - final netlist of the top, partitions as instances of ``lsm_bank``
-     - sign-off run of ``lsm_top``
+     - sign-off run of ``lsm_top_eco``
    * - ``lsm_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the top alone, one file a corner
-     - sign-off run of ``lsm_top``
+     - sign-off run of ``lsm_top_eco``
    * - ``lsm_top.func.sdc``, ``lsm_top.shift.sdc``
      - the top's constraints in functional and scan shift mode
      - stand-alone SDC writer
@@ -159,8 +219,10 @@ plus 2 ps: setup, hold and late clock-to-output arcs later, early
 clock-to-output arcs earlier, and the clock tree path wider.
 The shape of each table over slew and load stays the writer's.
 The top is signed off on the moved partition views; in release 1.2 its
-figures on them equalled those on the written ones, and release 1.3 was
-signed off on the moved views only.
+figures on them equalled those on the written ones, and releases 1.3 and 1.4
+were signed off on the moved views only.
+The table is release 1.4's, whose top views are written from the ECO's
+database; the partition's rows equal release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -204,23 +266,23 @@ signed off on the moved views only.
    * - ``lsm_top``
      - core
      - 590
-     - 2.0 (p0c_req_addr[7] setup, func slow)
-     - 12.3 (p0c_rsp_rdata[31] setup, func slow)
+     - 2.0 (p0c_req_wdata[51] setup, func slow)
+     - 12.4 (p0c_rsp_rdata[31] setup, func slow)
    * - ``lsm_top``
      - register
      - 60
-     - 2.0 (reg_addr[7] setup, func slow)
-     - 9.4 (reg_rdata[5] setup, func slow)
+     - 2.0 (reg_req setup, func slow)
+     - 11.9 (reg_rdata[5] setup, func slow)
    * - ``lsm_top``
      - scan
      - 16
-     - 2.0 (scan_out[3] setup, func slow)
-     - 3.8 (scan_in[3] hold, func slow)
+     - 2.0 (scan_in[6] setup, func slow)
+     - 3.6 (scan_in[3] hold, func slow)
    * - ``lsm_top``
      - reset
      - 1
      - 2.0 (rst_n setup, func slow)
-     - 896.6 (rst_n setup, shift slow)
+     - 897.2 (rst_n setup, shift slow)
    * - ``lsm_top``
      - clock
      - 1
@@ -272,8 +334,12 @@ The project's SDCs source sign-off's SDC script, which finds the mean clock
 arrival, and the partition's also source the budget file.
 The hand-off SDCs are written out from those constraints as loaded on the
 routed layout, so they read no other file.
-Every port delay keeps its ``-reference_pin``, the clock pin of the register
-nearest the mean clock arrival at all three corners at once.
+Every port delay keeps its ``-reference_pin``, the clock pin of a register
+nearest the mean clock arrival.
+The partition's is picked with all three corners loaded, as in release 1.3.
+The top's is picked with the slow corner alone, as sign-off picks it,
+because with three corners loaded sign-off's script took a register 23 to
+36 ps ahead of the mean at every corner of the ECO's top.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +357,20 @@ nearest the mean clock arrival at all three corners at once.
 
 The offsets are the midpoint of the register's early and late arrival, as the
 read-back reports it to 1 ps, less sign-off's mean.
-Sign-off picks the register nearest the mean at each corner on its own, so the
-hand-off SDCs time the ports up to about 1.5 ps apart from it.
+Sign-off picks the register nearest the mean at each corner on its own.
+Two registers at the same mean can differ in the spread of their early and
+late arrival, which is what a port delay counts from, so the hand-off SDCs
+time a port a few picoseconds apart from sign-off.
+On release 1.4's top that reaches 14.4 ps: at the slow corner sign-off took
+``u_retry_ctrl1.lone_status_line[1][0]``, whose late arrival is 14 ps before
+that of ``u_skew_line0.due_wdata[17]``, so the hand-off SDC reads the worst
+setup slack in functional mode as 0.6900 ns where sign-off reads 0.7044 ns.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
 every port keeps the setup and hold slack it had under the project's SDC, to
-1 ps at every corner.
+1 ps, at the corners it was read at (the top's at the slow corner, 683 ports,
+the partition's at all three).
 
 Read-back
 ---------
@@ -305,13 +378,14 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
-All 109 of its checks passed on this build, and the view
-accuracy after them (*View accuracy*).
+All 109 of its checks passed on this build, and the view accuracy and the
+partition's comparison with release 1.3 after them (*View accuracy*,
+*Release 1.4*).
 
 - The manifest matches every file.
-  Both sign-off runs ended ``SIGNOFF PASS``, on the checkout's sources and on
-  the hand-off's GDS and partition views, and each hand-off LEF is the cut of
-  the LEF that sign-off read.
+  The sign-off runs of ``lsm_bank`` and ``lsm_top_eco`` ended ``SIGNOFF
+  PASS``, on the checkout's sources and on the hand-off's GDS and partition
+  views, and each hand-off LEF is the cut of the LEF that sign-off read.
 - The LEF's macro size equals the GDS top cell's box, every LEF pin has its
   GDS label on its own shape, and the netlist and each Liberty view have the
   same signal pins with the same directions.
@@ -327,7 +401,9 @@ accuracy after them (*View accuracy*).
   warning.
   The netlist, SPEF and SDC of each level, with the partition timed by its
   hand-off Liberty, give sign-off's setup and hold slack to within 10 ps in
-  both modes at all three corners.
+  both modes at all three corners, once the SDC counts from the register that
+  sign-off picked at that corner (a copy of it does so where they differ,
+  and the written SDC's own slack is reported beside it).
 - The flat timing table has every row non-negative and a path for each.
 - Every pin of both abstracts is clear of same-layer obstruction by the
   layer's spacing, every other part of the outline is obstructed on every
@@ -383,9 +459,10 @@ For the top at the slow corner in OpenSTA::
    set sta_gated_clock_checks_enabled 1
    report_worst_slack -max -digits 4
 
-The read-back makes the same timing at every corner in both modes and holds
-it to sign-off's slack within 10 ps; at the slow corner it reports 0.6914 ns,
-and sign-off 0.6920 ns.
+The read-back makes the same timing at every corner in both modes.
+At the slow corner in functional mode it reports 0.6900 ns on the hand-off
+SDC, 0.7044 ns on the copy that counts from sign-off's register, and sign-off
+0.7044 ns (see *Stand-alone SDCs*).
 
 Clock
 =====
@@ -779,8 +856,9 @@ The budget file keeps both sets.
 Both of those flat runs and the partition slack below are of the design at
 ``DEPTH`` 2.
 The rebudgeted set was kept unchanged for ``DEPTH`` 6, for the smaller
-die of releases 1.1 and 1.2 and for the kit's views of release 1.3, and the
-last column gives the flat slacks of this build on it.
+die of releases 1.1 and 1.2, for the kit's views of release 1.3 and for the
+ECO of release 1.4, and the last column gives the flat slacks of this build
+on it, with the ECO's top (release 1.3's in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -792,42 +870,42 @@ last column gives the flat slacks of this build on it.
      - Partition slack
      - Rebudget (ns)
      - Flat slack after (context)
-     - release 1.3, flat slack (context)
+     - release 1.4 (1.3), flat slack (context)
    * - request
      - 5.70
      - 4.181 (``u_bank1``)
      - 1.164
      - 3.20
      - 4.471 (``u_bank1``)
-     - 3.407 (``u_bank1``)
+     - 3.407 (3.407) (``u_bank1``)
    * - injection
      - 5.70
      - 6.395 (``u_bank0``)
      - 1.451
      - 1.30
      - 5.976 (``u_bank0``)
-     - 6.067 (``u_bank0``)
+     - 6.069 (6.067) (``u_bank0``)
    * - reset
      - 5.70
      - 1.499 (``u_bank2``)
      - 0.612
      - 5.35
      - 1.707 (``u_bank2``)
-     - 1.743 (``u_bank0``)
+     - 1.699 (1.743) (``u_bank0``)
    * - response
      - 5.70
      - 1.490 (``u_bank1``)
      - 1.744
      - 6.50
      - 2.016 (``u_bank0``)
-     - 1.587 (``u_bank2``)
+     - 1.618 (1.587) (``u_bank2``)
    * - scan
      - 5.70, 30.0 in shift
      - 1.594 (``u_bank1``)
      -
      - unchanged
      - 1.439 (``u_bank0``)
-     - 1.494 (``u_bank0``)
+     - 1.492 (1.494) (``u_bank0``)
 
 All slacks are setup at the slow corner in functional mode.
 The "after" column is from ``make signoff`` on 07522f3
@@ -836,8 +914,11 @@ The response path runs longer outside the partition than first budgeted,
 mostly on the way to the east partitions, so its budget grew.
 The request and injection paths start at the west end of the spine and used
 far less than theirs.
-In release 1.3 every group keeps at least 1.49 ns, and the worst flat path of
-the design, 0.455 ns, lies inside a partition, not across its boundary.
+In release 1.4 every group keeps at least 1.49 ns, as in release 1.3, and the
+worst flat path of the design, 0.455 ns, lies inside a partition, not across
+its boundary.
+The ECO took 44 ps from the reset group and gave 31 ps to the response
+group; which of its new wires did that was not traced.
 Against release 1.2 (at least 1.57 ns) the request group lost 0.91 ns and the
 reset group 1.05 ns at their worst contexts, where the spine's buffering and
 the request crossbar's placement came out anew; the reset path ends at the
@@ -849,27 +930,34 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 10,133 placed cells in release 1.3 (10,009 in releases 1.1 and
-  1.2), so in releases 1.1 to 1.3 neither level's release run ran them.
-  The recorded run did, at both levels, and they found nothing.
+  The top has 10,165 placed cells in release 1.4 (10,133 in release 1.3,
+  10,009 in releases 1.1 and 1.2), so in releases 1.1 to 1.4 no release run
+  ran them.
+  The recorded run did, at both levels and on the ECO, and they found
+  nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
 - The views are moved to bound the netlist at the specification's drivers
-  and loads, and were judged in two other contexts only.
+  and loads, and release 1.3's were judged in two other contexts; release
+  1.4's top views were judged in the specification's context only.
   They hold no on-chip variation of their own, so a chip that does not derate
   the block's instance times it optimistically, by up to 0.28 ns.
 - The fast views pair the cells at -40 C with the kit's SRAM views at -55 C
   (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The worst flat hold slack is 0.018 ns, at the top's input
-  ``p0m_req_valid``, counted from a partition register (see *Timing*).
+- The worst flat hold slack is 0.019 ns (0.018 ns in release 1.3), at the
+  top's input ``p0m_req_valid``, counted from a partition register (see
+  *Timing*).
+- The top's hand-off SDC counts its port delays from one register at every
+  corner, which reads up to 14.4 ps apart from sign-off's own pick at a
+  corner (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
 - The kit's density rules were not checked at either level.
-  The stricter antenna deck ran on both final GDS in ``make signoff`` and
-  found no marker.
+  The stricter antenna deck ran on every final GDS in ``make signoff``, the
+  ECO's included, and found no marker.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
   20 of its 10,067 compare points (4 in release 1.2).
   Those 20, inputs of the SRAMs such as ``u_data1.u_macro/A_MEN`` and data

@@ -498,8 +498,10 @@ The ECO stage then runs on release 1.3's routed top:
    release 1.3 is locked.
 #. In a session of its own, every net that the ECO does not change, the clock
    nets included, is turned into special wiring with exactly its shapes, and
-   only the changed nets are routed. Their wiring is spliced into the edited
-   DEF, and a script checks that no other net's wiring moved.
+   only the changed nets are routed, two tracks clear of every clock wire on
+   Metal3 to Metal5, so that they do not slow the clock by coupling. Their
+   wiring is spliced into the edited DEF, and a script checks that no other
+   net's wiring moved.
 #. Fill, checks, the GDS, netlist, DEF and database of the ECO follow.
 
 Release 1.4 needs 31 cells from the two cones, 7 buffers on long inputs (the
