@@ -1,146 +1,0 @@
-include = "signoff/lsm_top_eco.limits.toml"
-name = "lsm_top_eco"
-design = "eco/design.json"
-
-# Timing views of the partition, as for lsm_top: the partitions are not
-# touched by the ECO
-[vars]
-bank_view_slow = "build/lsm_bank/bound/lsm_bank_slow.lib"
-bank_view_typical = "build/lsm_bank/bound/lsm_bank_typ.lib"
-bank_view_fast = "build/lsm_bank/bound/lsm_bank_fast.lib"
-
-# Die of release 1.1, the project's own target, inside the locked bound
-[[goal]]
-figure = "die_area_um2"
-max = 6300000
-
-# Release target of the project's own, in every mode and corner
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.10
-
-# The reference netlist is the patched RTL synthesized again
-[files]
-synth = "build/lsm_top_eco/synth/lsm_top.v"
-def = "build/lsm_top_eco/final/lsm_top.def"
-gds = "build/lsm_top_eco/final/lsm_top.gds"
-
-# Cell timing views: the kit's Liberty, linked under build/views by make views
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "build/views/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "build/views/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "build/views/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lib = { slow = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-lib = { slow = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "lsm_bank"
-lef = "build/lsm_bank/abstract/lsm_bank.lef"
-gds = "build/lsm_bank/final/lsm_bank.gds"
-lib = { slow = "$bank_view_slow", typical = "$bank_view_typical", fast = "$bank_view_fast" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lsm_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lsm_top.shift.sdc"]
-
-# Ports in shift mode keep their functional budgets
-[[timing.port]]
-name = ["reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-driver = "sg13g2_buf_2"
-load_ff = 50
-
-[[timing.port]]
-name = ["p0m_*", "p0c_*", "p1m_*", "p1c_*", "pair_fault*"]
-modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-# Scan ports sit at the east end beside the register port
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-driver = "sg13g2_buf_2"
-load_ff = 50
-
-[[timing.port]]
-name = ["rst_n", "scan_en"]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = ["clk"]
-driver = "sg13g2_buf_8"
-
-[[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in scan flops and joins the partitions' chains and the top's flops into eight chains; the RTL ties scan_out low and leaves scan_in open, and ties each partition's scan_in low, which the layout joins into a top chain"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch at the end of each top chain, open while clk is low, ahead of the partition chains that it feeds"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register of the register port is wider than 17 bits, so write data above bit 16 has no reader (reg_wdata_unused in lsm_top.sv)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously at the pin and released through the two-flop synchronizer u_reset_sync"
-
-# Against release 1.3's routed top, which make rebuilds from the frozen
-# sources. The ECO's sweep removes nine cells of the old cones of
-# reg_rdata[2] and reg_rdata[8]; fill cells are taken out and put back
-# around the new cells, which this check does not count.
-[frozen]
-start = "build/lsm_top/final/lsm_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["TopMetal1", "TopMetal2"]
-except = ["_06474_", "_06475_", "_06476_", "_06477_", "_06511_", "_06512_", "_06513_", "rebuffer5143", "rebuffer5604"]
-reason = "the ECO replaces the fan-in cones of reg_rdata[2] and reg_rdata[8]: these nine cells of the old cones drive nothing once the new cones feed the registers, and the sweep removes them"
-
-# What the patch needs: the 31 cells of the two resynthesized cones, a
-# buffer beside each of the 7 registers that feed them from afar, and the 3
-# cells that repair adds; the 36 nets of the start whose pins change, the 41
-# new nets and the 9 removed ones
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 41
-
-[[goal]]
-figure = "nets_rerouted"
-max = 86
