@@ -51,6 +51,21 @@ bank-finish: $(BANK_DIR)/final/lsm_bank.odb $(BANK_GDS) $(PICTURES)/lsm_bank_rou
 bank-views: $(addprefix $(BANK_DIR)/abstract/lsm_bank_,$(addsuffix .lib,$(BANK_VIEW_CORNERS)))
 bank-check: $(BANK_DIR)/place/lsm_bank.odb
 	$(BANK_CHECK)
+	$(call check_spares,lsm_bank,place)
+
+# Spare islands and REVISION tie pairs of a level's placed or final DEF
+SPARE_LEFS = --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_MASTERS),--lef $(call sram_view,$(sram),lef))
+TIE_ARGUMENTS = --ties 'u_reg_port.g_revision[{bit}].u_revision_bit.{cell}' \
+	--registers 'u_reg_port.reg_rdata[[]{bit}[]]*'
+check_spares = $(PYTHON) scripts/check_spares.py --settings flow/$1/settings.tcl --def $(BUILD)/$1/$2/$1.def \
+	$(SPARE_LEFS) $(if $(filter lsm_top,$1),--lef $(BANK_LEF) $(TIE_ARGUMENTS))
+
+.PHONY: bank-spares top-spares
+bank-spares: $(BANK_DIR)/final/lsm_bank.odb
+	$(call check_spares,lsm_bank,final)
+
+top-spares: $(TOP_DIR)/final/lsm_top.odb
+	$(call check_spares,lsm_top,final)
 
 $(BANK_DIR)/floorplan/lsm_bank.odb: flow/lsm_bank/floorplan.tcl flow/lsm_bank.pins $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC)
 	mkdir -p $(@D)
@@ -131,6 +146,7 @@ top-route: $(TOP_DIR)/route/lsm_top.odb
 top-finish: $(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(PICTURES)/lsm_top_route.png $(DOC_PICTURE)
 top-check: $(TOP_DIR)/place/lsm_top.odb
 	$(TOP_CHECK)
+	$(call check_spares,lsm_top,place)
 
 $(TOP_DIR)/floorplan/lsm_top.odb: flow/lsm_top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB)
 	mkdir -p $(@D)

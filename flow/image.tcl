@@ -20,10 +20,13 @@ gui::set_display_controls "Misc/Instances/Blockages" visible false
 # markers, so one colour marks every port whatever its layer.
 gui::set_display_controls "Layers/*" color red
 
-# Partitions blue, SRAMs cyan, standard cells green
+# Partitions blue, SRAMs cyan, spare cells and tie pairs yellow, standard
+# cells green
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[lsearch -exact $::env(SRAMS) [$master getName]] >= 0} {
+  if {[string match spare_* [$inst getName]] || [string match *u_revision_bit* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 3
+  } elseif {[lsearch -exact $::env(SRAMS) [$master getName]] >= 0} {
     gui::highlight_inst [$inst getName] 2
   } elseif {[$master isBlock]} {
     gui::highlight_inst [$inst getName] 7

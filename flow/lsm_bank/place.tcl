@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/lsm_bank/settings.tcl
 
 # Capture flops back into the channel
@@ -48,6 +49,11 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # Global placement
 global_placement -timing_driven -density $place_density
 hold_capture_flops
+
+# Spare islands
+# Placed and fixed before the chains are stitched, so that each spare flop
+# joins the chain that passes it.
+place_spare_islands $spare_pitch clk scan_en
 
 # Scan chains
 # Stitched by location after the first placement, then placed again.

@@ -46,6 +46,15 @@ set place_density 0.40
 set scan_chains 4
 set scan_band 20.0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Spare islands: every function cell must lie within 150 um (Manhattan) of
+# one, and cells move a little after the islands are placed.
+set spare_pitch 140.0
+# Cells this far apart belong to one cluster when the islands are shared out
+set spare_cluster_gap 30.0
+set spare_sample 10.0
+# Checked on the placed and the final layout
+set spare_reach 150.0
+set spare_area_limit 0.04
 
 # Clock tree
 # The SRAMs are clocked about 1.0 ns ahead of the flops. The cells ahead of

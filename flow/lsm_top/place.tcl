@@ -2,15 +2,22 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/lsm_top/settings.tcl
 
 load_stage pdn
 set_dont_use $dont_use
+keep_tie_pairs $revision_tie_name $revision_bits
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# Spare islands
+# Placed and fixed before the chains are stitched, so that each spare flop
+# joins the chain that passes it.
+place_spare_islands $spare_pitch clk scan_en
 
 # Scan chains
 # Each top chain runs through its share of the top's flops, then a lockup
@@ -58,6 +65,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+place_tie_pairs $revision_tie_name $revision_register_name $revision_bits
 check_placement -verbose
 
 estimate_parasitics -placement

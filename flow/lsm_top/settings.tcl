@@ -54,6 +54,18 @@ set partition_chains 4
 set scan_band 20.0
 set lockup_latch sg13g2_dllrq_1
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Spare islands, as in the partition
+set spare_pitch 140.0
+set spare_cluster_gap 30.0
+set spare_sample 10.0
+set spare_reach 150.0
+set spare_area_limit 0.05
+# REVISION tie pairs: one a bit, beside the bit's read data register
+set revision_bits 16
+set revision_tie_name {u_reg_port.g_revision[%d].u_revision_bit.%s}
+set revision_register_name {u_reg_port.reg_rdata[%d]}
+set tie_pair_gap 5.0
+set tie_register_distance 50.0
 
 # Clock tree
 # The trunk runs along the middle of the spine from the clock port to the
