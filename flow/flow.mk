@@ -25,7 +25,7 @@ BANK_LEF = $(BANK_DIR)/abstract/lsm_bank.lef
 # The top reads the routed partition's slow view. The placement's stand-in
 # (abstract/lsm_bank.lib) has ideal clocks.
 BANK_LIB ?= $(BANK_DIR)/abstract/lsm_bank_slow.lib
-BANK_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_bank/settings.tcl $(VIEWS_LIST)
+BANK_COMMON = flow/common.tcl flow/scan.tcl flow/spares.tcl flow/lsm_bank/settings.tcl $(VIEWS_LIST)
 BANK_GDS = $(BANK_DIR)/final/lsm_bank.gds
 BANK_VIEW_CORNERS = slow typ fast
 BANK_VIEW_SDC = $(BANK_DIR)/abstract/lsm_bank.views.sdc
@@ -125,7 +125,7 @@ $(PICTURES)/lsm_bank_place.png: $(BANK_DIR)/place/lsm_bank.odb flow/image.tcl
 TOP_DIR = $(BUILD)/lsm_top
 TOP_NETLIST ?= $(TOP_DIR)/synth/lsm_top.v
 TOP_SDC ?= constraints/lsm_top.func.sdc
-TOP_COMMON = flow/common.tcl flow/scan.tcl flow/lsm_top/settings.tcl $(VIEWS_LIST)
+TOP_COMMON = flow/common.tcl flow/scan.tcl flow/spares.tcl flow/lsm_top/settings.tcl $(VIEWS_LIST)
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(TOP_DIR)) \
 	NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
