@@ -11,6 +11,9 @@ FAULT_COUNT_ADDR = 0x08
 LAST_MISMATCH_ADDR = 0x0C
 CORRECTION_COUNT_ADDR = 0x10
 ERROR_INJECT_ADDR = 0x14
+REVISION_ADDR = 0x18
+# Release 1.4, major number in bits 15:8 and minor in bits 7:0
+REVISION = 0x0104
 INJECT_RESET = (127 << 9) | (127 << 2)
 # req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
 RELEASE_CYCLES = 4
@@ -139,6 +142,8 @@ class Model:
             return self.correction_count
         if addr == ERROR_INJECT_ADDR:
             return self.inject
+        if addr == REVISION_ADDR:
+            return REVISION
         return 0
 
     def register_write(self, addr, data):

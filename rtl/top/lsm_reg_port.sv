@@ -38,6 +38,11 @@ module lsm_reg_port (
   localparam logic [7:0] ADDR_LAST_MISMATCH = 8'h0C;
   localparam logic [7:0] ADDR_CORRECTION_COUNT = 8'h10;
   localparam logic [7:0] ADDR_ERROR_INJECT = 8'h14;
+  localparam logic [7:0] ADDR_REVISION = 8'h18;
+
+  // Release that last changed the logic, major in [15:8] and minor in [7:0].
+  // Raise it with every release that changes what the block does.
+  localparam logic [31:0] REVISION = 32'h0000_0104;
 
   logic            request_valid;
   logic            request_write;
@@ -233,6 +238,7 @@ module lsm_reg_port (
       ADDR_LAST_MISMATCH: read_data = {mismatch_valid, 18'd0, mismatch_pair, mismatch_addr};
       ADDR_CORRECTION_COUNT: read_data = {16'd0, correction_count};
       ADDR_ERROR_INJECT: read_data = {15'd0, inject_armed, inject_pos1, inject_pos0, inject_bank};
+      ADDR_REVISION: read_data = REVISION;
       default: read_data = '0;
     endcase
   end
