@@ -4,6 +4,7 @@
     "rtl/bank/lsm_bank_pkg.sv",
     "rtl/common/lsm_clock_gate.sv",
     "rtl/common/lsm_reset_sync.sv",
+    "rtl/common/lsm_tie_pair.sv",
     "rtl/bank/lsm_secded_encode.sv",
     "rtl/bank/lsm_secded_decode.sv",
     "rtl/bank/lsm_bank_merge.sv",

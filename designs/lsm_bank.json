@@ -30,6 +30,7 @@
     "top": "lsm_tb",
     "files": [
       "rtl/common/lsm_reset_sync.sv",
+      "rtl/common/lsm_tie_pair.sv",
       "rtl/top/lsm_port_master.sv",
       "rtl/top/lsm_port_checker.sv",
       "rtl/top/lsm_skew_line.sv",

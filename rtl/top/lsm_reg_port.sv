@@ -40,9 +40,8 @@ module lsm_reg_port (
   localparam logic [7:0] ADDR_ERROR_INJECT = 8'h14;
   localparam logic [7:0] ADDR_REVISION = 8'h18;
 
-  // Release that last changed the logic, major in [15:8] and minor in [7:0].
-  // Raise it with every release that changes what the block does.
-  localparam logic [31:0] REVISION = 32'h0000_0104;
+  // Release that last changed the logic, major in [15:8] and minor in [7:0]
+  localparam logic [15:0] REVISION = 16'h0104;
 
   logic            request_valid;
   logic            request_write;
@@ -67,6 +66,7 @@ module lsm_reg_port (
   logic            correction_load;
   logic            correction_clk;
   logic            inject_clk;
+  logic [15:0]     revision;
   logic [31:0]     read_data;
 
   // Request registers
@@ -229,6 +229,17 @@ module lsm_reg_port (
     end
   end
 
+  // REVISION
+  // Every bit comes from a pair of tie cells, so that a later release can set
+  // a new value by a change of metal alone.
+  for (genvar i = 0; i < 16; i++) begin : g_revision
+    lsm_tie_pair #(
+      .VALUE (REVISION[i])
+    ) u_revision_bit (
+      .tied (revision[i])
+    );
+  end
+
   // Read data
   always_comb begin
     case (request_addr)
@@ -238,7 +249,7 @@ module lsm_reg_port (
       ADDR_LAST_MISMATCH: read_data = {mismatch_valid, 18'd0, mismatch_pair, mismatch_addr};
       ADDR_CORRECTION_COUNT: read_data = {16'd0, correction_count};
       ADDR_ERROR_INJECT: read_data = {15'd0, inject_armed, inject_pos1, inject_pos0, inject_bank};
-      ADDR_REVISION: read_data = REVISION;
+      ADDR_REVISION: read_data = {16'd0, revision};
       default: read_data = '0;
     endcase
   end
