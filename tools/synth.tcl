@@ -6,6 +6,7 @@ set options [dict merge {
     -blackboxes {}
     -macro_libs {}
     -keep_modules {}
+    -tie_cells {}
     -netlist {}
 } $argv]
 foreach key {-top -sdc -cell_lib -out -files} {
@@ -84,6 +85,27 @@ foreach cell [get_cells -hierarchical *u_gate] {
 }
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+
+# Tie cell pairs stay whole
+# Both cells of every lsm_tie_pair are kept, so that a metal change can move
+# its output to the other one. Without dont_touch the idle cell, which drives
+# nothing, is swept (16 fewer cells on the top), and gatesyn counts tie cells
+# as plain logic that a rebuild may fold into the gates they feed.
+set ties {}
+foreach {pattern cell_name} {*u_high sg13g2_tiehi *u_low sg13g2_tielo} {
+    foreach cell [get_cells -quiet -hierarchical $pattern] {
+        if {[get_property $cell ref_name] eq $cell_name} {
+            lappend ties $cell
+        }
+    }
+}
+set tie_count [dict get $options -tie_cells]
+if {$tie_count ne "" && [llength $ties] != $tie_count} {
+    error "synth.tcl: [llength $ties] tie cells of lsm_tie_pair found, $tie_count expected"
+}
+if {[llength $ties]} {
+    set_dont_touch $ties
 }
 
 # Constraints

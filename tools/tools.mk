@@ -48,7 +48,7 @@ bank_view = $(wildcard $(BANK_LIB))
 bank_synth_words = -top lsm_bank -sdc $(BANK_SDC_FUNC) -keep_modules lsm_bank_queue_copy \
 	-cell_lib $(CELL_LIB_SLOW) -macro_libs '$(SRAM_LIBS_SLOW)' -files '$(BANK_RTL)'
 top_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank -cell_lib $(CELL_LIB_SLOW) \
-	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(TOP_RTL)'
+	-tie_cells 32 $(if $(bank_view),-macro_libs '$(bank_view)') -files '$(TOP_RTL)'
 
 .PHONY: synth bank-synth top-synth
 synth: bank-synth top-synth
