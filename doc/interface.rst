@@ -418,14 +418,35 @@ Addresses not in the table read as zero and ignore writes.
      - ``REVISION``
      - read
      - ``[15:8]`` major and ``[7:0]`` minor number of the release that last
-       changed the block's logic, 0x0000_0104 from release 1.4; writes are
-       ignored
+       changed the block's function, ``[31:16]`` zero; reads 0x0000_0104,
+       and writes are ignored
 
 ``REVISION`` gives the logic revision, not the release.
-Releases 1.0 to 1.3 have the same logic and read zero at 0x18, as at any
-address not in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Release
+     - ``REVISION``
+   * - 1.0 to 1.3
+     - zero, as at any address not in the table
+   * - 1.4
+     - 0x0000_0104, added by a functional ECO
+   * - 1.5
+     - 0x0000_0104, built from tie cells
+
 A release that changes only the layout or the timing views keeps the value of
 the release before it, and the hand-off manifest names the release.
+Release 1.5 has the function of release 1.4, so its value is unchanged.
+
+From release 1.5 on, each of bits 15:0 is driven by a tie cell of its own
+(``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), and the cell of the
+opposite value stands beside it with its output left open.
+A later release can therefore set a new value by metal alone, moving a bit's
+wire from one cell to the other, which changes a few microns of Metal1 and
+Metal2.
+Bits 31:16 have no tie cells and stay zero.
 Addresses 0x19 to 0x1B read zero, as do the other addresses between the
 registers.
 

@@ -245,8 +245,9 @@ Top level
    * - register port
      - registers of the interface description, ``REVISION`` among them from
        release 1.4
-   * - reset synchronizer, clock gate
-     - wrappers around the synchronizer flops and the kit's clock gate
+   * - reset synchronizer, clock gate, tie pair
+     - wrappers around the synchronizer flops, the kit's clock gate and a
+       pair of the kit's tie cells
 
 Skid buffer depth
 -----------------
@@ -460,6 +461,14 @@ Release 1.1 leaves the partition as it is and cuts the top's die to
    * - top die (um)
      - 3,031.20 x 2,041.20
      - 3,387.36 x 2,222.64 (release 1.0), 3,201.60 x 1,901.34 (release 1.1)
+
+The RTL changed again for release 1.5, which is a new layout of both levels.
+Release 1.4's ECO is folded into the sources, so the RTL, the testbench, the
+reference model and the directed cases carry ``REVISION`` themselves, and each
+of its 16 low bits now comes from a pair of tie cells (``lsm_tie_pair``).
+A later release can then set a new value by metal alone, as *Spare cells and
+metal-only ECOs* requires in its items S1 and S8.
+The function is that of release 1.4, and so is the value of ``REVISION``.
 
 Logic changes by ECO
 --------------------
