@@ -554,6 +554,99 @@ timing on the unchanged budget file, and found them sound.
        point fails) and ``rtl`` (against the patched RTL) on
        ``lsm_top_eco``
 
+Review of spare cells and metal-only ECOs
+=========================================
+
+Release 1.5 lays both levels out again with spare islands and puts
+``REVISION`` on tie pairs, so that later fixes change only metal (plan, *Spare
+cells and metal-only ECOs*).
+That section of the plan was reviewed once by a reviewer who had no part in
+it.
+The reviewer also checked the island's size and its share of the partition's
+core, the top's reach along the spine, that tied spares stay out of the
+stitching of that time and tied clocks off the clock nets, that sign-off needs
+no entry for spares, that base layers and equivalence hold for a tie move, the
+unchanged outline, die, pin map and budget file, and the time of the
+placement stage in CI, and found them sound.
+The IDs below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Synthesis keeps instantiated kit cells only where the flow marks them,
+       so the 16 idle ties are swept and the 16 loaded ones fold into the read
+       multiplexer, and the tie repair before placement replaces every
+       remaining tie cell. Bench, equivalence and four-state runs still pass,
+       so the loss would first show at a metal fix.
+     - serious
+     - All 32 cells are kept by name through synthesis and layout and fixed
+       in pairs beside the read data registers.
+     - synthesis stops unless it finds all 32; ``scripts/check_spares.py``
+       finds 16 pairs, each a few microns apart with one cell driving its bit
+       (seen to fail on a missing cell and on a pair apart with both
+       driving); the metal-only trial moves six bits
+   * - S2
+     - The reach counted one of the two wires that a fix adds; at 250 um a
+       ``nand2_1`` fix costs about 0.7 ns against 0.36 ns of partition slack
+       above the goal.
+     - serious
+     - Islands on a grid of about 150 um (140 um as built), reach at most
+       150 um, and every metal fix signed off on its own timing.
+     - ``scripts/check_spares.py`` measures every function cell (seen to fail
+       on a far cell); the trial's timing before and after
+   * - S3
+     - The metal-only mode could not build a cone from spares, and a trial
+       that only moves ties exercises none of it.
+     - serious
+     - The changed cone is synthesized from the island cell types and mapped
+       to the nearest free spares; the trial also rebuilds an existing cone of
+       the top's control logic, function unchanged.
+     - sign-off of the trial's ``lsm_top_metal`` (frozen base layers, equiv,
+       rtl)
+   * - S4
+     - The islands were derived from a floorplan with one SRAM strip, and a
+       capture flop in the channel between the stacked SRAM rows lies over
+       239 um from the band's islands.
+     - serious
+     - The grid covers every row piece that holds logic, and a grid point in
+       an SRAM gives islands to each cluster of rows it serves, so the channel
+       gets islands of its own.
+     - ``scripts/check_spares.py`` over every function cell of both levels
+   * - S5
+     - Using a spare flop would change the frozen clock tree, and a flop left
+       out of the chains breaks full scan.
+     - serious
+     - Each spare flop is clocked from the tree like every flop and stitched
+       into a chain in the base, D alone tied.
+     - scan shift through every chain with the spare flops; the islands'
+       wiring in ``scripts/check_spares.py``; clock tree item of the trial's
+       frozen check
+   * - S6
+     - The hand-off compares the partition with release 1.3, and every
+       partition file changes.
+     - minor
+     - The comparison is retired.
+     - ``make handoff``
+   * - S7
+     - The trial's new ``REVISION`` value breaks its bench, register model,
+       reference model and expected stream.
+     - minor
+     - The trial's patch changes them, as release 1.4's did.
+     - the trial's bench and gate simulation
+   * - S8
+     - Spares and idle ties have no function, against the rule that every
+       cell serves the function.
+     - minor
+     - The plan and this table give the reason.
+     - this table; plan, *Spare cells and metal-only ECOs*
+
 Model check
 ===========
 

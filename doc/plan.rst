@@ -473,58 +473,150 @@ The function is that of release 1.4, and so is the value of ``REVISION``.
 Logic changes by ECO
 --------------------
 
-From release 1.4 on, the block's logic changes only by a functional ECO on the
-routed top of the release before, so that everything the ECO does not touch
-keeps its layout and its sign-off.
-The sources of release 1.3 (RTL, testbench, reference model, directed cases,
-constraints and layout scripts) stay as they are, and make still rebuilds and
-signs off release 1.3's databases from them.
-The change itself is a patch in ``eco/`` that make applies to a copy under
-``build/eco/src``.
-It reaches every file that the new behaviour reaches: the RTL, the testbench
-and its own register model, the reference model and the expected streams of
-the directed cases.
+Release 1.4 added the read-only ``REVISION`` register at 0x18 (see the
+interface description) as a functional ECO on release 1.3's routed top.
+The change lived in a patch that make applied to a copy of the sources, and an
+ECO stage on the routed database did the rest:
 
-Release 1.4 adds the read-only ``REVISION`` register at 0x18 (see the
-interface description).
-Its value is a constant in the read multiplexer of the register port, so no
-flop is added or removed, and only the next state of ``reg_rdata[2]`` and
-``reg_rdata[8]`` changes (0x0104 has bits 2 and 8 set).
-The ECO stage then runs on release 1.3's routed top:
-
-#. The patched RTL is synthesized again with the top's own settings, and that
-   netlist becomes the ECO's reference netlist.
-#. The fan-in cones of the two registers are copied from it into the routed
-   database. Register names match between the two netlists, gate and net names
-   do not, so the new cells get names of their own (``eco_1_4_*``).
-#. The old cones are cut off at the registers' D pins, and the cells left
-   without a load are swept.
-#. The new cells are placed beside the register port's read data registers, in
-   runs of sites that only fill cells held, and only those fill cells are taken
-   out. A register that feeds the new cells from more than 300 um away gets a
-   buffer beside it, which drives the long wire to the new cells alone.
-   Timing repair may then size and buffer the new logic, while every cell of
-   release 1.3 is locked.
-#. In a session of its own, every net that the ECO does not change, the clock
-   nets included, is turned into special wiring with exactly its shapes, and
-   only the changed nets are routed, two tracks clear of every clock wire on
-   Metal3 to Metal5, so that they do not slow the clock by coupling. Their
-   wiring is spliced into the edited DEF, and a script checks that no other
+#. The patched RTL was synthesized again with the top's own settings, and that
+   netlist became the ECO's reference netlist.
+#. The fan-in cones of ``reg_rdata[2]`` and ``reg_rdata[8]`` (0x0104 has bits
+   2 and 8 set) were copied from it into the routed database, with names of
+   their own, and the old cones were cut off at the registers' D pins and
+   swept.
+#. The new cells went into runs of sites that only fill cells held, beside the
+   register port's read data registers, while every cell of release 1.3 was
+   locked.
+#. In a session of its own, every net that the ECO did not change, the clock
+   nets included, was turned into special wiring with exactly its shapes, and
+   only the changed nets were routed, two tracks clear of every clock wire on
+   Metal3 to Metal5, so that they did not slow the clock by coupling. Their
+   wiring was spliced into the edited DEF, and a script checked that no other
    net's wiring moved.
-#. Fill, checks, the GDS, netlist, DEF and database of the ECO follow.
+#. Fill, checks, the GDS, netlist, DEF and database followed.
 
-Release 1.4 needs 31 cells from the two cones, 7 buffers on long inputs (the
-mismatch address, both counters and the retry limit lie 1,100 to 2,200 um
-west of the read data registers) and 3 cells from repair, and removes 9 cells
-of the old cones.
-It reroutes the 36 nets of release 1.3 whose pins change, adds 41 nets and
-removes 9.
-The partitions are not touched, so their GDS and views stay release 1.3's.
-The ECO has its own sign-off configuration, ``lsm_top_eco``, with the top's
-limits, a frozen check against release 1.3's routed top, and goals that bound
-moved cells at zero and added cells and rerouted nets at these counts.
-A later ECO follows the same path, with its patch applied after this one and
-its stage run on the database that this ECO left.
+It needed 31 cells, 7 buffers on long inputs and 3 repair cells, all in sites
+that held fill, so after tape-out the same change would have needed new base
+masks.
+Release 1.5 folds the change into the sources and lays both levels out again
+as a base for metal-only ECOs (next section).
+The ECO stage stays, with a metal-only mode, for changes after release 1.5.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+A fix found on first silicon should change only metal and via masks.
+That needs cells already in the base layers to build new logic from, and a
+``REVISION`` value that metal alone can change.
+Release 1.5 is therefore a new base layout of both levels with spare cells.
+Its outline, die, SRAM places, pin order and pin shapes, constraints and budget
+file are those of release 1.2 and later.
+The spares and the idle tie cells serve no function of the block until an ECO
+uses them, and that is their reason to be there.
+
+``REVISION`` on tie pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 low bits of ``REVISION`` comes from its own tie cell behind the
+``lsm_tie_pair`` wrapper, and the cell of the other value sits beside it with
+its output open.
+A new value then moves a bit's net from one cell to its partner, a few microns
+of Metal1 or Metal2.
+Synthesis would fold the constants into the read multiplexer and sweep the
+idle cells, and the tie repair before placement would replace every tie cell by
+new ones at its loads, so the 32 cells are kept by name (``dont_touch``) through
+both.
+After legalization each pair is fixed at the free place nearest to the bit's
+read data register.
+Bits 31 to 16 read zero.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island holds the gates that a small fix to control logic needs, 14 cells
+and 181 um2 in one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inversions, and the small gates that most fixes are built from
+   * - ``sg13g2_buf_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - a buffer, and-or terms, a select and a compare
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit, the design's own scan flop
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - constants for a fix; the tie-low cell holds every input of the island
+
+The gates' inputs are tied low through the island's tie-low cell and their
+outputs are open.
+The spare flop is clocked from the clock net like every other flop, so the
+tree builder gives it a leaf and balances it with the tree.
+Its scan enable is ``scan_en``, its reset the reset net of the nearest function
+flop, and the chain stitching takes it into a chain like every other flop, so
+only its D pin is tied.
+A fix that uses it then moves only data pins, and the clock tree and the chains
+stay frozen.
+Every spare except the flop is ``dont_touch``, so that repair and the router
+leave it alone (a ``dont_touch`` sink stops the tree builder).
+
+The islands are placed after the first global placement, before the chains
+are stitched, and fixed.
+They stand on a staggered grid of 140 um.
+The diamonds of 140 um (Manhattan) round its points cover the plane, so any
+point is within 140 um of a grid point.
+The grid covers every row piece that holds a function cell, sampled every
+10 um along its length, and not the cells alone, so that a buffer that repair
+or the tree adds later in such a row is in reach too.
+A grid point in free rows takes an island at the nearest free place.
+A point inside an SRAM or its halo gives one island to each cluster of the
+rows that it serves, so the channel between the two SRAM rows of a partition
+gets islands of its own along its length, as do the band along the interface
+edge and the open core east of the SRAMs.
+Any row piece still farther than 140 um from every island then gets an island
+of its own.
+At the top the same grid covers the spine wherever it has logic.
+The 10 um between the grid's 140 um and the 150 um reach that we check leave
+room for the small moves of the cells after the islands are placed.
+
+A fix through a spare adds two wires, from its driver to the spare and from
+the spare to its load.
+At the slow corner two 150 um wires and a ``nand2_1`` cost about 0.45 ns, or
+about 0.35 ns where the spare replaces a gate, against 0.36 ns of the
+partition's setup slack above the 0.10 ns goal.
+So a fix on the partition's latest paths must use a spare nearer than the
+reach or become a base-layer change, and each metal fix is signed off on its
+own measured timing.
+
+The floorplan check counts the islands, their cells and their area, holds the
+area to 4% of the partition's function cells and 5% of the top's (the top has
+fewer cells under the same grid), measures every function cell's distance to
+the nearest complete island against 150 um, and finds the 16 tie pairs a few
+microns apart, each beside its read data register, with one cell of each pair
+driving its bit.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+On this base the ECO stage has a metal-only mode.
+No cell is added, removed, moved or resized, fill included.
+The changed cone is synthesized again from the island cell types alone, each
+of its gates is given the nearest free spare of its type within reach, the
+inputs are taken from the existing nets near their loads, the spares' tie
+connections are removed, and only the changed nets are routed while every other
+net is held as special wiring, as in release 1.4's ECO.
+A metal change has its own sign-off configuration that freezes the base layers,
+ports, pins, pin order, outline and clock tree, with TopMetal1 and TopMetal2
+among its frozen layers.
 
 Floorplan
 =========

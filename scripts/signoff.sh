@@ -48,32 +48,23 @@ step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record $release
 step partition-views make bank-bound-views THREADS="$threads"
 step signoff-lsm_top signoff run signoff/lsm_top.toml $record $release
 
-# Release 1.4's ECO on the routed top, on the patched copy of the sources
-step eco-source make eco-source eco-cases
-step eco-layout make eco-finish THREADS="$threads"
-step signoff-lsm_top_eco signoff run signoff/lsm_top_eco.toml $record $release
-
 # The project's own checks
 # Flat timing keeps the release's own setup target, as both sign-off
 # configurations do.
 setup_target=0.10
 step flat-timing python3 scripts/flat_timing.py --threads "$threads" --liberty "${BUILD:-build}/views" \
-    --setup-target "$setup_target" --top build/signoff/lsm_top_eco --out "${BUILD:-build}/flat"
-step flat-timing-start python3 scripts/flat_timing.py --threads "$threads" --liberty "${BUILD:-build}/views" \
-    --setup-target "$setup_target" --top build/signoff/lsm_top --out "${BUILD:-build}/flat_start"
+    --setup-target "$setup_target" --top build/signoff/lsm_top --out "${BUILD:-build}/flat"
 step bank-floorplan make bank-check
 step top-floorplan make top-check
-step eco-floorplan make eco-check
+step spares-bank make bank-spares
+step spares-top make top-spares
 step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470
 step scan-shift make bank-scan-shift top-scan-shift
-step scan-shift-eco make eco-scan-shift
 step four-state make xcheck
-step four-state-eco make eco-xcheck eco-xcheck-netlist
 
 # Stricter antenna deck on both final GDS, which sign-off does not run
 step strict-antenna-bank scripts/strict_antenna.sh build/lsm_bank/final/lsm_bank.gds lsm_bank build/strict_antenna/lsm_bank
 step strict-antenna-top scripts/strict_antenna.sh build/lsm_top/final/lsm_top.gds lsm_top build/strict_antenna/lsm_top
-step strict-antenna-eco scripts/strict_antenna.sh build/lsm_top_eco/final/lsm_top.gds lsm_top build/strict_antenna/lsm_top_eco
 
 echo "signoff: $passed passed, $failed failed"
 test "$failed" -eq 0
