@@ -60,12 +60,9 @@ TIE_ARGUMENTS = --ties 'u_reg_port.g_revision[{bit}].u_revision_bit.{cell}' \
 check_spares = $(PYTHON) scripts/check_spares.py --settings flow/$1/settings.tcl --def $(BUILD)/$1/$2/$1.def \
 	$(SPARE_LEFS) $(if $(filter lsm_top,$1),--lef $(BANK_LEF) $(TIE_ARGUMENTS))
 
-.PHONY: bank-spares top-spares
+.PHONY: bank-spares
 bank-spares: $(BANK_DIR)/final/lsm_bank.odb
 	$(call check_spares,lsm_bank,final)
-
-top-spares: $(TOP_DIR)/final/lsm_top.odb
-	$(call check_spares,lsm_top,final)
 
 $(BANK_DIR)/floorplan/lsm_bank.odb: flow/lsm_bank/floorplan.tcl flow/lsm_bank.pins $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC)
 	mkdir -p $(@D)
@@ -147,6 +144,10 @@ top-finish: $(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(PICTURES)/lsm_top_route.pn
 top-check: $(TOP_DIR)/place/lsm_top.odb
 	$(TOP_CHECK)
 	$(call check_spares,lsm_top,place)
+
+.PHONY: top-spares
+top-spares: $(TOP_DIR)/final/lsm_top.odb
+	$(call check_spares,lsm_top,final)
 
 $(TOP_DIR)/floorplan/lsm_top.odb: flow/lsm_top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB)
 	mkdir -p $(@D)
