@@ -8,14 +8,13 @@ SIGNOFF ?= signoff
 # The sign-off command keeps its runs under build/signoff, whatever BUILD is.
 SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
-START_TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
+TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
 
-# Release 1.4 hands the top over from the ECO's database, which release 1.3's
-# routed top (lsm_top) is the start of.
-HANDOFF_RELEASE := 1.4
+# Release 1.5 is a new base layout of both levels. Its logic is release 1.4's,
+# so REVISION keeps that number.
+HANDOFF_RELEASE := 1.5
 LOGIC_REVISION := 1.4
-TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top_eco
-HANDOFF_TOP_DIR = $(ECO_TOP_DIR)
+HANDOFF_TOP_DIR = $(TOP_DIR)
 
 # Sign-off's names of the corners
 signoff_corner = $(subst slow,slow_1p08V_125C,$(subst typ,typ_1p20V_25C,$(subst fast,fast_1p32V_m40C,$1)))
@@ -36,15 +35,8 @@ TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml design.jso
 $(BANK_SIGNOFF)/report.json: $(BANK_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_bank.toml
 
-$(START_TOP_SIGNOFF)/report.json: $(TOP_SIGNOFF_INPUTS)
+$(TOP_SIGNOFF)/report.json: $(TOP_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_top.toml
-
-ECO_SIGNOFF_INPUTS = signoff/lsm_top_eco.toml signoff/lsm_top_eco.limits.toml eco/design.json \
-	$(BUILD)/eco/src/.patched $(ECO_TOP_DIR)/synth/lsm_top.v $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-	$(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json
-
-$(TOP_SIGNOFF)/report.json: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/lsm_top_eco.toml
 
 # Flat timing of both levels in four contexts, with the worst paths
 FLAT := $(BUILD)/flat
@@ -72,7 +64,7 @@ $(TOP_VIEW_SDC): $(TOP_SDC_FUNC)
 $(HANDOFF_TOP_DIR)/abstract/lsm_top_%.lib: flow/lsm_top/views.tcl $(HANDOFF_TOP_DIR)/final/lsm_top.odb $(TOP_COMMON) \
 		$(TOP_VIEW_SDC) $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
 	mkdir -p $(@D)
-	$(ECO_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
 	  VIEW_SPEF=$(abspath $(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef) \
 	  $(PNR_RUN) -log $(@D)/views_$*.log $<
 
@@ -101,7 +93,7 @@ $(BANK_STANDALONE)/lsm_bank.%.sdc: constraints/lsm_bank.%.sdc $(BANK_BUDGET) $(S
 
 $(TOP_STANDALONE)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(STANDALONE_SCRIPTS) \
 		$(HANDOFF_TOP_DIR)/final/lsm_top.odb $(TOP_VIEWS) $(TOP_SIGNOFF)/report.json
-	$(call write_standalone_sdc,ECO_ENV,$(TOP_SIGNOFF),PICK_CORNERS=slow)
+	$(call write_standalone_sdc,TOP_ENV,$(TOP_SIGNOFF),PICK_CORNERS=slow)
 
 # Views that bound their netlists
 # The layout tool's views come within a few picoseconds of the routed netlist
@@ -196,7 +188,7 @@ HANDOFF_FILES = \
 	lsm_bank.budget.tcl $(BANK_BUDGET) repository \
 	lsm_bank.pins flow/lsm_bank.pins repository \
 	lsm_top.pins flow/lsm_top.pins repository \
-	lsm_top.gds $(ECO_GDS) flow/merge_gds.py \
+	lsm_top.gds $(TOP_GDS) flow/merge_gds.py \
 	lsm_top.lef $(TOP_HANDOFF_LEF) $(HANDOFF_TOP_DIR)/abstract/lsm_top.cut.log \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).lib $(TOP_BOUND)/lsm_top_$(corner).lib \
 	  $(TOP_BOUND)/accuracy.log) \
@@ -209,7 +201,7 @@ HANDOFF_FILES = \
 
 HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json \
 	$(BANK_STANDALONE)/lsm_bank.func.sdc $(BANK_STANDALONE)/lsm_bank.shift.sdc \
-	$(ECO_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
+	$(TOP_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
 	$(TOP_STANDALONE)/lsm_top.func.sdc $(TOP_STANDALONE)/lsm_top.shift.sdc \
 	$(FLAT)/flat_timing.csv
 
@@ -219,26 +211,15 @@ VIEW_ACCURACY = $(PYTHON) scripts/view_accuracy.py --handoff $(HANDOFF) --work $
 READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	--work $(HANDOFF_CHECK) --threads $(THREADS) --liberty $(VIEWS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
-PARTITION_HASHES = flow/partition_release_1_3.tsv
-
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
-		$(PARTITION_HASHES) scripts/check_partition.py \
 		flow/chip_trial.tcl
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(START_TOP_SIGNOFF) $(TOP_SIGNOFF) \
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	  --release $(HANDOFF_RELEASE) --logic-revision $(LOGIC_REVISION) --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
-	$(PARTITION_UNCHANGED)
 
 # The read-back alone, on the hand-off as it stands
 handoff-check:
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
-	$(PARTITION_UNCHANGED)
-
-# The partition's files against release 1.3's hashes
-# The ECO of release 1.4 touches the top alone, so every hand-off file of the
-# partition must equal release 1.3's: byte for byte, but for the date that
-# the extraction writes into each SPEF header.
-PARTITION_UNCHANGED = $(PYTHON) scripts/check_partition.py --hashes $(PARTITION_HASHES) --handoff $(HANDOFF)

@@ -32,12 +32,6 @@ step views make views
 step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
 
-# Release 1.4 ECO on the patched copy: expected streams, function checks and
-# the four-state run
-step eco-source-cases make eco-source eco-cases
-step signoff-eco-function signoff run signoff/lsm_top_eco.toml -j "$threads" --only lock,design,bench,coverage,mutants --out "$out/eco_function"
-step eco-four-state make eco-xcheck
-
 # Partition through global placement, then its floorplan and equivalence
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check
