@@ -221,7 +221,7 @@ proc place_tie_pairs {tie_name register_name bits} {
 # falls where they are (the channel between SRAM rows, for example) and not
 # in a macro. Cells still farther than the pitch from every island then get
 # islands of their own, each at the far cell with most far cells around it.
-proc place_spare_islands {pitch clock_port enable_port} {
+proc place_spare_islands {pitch clock_port enable_port {async_ports {}}} {
   global spare_island_cells spare_cluster_gap spare_sample
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -330,7 +330,7 @@ proc place_spare_islands {pitch clock_port enable_port} {
     set far [lmap cell $far {lindex $cell 0}]
   }
   puts "spares: $count islands of [llength $masters] cells, $grid on the grid and [expr {$count - $grid}] for cells out of reach"
-  connect_spare_flops $clock_port $enable_port
+  connect_spare_flops $clock_port $enable_port $async_ports
   return $count
 }
 
@@ -470,16 +470,54 @@ proc make_island {rows_name index masters slot} {
 # leaf like every other flop, scan_en, and the reset net of the nearest
 # function flop. Only D stays tied; SCD is left open for the chain stitching.
 # The flops are not dont_touch, since the tree builder stops on such a sink.
-proc connect_spare_flops {clock_port enable_port} {
+# A reset net that an asynchronous reset port reaches through logic alone
+# (the synchronizer's own) is passed over, since a flop on it would be taken
+# for a synchronizer stage.
+proc reaches_port {net ports {depth 0}} {
+  if {$depth > 20} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $ports} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_port [$input getNet] $ports [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc connect_spare_flops {clock_port enable_port {async_ports {}}} {
   set block [ord::get_db_block]
   set clock [[$block findBTerm $clock_port] getNet]
   set enable [[$block findBTerm $enable_port] getNet]
+  set async_nets [dict create]
   set resets {}
   foreach inst [function_cells] {
     set reset [$inst findITerm RESET_B]
-    if {$reset ne "NULL" && [$inst isPlaced] && [$reset getNet] ne "NULL"} {
-      lappend resets [concat [inst_center $inst] [list [$reset getNet]]]
+    if {$reset eq "NULL" || ![$inst isPlaced] || [$reset getNet] eq "NULL"} {
+      continue
     }
+    set net [$reset getNet]
+    if {![dict exists $async_nets $net]} {
+      dict set async_nets $net [expr {[llength $async_ports] > 0 && [reaches_port $net $async_ports]}]
+    }
+    if {[dict get $async_nets $net]} {
+      continue
+    }
+    lappend resets [concat [inst_center $inst] [list [$reset getNet]]]
   }
   set count 0
   foreach inst [$block getInsts] {

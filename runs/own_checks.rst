@@ -3,7 +3,7 @@ The project's own checks on a bad input
 ==========================================
 
 Each check that the project writes was seen to fail once on a bad input.
-The first ten run as tests in CI; the others were run by hand on commit
+Those that name a test run in CI; the others were run by hand on commit
 63623c2 or later with the inputs given here, and those of the release 1.4
 ECO on its development build, a copy of release 1.3's release build.
 
@@ -141,10 +141,25 @@ ECO on its development build, a copy of release 1.3's release build.
    * - four-state run of the patched copy and of the ECO's netlist
      - ``XCHECK_ARGS=+read_unwritten``, which reads SRAM words never written
      - ``XCHECK FAIL: 2 unknown control outputs`` on both
-   * - partition against release 1.3 (``make handoff``)
+   * - partition against release 1.3 (``make handoff`` of release 1.4,
+       retired in release 1.5)
      - release 1.3's manifest with one digit of the partition GDS's hash
        changed
      - ``partition: lsm_bank.gds differs from release 1.3``, exit 1
+   * - spare islands and ``REVISION`` tie pairs
+       (``scripts/check_spares.py``)
+     - small placed layouts written by ``tests/test_check_spares.py``: a
+       function cell far from every island, an island without its
+       ``xor2_1``, a spare whose output drives a net, a spare area over the
+       limit, a tie pair 21.9 um apart with both cells driving, and a
+       missing tie cell
+     - each reported as a miss, exit 1 (``MISS 1 of 13 function cells
+       farther than 150 um (Manhattan) from a complete island``)
+   * - tie pair count in synthesis (``tools/synth.tcl``)
+     - the RTL without the tie pairs, on the development branch of release
+       1.5
+     - the top's synthesis stops (``0 tie cells of lsm_tie_pair found, 32
+       expected``); not kept as a test, since it needs a synthesis run
 
 Antenna cases
 =============

@@ -17,7 +17,7 @@ global_placement -timing_driven -density $place_density
 # Spare islands
 # Placed and fixed before the chains are stitched, so that each spare flop
 # joins the chain that passes it.
-place_spare_islands $spare_pitch clk scan_en
+place_spare_islands $spare_pitch clk scan_en rst_n
 
 # Scan chains
 # Each top chain runs through its share of the top's flops, then a lockup
