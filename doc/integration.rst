@@ -12,25 +12,19 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.4.
-Its logic differs from release 1.3 in one register: ``REVISION`` at 0x18
-reads 0x0000_0104, the logic revision 1.4 (interface description, register
-port).
-Releases 1.0 to 1.3 read zero there.
-The register was added by a functional ECO on release 1.3's routed top
-(``lsm_top_eco``; plan, *Logic changes by ECO*), so the partitions and every
-hand-off file of ``lsm_bank`` are release 1.3's (byte for byte, but for the
-date line of each SPEF header), and the top
-keeps its die, pins, pin order, clock tree and every cell of release 1.3
-outside the two replaced cones (see *Release 1.4*).
-The queue depth ``DEPTH`` is 6, and the RTL is frozen at commit ea676cc, with
-the release 1.4 change as a patch in ``eco/``.
+This is release 1.5, a new base layout of both levels with spare cells, so
+that a fix found on first silicon changes only metal and via masks (see
+*Spare cells and metal fixes*).
+Its logic is release 1.4's: ``REVISION`` at 0x18 reads 0x0000_0104, the logic
+revision 1.4 (interface description, register port), and releases 1.0 to 1.3
+read zero there.
+Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
+carries it in the RTL, with the register's low 16 bits on tie cells.
+The queue depth ``DEPTH`` is 6.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit a7f4180 (its record in ``runs/signoff.csv``), from the release runs of
-the sign-off command on ``lsm_bank``, ``lsm_top`` and ``lsm_top_eco`` and from
-the ``make handoff`` that followed them on the same build
-(``runs/release_1_4.rst``).
-The partition's figures equal release 1.3's.
+commit XXREL (its record in ``runs/signoff.csv``), from the release runs of
+the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
+handoff`` that followed them on the same build (``runs/release_1_5.rst``).
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -51,62 +45,123 @@ For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
 
-Release 1.4
+Release 1.5
 ===========
 
-Software and chip tests tell the block's logic apart by ``REVISION``
-(0x18, read-only): 0x0000_0104 from release 1.4, zero in releases 1.0 to 1.3.
-A release that changes only the layout or the views keeps the value, and the
-manifest's header names the release and the logic revision
-(``# release 1.4, logic revision 1.4 ...``).
+Every hand-off file of both levels is new, from layouts made again with the
+spare islands and the tie pairs, while the pin-order files, every pin shape,
+the outline, the die and the budget file stay release 1.2's.
+The partition is no longer release 1.3's, so the check of release 1.4 that
+compared its files with release 1.3's is gone.
+The manifest's header names the release and the logic revision
+(``# release 1.5, logic revision 1.4 ...``), and ``REVISION`` reads
+0x0000_0104 as in release 1.4, because the logic did not change.
 A read of 0x18 is acknowledged like any other read, two cycles after its
 request, and a write there is acknowledged and changes nothing.
 
-The ECO, ``lsm_top_eco``, replaced the fan-in cones of ``reg_rdata[2]`` and
-``reg_rdata[8]`` in release 1.3's routed top: 41 cells added, 9 removed, none
-moved, and 77 nets routed with every other net's wiring, the clock nets
-included, kept as it was (``runs/eco_1_4.rst``).
-What that means for each hand-off file:
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - partition setup and hold slack (sign-off)
+     - 0.458 ns, 0.095 ns
+     - XXBS ns, XXBH ns
+   * - top setup and hold slack (sign-off)
+     - 0.704 ns, 0.125 ns
+     - XXTS ns, XXTH ns
+   * - flat setup and hold slack, four contexts
+     - 0.455 ns, 0.019 ns
+     - XXFS ns, XXFH ns
+   * - insertion delay, slow corner
+     - 3.30 ns
+     - XXINS ns
+   * - placed cells of a partition, of the top (without fill)
+     - 12,436; 10,165
+     - XXBC; XXTC
+   * - scan chain length, partition and top
+     - 770 to 771 and 1,712 to 1,715 flops
+     - 782 and 1,741 flops, spare flops included
+
+Spare cells and metal fixes
+===========================
+
+Both levels carry islands of spare cells, placed and fixed in the base layers
+and free for a later fix.
+An island is 14 cells in one row (about 48 x 3.78 um): two ``sg13g2_inv_2``,
+one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
+of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and
+``sg13g2_xor2_1``, one scan flop ``sg13g2_sdfrbpq_1``, and one ``sg13g2_tiehi``
+and ``sg13g2_tielo``.
+The instances are named ``spare_N_TYPE`` (``spare_12_nand2_1_0``, for example),
+with ``N`` the island.
+The gates' inputs are on the island's tie-low net (``spare_N_low``) and their
+outputs are open.
+Each spare flop is clocked by the tree, in a scan chain, and its D pin is
+tied low; its asynchronous reset pin shares the net of its nearest function
+flop, tied high in the partitions and at most places of the top, where the
+logic resets synchronously.
+The scan chains in the hand-off netlist and the chain lengths above include
+the spare flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 22 18 20 40
 
-   * - Files
-     - Release 1.4 against release 1.3
-   * - ``lsm_bank.*``, ``lsm_bank_*``, ``lsm_bank.budget.tcl``,
-       ``lsm_bank.pins``
-     - equal byte for byte, but for the ``*DATE`` line that the extraction
-       writes into each SPEF header; ``make handoff`` checks all 13 against
-       release 1.3's hashes
-   * - ``lsm_top.pins``
-     - equal
-   * - ``lsm_top.lef``
-     - rewritten from the ECO's database; the same pins, obstructions and
-       size, with the supply pins listed first
-   * - ``lsm_top.gds``, ``lsm_top.v``, ``lsm_top_*.spef``
-     - new, from the ECO's database and its sign-off run
-   * - ``lsm_top_*.lib``
-     - written again from the ECO's database and moved to bound its netlist
-   * - ``lsm_top.func.sdc``, ``lsm_top.shift.sdc``
-     - written again; the same constraints, counted from the same reference
-       register as in release 1.3 (see *Stand-alone SDCs*)
-   * - ``flat_timing.csv``, ``flat_*_paths.rpt``
-     - flat timing with the ECO's top
+   * - Level
+     - Islands
+     - Spare cells and area
+     - Farthest function cell from a complete island
+   * - ``lsm_bank`` (each instance)
+     - XXBI
+     - XXBSC, XXBA
+     - XXBR um (Manhattan); at most 150 um by the floorplan check
+   * - ``lsm_top`` (spine)
+     - XXTI
+     - XXTSC, XXTA
+     - XXTR um
 
-The block's placed cells of its own went from 10,133 to 10,165, and its
-ports, pin shapes, die, clock tree and the supply straps on TopMetal1 and
-TopMetal2 did not change (sign-off's frozen check).
+The islands stand on a staggered grid of 140 um over every row that holds
+logic: in each partition the band along the interface edge, the open core
+east of the SRAMs and the channel between the SRAM rows, and at the top the
+whole spine.
+The islands' places are in the hand-off DEF of each level, and the
+integration team does not need them, since the block's abstract and views do
+not change when a fix uses them.
+
+The 16 low bits of ``REVISION`` come from tie pairs under
+``u_reg_port.g_revision[i].u_revision_bit`` (``u_high``, a ``sg13g2_tiehi``,
+and ``u_low``, a ``sg13g2_tielo``), fixed side by side beside the bit's read
+data register at the spine's east end.
+One cell of each pair drives its bit and the other's output is open, so a new
+value moves a bit's net to the other cell of its pair.
+
+A metal fix is requested from the block's owners with the failing case (test,
+register or port behaviour), the release and logic revision from the
+manifest, and the masks that may still change.
+It is built by the ECO stage's metal-only mode, which adds, removes, moves and
+resizes no cell, maps the changed logic onto the nearest free spares, routes
+only the changed nets, and is signed off on its own with a frozen check of the
+base layers (plan, *Spare cells and metal-only ECOs*).
+A fix through spares on the partition's latest paths costs up to about
+0.45 ns at the slow corner, so such a fix may need a nearer spare or a new
+base layout.
+The fix raises ``REVISION`` so that software and chip tests can tell the die
+apart.
+The mode was tried once on a copy of the release 1.5 top
+(``runs/metal_eco_trial.rst``).
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the checkout and collects them in
 ``build/handoff/``.
-It rebuilds whatever is stale, from synthesis through both layouts, the ECO
-and the sign-off runs to flat timing, so on a fresh checkout it takes as long
+It rebuilds whatever is stale, from synthesis through both layouts and the
+sign-off runs to flat timing, so on a fresh checkout it takes as long
 as ``make signoff``.
-The top's views come from the ECO's database (``build/lsm_top_eco``) and its
+The top's views come from its routed database (``build/lsm_top``) and its
 sign-off run.
 After ``make signoff`` it writes the top's views, the stand-alone SDCs, the
 moved views of the top and the cut abstracts, and the manifest, and reads
@@ -122,7 +177,7 @@ rerun described in ``runs/release_1_4.rst``).
      - Made by
    * - ``lsm_top.gds``
      - the block as placed in the chip, with the partition GDS merged in
-     - GDS merge after the ECO
+     - GDS merge of the top's final layout
    * - ``lsm_top.lef``
      - abstract of the block: pins, supply pins, and obstructions by layer,
        open around every pin
@@ -133,10 +188,10 @@ rerun described in ``runs/release_1_4.rst``).
      - top views, one session a corner, then ``scripts/view_accuracy.py``
    * - ``lsm_top.v``
      - final netlist of the top, partitions as instances of ``lsm_bank``
-     - sign-off run of ``lsm_top_eco``
+     - sign-off run of ``lsm_top``
    * - ``lsm_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the top alone, one file a corner
-     - sign-off run of ``lsm_top_eco``
+     - sign-off run of ``lsm_top``
    * - ``lsm_top.func.sdc``, ``lsm_top.shift.sdc``
      - the top's constraints in functional and scan shift mode
      - stand-alone SDC writer
@@ -339,7 +394,7 @@ nearest the mean clock arrival.
 The partition's is picked with all three corners loaded, as in release 1.3.
 The top's is picked with the slow corner alone, as sign-off picks it,
 because with three corners loaded sign-off's script took a register 23 to
-36 ps ahead of the mean at every corner of the ECO's top.
+36 ps ahead of the mean at every corner of release 1.4's top.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +438,7 @@ partition's comparison with release 1.3 after them (*View accuracy*,
 *Release 1.4*).
 
 - The manifest matches every file.
-  The sign-off runs of ``lsm_bank`` and ``lsm_top_eco`` ended ``SIGNOFF
+  The sign-off runs of ``lsm_bank`` and ``lsm_top`` ended ``SIGNOFF
   PASS``, on the checkout's sources and on the hand-off's GDS and partition
   views, and each hand-off LEF is the cut of the LEF that sign-off read.
 - The LEF's macro size equals the GDS top cell's box, every LEF pin has its

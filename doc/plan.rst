@@ -561,9 +561,15 @@ The gates' inputs are tied low through the island's tie-low cell and their
 outputs are open.
 The spare flop is clocked from the clock net like every other flop, so the
 tree builder gives it a leaf and balances it with the tree.
-Its scan enable is ``scan_en``, its reset the reset net of the nearest function
-flop, and the chain stitching takes it into a chain like every other flop, so
-only its D pin is tied.
+Its scan enable is ``scan_en``, its reset pin takes the net of the nearest
+function flop's, and the chain stitching takes it into a chain like every other
+flop, so D is the only pin tied for the island.
+Every flop of a partition resets synchronously, through its D logic, and has
+its asynchronous reset pin tied high, as do most flops of the top, so the spare
+flops there are tied high the same way and serve a fix as any flop of their
+level would.
+A reset net that ``rst_n`` reaches through logic alone, the reset
+synchronizer's own, is passed over.
 A fix that uses it then moves only data pins, and the clock tree and the chains
 stay frozen.
 Every spare except the flop is ``dont_touch``, so that repair and the router

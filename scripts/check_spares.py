@@ -57,6 +57,15 @@ def net_loads(design, net, macros):
     return loads
 
 
+def tied(design, net):
+    """The tie cell that drives a net, if any."""
+    for component, pin in design["nets"].get(net, []):
+        master = design["masters"].get(unescape(component))
+        if master in TIE_PINS and pin == TIE_PINS[master]:
+            return master
+    return None
+
+
 def check_islands(design, macros, settings, report):
     components = design["comps"]
     islands = {}
@@ -144,8 +153,12 @@ def check_island_pins(design, macros, names, tie_net, nets):
             if master.startswith("sg13g2_sdf"):
                 if pin == "D" and net != tie_net:
                     return f"{name}/D is not tied low"
-                if pin != "D" and (net is None or net == tie_net):
+                if pin == "RESET_B" and tied(design, net) == TIE_LOW:
+                    return f"{name}/RESET_B is tied low, so the flop is held in reset"
+                if pin not in ("D", "RESET_B") and (net is None or net == tie_net or tied(design, net)):
                     return f"{name}/{pin} is {'open' if net is None else 'tied'}"
+                if net is None:
+                    return f"{name}/{pin} is open"
                 continue
             if direction == "INPUT" and net != tie_net:
                 return f"{name}/{pin} is not on the island's tie-low net"

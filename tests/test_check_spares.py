@@ -54,7 +54,7 @@ class Layout:
     def connect(self, net, component, pin):
         self.nets.setdefault(net, []).append((component, pin))
 
-    def island(self, index, x, y, skip=None, driven=None):
+    def island(self, index, x, y, skip=None, driven=None, reset=None):
         for position, kind in enumerate(ISLAND):
             if kind == skip:
                 continue
@@ -70,7 +70,7 @@ class Layout:
             elif kind == "sdfrbpq_1":
                 self.connect(low, name, "D")
                 for pin in ("CLK", "RESET_B", "SCD", "SCE", "Q"):
-                    self.connect(f"{name}_{pin}", name, pin)
+                    self.connect(reset if pin == "RESET_B" and reset else f"{name}_{pin}", name, pin)
             else:
                 for pin, direction in CELLS[f"sg13g2_{kind}"][1].items():
                     if direction == "INPUT":
@@ -180,3 +180,13 @@ def test_missing_tie_cell_fails(tmp_path):
     result = run_check(tmp_path, layout)
     assert result.returncode == 1
     assert "MISS bit 0: no tie cell" in result.stdout
+
+
+def test_spare_flop_held_in_reset_fails(tmp_path):
+    layout = good_layout()
+    layout.add("reset_tie", "sg13g2_tielo", 100.0, 300.0)
+    layout.connect("reset_low", "reset_tie", "L_LO")
+    layout.island(2, 100.0, 300.0, reset="reset_low")
+    result = run_check(tmp_path, layout)
+    assert result.returncode == 1
+    assert "MISS island 2: spare_2_sdfrbpq_1/RESET_B is tied low" in result.stdout
