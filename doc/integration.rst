@@ -22,7 +22,7 @@ Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
 carries it in the RTL, with the register's low 16 bits on tie cells.
 The queue depth ``DEPTH`` is 6.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit XXREL (its record in ``runs/signoff.csv``), from the release runs of
+commit e43bd7f (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
 handoff`` that followed them on the same build (``runs/release_1_5.rst``).
 Both levels are laid out and signed off on the kit's own cell timing views,
@@ -68,19 +68,19 @@ request, and a write there is acknowledged and changes nothing.
      - Release 1.5
    * - partition setup and hold slack (sign-off)
      - 0.458 ns, 0.095 ns
-     - XXBS ns, XXBH ns
+     - 0.352 ns, 0.074 ns
    * - top setup and hold slack (sign-off)
      - 0.704 ns, 0.125 ns
-     - XXTS ns, XXTH ns
+     - 0.149 ns, 0.115 ns
    * - flat setup and hold slack, four contexts
      - 0.455 ns, 0.019 ns
-     - XXFS ns, XXFH ns
+     - 0.252 ns, 0.070 ns
    * - insertion delay, slow corner
      - 3.30 ns
-     - XXINS ns
+     - 3.33 ns
    * - placed cells of a partition, of the top (without fill)
      - 12,436; 10,165
-     - XXBC; XXTC
+     - 13,110; 10,808
    * - scan chain length, partition and top
      - 770 to 771 and 1,712 to 1,715 flops
      - 782 and 1,741 flops, spare flops included
@@ -115,13 +115,13 @@ the spare flops.
      - Spare cells and area
      - Farthest function cell from a complete island
    * - ``lsm_bank`` (each instance)
-     - XXBI
-     - XXBSC, XXBA
-     - XXBR um (Manhattan); at most 150 um by the floorplan check
+     - 46
+     - 644 cells, 8,346 um2 (2.89% of its function cells)
+     - 140.0 um (Manhattan); at most 150 um by the floorplan check
    * - ``lsm_top`` (spine)
-     - XXTI
-     - XXTSC, XXTA
-     - XXTR um
+     - 37
+     - 518 cells, 6,713 um2 (4.23%)
+     - 140.0 um
 
 The islands stand on a staggered grid of 140 um over every row that holds
 logic: in each partition the band along the interface edge, the open core
@@ -165,8 +165,7 @@ The top's views come from its routed database (``build/lsm_top``) and its
 sign-off run.
 After ``make signoff`` it writes the top's views, the stand-alone SDCs, the
 moved views of the top and the cut abstracts, and the manifest, and reads
-everything back, which took 5 min 23 s in release 1.4 (2 min 40 s for the
-rerun described in ``runs/release_1_4.rst``).
+everything back, which took 5 min 38 s in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +273,9 @@ plus 2 ps: setup, hold and late clock-to-output arcs later, early
 clock-to-output arcs earlier, and the clock tree path wider.
 The shape of each table over slew and load stays the writer's.
 The top is signed off on the moved partition views; in release 1.2 its
-figures on them equalled those on the written ones, and releases 1.3 and 1.4
+figures on them equalled those on the written ones, and releases 1.3 to 1.5
 were signed off on the moved views only.
-The table is release 1.4's, whose top views are written from the ECO's
-database; the partition's rows equal release 1.3's.
+The table is release 1.5's, from the read-back of its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -291,57 +289,57 @@ database; the partition's rows equal release 1.3's.
    * - ``lsm_bank``
      - request
      - 83
-     - 2.0 (req_wdata[38] hold, func slow)
-     - 31.9 (req_inject setup, func slow)
+     - 2.0 (req_wdata[62] hold, func slow)
+     - 61.2 (req_wdata[49] setup, func slow)
    * - ``lsm_bank``
      - injection
      - 14
-     - 2.0 (inject_pos0[6] hold, func slow)
-     - 28.9 (inject_pos0[2] setup, func slow)
+     - 2.0 (inject_pos1[2] hold, func slow)
+     - 60.6 (inject_pos1[2] setup, func typ)
    * - ``lsm_bank``
      - response
      - 69
      - 2.0 (rsp_pair setup, func slow)
-     - 50.3 (rsp_rdata[30] hold, func slow)
+     - 99.6 (rsp_rdata[7] hold, func typ)
    * - ``lsm_bank``
      - reset
      - 1
-     - 2.0 (rst_n hold, func slow)
-     - 20.6 (rst_n setup, func slow)
+     - 2.0 (rst_n setup, func typ)
+     - 5.2 (rst_n setup, func slow)
    * - ``lsm_bank``
      - scan
      - 8
      - 2.0 (scan_in[3] hold, func slow)
-     - 30.6 (scan_out[1] hold, func fast)
+     - 69.4 (scan_out[0] hold, func typ)
    * - ``lsm_bank``
      - clock
      - 1
-     - 1.8 (clk setup, func slow)
-     - 2.7 (clk hold, func slow)
+     - 1.7 (clk setup, func slow)
+     - 2.6 (clk hold, func slow)
    * - ``lsm_top``
      - core
      - 590
-     - 2.0 (p0c_req_wdata[51] setup, func slow)
-     - 12.4 (p0c_rsp_rdata[31] setup, func slow)
+     - 2.0 (p0m_req_addr[2] setup, func slow)
+     - 13.6 (p1m_rsp_rdata[56] setup, func slow)
    * - ``lsm_top``
      - register
      - 60
      - 2.0 (reg_req setup, func slow)
-     - 11.9 (reg_rdata[5] setup, func slow)
+     - 9.8 (reg_rdata[5] setup, func slow)
    * - ``lsm_top``
      - scan
      - 16
-     - 2.0 (scan_in[6] setup, func slow)
-     - 3.6 (scan_in[3] hold, func slow)
+     - 2.0 (scan_out[3] setup, func slow)
+     - 5.8 (scan_in[2] hold, func slow)
    * - ``lsm_top``
      - reset
      - 1
      - 2.0 (rst_n setup, func slow)
-     - 897.2 (rst_n setup, shift slow)
+     - 766.3 (rst_n setup, shift slow)
    * - ``lsm_top``
      - clock
      - 1
-     - 1.6 (clk setup, func slow)
+     - 1.7 (clk setup, func slow)
      - 7.2 (clk hold, func slow)
 
 Pessimism is the netlist's slack less the view's, and the clock's is how far
@@ -395,6 +393,8 @@ The partition's is picked with all three corners loaded, as in release 1.3.
 The top's is picked with the slow corner alone, as sign-off picks it,
 because with three corners loaded sign-off's script took a register 23 to
 36 ps ahead of the mean at every corner of release 1.4's top.
+In release 1.5 the top's register is the one that sign-off picks at the slow
+corner, and the partition's lies within 1 ps of the mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -402,24 +402,23 @@ because with three corners loaded sign-off's script took a register 23 to
 
    * - SDC
      - Reference register
-     - Off the mean (slow, typ, fast)
+     - Early to late arrival (slow, typ, fast)
    * - ``lsm_top.*.sdc``
-     - ``u_skew_line0.due_wdata[17]$_DFF_P_/CLK``
-     - +0, +0, -1 ps
+     - ``u_reg_port.g_fault_count[1].count[14]$_DFFE_PP_/CLK``
+     - sign-off's own pick at the slow corner
    * - ``lsm_bank.*.sdc``
-     - ``u_queue_pair0.u_copy0/g_entry[3].entry[18]$_SDFF_PP0_/CLK``
-     - -1, -1, -1 ps
+     - ``u_queue_pair0.u_copy1/g_entry[5].entry[13]$_SDFF_PP0_/CLK``
+     - 1.141 to 1.357, 0.724 to 0.872, 0.486 to 0.598 ns
 
-The offsets are the midpoint of the register's early and late arrival, as the
-read-back reports it to 1 ps, less sign-off's mean.
+The partition's mean arrival in sign-off is 1.250, 0.799 and 0.541 ns.
 Sign-off picks the register nearest the mean at each corner on its own.
 Two registers at the same mean can differ in the spread of their early and
 late arrival, which is what a port delay counts from, so the hand-off SDCs
 time a port a few picoseconds apart from sign-off.
-On release 1.4's top that reaches 14.4 ps: at the slow corner sign-off took
-``u_retry_ctrl1.lone_status_line[1][0]``, whose late arrival is 14 ps before
-that of ``u_skew_line0.due_wdata[17]``, so the hand-off SDC reads the worst
-setup slack in functional mode as 0.6900 ns where sign-off reads 0.7044 ns.
+On release 1.5's top that reaches 16.7 ps at the fast corner, where the
+hand-off SDC reads the worst setup slack in functional mode as 2.9424 ns and
+sign-off 2.9257 ns; at the slow corner the two agree (release 1.4's top read
+14.4 ps less there).
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -433,9 +432,8 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
-All 109 of its checks passed on this build, and the view accuracy and the
-partition's comparison with release 1.3 after them (*View accuracy*,
-*Release 1.4*).
+All 109 of its checks passed on this build, and the view accuracy after
+them (*View accuracy*).
 
 - The manifest matches every file.
   The sign-off runs of ``lsm_bank`` and ``lsm_top`` ended ``SIGNOFF
@@ -515,9 +513,9 @@ For the top at the slow corner in OpenSTA::
    report_worst_slack -max -digits 4
 
 The read-back makes the same timing at every corner in both modes.
-At the slow corner in functional mode it reports 0.6900 ns on the hand-off
-SDC, 0.7044 ns on the copy that counts from sign-off's register, and sign-off
-0.7044 ns (see *Stand-alone SDCs*).
+At the slow corner in functional mode it reports 0.1487 ns on the hand-off
+SDC, as sign-off does, since both count from the same register there (see
+*Stand-alone SDCs*).
 
 Clock
 =====
@@ -528,8 +526,8 @@ It enters at the middle of the west edge.
 Inside the block a trunk along the spine feeds the top's tree and the branches
 to the partitions, balanced so that the partitions' flops and the top's are
 clocked together.
-The SRAMs are clocked ahead of the flops, by 0.92 ns at the slow corner and
-0.37 ns at the fast one (the partition's final layout log).
+The SRAMs are clocked ahead of the flops, by 0.91 ns at the slow corner and
+0.39 ns at the fast one (the partition's clock tree log).
 
 .. list-table::
    :header-rows: 1
@@ -540,23 +538,23 @@ The SRAMs are clocked ahead of the flops, by 0.92 ns at the slow corner and
      - typ
      - fast
    * - mean over the top's registers (sign-off)
-     - 3.054
-     - 1.910
-     - 1.278
+     - 3.025
+     - 1.917
+     - 1.306
    * - mean over a partition's registers, from its own ``clk`` pin
        (sign-off)
-     - 1.207
-     - 0.761
-     - 0.507
+     - 1.250
+     - 0.799
+     - 0.541
 
-The insertion delay to every flop and SRAM of both levels is 1.78 to 3.30 ns
+The insertion delay to every flop and SRAM of both levels is 1.78 to 3.33 ns
 at the slow corner (flat timing), within the 5.1 ns limit of the
 specification.
 ``lsm_top_slow.lib`` carries a clock tree path of 1.713 ns (min) to
-3.249 ns (max) at a sharp clock edge, the earliest and latest arrival
+3.276 ns (max) at a sharp clock edge, the earliest and latest arrival
 at any register or SRAM of the block.
 With the specification's derate it covers the arrivals that flat timing finds
-(1.78 to 3.30 ns at the slow corner).
+(1.78 to 3.33 ns at the slow corner).
 In release 1.1 its maximum was 3.15 ns, the mean arrival at the top's
 registers, so a chip tool that read only the view saw the latest flops up to
 0.21 ns early.
@@ -690,7 +688,7 @@ held, so they give ``scan_en`` no arc.
 Their ``scan_in`` and ``scan_out`` arcs bound the netlist in shift mode too
 (*View accuracy*), but the switch of ``scan_en`` is timed only on the
 netlists, with ``lsm_top.shift.sdc``, in which the block's own worst shift
-slack is 4.048 ns setup (slow) and 0.125 ns hold (fast) (sign-off).
+slack is 3.987 ns setup (slow) and 0.115 ns hold (fast) (sign-off).
 
 Power
 =====
@@ -743,16 +741,17 @@ budget.
      - VSS drop
    * - ``lsm_bank``
      - 2%
-     - 0.039% (0.47 mV)
-     - 0.042% (0.51 mV)
+     - 0.046% (0.55 mV)
+     - 0.047% (0.57 mV)
    * - ``lsm_top``
      - 1%
-     - 0.080% (0.95 mV)
-     - 0.083% (1.00 mV)
+     - 0.077% (0.92 mV)
+     - 0.075% (0.90 mV)
 
 Both drops are static with ideal supplies at the pins (sign-off).
-At the bench workload the block takes 42.7 mW at the typical corner, 33.1 mW
-of it in the four partitions (sign-off of ``lsm_top``).
+At the bench workload the block takes 45.9 mW at the typical corner, 35.7 mW
+of it in the four partitions (sign-off of ``lsm_top``); the spare flops' clock
+leaves are part of the rise from release 1.4's 42.7 mW.
 
 Placement
 =========
@@ -878,23 +877,24 @@ and corner and in flat timing.
      - Setup (ns)
      - Hold (ns)
    * - ``lsm_bank`` alone, sign-off
-     - 0.458 (func, slow)
-     - 0.095 (func, fast)
+     - 0.352 (func, slow)
+     - 0.074 (func, fast)
    * - ``lsm_top`` with the moved partition views, sign-off
-     - 0.692 (func, slow)
-     - 0.125 (func, fast)
+     - 0.149 (func, slow)
+     - 0.115 (func, fast)
    * - flat, four contexts
-     - 0.455 (func, slow)
-     - 0.018 (fast)
+     - 0.252 (func, slow)
+     - 0.070 (fast)
 
 The worst flat hold is at the top's input ``p0m_req_valid`` into
-``u_retry_ctrl0.stale``, at the fast corner.
-Flat timing counts the input's zero minimum delay from a reference register
-inside ``u_bank0``, whose clock arrives 0.29 ns before the capturing flop's;
-the top's own sign-off counts it from the mean over the top's registers and
-finds 0.125 ns at worst.
-A chip that drives ``p0m_req_valid`` from a register clocked at the mean
-arrival of the block's registers, as *Clock* asks, has the top's figure.
+``u_port_master0.ready``, at the fast corner, and the worst flat setup at the
+top's input ``p1m_req_wdata[16]`` into ``u_request_xbar.g_link[3].wdata[16]``
+at the slow corner.
+Flat timing counts a top input's minimum delay from a reference register that
+may lie inside a partition, while the top's own sign-off counts it from the
+mean over the top's registers.
+A chip that drives the core ports from registers clocked at the mean arrival
+of the block's registers, as *Clock* asks, has the top's figures.
 
 Partition budgets
 -----------------
@@ -911,9 +911,9 @@ The budget file keeps both sets.
 Both of those flat runs and the partition slack below are of the design at
 ``DEPTH`` 2.
 The rebudgeted set was kept unchanged for ``DEPTH`` 6, for the smaller
-die of releases 1.1 and 1.2, for the kit's views of release 1.3 and for the
-ECO of release 1.4, and the last column gives the flat slacks of this build
-on it, with the ECO's top (release 1.3's in brackets).
+die of releases 1.1 and 1.2, for the kit's views of release 1.3, for the
+ECO of release 1.4 and for the new base of release 1.5, and the last column
+gives the flat slacks of this build on it (release 1.4's in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -925,42 +925,42 @@ on it, with the ECO's top (release 1.3's in brackets).
      - Partition slack
      - Rebudget (ns)
      - Flat slack after (context)
-     - release 1.4 (1.3), flat slack (context)
+     - release 1.5 (1.4), flat slack (context)
    * - request
      - 5.70
      - 4.181 (``u_bank1``)
      - 1.164
      - 3.20
      - 4.471 (``u_bank1``)
-     - 3.407 (3.407) (``u_bank1``)
+     - 3.823 (3.407) (``u_bank3``)
    * - injection
      - 5.70
      - 6.395 (``u_bank0``)
      - 1.451
      - 1.30
      - 5.976 (``u_bank0``)
-     - 6.069 (6.067) (``u_bank0``)
+     - 5.493 (6.069) (``u_bank1``)
    * - reset
      - 5.70
      - 1.499 (``u_bank2``)
      - 0.612
      - 5.35
      - 1.707 (``u_bank2``)
-     - 1.699 (1.743) (``u_bank0``)
+     - 1.116 (1.699) (``u_bank0``)
    * - response
      - 5.70
      - 1.490 (``u_bank1``)
      - 1.744
      - 6.50
      - 2.016 (``u_bank0``)
-     - 1.618 (1.587) (``u_bank2``)
+     - 1.178 (1.618) (``u_bank2``)
    * - scan
      - 5.70, 30.0 in shift
      - 1.594 (``u_bank1``)
      -
      - unchanged
      - 1.439 (``u_bank0``)
-     - 1.492 (1.494) (``u_bank0``)
+     - 1.540 (1.492) (``u_bank1``)
 
 All slacks are setup at the slow corner in functional mode.
 The "after" column is from ``make signoff`` on 07522f3
@@ -969,11 +969,15 @@ The response path runs longer outside the partition than first budgeted,
 mostly on the way to the east partitions, so its budget grew.
 The request and injection paths start at the west end of the spine and used
 far less than theirs.
-In release 1.4 every group keeps at least 1.49 ns, as in release 1.3, and the
-worst flat path of the design, 0.455 ns, lies inside a partition, not across
-its boundary.
-The ECO took 44 ps from the reset group and gave 31 ps to the response
-group; which of its new wires did that was not traced.
+In release 1.5 every group keeps at least 1.11 ns, and the worst flat path
+of the design, 0.252 ns, lies in the top, from a core port to a link register
+of the request crossbar, not across a partition boundary.
+The new base took 0.58 ns from the reset group and 0.44 ns from the response
+group against release 1.4.
+The reset path now runs from ``u_reset_sync.core_rst_n`` through 17 buffers
+along the spine and six inverters inside ``u_bank0`` to the enable of a queue
+entry's clock gate; the layout of both levels came out anew around the spare
+islands, and which of their moves cost the time was not traced further.
 Against release 1.2 (at least 1.57 ns) the request group lost 0.91 ns and the
 reset group 1.05 ns at their worst contexts, where the spine's buffering and
 the request crossbar's placement came out anew; the reset path ends at the
@@ -985,35 +989,41 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 10,165 placed cells in release 1.4 (10,133 in release 1.3,
-  10,009 in releases 1.1 and 1.2), so in releases 1.1 to 1.4 no release run
-  ran them.
-  The recorded run did, at both levels and on the ECO, and they found
-  nothing.
+  The top has 10,808 placed cells in release 1.5 and a partition 13,110, so
+  the release runs of releases 1.1 to 1.5 did not run them.
+  The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
 - The views are moved to bound the netlist at the specification's drivers
   and loads, and release 1.3's were judged in two other contexts; release
-  1.4's top views were judged in the specification's context only.
+  1.5's views were judged in the specification's context only.
   They hold no on-chip variation of their own, so a chip that does not derate
   the block's instance times it optimistically, by up to 0.28 ns.
 - The fast views pair the cells at -40 C with the kit's SRAM views at -55 C
   (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The worst flat hold slack is 0.019 ns (0.018 ns in release 1.3), at the
-  top's input ``p0m_req_valid``, counted from a partition register (see
-  *Timing*).
+- The worst flat hold slack is 0.070 ns (0.019 ns in release 1.4), from the
+  top's input ``p0m_req_valid`` into ``u_port_master0.ready`` at the fast
+  corner (see *Timing*).
 - The top's hand-off SDC counts its port delays from one register at every
-  corner, which reads up to 14.4 ps apart from sign-off's own pick at a
-  corner (see *Stand-alone SDCs*).
+  corner, which reads up to 16.7 ps more setup slack than sign-off's own pick
+  at the fast corner (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
 - The kit's density rules were not checked at either level.
-  The stricter antenna deck ran on every final GDS in ``make signoff``, the
-  ECO's included, and found no marker.
+  The stricter antenna deck ran on both final GDS in ``make signoff`` and
+  found no marker.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
-  20 of its 10,067 compare points (4 in release 1.2).
-  Those 20, inputs of the SRAMs such as ``u_data1.u_macro/A_MEN`` and data
-  inputs of the check-bit SRAMs, rest on 20,000 random cycles.
+  8 of its 10,067 compare points (20 in release 1.4, 4 in release 1.2).
+  Those 8, data inputs of the check-bit SRAMs such as
+  ``u_check1.u_macro/A_DIN[2]``, rest on 20,000 random cycles.
+- The spare islands take 2.89% of a partition's function cells' area and
+  4.23% of the top's, and a fix through a spare costs up to about 0.45 ns at
+  the slow corner, more than the partition's 0.252 ns of setup slack above
+  the 0.10 ns goal on its latest paths; such a fix needs a nearer spare or a
+  new base layout.
+- The top's setup slack is 0.149 ns, above the 0.10 ns goal but 0.555 ns less
+  than release 1.4's, on a path from ``p1m_req_wdata[16]`` through the request
+  crossbar to the link register of ``u_bank3`` (``runs/release_1_5.rst``).

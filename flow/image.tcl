@@ -20,7 +20,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible false
 # markers, so one colour marks every port whatever its layer.
 gui::set_display_controls "Layers/*" color red
 
-# Partitions blue, SRAMs cyan, spare cells and tie pairs yellow, standard
+# Partitions blue, SRAMs cyan, spare cells and tie pairs magenta, standard
 # cells green
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -468,3 +468,39 @@ Both pin-order files, ``lsm_bank.budget.tcl``, every pin shape of both LEFs
 and every file of the partition are as in release 1.3 (the SPEF files but
 for their date line); the top's GDS, netlist, SPEF, timing views and SDCs are
 new, and its LEF differs from release 1.3's only in the order of its pins.
+
+Release 1.5
+===========
+
+For release 1.5, ``make handoff`` ran in a clean checkout of e43bd7f after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_5.rst``), from 20:13 to 20:19.
+Every view of both levels comes from the new base's databases and the
+sign-off runs of ``lsm_bank`` and ``lsm_top``, and the comparison of the
+partition with release 1.3 is retired, since every partition file changes.
+
+From the make output::
+
+   # release 1.5, logic revision 1.4 (REVISION register at 0x18 reads 0x00000104)
+   # tracked files that differ from the commit: doc/lsm_top_small.png, runs/lsm_bank_route.png, runs/lsm_top_route.png, runs/signoff.csv
+   handoff: 30 files and manifest.tsv in build/handoff, commit e43bd7f+changes
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   note: lsm_top func fast setup slack on the hand-off SDC as written 2.9424 ns, sign-off 2.9257 ns (+16.7 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the three
+pictures of the recorded run, which the commit of the release record carries.
+Both pin-order files, ``lsm_bank.budget.tcl`` and every pin shape of both
+LEFs are as in release 1.2; the GDS, netlists, SPEF, timing views and SDCs of
+both levels are new, and the netlists carry the spare cells and tie pairs.
+The top's stand-alone SDC counts from
+``u_reg_port.g_fault_count[1].count[14]``, the register that sign-off picks
+at the slow corner, and the partition's from
+``u_queue_pair0.u_copy1/g_entry[5].entry[13]``.
+At the other corners sign-off picks other registers, and the written SDC
+reads up to 16.7 ps more setup slack than sign-off at the fast corner (2.94 ns
+of slack there); the read-back compares on a copy that counts from sign-off's
+register.

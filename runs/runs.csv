@@ -42,3 +42,6 @@ eco_1_4_clock_clearance,2471870,lsm_top_eco,final,0.70,0.000,0.14,0,0,164495,"ne
 release_1_4,a7f4180,lsm_bank,final,0.458,0.000,0.095,0,0,288419,"make signoff RECORD=1, clean checkout: SIGNOFF PASS, 28 checks passed (lock had nothing to compare), figures equal to release 1.3; release bars SIGNOFF PASS, 30 checks; partition GDS equal to release 1.3's byte for byte"
 release_1_4,a7f4180,lsm_top,final,0.692,0.000,0.125,0,0,164225,"release 1.3's top rebuilt as the ECO's start, routed DEF equal to release 1.3's byte for byte; SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 31 checks"
 release_1_4,a7f4180,lsm_top_eco,final,0.704,0.000,0.125,0,0,164495,"ECO adding REVISION: SIGNOFF PASS, 30 checks passed, frozen 9 of 9, cells moved 0, added 41, removed 9, nets rerouted 86; 10,165 placed cells; flat 0.455 / 0.019 ns, 0 misses; 21 of 21 steps; release bars SIGNOFF PASS, 32 checks; make handoff at ac9aa56 on that build: read-back 109 of 109, view accuracy 66 groups, 0 failed, partition's 13 files equal release 1.3's"
+spares_dev_crossing,ed9323b,lsm_top,final,0.528,0.000,0.124,0,0,170540,"first layout with spare islands and tie pairs on the development build: crossings failed, five spare flops beside the reset synchronizer took its stage reset; fixed in e43bd7f"
+release_1_5,e43bd7f,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"new base with 46 spare islands (644 cells, 2.89% of the function cells, farthest cell 140.0 um): make signoff RECORD=1, clean checkout, SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks; 13,110 placed cells"
+release_1_5,e43bd7f,lsm_top,final,0.149,0.000,0.115,0,0,171998,"new base with 37 spare islands and 16 REVISION tie pairs: SIGNOFF PASS, 30 checks passed; release bars SIGNOFF PASS, 31 checks; 10,808 placed cells; flat 0.252 / 0.070 ns, 0 misses; 15 of 15 steps; make handoff on that build: read-back 109 of 109, view accuracy 66 groups, 0 failed"

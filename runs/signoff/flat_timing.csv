@@ -1,101 +1,101 @@
 mode,corner,context,group,setup_ns,hold_ns
-func,slow,all,all,0.455,0.335
-func,slow,u_bank0,request,5.079,0.834
-func,slow,u_bank0,injection,6.069,0.957
-func,slow,u_bank0,reset,1.699,3.693
-func,slow,u_bank0,response,1.692,0.952
-func,slow,u_bank0,scan,1.492,1.373
-func,slow,u_bank0,inside,0.456,0.335
-func,slow,u_bank1,request,3.407,1.381
-func,slow,u_bank1,injection,6.130,0.899
-func,slow,u_bank1,reset,4.310,1.537
-func,slow,u_bank1,response,2.238,1.338
-func,slow,u_bank1,scan,1.612,1.372
-func,slow,u_bank1,inside,0.457,0.335
-func,slow,u_bank2,request,5.470,0.814
-func,slow,u_bank2,injection,6.124,0.906
-func,slow,u_bank2,reset,1.711,3.680
-func,slow,u_bank2,response,1.618,0.982
-func,slow,u_bank2,scan,1.618,1.372
-func,slow,u_bank2,inside,0.455,0.335
-func,slow,u_bank3,request,4.286,1.153
-func,slow,u_bank3,injection,6.101,0.925
-func,slow,u_bank3,reset,4.309,1.537
-func,slow,u_bank3,response,1.913,1.583
-func,slow,u_bank3,scan,1.699,1.372
-func,slow,u_bank3,inside,0.457,0.335
-func,fast,all,all,3.024,0.019
-func,fast,u_bank0,request,7.164,0.317
-func,fast,u_bank0,injection,7.509,0.369
-func,fast,u_bank0,reset,5.864,1.334
-func,fast,u_bank0,response,5.916,0.271
-func,fast,u_bank0,scan,3.024,0.506
-func,fast,u_bank0,inside,5.352,0.095
-func,fast,u_bank1,request,6.625,0.490
-func,fast,u_bank1,injection,7.524,0.355
-func,fast,u_bank1,reset,6.822,0.559
-func,fast,u_bank1,response,6.087,0.418
-func,fast,u_bank1,scan,3.117,0.505
-func,fast,u_bank1,inside,5.352,0.095
-func,fast,u_bank2,request,7.296,0.296
-func,fast,u_bank2,injection,7.534,0.346
-func,fast,u_bank2,reset,5.875,1.322
-func,fast,u_bank2,response,5.852,0.284
-func,fast,u_bank2,scan,3.060,0.505
-func,fast,u_bank2,inside,5.350,0.095
-func,fast,u_bank3,request,6.895,0.423
-func,fast,u_bank3,injection,7.514,0.363
-func,fast,u_bank3,reset,6.821,0.560
-func,fast,u_bank3,response,6.004,0.487
-func,fast,u_bank3,scan,3.150,0.505
-func,fast,u_bank3,inside,5.352,0.095
-shift,slow,all,all,4.048,0.335
-shift,slow,u_bank0,request,36.379,0.834
-shift,slow,u_bank0,injection,37.369,0.957
-shift,slow,u_bank0,reset,32.999,3.693
-shift,slow,u_bank0,response,32.992,0.952
-shift,slow,u_bank0,scan,17.437,1.373
-shift,slow,u_bank0,inside,31.756,0.335
-shift,slow,u_bank1,request,34.707,1.381
-shift,slow,u_bank1,injection,37.430,0.900
-shift,slow,u_bank1,reset,35.609,1.537
-shift,slow,u_bank1,response,33.538,1.338
-shift,slow,u_bank1,scan,17.524,1.372
-shift,slow,u_bank1,inside,31.757,0.335
-shift,slow,u_bank2,request,36.770,0.814
-shift,slow,u_bank2,injection,37.424,0.906
-shift,slow,u_bank2,reset,33.011,3.680
-shift,slow,u_bank2,response,32.918,0.982
-shift,slow,u_bank2,scan,17.596,1.372
-shift,slow,u_bank2,inside,31.755,0.335
-shift,slow,u_bank3,request,35.586,1.153
-shift,slow,u_bank3,injection,37.401,0.925
-shift,slow,u_bank3,reset,35.609,1.537
-shift,slow,u_bank3,response,33.213,1.583
-shift,slow,u_bank3,scan,17.572,1.372
-shift,slow,u_bank3,inside,31.757,0.335
-shift,fast,all,all,4.240,0.019
-shift,fast,u_bank0,request,38.463,0.317
-shift,fast,u_bank0,injection,38.809,0.369
-shift,fast,u_bank0,reset,37.164,1.334
-shift,fast,u_bank0,response,37.216,0.271
-shift,fast,u_bank0,scan,18.826,0.506
-shift,fast,u_bank0,inside,36.652,0.095
-shift,fast,u_bank1,request,37.925,0.490
-shift,fast,u_bank1,injection,38.824,0.355
-shift,fast,u_bank1,reset,38.122,0.559
-shift,fast,u_bank1,response,37.387,0.418
-shift,fast,u_bank1,scan,18.776,0.505
-shift,fast,u_bank1,inside,36.652,0.095
-shift,fast,u_bank2,request,38.596,0.296
-shift,fast,u_bank2,injection,38.834,0.346
-shift,fast,u_bank2,reset,37.175,1.322
-shift,fast,u_bank2,response,37.152,0.284
-shift,fast,u_bank2,scan,18.846,0.505
-shift,fast,u_bank2,inside,36.650,0.095
-shift,fast,u_bank3,request,38.195,0.423
-shift,fast,u_bank3,injection,38.814,0.363
-shift,fast,u_bank3,reset,38.121,0.560
-shift,fast,u_bank3,response,37.304,0.487
-shift,fast,u_bank3,scan,18.839,0.505
-shift,fast,u_bank3,inside,36.652,0.095
+func,slow,all,all,0.252,0.337
+func,slow,u_bank0,request,5.785,0.751
+func,slow,u_bank0,injection,5.947,0.865
+func,slow,u_bank0,reset,1.116,4.180
+func,slow,u_bank0,response,1.537,0.968
+func,slow,u_bank0,scan,1.619,1.736
+func,slow,u_bank0,inside,0.606,0.337
+func,slow,u_bank1,request,4.088,1.064
+func,slow,u_bank1,injection,5.493,0.927
+func,slow,u_bank1,reset,4.818,1.231
+func,slow,u_bank1,response,1.866,1.513
+func,slow,u_bank1,scan,1.540,1.591
+func,slow,u_bank1,inside,0.606,0.337
+func,slow,u_bank2,request,5.440,0.730
+func,slow,u_bank2,injection,5.948,0.891
+func,slow,u_bank2,reset,1.116,4.180
+func,slow,u_bank2,response,1.178,0.981
+func,slow,u_bank2,scan,1.597,1.735
+func,slow,u_bank2,inside,0.606,0.337
+func,slow,u_bank3,request,3.823,0.956
+func,slow,u_bank3,injection,5.949,0.909
+func,slow,u_bank3,reset,4.820,1.230
+func,slow,u_bank3,response,1.239,1.507
+func,slow,u_bank3,scan,1.754,1.542
+func,slow,u_bank3,inside,0.607,0.337
+func,fast,all,all,2.977,0.070
+func,fast,u_bank0,request,7.384,0.275
+func,fast,u_bank0,injection,7.515,0.309
+func,fast,u_bank0,reset,5.574,1.602
+func,fast,u_bank0,response,5.833,0.265
+func,fast,u_bank0,scan,3.127,0.576
+func,fast,u_bank0,inside,5.290,0.074
+func,fast,u_bank1,request,6.799,0.418
+func,fast,u_bank1,injection,7.323,0.328
+func,fast,u_bank1,reset,6.974,0.492
+func,fast,u_bank1,response,5.980,0.476
+func,fast,u_bank1,scan,3.145,0.562
+func,fast,u_bank1,inside,5.290,0.074
+func,fast,u_bank2,request,7.216,0.264
+func,fast,u_bank2,injection,7.516,0.318
+func,fast,u_bank2,reset,5.573,1.603
+func,fast,u_bank2,response,5.708,0.276
+func,fast,u_bank2,scan,3.094,0.576
+func,fast,u_bank2,inside,5.290,0.074
+func,fast,u_bank3,request,6.725,0.381
+func,fast,u_bank3,injection,7.463,0.330
+func,fast,u_bank3,reset,6.975,0.491
+func,fast,u_bank3,response,5.709,0.469
+func,fast,u_bank3,scan,3.221,0.532
+func,fast,u_bank3,inside,5.290,0.074
+shift,slow,all,all,3.987,0.337
+shift,slow,u_bank0,request,37.085,0.751
+shift,slow,u_bank0,injection,37.247,0.865
+shift,slow,u_bank0,reset,32.416,4.180
+shift,slow,u_bank0,response,32.837,0.968
+shift,slow,u_bank0,scan,18.025,1.736
+shift,slow,u_bank0,inside,31.906,0.337
+shift,slow,u_bank1,request,35.388,1.064
+shift,slow,u_bank1,injection,36.794,0.927
+shift,slow,u_bank1,reset,36.118,1.231
+shift,slow,u_bank1,response,33.166,1.513
+shift,slow,u_bank1,scan,17.675,1.591
+shift,slow,u_bank1,inside,31.907,0.337
+shift,slow,u_bank2,request,36.740,0.730
+shift,slow,u_bank2,injection,37.248,0.891
+shift,slow,u_bank2,reset,32.416,4.180
+shift,slow,u_bank2,response,32.478,0.980
+shift,slow,u_bank2,scan,17.927,1.735
+shift,slow,u_bank2,inside,31.906,0.337
+shift,slow,u_bank3,request,35.123,0.956
+shift,slow,u_bank3,injection,37.249,0.909
+shift,slow,u_bank3,reset,36.120,1.230
+shift,slow,u_bank3,response,32.539,1.507
+shift,slow,u_bank3,scan,18.030,1.542
+shift,slow,u_bank3,inside,31.907,0.337
+shift,fast,all,all,4.220,0.070
+shift,fast,u_bank0,request,38.684,0.275
+shift,fast,u_bank0,injection,38.815,0.309
+shift,fast,u_bank0,reset,36.874,1.602
+shift,fast,u_bank0,response,37.133,0.265
+shift,fast,u_bank0,scan,18.987,0.576
+shift,fast,u_bank0,inside,36.590,0.074
+shift,fast,u_bank1,request,38.099,0.418
+shift,fast,u_bank1,injection,38.623,0.328
+shift,fast,u_bank1,reset,38.274,0.492
+shift,fast,u_bank1,response,37.280,0.476
+shift,fast,u_bank1,scan,18.905,0.562
+shift,fast,u_bank1,inside,36.590,0.074
+shift,fast,u_bank2,request,38.516,0.264
+shift,fast,u_bank2,injection,38.816,0.318
+shift,fast,u_bank2,reset,36.873,1.603
+shift,fast,u_bank2,response,37.008,0.276
+shift,fast,u_bank2,scan,18.970,0.576
+shift,fast,u_bank2,inside,36.590,0.074
+shift,fast,u_bank3,request,38.025,0.381
+shift,fast,u_bank3,injection,38.763,0.330
+shift,fast,u_bank3,reset,38.275,0.491
+shift,fast,u_bank3,response,37.009,0.469
+shift,fast,u_bank3,scan,19.001,0.532
+shift,fast,u_bank3,inside,36.590,0.074
