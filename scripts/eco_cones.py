@@ -6,6 +6,10 @@ the outputs of registers, clock gates, macros and ports. The Tcl file lists
 the cells with new names, the connection of each of their pins, and the
 register pins that the cones end on and start from, for the layout's ECO
 stage to build the same logic in a routed database.
+
+For an ECO in metal alone the cones are also written as a plain module, with
+a table of its ports, so that they can be synthesized again from the cell
+types of the spare islands.
 """
 
 import argparse
@@ -34,6 +38,10 @@ def read_liberty(paths):
                 match = re.match(r'\s*direction\s*:\s*"?(\w+)', line)
                 if match and pin:
                     cell["pins"][pin] = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and pin:
+                    cell.setdefault("functions", {})[pin] = match.group(1)
                     continue
                 if re.match(r'\s*(ff|latch|statetable)\s*\(', line) or "clock_gating_integrated_cell" in line:
                     cell["sequential"] = True
@@ -73,18 +81,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--register", action="append", required=True, help="instance name, without escape")
-    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
-    parser.add_argument("-o", "--output", required=True)
-    args = parser.parse_args()
-
-    cells = read_liberty(args.liberty)
-    ports, instances = read_netlist(args.netlist)
-
+def find_drivers(cells, instances):
     drivers = {}
     for name, (master, pins) in instances.items():
         library_cell = cells.get(master)
@@ -94,18 +91,23 @@ def main():
                 if net in drivers:
                     sys.exit(f"eco_cones: net {net} has two drivers")
                 drivers[net] = (name, pin)
+    return drivers
+
+
+def trace_cones(cells, ports, instances, registers):
+    """The cells of the cones, the nets that enter them, and the register pins that they feed."""
+    drivers = find_drivers(cells, instances)
 
     def combinational(name):
         master = instances[name][0]
         return master in cells and not cells[master]["sequential"]
 
-    # Cones, register by register
     cone = []
     leaves = {}
     roots = []
-    for register in args.register:
+    for register in registers:
         if register not in instances:
-            sys.exit(f"eco_cones: no register {register} in {args.netlist}")
+            sys.exit(f"eco_cones: no register {register} in the netlist")
         master, pins = instances[register]
         if "D" not in pins:
             sys.exit(f"eco_cones: {register} ({master}) has no D pin")
@@ -132,9 +134,104 @@ def main():
             for input_pin, input_net in driver_pins.items():
                 if cells[driver_master]["pins"].get(input_pin) == "input":
                     stack.append(input_net)
+    cone.sort(key=lambda name: (len(name), name))
+    return cone, leaves, roots
+
+
+def verilog_expression(function, pins):
+    """A Liberty function as a Verilog expression of the nets on the cell's pins."""
+    def net_of(match):
+        pin = match.group(0)
+        if pin not in pins:
+            sys.exit(f"eco_cones: function {function!r} names pin {pin}, which is not connected")
+        return pins[pin]
+    text = function.replace("!", "~").replace("*", " & ").replace("+", " | ").replace("^", " ^ ")
+    if re.search(r"\w\s+\w", text) or "'" in text:
+        sys.exit(f"eco_cones: cannot read the function {function!r}")
+    return re.sub(r"\b[A-Za-z_]\w*\b", net_of, text)
+
+
+def write_module(path, netlist, registers, cells, instances, cone, leaves, roots):
+    """The cones as a module of assignments, and a table of its ports."""
+    used = set()
+
+    def identifier(prefix, net):
+        base = prefix + re.sub(r"[^0-9A-Za-z]+", "_", net).strip("_")
+        name = base
+        count = 1
+        while name in used:
+            name = f"{base}_{count}"
+            count += 1
+        used.add(name)
+        return name
+
+    names = {}
+    for net in sorted(leaves):
+        names[net] = identifier("leaf_", net)
+    root_ports = []
+    for register, pin, net in roots:
+        root_ports.append(identifier("root_", register))
+    for name in cone:
+        for net in instances[name][1].values():
+            if net not in names:
+                names[net] = identifier("n_", net)
+
+    assignments = []
+    for name in cone:
+        master, pins = instances[name]
+        library_cell = cells[master]
+        nets = {pin: names[net] for pin, net in pins.items()}
+        for pin, direction in sorted(library_cell["pins"].items()):
+            if direction != "output" or pin not in pins:
+                continue
+            function = library_cell.get("functions", {}).get(pin)
+            if function is None:
+                sys.exit(f"eco_cones: {master} has no function on {pin}")
+            assignments.append(f"  assign {nets[pin]} = {verilog_expression(function, nets)};  // {name} {master}")
+
+    with open(path, "w") as out:
+        out.write(f"// Generated by scripts/eco_cones.py from {netlist}: the fan-in cones of\n")
+        for register in registers:
+            out.write(f"// {register}\n")
+        out.write("module eco_cone (\n")
+        declarations = [f"  input  logic {names[net]}" for net in sorted(leaves)]
+        declarations += [f"  output logic {port}" for port in root_ports]
+        out.write(",\n".join(declarations) + "\n);\n\n")
+        inner = sorted(set(names[net] for name in cone for net in instances[name][1].values())
+                       - set(names[net] for net in leaves))
+        for net in inner:
+            out.write(f"  logic {net};\n")
+        out.write("\n" + "\n".join(assignments) + "\n\n")
+        for port, (register, pin, net) in zip(root_ports, roots):
+            out.write(f"  assign {port} = {names[net]};\n")
+        out.write("\nendmodule\n")
+
+    table_path = re.sub(r"\.s?v$", "", path) + ".ports"
+    with open(table_path, "w") as table:
+        table.write(f"# Generated by scripts/eco_cones.py: ports of {path}\n")
+        table.write("# port kind instance pin (kind port: the design's input port)\n")
+        for net in sorted(leaves):
+            kind, source, source_pin = leaves[net]
+            table.write(f"{names[net]} {kind} {source} {source_pin or '-'}\n")
+        for port, (register, pin, net) in zip(root_ports, roots):
+            table.write(f"{port} root {register} {pin}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--register", action="append", required=True, help="instance name, without escape")
+    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
+    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--verilog", help="also write the cones as a module, and its port table beside it (.ports)")
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    ports, instances = read_netlist(args.netlist)
+    cone, leaves, roots = trace_cones(cells, ports, instances, args.register)
 
     # New names
-    cone.sort(key=lambda name: (len(name), name))
     new_cell = {name: f"{args.prefix}cell{name.strip('_')}" for name in cone}
     new_net = {}
     for name in cone:
@@ -174,6 +271,8 @@ def main():
         for master in sorted(name for name, cell in cells.items() if cell["sequential"]):
             out.write(f"  {master}\n")
         out.write("}\n")
+    if args.verilog:
+        write_module(args.verilog, args.netlist, args.register, cells, instances, cone, leaves, roots)
     print(f"eco_cones: {len(cone)} cells, {len(new_net)} nets, {len(leaves)} nets from outside the cones")
 
 
