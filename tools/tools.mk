@@ -182,11 +182,11 @@ endef
 xcheck:
 	$(call run_xcheck,$(TOP_RTL),tb/xcheck/xcheck_tb.sv,$(BUILD)/xcheck)
 
-# Synthesis of the ECO's patched RTL
+# Synthesis of an ECO's patched RTL
 # The same words as the top's synthesis, on the patched copy that eco-source
 # makes under $(BUILD)/eco/src. The netlist is the ECO's reference netlist,
-# from which the layout's ECO stage copies the changed cones.
-ECO_SYNTH := $(BUILD)/lsm_top_eco/synth
+# from which the layout's ECO stage takes the changed cones.
+ECO_SYNTH := $(BUILD)/eco/synth
 ECO_TOP_RTL = $(call design_files,eco/design.json)
 eco_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank -cell_lib $(CELL_LIB_SLOW) \
 	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(ECO_TOP_RTL)'
@@ -206,3 +206,12 @@ $(ECO_SYNTH)/synth.done: $(ECO_SYNTH)/inputs.sha
 
 $(ECO_SYNTH)/lsm_top.v: $(ECO_SYNTH)/synth.done
 	@:
+
+# Cone of a metal-only ECO from the island cells
+# synth_cone takes the cone's module, the cells allowed and the netlist, and
+# writes its log beside the netlist.
+define synth_cone
+	$(SYNTH) tools/cone.tcl -cell_lib $(CELL_LIB_SLOW) -cells '$2' -files $1 -netlist $3 \
+	  -threads $(THREADS) > $(basename $3).log 2>&1 || { tail -20 $(basename $3).log; exit 1; }
+	grep -E '^Note: \[FLOW-040\]' $(basename $3).log
+endef
