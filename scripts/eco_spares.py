@@ -5,7 +5,7 @@ Each gate of the cones, as synthesized from the islands' cell types, takes the
 nearest free spare of its type to the register that its cone feeds, within
 the reach. A free spare has its output open and every input on a tie-low net.
 Each input of a cone is taken from the copy of its net, behind the layout's
-buffers, that passes nearest to the spare that reads it. Tie cells of the
+buffers and inverter pairs, that passes nearest to the spare that reads it. Tie cells of the
 reference netlist whose loaded output moved to the other cell of a pair are
 listed as moves of that net.
 """
@@ -36,22 +36,28 @@ def read_ports(path):
 
 
 def buffer_copies(layout, cells, net):
-    """The net and every net that plain buffers drive from it."""
-    copies = [net]
-    index = 0
-    while index < len(copies):
-        for inst, pin in layout.nets.get(copies[index], []):
+    """The net and every net that carries its value through buffers and inverter pairs."""
+    found = {net: True}
+    queue = [net]
+    while queue:
+        current = queue.pop(0)
+        for inst, pin in layout.nets.get(current, []):
             if inst == "PIN":
                 continue
             master = layout.cells[inst]["master"]
-            if not re.fullmatch(r"sg13g2_buf_\d+", master):
+            if re.fullmatch(r"sg13g2_buf_\d+", master):
+                inverting = False
+            elif re.fullmatch(r"sg13g2_inv_\d+", master):
+                inverting = True
+            else:
                 continue
-            output = [name for name, direction in cells[master]["pins"].items() if direction == "output"][0]
-            driven = layout.net_of.get((inst, output))
-            if driven and driven not in copies and driven not in layout.clock_nets:
-                copies.append(driven)
-        index += 1
-    return copies
+            if cells[master]["pins"].get(pin) != "input":
+                continue
+            driven = layout.net_of.get((inst, output_pin(cells, master)))
+            if driven and driven not in found and driven not in layout.clock_nets:
+                found[driven] = found[current] != inverting
+                queue.append(driven)
+    return [name for name, same in found.items() if same]
 
 
 def net_distance(layout, net, place):
@@ -289,7 +295,7 @@ def main():
         report.write("spare\tmaster\tgate\tisland\tregister\tdistance_um\n")
         for spare, master, name, island, register, reach in taken:
             report.write(f"{spare}\t{master}\t{name}\t{island}\t{register}\t{reach:.2f}\n")
-        report.write("\n# inputs: cone net, spare pin, net taken, its distance in um, copies behind buffers\n")
+        report.write("\n# inputs: cone net, spare pin, net taken, its distance in um, copies of the same value\n")
         for net, uses in sorted(leaf_nets.items()):
             for spare, pin, chosen, near, copies in uses:
                 report.write(f"{net}\t{spare}/{pin}\t{chosen}\t{near:.2f}\t{copies}\n")
