@@ -1,6 +1,6 @@
-# Release 1.4 ECO on a patched copy of the sources
+# ECO on a patched copy of the sources
 
-ECO_PATCH := eco/revision_1_4.patch
+ECO_PATCH := eco/metal_trial.patch
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_TREES := rtl tb model tests
@@ -80,3 +80,13 @@ eco-bench: $(ECO_BENCH_DIR)/Vlsm_tb
 # Four-state run of the patched RTL, as the xcheck target runs the released one
 eco-xcheck: $(ECO_SRC)/.patched
 	$(call run_xcheck,$(ECO_RTL),$(ECO_SRC)/tb/xcheck/xcheck_tb.sv,$(ECO_DIR)/xcheck)
+
+# Trial of the metal-only mode on the routed top
+# Outside make signoff and the hand-off: the patched copy and its checks, the
+# reference netlist, the ECO in metal, its sign-off and flat timing with the
+# trial's top.
+.PHONY: metal-trial
+metal-trial: eco-cases eco-bench eco-synth eco-finish eco-timing
+	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml
+	$(PYTHON) scripts/flat_timing.py --threads $(THREADS) --liberty $(VIEWS) --setup-target 0.10 \
+	  --top $(SIGNOFF_RUNS)/$(ECO_DESIGN) --out $(BUILD)/flat_metal

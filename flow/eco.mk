@@ -1,37 +1,74 @@
-# Functional ECO of lsm_top on its routed database
-#
-# Release 1.4 adds the REVISION register. The start is release 1.3's routed
-# top, which the stages of flow/flow.mk rebuild from the frozen sources.
+# ECO of lsm_top on its routed database
 
-ECO_TOP_DIR = $(BUILD)/lsm_top_eco
+# The start is the routed top that the stages of flow/flow.mk build, and the
+# target is the reference netlist of eco-synth. ECO_MODE functional copies
+# the changed cones as synthesized into fill sites; ECO_MODE metal builds
+# them from the start's spare cells and rewires tie cells, so that only metal
+# and vias change.
+ECO_DESIGN = lsm_top_metal
+ECO_MODE = metal
+ECO_TOP_DIR = $(BUILD)/$(ECO_DESIGN)
 ECO_START = $(TOP_DIR)/final/lsm_top.odb
 ECO_START_DEF = $(TOP_DIR)/final/lsm_top.def
-ECO_PREFIX = eco_1_4_
-# The read data registers whose next state the patch changes
-ECO_REGISTERS = 'u_reg_port.reg_rdata[2]$$_DFF_PP0_' 'u_reg_port.reg_rdata[8]$$_DFF_PP0_'
+ECO_PREFIX = metal_trial_
 ECO_GDS = $(ECO_TOP_DIR)/final/lsm_top.gds
+ECO_LIBERTY = $(VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Registers whose cones the ECO builds anew. The trial rebuilds the cone of
+# one retry controller register from spares, with its function unchanged.
+ECO_REGISTERS = 'u_retry_ctrl1.armed$$_DFFE_PP_'
+
+# Metal mode: the cell types of a spare island, and how far a spare may lie
+# from the register that its cone feeds (um, Manhattan)
+SPARE_CELLS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+	sg13g2_mux2_1 sg13g2_xor2_1
+SPARE_REACH_UM = 150
 
 ECO_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=lsm_top STAGE_DIR=$(abspath $(ECO_TOP_DIR)) \
 	SDC=$(abspath $(TOP_SDC)) SRAMS= EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_LIBS=$(abspath $(BANK_LIB)) \
 	LIBERTY_DIR=$(abspath $(VIEWS)) EXTRA_VIEWS=$(abspath $(BANK_DIR))/abstract/lsm_bank_%s.lib \
 	ECO_DIR=$(abspath $(ECO_TOP_DIR)) ECO_START=$(abspath $(ECO_START)) \
-	ECO_CONES=$(abspath $(ECO_TOP_DIR))/cones.tcl ECO_PREFIX=$(ECO_PREFIX)
+	ECO_CONES=$(abspath $(ECO_TOP_DIR))/cones.tcl ECO_SPARES=$(abspath $(ECO_TOP_DIR))/spares.tcl \
+	ECO_PREFIX=$(ECO_PREFIX)
 
-.PHONY: eco-cones eco-edit eco-route eco-finish
+ifeq ($(ECO_MODE),metal)
+ECO_EDIT = flow/lsm_top/eco_metal.tcl $(ECO_TOP_DIR)/spares.tcl
+ECO_CHECKED = $(ECO_TOP_DIR)/final/metal_check.txt
+else ifeq ($(ECO_MODE),functional)
+ECO_EDIT = flow/lsm_top/eco_edit.tcl $(ECO_TOP_DIR)/cones.tcl
+ECO_CHECKED =
+else
+$(error ECO_MODE is functional or metal, not $(ECO_MODE))
+endif
+
+.PHONY: eco-cones eco-edit eco-route eco-finish eco-timing eco-pictures
 eco-cones: $(ECO_TOP_DIR)/cones.tcl
 eco-edit: $(ECO_TOP_DIR)/edit/lsm_top.def
 eco-route: $(ECO_TOP_DIR)/route/lsm_top.def
-eco-finish: $(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(PICTURES)/lsm_top_eco_route.png \
-	$(PICTURES)/lsm_top_eco_cells.png
+eco-finish: $(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_GDS) $(ECO_CHECKED)
+eco-timing: $(ECO_TOP_DIR)/final/registers_timing.tsv
+eco-pictures: $(PICTURES)/$(ECO_DESIGN)_route.png $(PICTURES)/$(ECO_DESIGN)_cells.png
 
-# Cones of the changed registers in the resynthesized netlist
-$(ECO_TOP_DIR)/cones.tcl: $(ECO_TOP_DIR)/synth/lsm_top.v scripts/eco_cones.py $(VIEWS_LIST)
-	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_cones.py --liberty $(VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --netlist $< $(addprefix --register ,$(ECO_REGISTERS)) --prefix $(ECO_PREFIX) -o $@
+# Cones of the changed registers in the reference netlist
+$(ECO_TOP_DIR)/cones.tcl: $(ECO_SYNTH)/lsm_top.v scripts/eco_cones.py $(VIEWS_LIST)
+	mkdir -p $(@D)/cone
+	$(PYTHON) scripts/eco_cones.py --liberty $(ECO_LIBERTY) --netlist $< $(addprefix --register ,$(ECO_REGISTERS)) \
+	  --prefix $(ECO_PREFIX) --verilog $(@D)/cone/cone.sv -o $@
 
-# New cones, sweep, placement and repair of the new logic
-$(ECO_TOP_DIR)/edit/lsm_top.def: flow/lsm_top/eco_edit.tcl $(ECO_TOP_DIR)/cones.tcl $(ECO_START) $(TOP_COMMON) $(TOP_VIEWS)
+# The cones from the island cells alone
+$(ECO_TOP_DIR)/cone/cone.v: $(ECO_TOP_DIR)/cones.tcl tools/cone.tcl
+	$(call synth_cone,$(ECO_TOP_DIR)/cone/cone.sv,$(SPARE_CELLS),$@)
+
+# A spare for each gate, and the nets of its pins
+$(ECO_TOP_DIR)/spares.tcl: scripts/eco_spares.py scripts/eco_layout.py $(ECO_TOP_DIR)/cone/cone.v $(ECO_START) \
+	$(ECO_SYNTH)/lsm_top.v
+	$(PYTHON) scripts/eco_spares.py --def $(ECO_START_DEF) --lef $(PLATFORM_LEFS) $(BANK_LEF) \
+	  --liberty $(ECO_LIBERTY) --cone $(ECO_TOP_DIR)/cone/cone.v --ports $(ECO_TOP_DIR)/cone/cone.ports \
+	  --reference $(ECO_SYNTH)/lsm_top.v --reach $(SPARE_REACH_UM) --prefix $(ECO_PREFIX) \
+	  --report $(ECO_TOP_DIR)/spares.rpt -o $@
+
+# Netlist and placement on the routed database
+$(ECO_TOP_DIR)/edit/lsm_top.def: $(ECO_EDIT) $(ECO_START) $(TOP_COMMON) $(TOP_VIEWS)
 	mkdir -p $(@D)
 	$(ECO_ENV) $(PNR_RUN) -log $(@D)/edit.log $<
 
@@ -50,21 +87,41 @@ $(ECO_TOP_DIR)/final/lsm_top.odb: flow/lsm_top/eco_finish.tcl $(ECO_TOP_DIR)/fin
 	mkdir -p $(@D)
 	$(ECO_ENV) $(PNR_RUN) -log $(@D)/finish.log $<
 
+# Every cell as at the start, and the spares taken within reach
+$(ECO_TOP_DIR)/final/metal_check.txt: scripts/eco_metal_check.py $(ECO_TOP_DIR)/final/lsm_top.def $(ECO_START_DEF)
+	$(PYTHON) scripts/eco_metal_check.py --start $(ECO_START_DEF) --final $(ECO_TOP_DIR)/final/lsm_top.def \
+	  --lef $(PLATFORM_LEFS) $(BANK_LEF) --liberty $(ECO_LIBERTY) --reach $(SPARE_REACH_UM) \
+	  --report $(@D)/spares_reach.tsv > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Setup and hold at the registers fed by the ECO's cones, at the start and
+# after the ECO
+ECO_TIMING = $(ECO_ENV) ECO_REGISTERS_FILE=$(abspath $(ECO_TOP_DIR))/edit/lsm_top.registers
+
+$(ECO_TOP_DIR)/final/registers_timing.tsv: flow/lsm_top/eco_timing.tcl $(ECO_TOP_DIR)/final/lsm_top.odb
+	$(ECO_TIMING) TIMING_DB=$(abspath $(ECO_START)) TIMING_SPEF=$(abspath $(TOP_DIR))/final/lsm_top.spef \
+	  TIMING_REPORT=$(abspath $(@D))/start_registers_timing.tsv $(PNR_RUN) -log $(@D)/start_timing.log $<
+	$(ECO_TIMING) TIMING_DB=$(abspath $(ECO_TOP_DIR))/final/lsm_top.odb TIMING_SPEF=$(abspath $(@D))/lsm_top.spef \
+	  TIMING_REPORT=$(abspath $@) $(PNR_RUN) -log $(@D)/timing.log $<
+	paste $(@D)/start_registers_timing.tsv $@
+
 $(ECO_GDS): $(ECO_TOP_DIR)/final/lsm_top.odb $(BANK_GDS) flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_TOP_DIR)/final/lsm_top.def \
 	  --lef $(PLATFORM_LEFS) $(abspath $(BANK_LEF)) --gds $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
 	  --partition $(abspath $(BANK_GDS)) \
 	  --map $(PLATFORM_VIEWS)/sg13g2.map --out $@
 
-$(PICTURES)/lsm_top_eco_route.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/image.tcl
+$(PICTURES)/$(ECO_DESIGN)_route.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/image.tcl
 	mkdir -p $(@D)
 	$(ECO_ENV) DEF=$(abspath $(ECO_TOP_DIR)/final/lsm_top.def) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
 	  $(IMAGE_RUN) -gui -log $(ECO_TOP_DIR)/final/image.log flow/image.tcl
 
-$(PICTURES)/lsm_top_eco_cells.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/eco_image.tcl
+$(PICTURES)/$(ECO_DESIGN)_cells.png: $(ECO_TOP_DIR)/final/lsm_top.odb flow/eco_image.tcl
 	mkdir -p $(@D)
 	$(ECO_ENV) DEF=$(abspath $(ECO_TOP_DIR)/final/lsm_top.def) NETS=$(abspath $(ECO_TOP_DIR)/edit/lsm_top.nets) \
-	  IMAGE=$(abspath $@) IMAGE_WIDTH=1000 $(IMAGE_RUN) -gui -log $(ECO_TOP_DIR)/final/image_cells.log flow/eco_image.tcl
+	  CELLS=$(abspath $(ECO_TOP_DIR)/edit/lsm_top.cells) IMAGE=$(abspath $@) IMAGE_WIDTH=1000 \
+	  $(IMAGE_RUN) -gui -log $(ECO_TOP_DIR)/final/image_cells.log flow/eco_image.tcl
 
 # Floorplan and scan targets on the ECO's layout, and its scan chains in the
 # order of the start's
@@ -83,9 +140,9 @@ eco-scan-shift: $(ECO_TOP_DIR)/final/lsm_top.odb $(BANK_DIR)/place/lsm_bank.odb
 	mkdir -p $(BUILD)/scan
 	$(SCAN_SIM) tb/scan/scan_shift_top_tb.sv $(ECO_TOP_DIR)/final/lsm_top.v $(BANK_DIR)/place/lsm_bank.v \
 	  $(KIT_MODELS) --top scan_shift_top_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_top/settings.tcl --def $(ECO_TOP_DIR)/final/lsm_top.def --partition-def $(BANK_DIR)/place/lsm_bank.def,8)) \
-	  > $(BUILD)/scan/top_eco.log 2>&1; tail -10 $(BUILD)/scan/top_eco.log; grep -qx 'SCAN PASS' $(BUILD)/scan/top_eco.log
+	  > $(BUILD)/scan/$(ECO_DESIGN).log 2>&1; tail -10 $(BUILD)/scan/$(ECO_DESIGN).log; grep -qx 'SCAN PASS' $(BUILD)/scan/$(ECO_DESIGN).log
 
 # Four-state run of the ECO's final netlist, with the partition's
 .PHONY: eco-xcheck-netlist
 eco-xcheck-netlist: $(ECO_TOP_DIR)/final/lsm_top.odb
-	$(call run_xcheck,$(ECO_TOP_DIR)/final/lsm_top.v $(SIGNOFF_RUNS)/lsm_bank/layout/final.v,tb/xcheck/xcheck_tb.sv,$(BUILD)/xcheck_eco_netlist)
+	$(call run_xcheck,$(ECO_TOP_DIR)/final/lsm_top.v $(SIGNOFF_RUNS)/lsm_bank/layout/final.v,tb/xcheck/xcheck_tb.sv,$(BUILD)/xcheck_$(ECO_DESIGN))

@@ -1,4 +1,4 @@
-# Picture of the ECO's cells and rerouted nets beside the read data registers
+# Picture of an ECO's cells and rerouted nets
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -13,22 +13,24 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# Other wiring is hidden, and highlights are drawn over it: new cells
+# Other wiring is hidden, and highlights are drawn over it: the ECO's cells
 # in red, the rerouted and new nets in green
 set xs 0
 set ys 0
 set count 0
-foreach inst [$block getInsts] {
-  if {[string match $::env(ECO_PREFIX)cell* [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 4
-    set box [$inst getBBox]
-    set xs [expr {$xs + [$box xMin]}]
-    set ys [expr {$ys + [$box yMin]}]
-    incr count
-  } elseif {[string match $::env(ECO_PREFIX)* [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 4
+set file [open $::env(CELLS)]
+foreach name [split [string trim [read $file]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
   }
+  gui::highlight_inst $name 4
+  set box [$inst getBBox]
+  set xs [expr {$xs + [$box xMin]}]
+  set ys [expr {$ys + [$box yMin]}]
+  incr count
 }
+close $file
 set file [open $::env(NETS)]
 foreach name [split [string trim [read $file]] \n] {
   if {[$block findNet $name] ne "NULL"} {
@@ -37,7 +39,7 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# A window of 500 x 160 um around the new cones
+# A window of 500 x 160 um around the ECO's cells
 set x [microns [expr {$xs / $count}]]
 set y [microns [expr {$ys / $count}]]
 save_image -width $::env(IMAGE_WIDTH) -area [list [expr {$x - 250}] [expr {$y - 80}] [expr {$x + 250}] [expr {$y + 80}]] \

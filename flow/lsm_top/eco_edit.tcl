@@ -630,6 +630,16 @@ write_def $out.def
 set file [open $out.nets w]
 puts $file [join [lsort [dict keys $changed_nets]] \n]
 close $file
+set file [open $out.registers w]
+foreach root $eco_roots {
+  puts $file [lindex $root 0]
+}
+close $file
+set file [open $out.cells w]
+foreach inst $new_cells {
+  puts $file [$inst getName]
+}
+close $file
 set file [open $out.removed w]
 foreach entry $removed_cells {
   puts $file [join $entry \t]

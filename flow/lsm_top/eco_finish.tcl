@@ -31,8 +31,14 @@ report_tns -min
 report_partition_clocks $repair_corners
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [stage_path final].setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [stage_path final].hold.rpt
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \
-  -format full_clock_expanded > [stage_path final].eco_setup.rpt
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \
-  -format full_clock_expanded > [stage_path final].eco_hold.rpt
+
+# Paths through the ECO's own cells: new cells, or the spares taken
+set file [open $::env(ECO_DIR)/edit/lsm_top.cells]
+set eco_cells [split [string trim [read $file]] \n]
+close $file
+if {[llength $eco_cells] > 0} {
+  set eco_outputs [get_pins -of_objects [get_cells $eco_cells] -filter "direction == output"]
+  report_checks -path_delay max -through $eco_outputs -format full_clock_expanded > [stage_path final].eco_setup.rpt
+  report_checks -path_delay min -through $eco_outputs -format full_clock_expanded > [stage_path final].eco_hold.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path final].electrical.rpt

@@ -1,0 +1,190 @@
+# lsm_top ECO in metal alone: spare cells and tie cells rewired on the routed database
+#
+# No cell is added, removed, moved or resized, fill included. ECO_SPARES
+# (written by scripts/eco_spares.py) names the spares that take the gates of
+# the new cones, the net on each of their pins, the registers that the cones
+# feed and the tie cells whose net moves to the other cell of their pair.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/lsm_top/settings.tcl
+
+set ::clock_tree_built 1
+read_db $::env(ECO_START)
+source $::env(ECO_SPARES)
+set block [ord::get_db_block]
+
+proc find_or_fail {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    error "eco: no $kind $name in the start database"
+  }
+  return $object
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Pins of every net and place of every cell at the start
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+puts "eco: [dict size $start_cells] cells at the start"
+
+# A pin of a dont_touch cell or net cannot be connected, so the mark is
+# lifted for the change and put back after it, except on the spares taken,
+# which become logic of the design.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set cell_mark [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  set marks {}
+  foreach other [list $old $net] {
+    if {$other ne "NULL" && $other ne ""} {
+      lappend marks [list $other [$other isDoNotTouch]]
+      $other setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne ""} {
+    $iterm connect $net
+  }
+  foreach mark $marks {
+    [lindex $mark 0] setDoNotTouch [lindex $mark 1]
+  }
+  $inst setDoNotTouch $cell_mark
+}
+
+# Tie cells
+foreach move $eco_ties {
+  lassign $move giver giver_pin taker taker_pin
+  set from [[find_or_fail Inst $giver] findITerm $giver_pin]
+  set to [[find_or_fail Inst $taker] findITerm $taker_pin]
+  set net [$from getNet]
+  if {$net eq "NULL" || [$to getNet] ne "NULL"} {
+    error "eco: $giver/$giver_pin must drive a net and $taker/$taker_pin none"
+  }
+  reconnect $from ""
+  reconnect $to $net
+  puts "eco: [$net getName] moved from $giver/$giver_pin to $taker/$taker_pin"
+}
+
+# Spares off their tie nets
+set spare_names {}
+foreach spare $eco_spares {
+  lassign $spare name master gate
+  set inst [find_or_fail Inst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco: $name is a [[$inst getMaster] getName], not a $master"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      reconnect $iterm ""
+    }
+  }
+  lappend spare_names $name
+}
+
+# Cone nets
+foreach connection $eco_pins {
+  lassign $connection name pin net_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+  }
+  set iterm [[find_or_fail Inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  reconnect $iterm $net
+}
+
+# Registers cut from their old cones
+foreach root $eco_roots {
+  lassign $root register pin net_name
+  reconnect [[find_or_fail Inst $register] findITerm $pin] [find_or_fail Net $net_name]
+}
+puts "eco: [llength $spare_names] spares taken, [llength $eco_roots] registers fed from them, [llength $eco_ties] tie nets moved"
+
+# Cells of the start
+# Every cell keeps its master, place, orientation and status, fill included,
+# and none is added or removed.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {![dict exists $start_cells $name]} {
+    puts "eco: cell $name was added"
+    incr changed_cells
+  } elseif {[dict get $start_cells $name] ne $now} {
+    puts "eco: cell $name changed: [dict get $start_cells $name], now $now"
+    incr changed_cells
+  }
+}
+if {$changed_cells > 0 || [llength [$block getInsts]] != [dict size $start_cells]} {
+  error "eco: the cells of the start changed"
+}
+
+# Nets to route: those whose pins changed
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    lappend changed_nets $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [llength $changed_nets] nets to route"
+
+# Checks and timing estimate through the spares taken
+read_corner_timing $repair_corners
+read_sdc $::env(SDC)
+set_fitted_wire_values
+estimate_parasitics -placement
+if {[llength $spare_names] > 0} {
+  report_checks -path_delay max -through [get_pins -of_objects [get_cells $spare_names] -filter "direction == output"] \
+    -format end
+  report_checks -path_delay min -through [get_pins -of_objects [get_cells $spare_names] -filter "direction == output"] \
+    -format end
+}
+
+set out $::env(ECO_DIR)/edit/lsm_top
+file mkdir [file dirname $out]
+write_db $out.odb
+write_def $out.def
+set file [open $out.nets w]
+puts $file [join [lsort $changed_nets] \n]
+close $file
+set file [open $out.registers w]
+foreach root $eco_roots {
+  puts $file [lindex $root 0]
+}
+close $file
+set file [open $out.cells w]
+puts $file [join $spare_names \n]
+close $file
