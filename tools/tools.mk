@@ -189,7 +189,7 @@ xcheck:
 ECO_SYNTH := $(BUILD)/eco/synth
 ECO_TOP_RTL = $(call design_files,eco/design.json)
 eco_synth_words = -top lsm_top -sdc $(TOP_SDC_FUNC) -blackboxes lsm_bank -cell_lib $(CELL_LIB_SLOW) \
-	$(if $(bank_view),-macro_libs '$(bank_view)') -files '$(ECO_TOP_RTL)'
+	-tie_cells 32 $(if $(bank_view),-macro_libs '$(bank_view)') -files '$(ECO_TOP_RTL)'
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/synth.done
