@@ -4,6 +4,7 @@
     "build/eco/src/rtl/bank/lsm_bank_pkg.sv",
     "build/eco/src/rtl/common/lsm_clock_gate.sv",
     "build/eco/src/rtl/common/lsm_reset_sync.sv",
+    "build/eco/src/rtl/common/lsm_tie_pair.sv",
     "build/eco/src/rtl/bank/lsm_secded_encode.sv",
     "build/eco/src/rtl/bank/lsm_secded_decode.sv",
     "build/eco/src/rtl/bank/lsm_bank_merge.sv",
