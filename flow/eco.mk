@@ -14,6 +14,12 @@ ECO_PREFIX = metal_trial_
 ECO_GDS = $(ECO_TOP_DIR)/final/lsm_top.gds
 ECO_LIBERTY = $(VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# The start and the partition's views and GDS are a release's, taken as they
+# are: they are no prerequisites, so that a newer source or script never
+# rebuilds the layout that the ECO changes, and a stage stops if one is missing.
+ECO_GIVEN = $(ECO_START) $(ECO_START_DEF) $(TOP_DIR)/final/lsm_top.spef $(TOP_VIEWS) $(BANK_LEF) $(BANK_GDS)
+eco_given = @for file in $(ECO_GIVEN); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
+
 # Registers whose cones the ECO builds anew. The trial rebuilds the cone of
 # one retry controller register from spares, with its function unchanged.
 ECO_REGISTERS = 'u_retry_ctrl1.armed$$_DFFE_PP_'
@@ -60,15 +66,17 @@ $(ECO_TOP_DIR)/cone/cone.v: $(ECO_TOP_DIR)/cones.tcl tools/cone.tcl
 	$(call synth_cone,$(ECO_TOP_DIR)/cone/cone.sv,$(SPARE_CELLS),$@)
 
 # A spare for each gate, and the nets of its pins
-$(ECO_TOP_DIR)/spares.tcl: scripts/eco_spares.py scripts/eco_layout.py $(ECO_TOP_DIR)/cone/cone.v $(ECO_START) \
+$(ECO_TOP_DIR)/spares.tcl: scripts/eco_spares.py scripts/eco_layout.py $(ECO_TOP_DIR)/cone/cone.v \
 	$(ECO_SYNTH)/lsm_top.v
+	$(eco_given)
 	$(PYTHON) scripts/eco_spares.py --def $(ECO_START_DEF) --lef $(PLATFORM_LEFS) $(BANK_LEF) \
 	  --liberty $(ECO_LIBERTY) --cone $(ECO_TOP_DIR)/cone/cone.v --ports $(ECO_TOP_DIR)/cone/cone.ports \
 	  --reference $(ECO_SYNTH)/lsm_top.v --reach $(SPARE_REACH_UM) --prefix $(ECO_PREFIX) \
 	  --report $(ECO_TOP_DIR)/spares.rpt -o $@
 
 # Netlist and placement on the routed database
-$(ECO_TOP_DIR)/edit/lsm_top.def: $(ECO_EDIT) $(ECO_START) $(TOP_COMMON) $(TOP_VIEWS)
+$(ECO_TOP_DIR)/edit/lsm_top.def: $(ECO_EDIT) $(TOP_COMMON)
+	$(eco_given)
 	mkdir -p $(@D)
 	$(ECO_ENV) $(PNR_RUN) -log $(@D)/edit.log $<
 
@@ -77,18 +85,18 @@ $(ECO_TOP_DIR)/route/lsm_top.def: flow/lsm_top/eco_route.tcl $(ECO_TOP_DIR)/edit
 	mkdir -p $(@D)
 	$(ECO_ENV) $(PNR_RUN) -log $(@D)/route.log $<
 
-$(ECO_TOP_DIR)/final/lsm_top.def: scripts/eco_splice.py $(ECO_TOP_DIR)/route/lsm_top.def $(ECO_TOP_DIR)/edit/lsm_top.def $(ECO_START_DEF)
+$(ECO_TOP_DIR)/final/lsm_top.def: scripts/eco_splice.py $(ECO_TOP_DIR)/route/lsm_top.def $(ECO_TOP_DIR)/edit/lsm_top.def
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_splice.py --start $(ECO_START_DEF) --edited $(ECO_TOP_DIR)/edit/lsm_top.def \
 	  --routed $(ECO_TOP_DIR)/route/lsm_top.def --nets $(ECO_TOP_DIR)/edit/lsm_top.nets \
 	  --report $(@D)/lsm_top.nets.rpt -o $@
 
-$(ECO_TOP_DIR)/final/lsm_top.odb: flow/lsm_top/eco_finish.tcl $(ECO_TOP_DIR)/final/lsm_top.def $(TOP_COMMON) $(TOP_VIEWS)
+$(ECO_TOP_DIR)/final/lsm_top.odb: flow/lsm_top/eco_finish.tcl $(ECO_TOP_DIR)/final/lsm_top.def $(TOP_COMMON)
 	mkdir -p $(@D)
 	$(ECO_ENV) $(PNR_RUN) -log $(@D)/finish.log $<
 
 # Every cell as at the start, and the spares taken within reach
-$(ECO_TOP_DIR)/final/metal_check.txt: scripts/eco_metal_check.py $(ECO_TOP_DIR)/final/lsm_top.def $(ECO_START_DEF)
+$(ECO_TOP_DIR)/final/metal_check.txt: scripts/eco_metal_check.py $(ECO_TOP_DIR)/final/lsm_top.def
 	$(PYTHON) scripts/eco_metal_check.py --start $(ECO_START_DEF) --final $(ECO_TOP_DIR)/final/lsm_top.def \
 	  --lef $(PLATFORM_LEFS) $(BANK_LEF) --liberty $(ECO_LIBERTY) --reach $(SPARE_REACH_UM) \
 	  --report $(@D)/spares_reach.tsv > $@.new || { cat $@.new; exit 1; }
@@ -106,7 +114,7 @@ $(ECO_TOP_DIR)/final/registers_timing.tsv: flow/lsm_top/eco_timing.tcl $(ECO_TOP
 	  TIMING_REPORT=$(abspath $@) $(PNR_RUN) -log $(@D)/timing.log $<
 	paste $(@D)/start_registers_timing.tsv $@
 
-$(ECO_GDS): $(ECO_TOP_DIR)/final/lsm_top.odb $(BANK_GDS) flow/merge_gds.py
+$(ECO_GDS): $(ECO_TOP_DIR)/final/lsm_top.odb flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_TOP_DIR)/final/lsm_top.def \
 	  --lef $(PLATFORM_LEFS) $(abspath $(BANK_LEF)) --gds $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
 	  --partition $(abspath $(BANK_GDS)) \
