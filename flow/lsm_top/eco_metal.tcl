@@ -74,16 +74,25 @@ proc reconnect {iterm net} {
 }
 
 # Tie cells
+# The two cells of a pair swap nets: the bit's net goes to the other cell,
+# and the idle cell's open net, if it has one, to the cell that gave it up.
 foreach move $eco_ties {
   lassign $move giver giver_pin taker taker_pin
   set from [[find_or_fail Inst $giver] findITerm $giver_pin]
   set to [[find_or_fail Inst $taker] findITerm $taker_pin]
   set net [$from getNet]
-  if {$net eq "NULL" || [$to getNet] ne "NULL"} {
-    error "eco: $giver/$giver_pin must drive a net and $taker/$taker_pin none"
+  set idle [$to getNet]
+  if {$net eq "NULL" || ($idle ne "NULL" && [llength [$idle getITerms]] > 1)} {
+    error "eco: $giver/$giver_pin must drive the bit and $taker/$taker_pin nothing"
   }
   reconnect $from ""
+  if {$idle ne "NULL"} {
+    reconnect $to ""
+  }
   reconnect $to $net
+  if {$idle ne "NULL"} {
+    reconnect $from $idle
+  }
   puts "eco: [$net getName] moved from $giver/$giver_pin to $taker/$taker_pin"
 }
 
