@@ -153,22 +153,69 @@ if {$changed_cells > 0 || [llength [$block getInsts]] != [dict size $start_cells
   error "eco: the cells of the start changed"
 }
 
-# Nets to route: those whose pins changed
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-    lappend changed_nets $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Nets to route
+# Those whose pins changed, and any other net with a wire on Metal1, Via1 or
+# Metal2 over a cell whose output was open at the start: the router never
+# reached that pin, and a held wire over the cell can shut it in.
+proc shape_layer {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      return [[[$shape getVia] getBottomLayer] getName]
     }
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$shape getTechLayer] getName]
+}
+
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+    dict set changed_nets $name 1
   }
 }
-puts "eco: [llength $changed_nets] nets to route"
+set opened_boxes {}
+foreach name [concat $spare_names [lmap move $eco_ties {lindex $move 2}]] {
+  lappend opened_boxes [[find_or_fail Inst $name] getBBox]
+}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  $shapes begin $wire
+  set hit 0
+  while {!$hit && [$shapes next $shape]} {
+    if {[shape_layer $shape] ni {Metal1 Via1 Metal2}} {
+      continue
+    }
+    foreach box $opened_boxes {
+      if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net [$net getName] crosses a cell whose output the ECO connects"
+    }
+    dict set changed_nets [$net getName] 1
+    incr crossing
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set changed_nets [lsort [dict keys $changed_nets]]
+puts "eco: $crossing nets cross the cells whose outputs were open, [llength $changed_nets] nets to route"
 
 # Checks and timing estimate through the spares taken
 read_corner_timing $repair_corners
@@ -187,7 +234,7 @@ file mkdir [file dirname $out]
 write_db $out.odb
 write_def $out.def
 set file [open $out.nets w]
-puts $file [join [lsort $changed_nets] \n]
+puts $file [join $changed_nets \n]
 close $file
 set file [open $out.registers w]
 foreach root $eco_roots {
