@@ -141,11 +141,12 @@ figure = "cells_moved"
 max = 0
 
 # What the change needs: the 6 REVISION bit nets that move to the other tie
-# cell of their pair and the 6 open nets that the pairs swap with them; for
-# the rebuilt cone, the 6 nets that feed it, the register's old D net, the
-# island's tie-low net that its 5 spares leave, and 5 new nets (4 inside the
-# cone and its output); and 1 net whose Metal2 crossed a tie cell whose open
-# output the router never reached, so that its pin had no access.
+# cell of their pair; for the rebuilt cone, its 6 input nets, which gain a
+# spare's pin, the register's old D net, the island's tie-low net that its 5
+# spares leave, and 5 new nets (4 inside the cone and its output); and 1 net
+# whose Metal2 crossed a tie cell with an open output, which the router had
+# never reached. The 6 open nets that the tie pairs swap have no wiring and
+# are not counted.
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 20
