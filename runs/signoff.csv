@@ -41,16 +41,16 @@ lsm_top_eco,synth_cells,5181
 lsm_top_eco,timed_endpoints,7331
 lsm_top_eco,wire_length_um,1.59867e+06
 lsm_top_metal,bench_pair_reads_per_cycle,1
-lsm_top_metal,cell_area_um2,170537
+lsm_top_metal,cell_area_um2,171998
 lsm_top_metal,core_area_um2,903299
 lsm_top_metal,die_area_um2,6.08733e+06
-lsm_top_metal,excepted_endpoints,16
+lsm_top_metal,excepted_endpoints,6
 lsm_top_metal,exceptions,6
-lsm_top_metal,hold_slack_ns,0.123589
+lsm_top_metal,hold_slack_ns,0.114766
 lsm_top_metal,max_delays_ns,4.35
 lsm_top_metal,period_ns,8.7
-lsm_top_metal,power_mw,45.76
-lsm_top_metal,setup_slack_ns,0.303888
+lsm_top_metal,power_mw,45.9361
+lsm_top_metal,setup_slack_ns,0.149051
 lsm_top_metal,synth_cells,5211
-lsm_top_metal,timed_endpoints,7417
-lsm_top_metal,wire_length_um,1.68583e+06
+lsm_top_metal,timed_endpoints,7412
+lsm_top_metal,wire_length_um,1.68313e+06

@@ -143,10 +143,10 @@ max = 0
 # What the change needs: the 6 REVISION bit nets that move to the other tie
 # cell of their pair; for the rebuilt cone, its 6 input nets, which gain a
 # spare's pin, the register's old D net, the island's tie-low net that its 5
-# spares leave, and 5 new nets (4 inside the cone and its output); and 1 net
-# whose Metal2 crossed a tie cell with an open output, which the router had
-# never reached. The 6 open nets that the tie pairs swap have no wiring and
-# are not counted.
+# spares leave, and 5 new nets (4 inside the cone and its output); and 3 nets
+# whose Metal1, Via1 or Metal2 crossed a tie cell with an open output, which
+# the router had never reached. The 6 open nets that the tie pairs swap have
+# no wiring and are not counted.
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 22
