@@ -39,8 +39,9 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# A window of 500 x 160 um around the ECO's cells
-set x [microns [expr {$xs / $count}]]
-set y [microns [expr {$ys / $count}]]
+# A window of 500 x 160 um around the ECO's cells, kept inside the core
+set core [$block getCoreArea]
+set x [expr {min(max([microns [expr {$xs / $count}]], [microns [$core xMin]] + 250), [microns [$core xMax]] - 250)}]
+set y [expr {min(max([microns [expr {$ys / $count}]], [microns [$core yMin]] + 80), [microns [$core yMax]] - 80)}]
 save_image -width $::env(IMAGE_WIDTH) -area [list [expr {$x - 250}] [expr {$y - 80}] [expr {$x + 250}] [expr {$y + 80}]] \
   $::env(IMAGE)

@@ -1,0 +1,302 @@
+===================================
+Metal-only ECO trial on release 1.5
+===================================
+
+Release 1.5's routed top carries 37 spare islands of 14 cells each and a pair
+of tie cells for every bit of ``REVISION[15:0]``, so that a later fix can be
+made in metal and vias alone.
+We tried the ECO stage's metal mode once on a copy of that top
+(``build/lsm_top/final/lsm_top.def`` of the new base, 67,591 cells with fill).
+The trial changes two things: ``REVISION`` reads 0x0000_0AC5, a value that no
+release carries, and the fan-in cone of ``u_retry_ctrl1.armed`` is built
+again from spare cells with its function unchanged, so that equivalence
+proves the rebuild.
+``make metal-trial`` runs all of it, from the patched copy to flat timing,
+with the sign-off configuration ``lsm_top_metal`` and the build folder
+``build/lsm_top_metal``.
+
+The patch
+=========
+
+``eco/metal_trial.patch`` is applied to a copy of ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` under ``build/eco/src``, as release 1.4's patch was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Change
+   * - ``rtl/top/lsm_reg_port.sv``
+     - ``REVISION`` = 16'h0AC5 (was 16'h0104)
+   * - ``model/lsm_ref.py``
+     - the reference model returns 0xAC5 at 0x18
+   * - ``tb/lsm_tb_pkg.sv``
+     - the bench's register model expects 32'h0000_0AC5
+   * - ``tb/lsm_tb.sv``
+     - cases are read from ``build/eco/src/tests/cases`` unless
+       ``+case_dir`` names another folder
+   * - ``tests/cases/register_port.expected``
+     - cycles 8 and 20 read 00000ac5, as the patched model writes them
+
+``make eco-cases`` found all 22 streams equal and ``make eco-bench`` passed
+all ten runs.
+To see that the bench reads the value, a copy with the RTL at 0x0AC4 was run
+by hand: ``retry``, ``reset`` and ``cases`` failed, ``workload`` passed.
+
+Six bits change from 0x0104 to 0x0AC5.
+Bits 0, 6, 7, 9 and 11 move from the pair's tie-low cell to its tie-high
+cell, and bit 8 the other way.
+In the layout the bit's net moves to the other cell of the pair, and that
+cell's open net moves to the cell that gave the bit up.
+
+The rebuilt cone
+================
+
+We queried the retry controller and the arbiter for registers with a fan-in
+cone of 8 to 15 gates in the trial's reference netlist, synthesized each cone
+from the island cell types and looked for spares within 150 um of the
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 24
+
+   * - Register
+     - Gates
+     - From island cells
+     - Spares
+   * - ``u_retry_ctrl1.armed`` (taken)
+     - 8
+     - 2 ``inv_2``, ``nand2_1``, ``o21ai_1``, ``a21oi_1``
+     - island 10, 45 to 61 um
+   * - ``u_retry_ctrl1.stale``
+     - 9
+     - ``mux2_1``, ``nor2_1``, ``o21ai_1``
+     - island 10, 32 to 40 um
+   * - ``u_retry_ctrl0.stale``
+     - 8
+     - 2 each of ``a21oi_1``, ``inv_2``, ``nand2_1``, ``nor2_1``
+     - none: the second ``a21oi_1`` lies 186.4 um away
+
+The reference netlist has 8 gates in the cone of ``u_retry_ctrl1.armed``
+(``inv_2``, ``nand2_1``, two ``buf_2``, ``nor2_1``, ``nor3_1``, ``a22oi_1``,
+``inv_1``); the base's own netlist has 9, and the routed top 20 cells, most
+of them repair buffers and a hold delay cell.
+From the island cells it takes 5, and each takes the nearest free spare of
+its type to the register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20
+
+   * - Spare
+     - Gate
+     - Distance (um)
+   * - ``spare_10_o21ai_1``
+     - ``o21ai_1``
+     - 44.70
+   * - ``spare_10_a21oi_1``
+     - ``a21oi_1``, drives D
+     - 47.10
+   * - ``spare_10_nand2_1_1``
+     - ``nand2_1``
+     - 53.10
+   * - ``spare_10_inv_2_1``
+     - ``inv_2``
+     - 59.34
+   * - ``spare_10_inv_2_0``
+     - ``inv_2``
+     - 61.26
+
+Each of the six inputs comes from the copy of its net, behind buffers and
+inverter pairs, that passes nearest to the spare which reads it.
+The core reset has 23 such copies, and the one taken (``net2916``) passes
+46 um from its spare.
+Layout repair splits that reset with inverter pairs, which is why they are
+followed as well as buffers: on a development copy of release 1.4's top with
+three islands added, buffers alone left the nearest copy 1,025 um away.
+``u_port_master1.ready`` has a single copy and is taken 124 um away.
+Cut from the register, one cell of the old cone drives nothing (``_07841_``,
+``a221oi_1``); the other 19 still feed other logic, and all stay placed.
+
+Nets changed
+============
+
+The edit session moved 28 nets, and 22 of them carry wiring, which is what
+sign-off counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Nets
+     - What
+   * - 6
+     - ``REVISION`` bit nets moved to the other tie cell (``_02648_``,
+       ``_02695_``, ``_02702_``, ``_02709_``, ``_02715_``, ``_02725_``)
+   * - 6
+     - inputs of the cone, each of which gains a spare's pin
+   * - 1
+     - the register's old D net (``_04074_``), left with its driver alone
+   * - 1
+     - the island's tie-low net (``spare_10_low``), which the five spares
+       leave
+   * - 5
+     - new nets ``metal_trial_net0`` to ``net4``, inside the cone and its
+       output
+   * - 3
+     - ``net2823``, ``net2826`` and ``net5786`` (read data and reset nets
+       of the read data registers), whose Metal1, Via1 or Metal2 run over
+       tie cells that take a bit
+   * - 6, not counted
+     - the open nets of the tie cells, swapped within their pairs and never
+       wired
+
+The last three come from the first run of the routing session on an earlier
+build of the base, which stopped with ``DRT-0073``: no access point for
+``u_reg_port.g_revision[8].u_revision_bit.u_low/L_LO``.
+The base's router never reached the open output of an idle tie cell, and a
+held Metal2 wire ran over it.
+The edit stage now also routes again every net with Metal1, Via1 or Metal2
+over a cell whose output was open at the start, as release 1.4's stage did
+over its new cells.
+
+The splice compared every net with the start DEF::
+
+   rerouted 23
+   added 5
+   removed 0
+   held 10051
+   moved_without_change 0
+   clock_nets_changed 0
+
+and ``scripts/eco_metal_check.py`` judged the final DEF::
+
+   eco_metal_check: 67591 cells as at the start, fill included; 5 spares taken, the farthest
+   61.3 um from its register (reach 150 um)
+
+The final database's DRC and antenna checks found nothing.
+``runs/lsm_top_metal_cells.png`` (``make runs/lsm_top_metal_cells.png``, with
+``flow/eco_image.tcl``) shows the five spares in red at the top row of the
+spine and the rerouted nets in green.
+
+Sign-off
+========
+
+``make metal-trial`` ran everything in one go and exited 0, and
+``signoff run signoff/lsm_top_metal.toml`` ended ``SIGNOFF PASS`` with 32
+checks passed, ``rebuilt`` and ``faults`` having nothing to judge::
+
+   PASS  frozen       8 of 8 items passed, 87 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS lsm_top_metal: 32 passed; not applicable: rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item or figure
+     - Result
+     - Bound
+   * - ports, pins, pin order, outline, clock tree, base layers
+     - 0 changes each
+     - kept
+   * - TopMetal1, TopMetal2
+     - 0 changes
+     - kept
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0, 0, 0, 0
+     - at most 0
+   * - ``nets_rerouted``
+     - 22
+     - at most 22
+   * - ``setup_slack_ns``
+     - 0.149, ``p1m_req_wdata[16]`` to
+       ``u_request_xbar.g_link[3].wdata[16]`` (slow)
+     - at least 0.10
+   * - ``hold_slack_ns``
+     - 0.115, ``u_port_checker1.held_wdata[6]`` to
+       ``u_port_checker1.ready`` (fast)
+     - at least 0
+   * - die area
+     - 6,087,330 um2
+     - at most 6,300,000 um2
+   * - ``equiv``, ``rtl``
+     - 1379 of 1379 registers, 307 of 307 outputs, 416 of 416 macro inputs
+     - all proved
+
+Flat timing with the trial's top (``build/flat_metal``) has no miss in any
+mode, corner or context: setup 0.250 ns at worst (``p1m_req_wdata[16]`` into
+the same crossbar register) and hold 0.071 ns (``p0m_req_valid`` into
+``u_port_master0.ready`` at the fast corner), with an insertion delay of
+3.33 ns.
+Neither path passes a changed net.
+
+Slack at the rebuilt register, on the layout's own extraction
+(``make eco-timing``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``u_retry_ctrl1.armed``
+     - Base (ns)
+     - Trial (ns)
+   * - setup, slow
+     - 2.297
+     - 2.623
+   * - hold, slow
+     - 0.698
+     - 0.781
+   * - setup, fast
+     - 3.913
+     - 4.076
+   * - hold, fast
+     - 0.253
+     - 0.280
+
+The latest path comes from ``p1m_req_valid`` in both.
+In the base it runs through ``nand2_2``, a hold delay cell
+(``hold7495``, ``dlygate4sd3_1``), ``inv_1`` and ``a221oi_1``.
+The spares take the copy of ``p1m_req_valid`` behind three buffers, the last
+a hold buffer (``hold7498``), and the path then has three gates, so setup
+gains 0.33 ns at the slow corner and hold gains too.
+
+Development runs
+================
+
+The first trial ran on an earlier build of the new base, in which five spare
+flops (``spare_25`` to ``spare_29_sdfrbpq_1``) had ``RESET_B`` on the
+checker ports' reset (``rst_n`` or the scan enable).
+Sign-off then failed ``crossings`` (raw ``rst_n`` reaching flops that feed no
+second stage), on the base's own configuration as well.
+The frozen check and the goals passed there with 20 rerouted nets, since only
+one net crossed a tie cell.
+The rebuilt base ties those resets high, and ``crossings`` passes.
+
+The partition's sign-off delivered with the base had failed ``gatesim`` of
+the final netlist on ``test=cases`` and three figures against release 1.4's
+record, so ``levels`` failed.
+``levels`` here reads a later sign-off of the partition on the same files
+(DEF, GDS, LEF and bound views byte for byte), which passed.
+
+Reach
+=====
+
+Every one of the top's 1,402 registers has an island within 150 um, but
+1,120 have only one, 263 have two and 19 have three or four.
+One island gives two each of ``inv_2``, ``nand2_1`` and ``nor2_1`` and one
+each of the other five types, so a cone that needs a third ``nand2_1`` or a
+second ``a21oi_1`` fails for most registers, as ``u_retry_ctrl0.stale`` did.
+The cone synthesis minimizes cells, not the use of scarce types.
+
+Not checked
+===========
+
+The chain order, scan shift and four-state run of the trial's netlist
+(``eco-check``, ``eco-scan-shift``, ``eco-xcheck-netlist``), the stricter
+antenna deck on its GDS, and flat timing with the base's top for comparison
+were not run.
+No mutant of the new ``REVISION`` value was drawn by sign-off; the one above
+was run by hand.
