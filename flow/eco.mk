@@ -17,7 +17,8 @@ ECO_LIBERTY = $(VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
 # The start and the partition's views and GDS are a release's, taken as they
 # are: they are no prerequisites, so that a newer source or script never
 # rebuilds the layout that the ECO changes, and a stage stops if one is missing.
-ECO_GIVEN = $(ECO_START) $(ECO_START_DEF) $(TOP_DIR)/final/lsm_top.spef $(TOP_VIEWS) $(BANK_LEF) $(BANK_GDS)
+ECO_GIVEN = $(ECO_START) $(ECO_START_DEF) $(TOP_DIR)/final/lsm_top.spef $(TOP_VIEWS) $(BANK_LEF) $(BANK_GDS) \
+	$(BANK_DIR)/place/lsm_bank.def $(BANK_DIR)/place/lsm_bank.v
 eco_given = @for file in $(ECO_GIVEN); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
 
 # Registers whose cones the ECO builds anew. The trial rebuilds the cone of
@@ -137,14 +138,16 @@ ECO_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/lsm_top/setting
 	--partition-def $(BANK_DIR)/place/lsm_bank.def --partition-pins flow/lsm_bank.pins
 
 .PHONY: eco-check eco-scan-shift
-eco-check: $(ECO_TOP_DIR)/final/lsm_top.odb $(ECO_START)
+eco-check: $(ECO_TOP_DIR)/final/lsm_top.odb
+	$(eco_given)
 	$(ECO_CHECK) --def $(ECO_START_DEF) --chain-order $(ECO_TOP_DIR)/final/start_chains.txt > $(ECO_TOP_DIR)/final/start_check.log
 	$(ECO_CHECK) --def $(ECO_TOP_DIR)/final/lsm_top.def --chain-order $(ECO_TOP_DIR)/final/chains.txt
 	cmp $(ECO_TOP_DIR)/final/start_chains.txt $(ECO_TOP_DIR)/final/chains.txt
 	@echo "eco-check: $$(wc -l < $(ECO_TOP_DIR)/final/chains.txt) chain elements in the start's order"
 
 # Scan shift through every chain of the ECO's final netlist
-eco-scan-shift: $(ECO_TOP_DIR)/final/lsm_top.odb $(BANK_DIR)/place/lsm_bank.odb
+eco-scan-shift: $(ECO_TOP_DIR)/final/lsm_top.odb
+	$(eco_given)
 	mkdir -p $(BUILD)/scan
 	$(SCAN_SIM) tb/scan/scan_shift_top_tb.sv $(ECO_TOP_DIR)/final/lsm_top.v $(BANK_DIR)/place/lsm_bank.v \
 	  $(KIT_MODELS) --top scan_shift_top_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_top/settings.tcl --def $(ECO_TOP_DIR)/final/lsm_top.def --partition-def $(BANK_DIR)/place/lsm_bank.def,8)) \
