@@ -26,3 +26,17 @@ lsm_top,setup_slack_ns,0.148676
 lsm_top,synth_cells,5193
 lsm_top,timed_endpoints,7412
 lsm_top,wire_length_um,1.6826e+06
+lsm_top_metal,bench_pair_reads_per_cycle,1
+lsm_top_metal,cell_area_um2,171998
+lsm_top_metal,core_area_um2,903299
+lsm_top_metal,die_area_um2,6.08733e+06
+lsm_top_metal,excepted_endpoints,6
+lsm_top_metal,exceptions,6
+lsm_top_metal,hold_slack_ns,0.114766
+lsm_top_metal,max_delays_ns,4.35
+lsm_top_metal,period_ns,8.7
+lsm_top_metal,power_mw,45.9361
+lsm_top_metal,setup_slack_ns,0.149051
+lsm_top_metal,synth_cells,5211
+lsm_top_metal,timed_endpoints,7412
+lsm_top_metal,wire_length_um,1.68313e+06
