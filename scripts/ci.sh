@@ -32,6 +32,9 @@ step views make views
 step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
 
+# The metal-only trial's configuration against its locked limits
+step signoff-metal-lock signoff run signoff/lsm_top_metal.toml --only lock --out "$out/metal_lock"
+
 # Partition through global placement, then its floorplan and equivalence
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check
