@@ -32,8 +32,10 @@ step views make views
 step signoff-top-function signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step signoff-bank-function signoff run signoff/lsm_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
 
-# The metal-only trial's configuration against its locked limits
-step signoff-metal-lock signoff run signoff/lsm_top_metal.toml --only lock --out "$out/metal_lock"
+# The metal-only trial's patched copy and expected streams, then its
+# configuration against its locked limits, its design files and its bench
+step metal-trial-source make eco-source eco-cases
+step signoff-metal-function signoff run signoff/lsm_top_metal.toml -j "$threads" --only lock,design,bench --out "$out/metal_function"
 
 # Partition through global placement, then its floorplan and equivalence
 step bank-place make bank-place THREADS="$threads"
