@@ -14,6 +14,11 @@ proves the rebuild.
 ``make metal-trial`` runs all of it, from the patched copy to flat timing,
 with the sign-off configuration ``lsm_top_metal`` and the build folder
 ``build/lsm_top_metal``.
+The figures below come from ``make metal-trial`` at commit f94a7f1 on the
+build of release 1.5's release run (a clean checkout of e43bd7f, after ``make
+signoff RECORD=1``, the release bars and ``make handoff``), from 20:43 to
+20:59; it gave the same nets, figures and slacks as the development runs on
+an equal copy of the base.
 
 The patch
 =========
@@ -231,6 +236,8 @@ mode, corner or context: setup 0.250 ns at worst (``p1m_req_wdata[16]`` into
 the same crossbar register) and hold 0.071 ns (``p0m_req_valid`` into
 ``u_port_master0.ready`` at the fast corner), with an insertion delay of
 3.33 ns.
+With the base's top the release run read 0.252 ns and 0.070 ns on the same
+paths, so flat hold did not fall.
 Neither path passes a changed net.
 
 Slack at the rebuilt register, on the layout's own extraction
@@ -273,13 +280,14 @@ Sign-off then failed ``crossings`` (raw ``rst_n`` reaching flops that feed no
 second stage), on the base's own configuration as well.
 The frozen check and the goals passed there with 20 rerouted nets, since only
 one net crossed a tie cell.
-The rebuilt base ties those resets high, and ``crossings`` passes.
+The release base passes over every reset net that ``rst_n`` reaches through
+logic alone, so those flops share their neighbours' tie-high reset, and
+``crossings`` passes.
 
-The partition's sign-off delivered with the base had failed ``gatesim`` of
-the final netlist on ``test=cases`` and three figures against release 1.4's
-record, so ``levels`` failed.
-``levels`` here reads a later sign-off of the partition on the same files
-(DEF, GDS, LEF and bound views byte for byte), which passed.
+The development runs read a partition sign-off of a development build whose
+sources changed while it ran, which failed ``gatesim``, so ``levels`` there
+read a later run on the same files; the recorded run reads the release run's
+partition sign-off, which passed.
 
 Reach
 =====
@@ -304,7 +312,7 @@ the trial's GDS in any of its 31 rule categories.
 Not checked
 ===========
 
-Flat timing with the base's top, for comparison, was not run, since the base
-came without a sign-off run of its top.
 No mutant of the new ``REVISION`` value was drawn by sign-off; the one above
 was run by hand.
+``flow/lsm_top/eco_metal.tcl`` has no test of its own; it is exercised by
+this trial alone.

@@ -45,3 +45,4 @@ release_1_4,a7f4180,lsm_top_eco,final,0.704,0.000,0.125,0,0,164495,"ECO adding R
 spares_dev_crossing,ed9323b,lsm_top,final,0.528,0.000,0.124,0,0,170540,"first layout with spare islands and tie pairs on the development build: crossings failed, five spare flops beside the reset synchronizer took its stage reset; fixed in e43bd7f"
 release_1_5,e43bd7f,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"new base with 46 spare islands (644 cells, 2.89% of the function cells, farthest cell 140.0 um): make signoff RECORD=1, clean checkout, SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks; 13,110 placed cells"
 release_1_5,e43bd7f,lsm_top,final,0.149,0.000,0.115,0,0,171998,"new base with 37 spare islands and 16 REVISION tie pairs: SIGNOFF PASS, 30 checks passed; release bars SIGNOFF PASS, 31 checks; 10,808 placed cells; flat 0.252 / 0.070 ns, 0 misses; 15 of 15 steps; make handoff on that build: read-back 109 of 109, view accuracy 66 groups, 0 failed"
+metal_trial_1_5,f94a7f1,lsm_top_metal,final,0.149,0.000,0.115,0,0,171998,"metal-only ECO trial on a copy of release 1.5's top (build of e43bd7f): REVISION to 0x0AC5 by six tie-pair swaps and the cone of u_retry_ctrl1.armed from five spares 45 to 61 um away; SIGNOFF PASS, 32 checks, frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 22 (at most 22); flat 0.250 / 0.071 ns, 0 misses"
