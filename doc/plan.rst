@@ -623,6 +623,14 @@ net is held as special wiring, as in release 1.4's ECO.
 A metal change has its own sign-off configuration that freezes the base layers,
 ports, pins, pin order, outline and clock tree, with TopMetal1 and TopMetal2
 among its frozen layers.
+The mode was tried once on a copy of release 1.5's top, as ``lsm_top_metal``:
+it set ``REVISION`` to 0x0000_0AC5 by six tie pair swaps and rebuilt the cone
+of ``u_retry_ctrl1.armed`` from five spares of one island, 45 to 61 um from the
+register, with 22 nets routed and no cell added, removed, moved or resized
+(trial record).
+Most of the top's registers have only one island within reach, and an island
+holds one or two cells of a type, so a cone that needs more of one type than
+the nearest island holds cannot be built from spares there.
 
 Floorplan
 =========
