@@ -169,8 +169,8 @@ reset nets of five spare flops, read 0.528 ns on the top, so this figure is
 sensitive to small moves of the spine's placement.
 After placement, with ideal clocks, the timing-driven placer's worst slack was
 0.96 ns in the partition and 1.42 ns at the top, with the fixed islands in
-place, and neither placement log shows a stage that failed to spread its
-cells.
+place, and every global placement of both levels ended at its target
+overflow of 0.10.
 The global route of the top left 193 congestion markers (195 in release 1.4),
 most of them horizontal on the spine between x = 500 and 800 um where the
 crossbar's links run east, and the partition's 6 (67), near the east end of
