@@ -429,6 +429,76 @@ into half writes and drop markers into refusals.
 The pipeline model holds two queue entries a pair, the bound it proves, so the
 RTL's deeper queue changes nothing that it checks.
 
+Workload run
+============
+
+The testbench's workload run (``+test=workload``) keeps both pairs busy on
+long streams of one kind of access, and the power check of sign-off takes its
+activity from this run.
+Pair 0 works on words 0 to 1,099 and pair 1 on words 2,048 to 3,147, and the
+run goes through three sustained phases in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Phase
+     - Requests of each pair
+     - Window (``FIGURE`` lines, in ns)
+   * - full writes
+     - 1,100 full writes that fill its words
+     - ``full_write_start_ns``, ``full_write_end_ns``
+   * - reads
+     - 1,100 sequential reads of its words
+     - ``read_start_ns``, ``read_end_ns``
+   * - half writes
+     - 1,100 half writes that alternate between the low and the high half
+       (``wen`` of ``2'b01`` and ``2'b10``), with random bits in the disabled
+       half of ``wdata``
+     - ``half_write_start_ns``, ``half_write_end_ns``
+
+After the half writes each pair reads back the other pair's words, and the
+bench checks each word against its predictor and against the value that the
+test works out from the fill and the half write.
+A window covers only cycles in which both pairs are in full flow.
+It opens with the later of the two pairs' first master responses of the phase
+and closes with the earlier of their last acceptances, so the pipeline's fill
+and drain stay outside.
+The read window is the one over which ``pair_reads_per_cycle`` is counted,
+1,024 cycles from 40 cycles after the reads are queued, and the bench checks
+that it lies inside the reads' full flow.
+A window shorter than 1,000 cycles fails the run.
+Times are those of the falling clock edge at which the bench handles a cycle,
+so at 8.70 ns cycle 24 is at 208.8 ns.
+
+A pair completes about two writes in three cycles, because a write blocks the
+next master grant to its bank, so each write phase is longer than the reads.
+At 8.70 ns the run prints these windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Phase
+     - Cycles
+     - Start (ns)
+     - End (ns)
+   * - full writes
+     - 24 to 1,662 (1,638)
+     - 208.8
+     - 14,459.4
+   * - reads
+     - 1,717 to 2,741 (1,024)
+     - 14,937.9
+     - 23,846.7
+   * - half writes
+     - 2,800 to 4,438 (1,638)
+     - 24,360.0
+     - 38,610.6
+
+To measure power over one phase, the power section of the sign-off
+configuration names its two figures as ``from_ns`` and ``to_ns``.
+
 RTL freeze
 ==========
 
