@@ -25,10 +25,12 @@ signoff_corner = $(subst slow,slow_1p08V_125C,$(subst typ,typ_1p20V_25C,$(subst 
 # that level, which takes up to an hour.
 BENCH_FILES = $(shell jq -r '.bench.files[]' design.json)
 
-BANK_SIGNOFF_INPUTS = signoff/lsm_bank.toml signoff/lsm_bank.limits.toml designs/lsm_bank.json \
+BANK_SIGNOFF_INPUTS = signoff/lsm_bank.toml signoff/lsm_bank.limits.toml signoff/lsm_bank.feed_r0.toml \
+	signoff/power.signoff.toml designs/lsm_bank.json \
 	$(TOP_RTL) $(BENCH_FILES) $(BANK_NETLIST) $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT) $(BANK_BUDGET) \
 	$(BANK_DIR)/final/lsm_bank.odb $(BANK_GDS)
-TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml design.json \
+TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml signoff/lsm_top.feed.toml \
+	signoff/power.signoff.toml design.json \
 	$(TOP_RTL) $(BENCH_FILES) $(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
 	$(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json
 

@@ -1,5 +1,14 @@
-include = "signoff/lsm_bank.limits.toml"
+include = ["signoff/lsm_bank.limits.toml", "signoff/lsm_bank.feed_$orientation.toml", "signoff/$power.toml"]
 design = "designs/lsm_bank.json"
+
+# Supply feed and power window
+# The partition is fed where the top's TopVia2 join its straps, as placed
+# R0 (orientation r0, above the spine) or MX (mx, below it). Sign-off takes
+# r0 and the steady read phase, and the power and IR checks run again with
+# orientation=mx and with the bound's settings (power=lsm_bank.power_bound).
+[vars]
+orientation = "r0"
+power = "power.signoff"
 
 [files]
 synth = "build/lsm_bank/synth/lsm_bank.v"

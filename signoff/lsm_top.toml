@@ -1,4 +1,4 @@
-include = "signoff/lsm_top.limits.toml"
+include = ["signoff/lsm_top.limits.toml", "signoff/lsm_top.feed.toml", "signoff/$power.toml"]
 design = "design.json"
 
 # Timing views of the partition, one a corner, as they are handed over: the
@@ -7,6 +7,10 @@ design = "design.json"
 bank_view_slow = "build/lsm_bank/bound/lsm_bank_slow.lib"
 bank_view_typical = "build/lsm_bank/bound/lsm_bank_typ.lib"
 bank_view_fast = "build/lsm_bank/bound/lsm_bank_fast.lib"
+
+# Power window: the steady read phase in sign-off, which the power and IR
+# checks run again with the bound's settings (power=lsm_top.power_bound)
+power = "power.signoff"
 
 # Die of release 1.1, the project's own target, inside the locked bound
 [[goal]]
