@@ -41,3 +41,4 @@ signoff:
 	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
 include flow/handoff.mk
+include flow/supply.mk

@@ -33,8 +33,9 @@ step() {
 # Layout of both levels; nothing after it can run without them
 step partition-layout make bank-finish bank-views THREADS="$threads"
 step top-layout make top-finish THREADS="$threads"
+step feed-points make feed-check THREADS="$threads"
 if [ "$failed" -ne 0 ]; then
-    echo "signoff: $passed passed, $failed failed, layout incomplete, nothing else run"
+    echo "signoff: $passed passed, $failed failed, layout incomplete or off its feed points, nothing else run"
     exit 1
 fi
 
@@ -47,6 +48,16 @@ release=${RELEASE:+--release}
 step signoff-lsm_bank signoff run signoff/lsm_bank.toml $record $release
 step partition-views make bank-bound-views THREADS="$threads"
 step signoff-lsm_top signoff run signoff/lsm_top.toml $record $release
+
+# Supply current: the partition fed as placed MX, the steady phases at the
+# fast corner and the bound of each level, then electromigration of every
+# run with the sign-off feed
+step supply-bank make -j 3 bank-supply THREADS="$threads"
+step supply-top make -j 3 top-supply THREADS="$threads"
+step bound-bank make bank-bound-check
+step bound-top make top-bound-check
+step em-bank make bank-em THREADS="$threads"
+step em-top make top-em THREADS="$threads"
 
 # The project's own checks
 # Flat timing keeps the release's own setup target, as both sign-off
