@@ -946,6 +946,103 @@ spine is the channel, which holds one pair over its full height.
 The halo leaves a short piece of the spine's first and last row in the
 channel, and the floorplan removes it, because no strap reaches its rails.
 
+Supply current and electromigration
+-----------------------------------
+
+The specification holds the supply wiring to the DC electromigration limits
+of the kit's technology LEF, which gives an average current density for each
+layer (``DCCURRENTDENSITY AVERAGE``).
+Sign-off's IR check leaves the current of every segment of the solved grid,
+and a script of ours (``scripts/check_em.py``) divides each wire's current by
+its drawn width and each via's by its number of cuts, counted from the via's
+definition in the database, and compares it with the limit of its layer,
+which it reads from the LEF at run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layers
+     - Limit in the LEF
+     - Read as
+   * - Metal1
+     - 1
+     - mA per um of width
+   * - Metal2 to Metal5
+     - 2
+     - mA per um of width
+   * - TopMetal1, TopMetal2
+     - 15, 16
+     - mA per um of width
+   * - Via1 to Via4
+     - 0.4
+     - mA per cut
+   * - TopVia1, TopVia2
+     - 1.4, 10
+     - mA per cut
+
+The LEF gives the cut layers' values without a unit.
+We read them as a current per cut, because then a Via2 cut carries what a
+0.2 um Metal2 wire carries and every cut layer comes to 8 to 12 mA per um2 of
+cut.
+Read per um2 of cut instead, a Via1 cut would carry 14 uA, less than a tenth
+of a minimum Metal1 wire, which no via rule of a kit intends.
+The kit's layout rules give no current limits (SG13G2 Layout Rules, sections
+5.16 to 5.25 and 7), so they cannot settle the reading.
+These are DC limits.
+Signal and clock wires carry current both ways and the LEF gives no AC limit,
+so the check covers ``VDD`` and ``VSS`` at both levels only.
+
+Each level is fed where the level above joins it, in sign-off as in the
+check.
+The chip joins each of the top's TopMetal2 straps at its two ends
+(integration notes, *Power*), so the top is fed at both ends of its 19
+``VDD`` and 19 ``VSS`` straps.
+The top joins each partition strap where a TopVia2 of a TopMetal2 strap lands
+on it, 160 ``VDD`` and 168 ``VSS`` joins a partition, and their places
+differ between the partitions placed R0 (above the spine) and MX (below).
+``flow/feed_points.tcl`` reads these points from the top's layout, and
+``make signoff`` fails when they differ from the committed settings.
+The partition is signed off fed as placed R0, and its power and IR checks run
+again fed as placed MX.
+Fed at all of its pins, as before, no current ran along the pin layers, which
+carry the whole block's current.
+
+The workload's average over the whole run mixes the fill, the reads and the
+drain (see *Workload run*), so sign-off takes the steady read phase as its
+power window.
+A second set of power and IR runs bounds the current.
+It takes the fast corner (1.32 V), the window of the phase that draws the
+most at that corner, and on top of that charges each SRAM one access every
+cycle at the largest clock-edge energy of its fast view, 108.3 pJ for a
+512x64 and 30.7 pJ for a 512x16 (12.46 and 3.54 mW at 8.70 ns), which counts
+part of the SRAMs' power twice.
+At the top each partition draws the power of the partition's own bound.
+Zero-delay activity has no glitches, so the check scales every current of the
+bound by 1.25.
+That puts at least a quarter more on every logic cell's switching and, in
+total, several times the combinational logic's switching power, which we
+take as a generous allowance for glitches in multiplexers, comparators and
+SEC-DED trees.
+The partition's activity comes from ``u_bank0``.
+
+We expected the margin to be wide.
+At the bound a partition draws about 33 mA over 20 TopMetal1 straps of each
+net, 2.2 um wide (33 mA each), and a 512x64 takes about 9.4 mA through the
+Via4 arrays where its Metal4 supply pins meet the Metal5 straps.
+The top draws about 140 mA at the bound over 19 straps a net fed from both
+ends, about 4 mA a strap end against 80 mA for a 5 um TopMetal2 strap.
+The narrowest supply wires are the 0.44 um Metal1 rails (0.44 mA), which
+carry only their own cells' current to a TopMetal1 strap every 75.6 um.
+
+A violation is fixed in the grid where it occurs, never by lowering the
+workload, the window or the bound.
+A fix inside a level that keeps its supply pins (more cuts, a wider Metal5
+strap) makes a new base of that level alone.
+A change to the partition's TopMetal1 straps changes its pins and the top's
+TopVia2 on them, so it makes a new base of both levels with the top's grid
+made again on the new abstract.
+
 Scan chains
 -----------
 
