@@ -647,6 +647,86 @@ The IDs below are this review's own.
      - The plan and this table give the reason.
      - this table; plan, *Spare cells and metal-only ECOs*
 
+Review of electromigration after release 1.5
+=============================================
+
+Release 1.6 measures the supply current of both levels against the DC limits
+of the technology LEF (plan, *Supply current and electromigration*).
+That section of the plan was reviewed once by a reviewer who had no part in
+it and who read the requirements, the whole plan, the released design and the
+kit's views.
+The IDs below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Sign-off fed each net over all its pin shapes, the partition's whole
+       TopMetal1 and the top's whole TopMetal2, so no current was solved
+       along the layers that carry the block's current. The chip joins a
+       TopMetal2 strap only at its ends and the top joins a partition strap
+       only at its TopVia2, so the top's drop along its straps was left out,
+       and a check could pass a layer with no segment.
+     - serious
+     - Each level is fed where the level above joins it, the top at both
+       ends of each TopMetal2 strap and the partition at the top's TopVia2
+       joins, placed R0 and MX, for the sign-off IR figure and the check. The
+       check fails on a supply layer with no segment.
+     - sign-off IR of both levels on that feed, and the partition's power
+       and IR run again fed as placed MX (``make signoff``, steps
+       ``signoff-lsm_bank``, ``signoff-lsm_top`` and ``supply-bank``); the
+       feed held to the top's layout (step ``feed-points``, seen to fail on
+       a moved point); ``tests/test_check_em.py`` on a missing layer
+   * - C2
+     - The workload's power was an average over the fill, the reads and the
+       drain. The partition's 8.93 mW lay below what its SRAMs draw in the
+       steady read phase alone, so a ranking of runs by average picks the one
+       with the least idle time.
+     - serious
+     - The bench prints each steady phase's start and end (reads, full
+       writes, half writes), sign-off takes the read window, and the bound
+       takes the phase that draws the most, with a stated glitch margin.
+     - sign-off power over the read window; the phase runs at the fast
+       corner and ``scripts/check_bound.py``, which fails when the bound's
+       window is not that of the phase that draws the most
+       (``tests/test_check_bound.py``); the bench fails a window shorter
+       than 1,000 cycles
+   * - C3
+     - The LEF gives the cut layers' limits without a unit. Read per um2 of
+       cut, a Via1 to Via4 cut carries 14 uA instead of 0.4 mA, and a script
+       that reads the LEF as it stands hides which reading it took.
+     - serious
+     - Cut layers are read per cut, with the reason in the plan; the kit's
+       layout rules give no via currents.
+     - the test of the cut reading in ``tests/test_check_em.py``; the
+       electromigration record
+   * - C4
+     - A grid fix in the partition can change both levels: a wider or extra
+       TopMetal1 strap changes the partition's supply pins, and the top's
+       TopVia2 sit on them, so a new partition alone leaves the top without
+       vias to the new strap.
+     - serious
+     - A change to the partition's TopMetal1 straps makes a new base of both
+       levels with the top's grid made again, and a fix that keeps the
+       straps stays inside the partition.
+     - not needed in release 1.6: the check passes on release 1.5's layouts
+       at sign-off and at the bound, so no grid changed
+   * - C5
+     - The estimates mixed up power and current: at 1.32 V the same activity
+       draws 10% more current and 21% more power, and the fast views' SRAM
+       energies give about 33 mA for a partition and 140 mA for the top at
+       the bound.
+     - minor
+     - The estimates are given as currents from the fast views' energies.
+     - the electromigration record, which sets the measured currents beside
+       the estimates
+
 Model check
 ===========
 
