@@ -10,9 +10,9 @@ SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
 TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
 
-# Release 1.5 is a new base layout of both levels. Its logic is release 1.4's,
-# so REVISION keeps that number.
-HANDOFF_RELEASE := 1.5
+# Release 1.6 adds the supply current check to release 1.5's layouts, whose
+# logic is release 1.4's, so REVISION keeps that number.
+HANDOFF_RELEASE := 1.6
 LOGIC_REVISION := 1.4
 HANDOFF_TOP_DIR = $(TOP_DIR)
 
