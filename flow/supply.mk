@@ -32,10 +32,15 @@ feed-update: $(SUPPLY)/feed/feed.log
 	cp $(addprefix $(SUPPLY)/feed/,$(notdir $(FEED_FILES))) signoff/
 
 # Supply geometry of a final layout
-$(SUPPLY)/%.shapes.tsv: flow/supply_shapes.tcl $(BUILD)/%/final/%.odb
+supply_shapes = SHAPES_ODB=$(abspath $2) SHAPES_OUT=$(abspath $1) $(PNR_RUN) -log $(1:.tsv=.log) flow/supply_shapes.tcl
+
+$(SUPPLY)/lsm_bank.shapes.tsv: flow/supply_shapes.tcl $(BANK_DIR)/final/lsm_bank.odb
 	mkdir -p $(@D)
-	SHAPES_ODB=$(abspath $(BUILD))/$*/final/$*.odb SHAPES_OUT=$(abspath $@) \
-	  $(PNR_RUN) -log $(SUPPLY)/$*.shapes.log $<
+	$(call supply_shapes,$@,$(BANK_DIR)/final/lsm_bank.odb)
+
+$(SUPPLY)/lsm_top.shapes.tsv: flow/supply_shapes.tcl $(TOP_DIR)/final/lsm_top.odb
+	mkdir -p $(@D)
+	$(call supply_shapes,$@,$(TOP_DIR)/final/lsm_top.odb)
 
 # Power and IR runs beside sign-off
 # The partition is run again fed as placed MX, and at the fast corner in each
