@@ -815,8 +815,9 @@ are the partition's supply pins.
 Over each SRAM, Metal5 straps (2.0 um, every 10 um) cross the SRAM's Metal4
 supply pins and join the TopMetal1 straps, so Metal5 stays free over the cells.
 The static IR drop limit of 3% a rail is split into 2% inside a partition, fed
-at its TopMetal1 pins, and 1% at the top, fed at its TopMetal2 pins with the
-partitions as loads on their TopMetal1 pins.
+at the top's TopVia2 joins on its TopMetal1 pins, and 1% at the top, fed at
+both ends of its TopMetal2 straps with the partitions as loads on their
+TopMetal1 pins (see *Supply current and electromigration*).
 The two drops add, so together they stay within 3%.
 
 Die and spine

@@ -160,6 +160,46 @@ ECO on its development build, a copy of release 1.3's release build.
        1.5
      - the top's synthesis stops (``0 tie cells of lsm_tie_pair found, 32
        expected``); not kept as a test, since it needs a synthesis run
+   * - current density of the supply nets (``scripts/check_em.py``)
+     - small grids with their own LEF written by ``tests/test_check_em.py``:
+       a use over 100%, a supply layer without a limit, a limit it cannot
+       read, a supply layer with no segment, a missing, empty or unreadable
+       current or shapes file, a supply net with no segment and a segment
+       that matches no shape; also, on the release 1.5 runs fed at the
+       joins, the top's currents scaled by 5, the kit's LEF without
+       TopVia2's limit, Metal1's limit as a width table, a ``VDD`` file
+       without its TopMetal1 rows, a missing, empty or header-only ``VSS``
+       file, a number it cannot read, and a shapes file without the SRAMs'
+       Metal4 pins
+     - each ``EM FAIL`` with its reason, exit 1 (``VSS Metal1 at 103.0 %
+       ...``, ``TopVia2 carries supply current and has no DCCURRENTDENSITY
+       in the LEF``, ``VDD wiring on TopMetal1 has no segment``)
+   * - feed points held to the top's layout (``make feed-check``)
+     - the committed partition feed with one point moved by 0.1 um
+     - ``signoff/lsm_bank.feed_r0.toml differs from the top's layout``,
+       exit 1
+   * - current at the feed points (``scripts/feed_currents.py``)
+     - small grids written by ``tests/test_feed_currents.py``: points that
+       add up to less than the level's current, a point with no grid node
+       within 5 um, an empty file and a line it cannot read; also release
+       1.5's sign-off runs, which fed each level over all its pins
+     - ``FEED FAIL: VDD: the feed points carry 0.38 mA, the level draws
+       7.44 mA`` (partition; 0.00 of 38.28 mA at the top), exit 1
+   * - bound settings (``scripts/check_bound.py``)
+     - small reports and an SRAM view written by
+       ``tests/test_check_bound.py``: a window of a phase that draws less, an
+       SRAM charged less than one access a cycle, a corner other than the
+       fast one, a partition charged less than its bound and a missing phase
+       run; also the top's first bound settings (read window, partitions at
+       43.2 mW) against the phase runs of release 1.5's layouts
+     - ``BOUND FAIL: the bound's window is read_start_ns to read_end_ns, but
+       the half_write phase draws the most; each partition is charged 43.2
+       mW, its bound draws 53.001 mW``, exit 1
+   * - length of the workload's power windows (bench)
+     - the half-write phase shortened below 1,000 cycles of full flow, on a
+       copy of the bench; a merge that writes both halves of a half write
+     - the workload run fails on the window's length, and on the read-back
+       of the half writes
 
 Antenna cases
 =============
