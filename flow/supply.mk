@@ -2,7 +2,7 @@
 
 SUPPLY := $(BUILD)/supply
 SUPPLY_PHASES := read full_write half_write
-TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Glitches are left out of the zero-delay activity, so every current of the
 # bound is scaled by this factor (a quarter more than the logic's whole power,
@@ -90,7 +90,7 @@ top-bound-check:
 	  --bound $(SUPPLY)/lsm_top_bound/report.json --glitch-scale $(GLITCH_SCALE) --tsv $(SUPPLY)/lsm_top_power.tsv
 
 # Electromigration of each run, and the current at each feed point
-check_em = $(PYTHON) scripts/check_em.py --shapes $(SUPPLY)/$1.shapes.tsv --ir $2/ir --lef $(TECH_LEF) \
+check_em = $(PYTHON) scripts/check_em.py --shapes $(SUPPLY)/$1.shapes.tsv --ir $2/ir --lef $(KIT_TECH_LEF) \
 	--scale $3 --tsv $(SUPPLY)/em_$4.tsv
 feed_currents = $(PYTHON) scripts/feed_currents.py --feed signoff/$1 --ir $2/ir --strap-axis $3 --scale $4 \
 	--expect-ma $$($(PYTHON) scripts/check_bound.py --current-ma $2/report.json) --tsv $(SUPPLY)/feed_$5.tsv
