@@ -5,10 +5,12 @@ Supply current and electromigration
 Release 1.6 holds the supply wiring of both levels to the DC current limits
 of the kit's technology LEF (plan, *Supply current and electromigration*).
 The figures come from ``make signoff RECORD=1`` in a clean checkout of commit
-c240b19, with ``build/`` linked to an empty folder under ``/var/cache``
+397d354, with ``build/`` linked to an empty folder under ``/var/cache``
 (``runs/release_1_6.rst``).
 The layouts are release 1.5's: both final DEFs and GDS have the same sha256 as
 that release's run.
+A first release run at commit c240b19 gave the same figures in every file of
+``build/supply`` and failed only in the hand-off (``runs/release_1_6.rst``).
 
 Feed
 ====

@@ -504,3 +504,32 @@ At the other corners sign-off picks other registers, and the written SDC
 reads up to 16.7 ps more setup slack than sign-off at the fast corner (2.94 ns
 of slack there); the read-back compares on a copy that counts from sign-off's
 register.
+
+Release 1.6
+===========
+
+For release 1.6, ``make handoff`` ran in a clean checkout of 397d354 after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_6.rst``), from 00:09 to 00:13.
+The layouts are release 1.5's, and every view of both levels equals release
+1.5's hand-off byte for byte, except the date line of the six SPEF files.
+The manifest's header names release 1.6.
+
+From the make output::
+
+   # release 1.6, logic revision 1.4 (REVISION register at 0x18 reads 0x00000104)
+   # tracked files that differ from the commit: runs/signoff.csv
+   handoff: 30 files and manifest.tsv in build/handoff, commit 397d354+changes
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   note: lsm_top func fast setup slack on the hand-off SDC as written 2.9424 ns, sign-off 2.9257 ns (+16.7 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+The ``+changes`` mark is the renewed ``runs/signoff.csv``, which the commit
+of the release record carries.
+The first release run, at c240b19, failed this step in the abstract check of
+the top and in the chip trial, because the supply checks' makefile had
+redefined the technology LEF that the abstract cut reads; the read-back
+caught it before any view was handed over (``runs/release_1_6.rst``).

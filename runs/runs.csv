@@ -46,3 +46,6 @@ spares_dev_crossing,ed9323b,lsm_top,final,0.528,0.000,0.124,0,0,170540,"first la
 release_1_5,e43bd7f,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"new base with 46 spare islands (644 cells, 2.89% of the function cells, farthest cell 140.0 um): make signoff RECORD=1, clean checkout, SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks; 13,110 placed cells"
 release_1_5,e43bd7f,lsm_top,final,0.149,0.000,0.115,0,0,171998,"new base with 37 spare islands and 16 REVISION tie pairs: SIGNOFF PASS, 30 checks passed; release bars SIGNOFF PASS, 31 checks; 10,808 placed cells; flat 0.252 / 0.070 ns, 0 misses; 15 of 15 steps; make handoff on that build: read-back 109 of 109, view accuracy 66 groups, 0 failed"
 metal_trial_1_5,f94a7f1,lsm_top_metal,final,0.149,0.000,0.115,0,0,171998,"metal-only ECO trial on a copy of release 1.5's top (build of e43bd7f): REVISION to 0x0AC5 by six tie-pair swaps and the cone of u_retry_ctrl1.armed from five spares 45 to 61 um away; SIGNOFF PASS, 32 checks, frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 22 (at most 22); flat 0.250 / 0.071 ns, 0 misses"
+release_1_6_first,c240b19,lsm_top,final,0.149,0.000,0.115,0,0,171998,"first release run of 1.6: make signoff RECORD=1 22 of 22 and both release bars SIGNOFF PASS; make handoff failed 5 of 109 (the supply include had set TECH_LEF to the kit's LEF, so the top's abstract cut left TopMetal2 open and the chip trial reached 0 of 38 straps); fixed in 397d354"
+release_1_6,397d354,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout (same DEF and GDS hashes), fed at the top's TopVia2 joins, power over the read window: SIGNOFF PASS, 29 checks; release bars 30; 16.806 mW, IR 0.063% R0, 0.065% MX; bound 53.001 mW (66.251 with the glitch margin), highest DC current use 13.8% at sign-off, 18.5% at the bound"
+release_1_6,397d354,lsm_top,final,0.149,0.000,0.115,0,0,171998,"release 1.5's layout, fed at both ends of its TopMetal2 straps: SIGNOFF PASS, 30 checks; release bars 31; 78.663 mW, IR 0.352%; bound 229.509 mW (286.886 with margin, 217.3 mA), highest DC current use 24.8% at sign-off, 40.9% at the bound; flat 0.252 / 0.070 ns as in 1.5; 22 of 22 steps; make handoff: read-back 109 of 109, view accuracy 66 groups, 0 failed"
