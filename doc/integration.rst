@@ -12,8 +12,10 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.5, a new base layout of both levels with spare cells, so
-that a fix found on first silicon changes only metal and via masks (see
+This is release 1.6, which measures the supply current of both levels and
+holds it to the technology LEF's DC limits (see *Release 1.6* and *Power*).
+Its layouts are release 1.5's, a base layout of both levels with spare cells,
+so that a fix found on first silicon changes only metal and via masks (see
 *Spare cells and metal fixes*).
 Its logic is release 1.4's: ``REVISION`` at 0x18 reads 0x0000_0104, the logic
 revision 1.4 (interface description, register port), and releases 1.0 to 1.3
@@ -22,9 +24,9 @@ Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
 carries it in the RTL, with the register's low 16 bits on tie cells.
 The queue depth ``DEPTH`` is 6.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit e43bd7f (its record in ``runs/signoff.csv``), from the release runs of
+commit 397d354 (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
-handoff`` that followed them on the same build (``runs/release_1_5.rst``).
+handoff`` that followed them on the same build (``runs/release_1_6.rst``).
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -44,6 +46,26 @@ Figures from any other run say where they come from.
 For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
+
+Release 1.6
+===========
+
+The layouts and every view made from them are release 1.5's: both final DEFs
+and GDS have the same hashes, and so has every hand-off file but the date line
+of the six SPEF files and the manifest.
+What changed is how the supplies are judged.
+Sign-off now feeds the top at both ends of each TopMetal2 strap, where the
+chip joins it, and each partition at the top's TopVia2 joins on its
+TopMetal1 straps, where before it fed each level over all its pins.
+It also takes power over the bench workload's steady read phase instead of
+the whole run, which began with the fill and ended with a drain.
+So the block's sign-off power rises from 45.9 to 78.7 mW and the top's IR
+drop from 0.08% to 0.35%, within its 1% share.
+A bound of the current (fast corner, busiest phase, every SRAM accessed in
+every cycle, a quarter more for glitches) gives 217.3 mA for the block, and
+no supply wire or via of either level uses more than 40.9% of its DC limit
+there (see *Power*, *Supply current*).
+The manifest's header names release 1.6 and logic revision 1.4.
 
 Release 1.5
 ===========
@@ -725,11 +747,14 @@ straps are reached with no chip metal over an obstruction.
 
 The static IR drop limit of 3% a rail is the specification's, and it is shared
 out by level.
-A partition may drop 2% from its TopMetal1 supply pins and the top 1% from
-its TopMetal2 pins, so together the block stays within 3% of what the chip
-delivers to the TopMetal2 straps.
-The chip's own drop to those straps comes on top and stays within the chip's
+A partition may drop 2% from the top's TopVia2 joins on its TopMetal1 supply
+pins and the top 1% from the ends of its TopMetal2 straps, so together the
+block stays within 3% of what the chip delivers to the strap ends.
+The chip's own drop to those ends comes on top and stays within the chip's
 budget.
+From release 1.6 sign-off feeds each level at exactly these points (a
+partition once as placed R0 and once as placed MX) and takes the power of the
+bench workload's steady read phase.
 
 .. list-table::
    :header-rows: 1
@@ -739,19 +764,321 @@ budget.
      - Share
      - VDD drop
      - VSS drop
-   * - ``lsm_bank``
+   * - ``lsm_bank``, worse of R0 and MX
      - 2%
-     - 0.046% (0.55 mV)
-     - 0.047% (0.57 mV)
+     - 0.065% (0.78 mV)
+     - 0.060% (0.73 mV)
    * - ``lsm_top``
      - 1%
-     - 0.077% (0.92 mV)
-     - 0.075% (0.90 mV)
+     - 0.352% (4.23 mV)
+     - 0.337% (4.05 mV)
 
-Both drops are static with ideal supplies at the pins (sign-off).
-At the bench workload the block takes 45.9 mW at the typical corner, 35.7 mW
-of it in the four partitions (sign-off of ``lsm_top``); the spare flops' clock
-leaves are part of the rise from release 1.4's 42.7 mW.
+Release 1.5 fed each level over all its pins and took the whole run's average,
+and read 0.05% and 0.08%.
+Most of the top's rise comes from the feed, because the current now runs up
+to 1.6 mm along each strap from its ends.
+
+Supply current
+--------------
+
+In the read phase at the typical corner the block takes 78.7 mW, 65.6 mA,
+and each partition 16.8 mW, 14.0 mA.
+To size its grid the chip should take the bound, which is the fast corner
+(1.32 V), the workload phase that draws the most, one more access of every
+SRAM in every cycle and a quarter more on every current for glitches
+(``runs/electromigration.rst``): 286.9 mW and 217.3 mA for the block, of which
+each partition takes 66.3 mW and 50.2 mA.
+Power by component, from sign-off's power check (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAMs or partitions
+     - Leakage
+     - Total
+   * - ``lsm_bank``, sign-off (read, typical)
+     - 1.794
+     - 2.849
+     - 1.711
+     - 10.451
+     - 0.005
+     - 16.806
+   * - ``lsm_bank``, bound before the margin
+     - 2.201
+     - 3.447
+     - 1.995
+     - 45.358
+     - 0.011
+     - 53.001
+   * - ``lsm_top``, sign-off (read, typical)
+     - 3.333
+     - 5.848
+     - 2.257
+     - 67.224
+     - 0.002
+     - 78.663
+   * - ``lsm_top``, bound before the margin
+     - 3.612
+     - 7.965
+     - 5.532
+     - 212.400
+     - 0.005
+     - 229.509
+
+Inside a partition the current enters at the top's 160 ``VDD`` and 168
+``VSS`` TopVia2 joins: at sign-off 0.26 to 1.00 mA a ``VDD`` strap (0.19 to
+0.92 mA a ``VSS`` strap) and at most 0.21 mA a join; at the bound with the
+margin 0.36 to 3.96 mA a strap and at most 1.00 mA a join.
+The block's current at each end of each TopMetal2 strap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - Net
+     - Strap centre y (um)
+     - Sign-off, west end (mA)
+     - Sign-off, east end (mA)
+     - Bound, west end (mA)
+     - Bound, east end (mA)
+   * - ``VDD``
+     - 1,875
+     - 1.13
+     - 1.13
+     - 3.98
+     - 3.99
+   * - ``VDD``
+     - 1,775
+     - 1.28
+     - 1.27
+     - 4.53
+     - 4.50
+   * - ``VDD``
+     - 1,675
+     - 1.65
+     - 1.61
+     - 5.83
+     - 5.71
+   * - ``VDD``
+     - 1,575
+     - 2.39
+     - 2.28
+     - 8.45
+     - 8.08
+   * - ``VDD``
+     - 1,475
+     - 3.07
+     - 2.89
+     - 10.85
+     - 10.22
+   * - ``VDD``
+     - 1,375
+     - 2.03
+     - 1.96
+     - 7.16
+     - 6.92
+   * - ``VDD``
+     - 1,275
+     - 1.51
+     - 1.50
+     - 5.35
+     - 5.28
+   * - ``VDD``
+     - 1,175
+     - 1.30
+     - 1.30
+     - 4.60
+     - 4.59
+   * - ``VDD``
+     - 1,075
+     - 2.09
+     - 0.78
+     - 3.98
+     - 1.56
+   * - ``VDD``
+     - 975
+     - 2.19
+     - 0.81
+     - 4.19
+     - 1.61
+   * - ``VDD``
+     - 875
+     - 2.21
+     - 0.81
+     - 4.25
+     - 1.61
+   * - ``VDD``
+     - 775
+     - 1.16
+     - 1.16
+     - 4.08
+     - 4.08
+   * - ``VDD``
+     - 675
+     - 1.32
+     - 1.31
+     - 4.65
+     - 4.61
+   * - ``VDD``
+     - 575
+     - 1.71
+     - 1.67
+     - 6.01
+     - 5.87
+   * - ``VDD``
+     - 475
+     - 2.48
+     - 2.37
+     - 8.76
+     - 8.36
+   * - ``VDD``
+     - 375
+     - 2.97
+     - 2.81
+     - 10.50
+     - 9.91
+   * - ``VDD``
+     - 275
+     - 1.98
+     - 1.91
+     - 6.98
+     - 6.76
+   * - ``VDD``
+     - 175
+     - 1.49
+     - 1.47
+     - 5.25
+     - 5.18
+   * - ``VDD``
+     - 75
+     - 1.28
+     - 1.28
+     - 4.54
+     - 4.53
+   * - ``VSS``
+     - 1,825
+     - 1.21
+     - 1.22
+     - 4.27
+     - 4.30
+   * - ``VSS``
+     - 1,725
+     - 1.43
+     - 1.43
+     - 5.07
+     - 5.04
+   * - ``VSS``
+     - 1,625
+     - 2.00
+     - 1.93
+     - 7.08
+     - 6.82
+   * - ``VSS``
+     - 1,525
+     - 3.22
+     - 2.97
+     - 11.38
+     - 10.51
+   * - ``VSS``
+     - 1,425
+     - 2.59
+     - 2.43
+     - 9.14
+     - 8.58
+   * - ``VSS``
+     - 1,325
+     - 1.68
+     - 1.64
+     - 5.92
+     - 5.77
+   * - ``VSS``
+     - 1,225
+     - 1.25
+     - 1.25
+     - 4.39
+     - 4.39
+   * - ``VSS``
+     - 1,125
+     - 1.07
+     - 1.09
+     - 3.77
+     - 3.83
+   * - ``VSS``
+     - 1,025
+     - 2.21
+     - 0.79
+     - 4.21
+     - 1.54
+   * - ``VSS``
+     - 925
+     - 2.17
+     - 0.79
+     - 4.13
+     - 1.53
+   * - ``VSS``
+     - 825
+     - 2.07
+     - 0.76
+     - 3.93
+     - 1.49
+   * - ``VSS``
+     - 725
+     - 1.23
+     - 1.24
+     - 4.33
+     - 4.37
+   * - ``VSS``
+     - 625
+     - 1.47
+     - 1.45
+     - 5.18
+     - 5.13
+   * - ``VSS``
+     - 525
+     - 2.07
+     - 1.98
+     - 7.30
+     - 7.00
+   * - ``VSS``
+     - 425
+     - 3.35
+     - 3.07
+     - 11.84
+     - 10.87
+   * - ``VSS``
+     - 325
+     - 2.48
+     - 2.33
+     - 8.76
+     - 8.25
+   * - ``VSS``
+     - 225
+     - 1.61
+     - 1.58
+     - 5.71
+     - 5.58
+   * - ``VSS``
+     - 125
+     - 1.20
+     - 1.21
+     - 4.25
+     - 4.27
+   * - ``VSS``
+     - 25
+     - 1.04
+     - 1.05
+     - 3.67
+     - 3.73
+
+Each supply wire and via of both levels stays within the technology LEF's DC
+current limit at the bound, with the margin, the highest use being 40.9% in a
+cell's Metal1 pin and 20.6% in a TopMetal1 strap at the top
+(``runs/electromigration.rst``).
 
 Placement
 =========
@@ -989,15 +1316,15 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 10,808 placed cells in release 1.5 and a partition 13,110, so
-  the release runs of releases 1.1 to 1.5 did not run them.
+  The top has 10,808 placed cells in releases 1.5 and 1.6 and a partition
+  13,110, so the release runs of releases 1.1 to 1.6 did not run them.
   The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
 - The views are moved to bound the netlist at the specification's drivers
-  and loads, and release 1.3's were judged in two other contexts; release
-  1.5's views were judged in the specification's context only.
+  and loads, and release 1.3's were judged in two other contexts; the views
+  of releases 1.5 and 1.6 were judged in the specification's context only.
   They hold no on-chip variation of their own, so a chip that does not derate
   the block's instance times it optimistically, by up to 0.28 ns.
 - The fast views pair the cells at -40 C with the kit's SRAM views at -55 C
@@ -1027,3 +1354,11 @@ Open items
 - The top's setup slack is 0.149 ns, above the 0.10 ns goal but 0.555 ns less
   than release 1.4's, on a path from ``p1m_req_wdata[16]`` through the request
   crossbar to the link register of ``u_bank3`` (``runs/release_1_5.rst``).
+- The current density check covers the supply nets only.
+  Signal and clock wires carry current both ways and the technology LEF gives
+  no AC limit, so they are not checked, and the LEF does not say at which
+  temperature its DC limits hold.
+  The insides of the SRAMs and cells are not checked beyond their pin shapes.
+- The partition's current comes from the activity of ``u_bank0``, and the
+  bound's glitch allowance is a stated factor of 1.25 on every current, not a
+  simulation with delays.
