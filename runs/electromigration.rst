@@ -536,9 +536,12 @@ layer comes to 8 to 12 mA per um2 of cut; read per um2, a Via1 cut would carry
 14 uA, less than a tenth of a minimum Metal1 wire.
 ``tests/test_check_em.py`` fixes the reading: two cuts of a 0.4 mA layer
 carrying 0.6 mA use 75% of the limit.
-The kit's layout rules (SG13G2 Layout Rules, Rev. 0.4) were searched in full
-for current limits, and none of their sections gives one, for wires or vias,
-so the reading rests on the argument above.
+The kit's layout rules (SG13G2 Layout Rules, Rev. 0.4) give no current limit
+for wires or vias: their contents list no such section, and a search of the
+text taken from the kit's copy found "current" only in the names of the
+current probe layers, in the antenna rules' failure criterion (section 7.1)
+and in the latch-up guidelines (section 7.2).
+So the reading rests on the argument above.
 
 Not checked
 ===========
