@@ -42,3 +42,4 @@ signoff:
 
 include flow/handoff.mk
 include flow/supply.mk
+include flow/fill.mk

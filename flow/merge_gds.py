@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
     parser.add_argument("--partition", nargs="*", default=[], help="layouts of hardened partitions")
+    parser.add_argument("--extra", nargs="*", default=[], help="GDS whose top cell's shapes go into the top cell (front-end fill)")
     parser.add_argument("--map", required=True, help="layer map of the DEF's layers and purposes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -44,6 +45,21 @@ def main():
         merge = db.LoadLayoutOptions()
         merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
         layout.read(partition, merge)
+
+    # Shapes drawn in the top cell alone, such as the front-end fill
+    for extra in args.extra:
+        other = db.Layout()
+        other.read(extra)
+        if abs(other.dbu - layout.dbu) > 1e-12:
+            print(f"merge_gds: {extra} has another unit", file=sys.stderr)
+            return 1
+        source = other.top_cell()
+        if list(source.each_inst()):
+            print(f"merge_gds: {extra} holds cells; only shapes may join the top cell", file=sys.stderr)
+            return 1
+        for index in other.layer_indexes():
+            info = other.get_info(index)
+            top.shapes(layout.layer(info.layer, info.datatype)).insert(source.shapes(index))
 
     # Every placed master must have come with its layout
     empty = set()

@@ -1,0 +1,66 @@
+# Fill of both levels, after the final route and GDS (flow/fill.py)
+#
+# Each level's fill lies in its own top cell: the metal fill as the FILLS of
+# its DEF under $(BUILD)/lsm_X/fill, and the front-end fill in that folder's
+# lsm_X.frontend.gds. The filled GDS is merged again from the filled DEF and
+# the front-end fill. The top fills TopMetal2 over the whole die and every
+# other layer outside the partitions, and merges the filled partition.
+
+FILL_KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+# The SRAM halo of the partition's floorplan
+SRAM_HALO = $(shell sed -n 's/^set sram_halo //p' flow/lsm_bank/settings.tcl)
+# Cell rows of the kit's cells: 3.78 um high, with 0.44 um rails on the row
+# edges (the cells' LEF)
+FILL_ARGS = --lef $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef --rules $(FILL_KIT_RULES) \
+	--sram-halo $(SRAM_HALO) --row 3.78 --rail 0.44 --tile 100
+FILL_FRONTEND = Activ GatPoly
+FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+BANK_FILL = $(BANK_DIR)/fill
+TOP_FILL = $(TOP_DIR)/fill
+BANK_FILLED_GDS = $(BANK_FILL)/lsm_bank.gds
+TOP_FILLED_GDS = $(TOP_FILL)/lsm_top.gds
+
+.PHONY: fill bank-fill top-fill
+fill: bank-fill top-fill
+bank-fill: $(BANK_FILLED_GDS) $(BANK_FILL)/lsm_bank.density.json
+top-fill: $(TOP_FILLED_GDS) $(TOP_FILL)/lsm_top.density.json
+
+# The partition fills what it owns: Metal1 to Metal5, TopMetal1, and the
+# front-end layers where a rule needs them
+$(BANK_FILL)/lsm_bank.def: $(BANK_GDS) flow/fill.py flow/lsm_bank/settings.tcl
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) flow/fill.py $(FILL_ARGS) --gds $(BANK_GDS) --def $(BANK_DIR)/final/lsm_bank.def \
+	  --sram $(SRAM_MASTERS) \
+	  --layers $(FILL_FRONTEND) $(FILL_METALS) \
+	  --def-out $@ --frontend $(BANK_FILL)/lsm_bank.frontend.gds --report $(BANK_FILL)/lsm_bank.fill.json \
+	  > $(BANK_FILL)/fill.log
+
+$(BANK_FILLED_GDS): $(BANK_FILL)/lsm_bank.def flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BANK_FILL)/lsm_bank.def \
+	  --lef $(BANK_GDS_LEFS) --gds $(BANK_GDS_INPUTS) --map $(PLATFORM_VIEWS)/sg13g2.map \
+	  --extra $(BANK_FILL)/lsm_bank.frontend.gds --out $@
+
+# The top fills TopMetal2 over the whole die, and the rest outside the
+# partitions, whose outlines it keeps back from by half the filler spacing
+$(TOP_FILL)/lsm_top.def: $(TOP_GDS) flow/fill.py flow/lsm_bank/settings.tcl
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) flow/fill.py $(FILL_ARGS) --gds $(TOP_GDS) --def $(TOP_DIR)/final/lsm_top.def \
+	  --partition lsm_bank --partition-layers $(FILL_FRONTEND) $(FILL_METALS) \
+	  --layers $(FILL_FRONTEND) $(FILL_METALS) TopMetal2 \
+	  --def-out $@ --frontend $(TOP_FILL)/lsm_top.frontend.gds --report $(TOP_FILL)/lsm_top.fill.json \
+	  > $(TOP_FILL)/fill.log
+
+$(TOP_FILLED_GDS): $(TOP_FILL)/lsm_top.def $(BANK_FILLED_GDS) flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(TOP_FILL)/lsm_top.def \
+	  --lef $(PLATFORM_LEFS) $(abspath $(BANK_LEF)) --gds $(PLATFORM_VIEWS)/gds/sg13g2_stdcell.gds \
+	  --partition $(abspath $(BANK_FILLED_GDS)) \
+	  --extra $(TOP_FILL)/lsm_top.frontend.gds --map $(PLATFORM_VIEWS)/sg13g2.map --out $@
+
+# Density of every layer of the density rules, before and after fill
+$(BANK_FILL)/lsm_bank.density.json: $(BANK_FILLED_GDS) flow/density.py
+	$(KLAYOUT_PYTHON) flow/density.py $(BANK_GDS) --json $(BANK_FILL)/lsm_bank.before.json > $(BANK_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py $(BANK_FILLED_GDS) --json $@ >> $(BANK_FILL)/density.log
+
+$(TOP_FILL)/lsm_top.density.json: $(TOP_FILLED_GDS) flow/density.py
+	$(KLAYOUT_PYTHON) flow/density.py $(TOP_GDS) --json $(TOP_FILL)/lsm_top.before.json > $(TOP_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py $(TOP_FILLED_GDS) --json $@ >> $(TOP_FILL)/density.log
