@@ -64,3 +64,12 @@ $(BANK_FILL)/lsm_bank.density.json: $(BANK_FILLED_GDS) flow/density.py
 $(TOP_FILL)/lsm_top.density.json: $(TOP_FILLED_GDS) flow/density.py
 	$(KLAYOUT_PYTHON) flow/density.py $(TOP_GDS) --json $(TOP_FILL)/lsm_top.before.json > $(TOP_FILL)/density.log
 	$(KLAYOUT_PYTHON) flow/density.py $(TOP_FILLED_GDS) --json $@ >> $(TOP_FILL)/density.log
+
+# No fill in an SRAM's footprint or halo, on the partition and on the merged
+# top, whose SRAMs lie in the four partitions
+.PHONY: fill-check
+fill-check: $(BANK_FILLED_GDS) $(TOP_FILLED_GDS)
+	$(PYTHON) scripts/check_fill.py $(BANK_FILLED_GDS) --sram $(SRAM_MASTERS) --halo $(SRAM_HALO) \
+	  --report $(BANK_FILL)/keepout.txt
+	$(PYTHON) scripts/check_fill.py $(TOP_FILLED_GDS) --sram $(SRAM_MASTERS) --halo $(SRAM_HALO) \
+	  --report $(TOP_FILL)/keepout.txt

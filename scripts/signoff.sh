@@ -31,8 +31,8 @@ step() {
 }
 
 # Layout of both levels; nothing after it can run without them
-step partition-layout make bank-finish bank-views THREADS="$threads"
-step top-layout make top-finish THREADS="$threads"
+step partition-layout make bank-finish bank-views bank-fill THREADS="$threads"
+step top-layout make top-finish top-fill THREADS="$threads"
 step feed-points make feed-check THREADS="$threads"
 if [ "$failed" -ne 0 ]; then
     echo "signoff: $passed passed, $failed failed, layout incomplete or off its feed points, nothing else run"
@@ -67,6 +67,7 @@ step flat-timing python3 scripts/flat_timing.py --threads "$threads" --liberty "
     --setup-target "$setup_target" --top build/signoff/lsm_top --out "${BUILD:-build}/flat"
 step bank-floorplan make bank-check
 step top-floorplan make top-check
+step fill-keepout make fill-check
 step spares-bank make bank-spares
 step spares-top make top-spares
 step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470
@@ -74,8 +75,8 @@ step scan-shift make bank-scan-shift top-scan-shift
 step four-state make xcheck
 
 # Stricter antenna deck on both final GDS, which sign-off does not run
-step strict-antenna-bank scripts/strict_antenna.sh build/lsm_bank/final/lsm_bank.gds lsm_bank build/strict_antenna/lsm_bank
-step strict-antenna-top scripts/strict_antenna.sh build/lsm_top/final/lsm_top.gds lsm_top build/strict_antenna/lsm_top
+step strict-antenna-bank scripts/strict_antenna.sh build/lsm_bank/fill/lsm_bank.gds lsm_bank build/strict_antenna/lsm_bank
+step strict-antenna-top scripts/strict_antenna.sh build/lsm_top/fill/lsm_top.gds lsm_top build/strict_antenna/lsm_top
 
 echo "signoff: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -10,10 +10,19 @@ design = "designs/lsm_bank.json"
 orientation = "r0"
 power = "power.signoff"
 
+# The filled layout: metal fill in the DEF, front-end fill in the GDS
 [files]
 synth = "build/lsm_bank/synth/lsm_bank.v"
-def = "build/lsm_bank/final/lsm_bank.def"
-gds = "build/lsm_bank/final/lsm_bank.gds"
+def = "build/lsm_bank/fill/lsm_bank.def"
+gds = "build/lsm_bank/fill/lsm_bank.gds"
+
+# Density is judged at the top, on the merged GDS. The partition draws no
+# TopMetal2, whose straps the top lays across it, so over its own extent the
+# global TopMetal2 rule would read 0% and fail by construction. Its fill is
+# still held to the main and extra rules here, and the fill stage reports its
+# density layer by layer.
+[decks]
+density = false
 
 # Cell timing views: the kit's Liberty, linked under build/views by make views
 [[corner]]

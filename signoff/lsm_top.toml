@@ -22,10 +22,16 @@ max = 6300000
 figure = "setup_slack_ns"
 min = 0.10
 
+# The filled layout, with the filled partitions merged
 [files]
 synth = "build/lsm_top/synth/lsm_top.v"
-def = "build/lsm_top/final/lsm_top.def"
-gds = "build/lsm_top/final/lsm_top.gds"
+def = "build/lsm_top/fill/lsm_top.def"
+gds = "build/lsm_top/fill/lsm_top.gds"
+
+# The kit's density rules, on the merged GDS whose windows cover the
+# partitions and the spine together
+[decks]
+density = true
 
 # Cell timing views: the kit's Liberty, linked under build/views by make views
 [[corner]]
@@ -54,7 +60,7 @@ lib = { slow = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib"
 [[macro]]
 name = "lsm_bank"
 lef = "build/lsm_bank/abstract/lsm_bank.lef"
-gds = "build/lsm_bank/final/lsm_bank.gds"
+gds = "build/lsm_bank/fill/lsm_bank.gds"
 lib = { slow = "$bank_view_slow", typical = "$bank_view_typical", fast = "$bank_view_fast" }
 
 [[mode]]
