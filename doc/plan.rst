@@ -1044,6 +1044,101 @@ A change to the partition's TopMetal1 straps changes its pins and the top's
 TopVia2 on them, so it makes a new base of both levels with the top's grid
 made again on the new abstract.
 
+Fill and density
+----------------
+
+The kit's density rules (SG13G2 Layout Rules, the filler sections of Activ,
+GatPoly, Metal(n) and TopMetal1/2) bound each layer over the layout's extent
+and in every 800 x 800 um window.
+A chip's fill can raise the density around our block but cannot lower a
+window that the block overfills, and it cannot reach into a hard block whose
+abstract obstructs its layers, so the block is handed off filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Over the extent
+     - Any 800 um window
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5, with fill
+     - 35 to 60%
+     - 25 to 75%
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     -
+
+Density is judged at the top, on the merged GDS, whose windows cover the
+partitions and the spine together.
+The partition draws no TopMetal2, since the top's straps cross it, so over
+its own extent the global TopMetal2 rule reads 0% and would fail by
+construction.
+Its sign-off leaves the density deck off for that reason, and still holds its
+fill to the main and extra rules.
+
+Fill follows the ownership of layers.
+The partition fills Metal1 to Metal5 and TopMetal1 inside its outline, and
+the front-end layers where a rule needs them.
+The top fills TopMetal2 over the whole die, partitions included, and every
+other layer outside the partition outlines, and its GDS merges the filled
+partition.
+No fill enters an SRAM: each SRAM's footprint and its 10 um halo are taken
+out of the fill on Activ, GatPoly and Metal1 to Metal4, because the SRAM's
+own layout reaches Metal4 and its views were made without our fill.
+Metal5 and TopMetal1 over the SRAMs are filled as elsewhere.
+Fill keeps back from each outline by half its layer's filler spacing (0.3 um
+on Metal1 to Metal5, 1.5 um on TopMetal1 and TopMetal2, 0.5 um on Activ), so
+that a neighbour's fill can come up to the edge, and it keeps 2 um round every
+pin of the level, run out to the edge.
+Front-end fill never goes over a cell, since sign-off reads no device layer
+over a placed cell.
+
+The kit's own filler fills only inside a seal ring, and the router's Metal1
+fill (2 x 5 um, 1 um from metal) fits no cell row, so the fill is a stage of
+our own (``flow/fill.py``), run after each level's final route and GDS.
+It reads the rule values from the kit's DRC rule values at run time and
+works in tiles of 100 um.
+Each tile takes shapes from fixed patterns, largest first, until the tile
+reaches its layer's target (50% on the metals, 45% on the top metals):
+
+* Metal1 rectangles between the rails of every cell row, 2.5 um high, which
+  fill the rows of fill cells;
+* squares of the rule's largest width (5 um, 10 um on the top metals), on
+  a grid and on the grid shifted by half a pitch;
+* strips of the smallest width along the layer's routing direction, cut
+  where the free room ends and at the rule's largest width, which fit
+  between wires and via pads where no square does.
+
+Shapes keep the filler spacing from each other and the filler-to-metal
+spacing from every shape of their layer.
+The metal fill goes into the level's DEF as fill, so that the database holds
+it, and from there into the GDS; the front-end fill goes into the GDS's top
+cell alone, since Activ is not a layer of the technology LEF.
+The stage takes no random choice and no thread, so it repeats exactly, and
+``make fill-repeat`` compares the hashes of two runs.
+
+The global Activ rule is the one the fill cannot reach.
+Cell rows and SRAMs with their halos cover 96% of the die, and the fill cells
+of the rows already carry Activ and GatPoly, so Activ fill fits only in the
+die margin, the channel between the partitions and the ring between core and
+outline.
+That adds less than one point to the 31% that the cells and SRAMs draw.
+Raising it needs a change to the rows themselves, such as fill cells with
+more diffusion, which would make a new base of both levels.
+
+Sign-off's extraction does not read fill objects (a partition with 140,000
+Metal4 fill squares gave the same parasitics as without them), so the timing
+of the filled layout comes from our own extraction, with the fill turned into
+a grounded wire.
+Hold is taken as the worse of the filled and unfilled readings, since
+grounded fill slows the capture clock as well as the data.
+
 Scan chains
 -----------
 

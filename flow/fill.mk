@@ -27,13 +27,25 @@ top-fill: $(TOP_FILLED_GDS) $(TOP_FILL)/lsm_top.density.json
 
 # The partition fills what it owns: Metal1 to Metal5, TopMetal1, and the
 # front-end layers where a rule needs them
+bank_fill = $(KLAYOUT_PYTHON) flow/fill.py $(FILL_ARGS) --gds $(BANK_GDS) --def $(BANK_DIR)/final/lsm_bank.def \
+	--sram $(SRAM_MASTERS) --layers $(FILL_FRONTEND) $(FILL_METALS) \
+	--def-out $1/lsm_bank.def --frontend $1/lsm_bank.frontend.gds --report $1/lsm_bank.fill.json > $1/fill.log
+
 $(BANK_FILL)/lsm_bank.def: $(BANK_GDS) flow/fill.py flow/lsm_bank/settings.tcl
 	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/fill.py $(FILL_ARGS) --gds $(BANK_GDS) --def $(BANK_DIR)/final/lsm_bank.def \
-	  --sram $(SRAM_MASTERS) \
-	  --layers $(FILL_FRONTEND) $(FILL_METALS) \
-	  --def-out $@ --frontend $(BANK_FILL)/lsm_bank.frontend.gds --report $(BANK_FILL)/lsm_bank.fill.json \
-	  > $(BANK_FILL)/fill.log
+	$(call bank_fill,$(BANK_FILL))
+
+# The stage repeats exactly: the partition's fill made again in a folder of
+# its own has the same hash
+.PHONY: fill-repeat
+fill-repeat: $(BANK_FILL)/lsm_bank.def
+	rm -rf $(BANK_FILL)/repeat
+	mkdir -p $(BANK_FILL)/repeat
+	$(call bank_fill,$(BANK_FILL)/repeat)
+	cd $(BANK_FILL) && sha256sum lsm_bank.def lsm_bank.frontend.gds
+	cmp $(BANK_FILL)/lsm_bank.def $(BANK_FILL)/repeat/lsm_bank.def
+	cmp $(BANK_FILL)/lsm_bank.frontend.gds $(BANK_FILL)/repeat/lsm_bank.frontend.gds
+	@echo "fill-repeat: the partition's fill is the same twice"
 
 $(BANK_FILLED_GDS): $(BANK_FILL)/lsm_bank.def flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BANK_FILL)/lsm_bank.def \
@@ -58,12 +70,12 @@ $(TOP_FILLED_GDS): $(TOP_FILL)/lsm_top.def $(BANK_FILLED_GDS) flow/merge_gds.py
 
 # Density of every layer of the density rules, before and after fill
 $(BANK_FILL)/lsm_bank.density.json: $(BANK_FILLED_GDS) flow/density.py
-	$(KLAYOUT_PYTHON) flow/density.py $(BANK_GDS) --json $(BANK_FILL)/lsm_bank.before.json > $(BANK_FILL)/density.log
-	$(KLAYOUT_PYTHON) flow/density.py $(BANK_FILLED_GDS) --json $@ >> $(BANK_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py --jobs $(THREADS) $(BANK_GDS) --json $(BANK_FILL)/lsm_bank.before.json > $(BANK_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py --jobs $(THREADS) $(BANK_FILLED_GDS) --json $@ >> $(BANK_FILL)/density.log
 
 $(TOP_FILL)/lsm_top.density.json: $(TOP_FILLED_GDS) flow/density.py
-	$(KLAYOUT_PYTHON) flow/density.py $(TOP_GDS) --json $(TOP_FILL)/lsm_top.before.json > $(TOP_FILL)/density.log
-	$(KLAYOUT_PYTHON) flow/density.py $(TOP_FILLED_GDS) --json $@ >> $(TOP_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py --jobs $(THREADS) $(TOP_GDS) --json $(TOP_FILL)/lsm_top.before.json > $(TOP_FILL)/density.log
+	$(KLAYOUT_PYTHON) flow/density.py --jobs $(THREADS) $(TOP_FILLED_GDS) --json $@ >> $(TOP_FILL)/density.log
 
 # No fill in an SRAM's footprint or halo, on the partition and on the merged
 # top, whose SRAMs lie in the four partitions

@@ -74,7 +74,7 @@ def layer_settings(r, wire_space):
         keep=[((1, 0), r["AFil_c1"]), ((1, 20), r["AFil_c1"]), ((5, 0), r["AFil_c"]),
               ((6, 0), r["AFil_c"]), ((31, 0), r["AFil_d"]), ((32, 0), r["AFil_d"]),
               ((26, 0), r["AFil_e"]), ((46, 21), r["AFil_i"])],
-        sizes=[r["AFil_size_x"], 2 * r["AFil_a1"]], space=r["AFil_b"],
+        sizes=[r["AFil_size_x"], 2 * r["AFil_a1"]], space=r["AFil_b"], longest=r["AFil_a"],
         target=0.50, low=r["AFil_g"], high=r["AFil_g1"], frontend=True)
     # 5.9 GatPoly:filler. GFil.c (filler space), GFil.d (to Activ, GatPoly,
     # Cont, pSD, nSD:block, SalBlock), GFil.e (to NWell, nBuLay), GFil.f (to
@@ -85,7 +85,7 @@ def layer_settings(r, wire_space):
               ((6, 0), r["GFil_d"]), ((14, 0), r["GFil_d"]), ((7, 21), r["GFil_d"]),
               ((28, 0), r["GFil_d"]), ((31, 0), r["GFil_e"]), ((32, 0), r["GFil_e"]),
               ((26, 0), r["GFil_f"])],
-        sizes=[r["GFil_a"], 2 * r["GFil_b"]], space=r["GFil_c"],
+        sizes=[r["GFil_a"], 2 * r["GFil_b"]], space=r["GFil_c"], longest=r["GFil_a"],
         target=0.25, low=r["GFil_g"], high=1.0, frontend=True)
     # 5.18 Metal(n):filler. MFil.a2 (max width), MFil.b (filler space),
     # MFil.c (to Metal(n)), MFil.d (to TRANS).
@@ -94,7 +94,7 @@ def layer_settings(r, wire_space):
             gds=num, drawn=[(num, 0), (num, 2), (num, 4)],
             keep=[((num, 0), mspace), ((num, 2), mspace), ((num, 4), mspace),
                   ((26, 0), r["MFil_d"])],
-            sizes=[r["MFil_a2"], ("strip", METAL_FILL_MIN_WIDTH)],
+            sizes=[r["MFil_a2"], ("strip", METAL_FILL_MIN_WIDTH)], longest=r["MFil_a2"],
             space=r["MFil_b"], target=0.50, low=r["MFil_h"] + 0.10, high=r["MFil_k"] - 0.15,
             slit=(num, 24), frontend=False)
     # 5.23 / 5.26 TopMetal1/2:filler. TMnFil.a (min width), TMnFil.a1 (max
@@ -105,7 +105,7 @@ def layer_settings(r, wire_space):
             gds=num, drawn=[(num, 0), (num, 2), (num, 4)],
             keep=[((num, 0), r[key + "_c"]), ((num, 2), r[key + "_c"]), ((num, 4), r[key + "_c"]),
                   ((26, 0), r[key + "_d"])],
-            sizes=[r[key + "_a1"], ("strip", r[key + "_a"])], space=r[key + "_b"],
+            sizes=[r[key + "_a1"], ("strip", r[key + "_a"])], space=r[key + "_b"], longest=r[key + "_a1"],
             target=0.45, low=0.25, high=0.70, slit=(num, 24), frontend=False)
     return out
 
@@ -348,7 +348,20 @@ def main():
                 # (by one unit less than half the width, which takes away
                 # every part narrower than the strip on the 5 nm grid)
                 pieces = pieces.sized(-(width // 2 - 1)).sized(width // 2 - 1)
-                boxes = [p.bbox() for p in pieces.each() if p.is_box()]
+                # Runs are cut into shapes no longer than the rule's maximum
+                # width, which the kit's deck applies to the longer side
+                longest = um(s["longest"])
+                boxes = []
+                for piece in pieces.each():
+                    if not piece.is_box():
+                        continue
+                    b = piece.bbox()
+                    start, end = (b.bottom, b.top) if vertical else (b.left, b.right)
+                    while end - start >= width:
+                        stop = min(start + longest, end)
+                        part = db.Box(b.left, start, b.right, stop) if vertical else db.Box(start, b.bottom, stop, b.top)
+                        boxes.append(part)
+                        start = stop + space
                 boxes = [b for b in boxes if tb.contains(db.Point(b.left, b.bottom))
                          and b.width() >= width and b.height() >= width]
                 return sorted(boxes, key=lambda b: (spread_key(b.left // pitch, b.bottom // pitch), b.left, b.bottom))
