@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Flat timing of lsm_top with its four partitions, in every mode and corner.
 
-Reads the final netlists and the extracted parasitics that the sign-off runs of
-both levels left, times the whole design flat with the top's constraints, and
+Reads the final netlists that the sign-off runs of both levels left and the
+extracted parasitics of each level (sign-off's, or another extraction's SPEF by
+corner), times the whole design flat with the top's constraints, and
 prints the worst setup and hold slack of each partition context and boundary
 port group. The worst path of each goes to MODE_CORNER_paths.rpt. Exits 1 on a
 negative slack, a missing path or a run that fails.
@@ -57,6 +58,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="build/signoff/lsm_top", help="sign-off output of lsm_top")
     parser.add_argument("--bank", default="build/signoff/lsm_bank", help="sign-off output of lsm_bank")
+    parser.add_argument("--top-parasitics", help="folder of lsm_top's SPEF by corner, sign-off's if not given")
+    parser.add_argument("--bank-parasitics", help="folder of lsm_bank's SPEF by corner, sign-off's if not given")
     parser.add_argument("--out", default="build/flat", help="folder for logs and the table")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="4")
@@ -65,6 +68,9 @@ def main():
     args = parser.parse_args()
     os.environ["LIBERTY_DIR"] = os.path.abspath(args.liberty)
     os.makedirs(args.out, exist_ok=True)
+    top_parasitics = args.top_parasitics or f"{args.top}/parasitics"
+    bank_parasitics = args.bank_parasitics or f"{args.bank}/parasitics"
+    print(f"parasitics: lsm_top from {top_parasitics}, lsm_bank from {bank_parasitics}")
 
     rows = []
     failures = 0
@@ -73,8 +79,8 @@ def main():
             inputs = {
                 "TOP_NETLIST": f"{args.top}/layout/final.v",
                 "BANK_NETLIST": f"{args.bank}/layout/final.v",
-                "TOP_SPEF": f"{args.top}/parasitics/{corner_name}.spef",
-                "BANK_SPEF": f"{args.bank}/parasitics/{corner_name}.spef",
+                "TOP_SPEF": f"{top_parasitics}/{corner_name}.spef",
+                "BANK_SPEF": f"{bank_parasitics}/{corner_name}.spef",
                 "TOP_SDC": f"constraints/lsm_top.{mode}.sdc",
             }
             missing = [path for path in inputs.values() if not os.path.exists(path)]
