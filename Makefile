@@ -43,3 +43,4 @@ signoff:
 include flow/handoff.mk
 include flow/supply.mk
 include flow/fill.mk
+include flow/fill_timing.mk
