@@ -65,6 +65,12 @@ step em-top make top-em THREADS="$threads"
 setup_target=0.10
 step flat-timing python3 scripts/flat_timing.py --threads "$threads" --liberty "${BUILD:-build}/views" \
     --setup-target "$setup_target" --top build/signoff/lsm_top --out "${BUILD:-build}/flat"
+
+# Sign-off's extraction passes over fill objects, so both levels and flat
+# timing are read again on an extraction of the filled layout, with the fill
+# grounded.
+step fill-timing make fill-timing THREADS="$threads" FILL_SETUP_TARGET="$setup_target"
+
 step bank-floorplan make bank-check
 step top-floorplan make top-check
 step spares-bank make bank-spares
