@@ -91,6 +91,14 @@ ECO on its development build, a copy of release 1.3's release build.
      - release 1.2's routed netlists and SPEF on the kit's views, with
        ``--setup-target 0.10``
      - ``flat timing: 5 misses``, exit 1 (0.047 ns inside every partition)
+   * - timing on the filled layout
+     - the partition's filled layout with a setup target of 0.20 ns, a
+       time-out of 2 s, a build without the filled DEF, the final DEF given
+       as the filled one, and flat timing asked for with one level
+       (``runs/fill_timing.rst``); also the small SPEFs of
+       ``tests/test_fill_timing.py``
+     - each fails, exit 1 (``lsm_bank func slow: setup 0.151 ns filled``,
+       ``ended time-out``, ``0 fill shapes in the filled layout``)
    * - model check
      - each model broken on purpose in turn (window rule removed, fault one
        refusal early, write spacing removed, queue depth 1, wait bound 4)
