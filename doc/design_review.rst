@@ -763,3 +763,102 @@ Model check
      - Both are stated: the lone copy is in the window, and the member is not
        counted and opens no window.
      - message model
+
+Review of fill and density after release 1.6
+============================================
+
+Release 1.7 fills both levels and turns on the kit's density rules (plan,
+*Fill and density*).
+That section of the plan was reviewed once by a reviewer who had no part in
+it and who read the requirements, the whole plan, the released design, the
+kit's density and fill decks and the flow platform's fill rules.
+The IDs below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The partition draws no TopMetal2, so the global TopMetal2 rule reads
+       0% over its extent. Density on in its configuration fails its DRC on
+       every run, and the top cannot take a partition whose DRC did not pass.
+     - serious
+     - Density is judged at the top on the merged GDS. The partition's
+       configuration leaves it off with its reason, and the fill stage
+       reports the partition's densities.
+     - the top's sign-off with the density deck (``make signoff``, step
+       ``signoff-lsm_top``); the partition's density report of
+       ``make bank-fill`` (``build/lsm_bank/fill/density.log``)
+   * - F2
+     - The kit's filler fills only inside a seal ring, and the router's
+       Metal1 fill (2 x 5 um, 1 um from metal) fits no cell row, so neither
+       fills these layouts.
+     - serious
+     - A fill stage of our own in tiles (``flow/fill.py``), with the kit's
+       rule values read at run time, aimed inside each rule's range, and
+       front-end fill only where a rule needs it.
+     - the density reports of ``make bank-fill`` and ``make top-fill``
+       before and after fill; the top's density deck
+   * - F3
+     - The top's worst setup path drives about 60 fF of wire from each of
+       three minimum-size gates, so 2% more load misses the 0.10 ns goal,
+       and repair runs before fill.
+     - serious
+     - Release 1.6's layouts were filled and measured first. The top missed
+       (0.019 ns filled), so it was laid out again with every net repaired
+       to a 0.5 ns slew after routing and the routed setup margin set from
+       the measured correlation with sign-off and the measured fill loss.
+       Hold is the worse of the filled and unfilled readings.
+     - ``make fill-timing`` (a step of ``make signoff``) at both levels and
+       flat, filled and unfilled
+   * - F4
+     - A spacing rule from SRAM shapes is no keep-out: a 512x64 has about
+       30,000 um2 of Metal4 where a fill square fits, DRC passes, and LVS
+       treats the SRAM as a black box.
+     - serious
+     - Each SRAM's footprint and halo are out of the fill on Activ, GatPoly
+       and Metal1 to Metal4.
+     - ``make fill-check`` (``scripts/check_fill.py``, a step of
+       ``make signoff``), seen to fail in ``tests/test_check_fill.py``; the
+       layout pictures
+   * - F5
+     - Sign-off's frozen check reads the database's fill as one net, so fill
+       remade round a metal-only ECO raises the rerouted count, and remade
+       TopMetal fill fails the frozen layers.
+     - serious
+     - The ECO remakes Metal1 to Metal5 fill only and keeps the base's
+       front-end and TopMetal fill, equal by hash. If the fill counts as one
+       rerouted net, that goal rises by one with this reason.
+     - ``make metal-trial`` on the release build and the trial's sign-off
+   * - F6
+     - No SRAM layer is above 48%, so a maximum can only fail because of the
+       fill.
+     - minor
+     - The stage fills each tile only up to its target, below every maximum.
+     - the density reports; the top's density deck
+   * - F7
+     - The router's fill rules fill up to the outline, so a neighbour's fill
+       at the edge could break the filler spacing.
+     - minor
+     - Fill keeps back by half its layer's filler spacing, and the
+       integration notes give the chip's keep-out as a distance.
+     - the abstracts' fill check in ``make handoff``; integration notes
+   * - F8
+     - Fill read as grounded would change switching power, so the supply
+       figures cannot be carried over.
+     - minor
+     - Power, IR and electromigration are measured again on the filled
+       layout.
+     - ``make signoff``, steps ``supply-bank`` to ``em-top``, on the filled
+       DEFs
+   * - F9
+     - More capacitance on the capture clock than on the launch side can
+       lower hold, so grounded fill is the worse case for setup only.
+     - minor
+     - Hold is taken as the worse of the filled and unfilled readings.
+     - ``make fill-timing``
