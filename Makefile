@@ -40,6 +40,8 @@ ci:
 signoff:
 	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
+# The sign-off and hand-off rules read the filled layouts, so the fill's
+# names come first
+include flow/fill.mk
 include flow/handoff.mk
 include flow/supply.mk
-include flow/fill.mk

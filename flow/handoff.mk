@@ -10,9 +10,9 @@ SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
 TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
 
-# Release 1.6 adds the supply current check to release 1.5's layouts, whose
-# logic is release 1.4's, so REVISION keeps that number.
-HANDOFF_RELEASE := 1.6
+# Release 1.7 hands over release 1.6's layouts filled. The logic is release
+# 1.4's, so REVISION keeps that number.
+HANDOFF_RELEASE := 1.7
 LOGIC_REVISION := 1.4
 HANDOFF_TOP_DIR = $(TOP_DIR)
 
@@ -28,11 +28,12 @@ BENCH_FILES = $(shell jq -r '.bench.files[]' design.json)
 BANK_SIGNOFF_INPUTS = signoff/lsm_bank.toml signoff/lsm_bank.limits.toml signoff/lsm_bank.feed_r0.toml \
 	signoff/power.signoff.toml designs/lsm_bank.json \
 	$(TOP_RTL) $(BENCH_FILES) $(BANK_NETLIST) $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT) $(BANK_BUDGET) \
-	$(BANK_DIR)/final/lsm_bank.odb $(BANK_GDS)
+	$(BANK_FILL)/lsm_bank.def $(BANK_FILLED_GDS)
 TOP_SIGNOFF_INPUTS = signoff/lsm_top.toml signoff/lsm_top.limits.toml signoff/lsm_top.feed.toml \
 	signoff/power.signoff.toml design.json \
 	$(TOP_RTL) $(BENCH_FILES) $(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-	$(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json
+	$(TOP_FILL)/lsm_top.def $(TOP_FILLED_GDS) $(BANK_FILLED_GDS) $(BANK_LEF) $(BANK_BOUND_VIEWS) \
+	$(BANK_SIGNOFF)/report.json
 
 $(BANK_SIGNOFF)/report.json: $(BANK_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/lsm_bank.toml
@@ -171,6 +172,7 @@ TOP_EXTRACTION_LOG = $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.log
 # opened around each pin by the layer's spacing, or its flow cannot reach them.
 # A supply strap that ends within 10 um of the edge also gets a corridor of its
 # width plus the spacing out to that edge, where the chip's strap joins it.
+# Fill keeps out of every such opening, so it lies under the obstructions.
 TECH_LEF = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
 BANK_HANDOFF_LEF = $(BANK_DIR)/abstract/lsm_bank.handoff.lef
 TOP_HANDOFF_LEF = $(HANDOFF_TOP_DIR)/abstract/lsm_top.handoff.lef
@@ -180,7 +182,7 @@ $(BANK_HANDOFF_LEF) $(TOP_HANDOFF_LEF): %.handoff.lef: %.lef scripts/cut_abstrac
 
 HANDOFF_FILES = \
 	lsm_bank.lef $(BANK_HANDOFF_LEF) $(BANK_DIR)/abstract/lsm_bank.cut.log \
-	lsm_bank.gds $(BANK_GDS) flow/merge_gds.py \
+	lsm_bank.gds $(BANK_FILLED_GDS) flow/merge_gds.py \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_bank_$(corner).lib $(BANK_BOUND)/lsm_bank_$(corner).lib \
 	  $(BANK_BOUND)/accuracy.log) \
 	lsm_bank.v $(BANK_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/export.log \
@@ -190,7 +192,7 @@ HANDOFF_FILES = \
 	lsm_bank.budget.tcl $(BANK_BUDGET) repository \
 	lsm_bank.pins flow/lsm_bank.pins repository \
 	lsm_top.pins flow/lsm_top.pins repository \
-	lsm_top.gds $(TOP_GDS) flow/merge_gds.py \
+	lsm_top.gds $(TOP_FILLED_GDS) flow/merge_gds.py \
 	lsm_top.lef $(TOP_HANDOFF_LEF) $(HANDOFF_TOP_DIR)/abstract/lsm_top.cut.log \
 	$(foreach corner,$(HANDOFF_CORNERS),lsm_top_$(corner).lib $(TOP_BOUND)/lsm_top_$(corner).lib \
 	  $(TOP_BOUND)/accuracy.log) \
@@ -201,27 +203,34 @@ HANDOFF_FILES = \
 	flat_timing.csv $(FLAT)/flat_timing.csv $(FLAT)/func_slow.log \
 	$(foreach run,$(FLAT_RUNS),flat_$(run)_paths.rpt $(FLAT)/$(run)_paths.rpt $(FLAT)/$(run).log)
 
-HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json \
+HANDOFF_INPUTS = $(BANK_HANDOFF_LEF) $(BANK_FILLED_GDS) $(BANK_BOUND_VIEWS) $(BANK_SIGNOFF)/report.json \
 	$(BANK_STANDALONE)/lsm_bank.func.sdc $(BANK_STANDALONE)/lsm_bank.shift.sdc \
-	$(TOP_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
+	$(TOP_FILLED_GDS) $(TOP_HANDOFF_LEF) $(TOP_BOUND_VIEWS) $(TOP_SIGNOFF)/report.json \
 	$(TOP_STANDALONE)/lsm_top.func.sdc $(TOP_STANDALONE)/lsm_top.shift.sdc \
 	$(FLAT)/flat_timing.csv
 
 VIEW_ACCURACY = $(PYTHON) scripts/view_accuracy.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK)/view_accuracy \
 	--threads $(THREADS) --liberty $(VIEWS) --table $(HANDOFF_CHECK)/view_accuracy.csv
 
+# Every fill shape of a hand-off GDS under an obstruction of its layer in the
+# hand-off LEF, and no obstruction in a pin's access
+ABSTRACT_FILL = $(KLAYOUT_PYTHON) scripts/check_abstract_fill.py --tech $(TECH_LEF) --map $(PLATFORM_VIEWS)/sg13g2.map \
+	$(foreach level,lsm_bank lsm_top,--pair $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).gds)
+
 READ_BACK = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	--work $(HANDOFF_CHECK) --threads $(THREADS) --liberty $(VIEWS) --klayout-python $(KLAYOUT_PYTHON) --pnr "$(PNR)"
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_INPUTS) scripts/handoff_manifest.py scripts/check_handoff.py flow/check_handoff.tcl flow/pins_release_1_2.tsv $(VIEWS_LIST) \
-		flow/chip_trial.tcl
+		flow/chip_trial.tcl scripts/check_abstract_fill.py
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff $(BANK_SIGNOFF) $(TOP_SIGNOFF) \
 	  --release $(HANDOFF_RELEASE) --logic-revision $(LOGIC_REVISION) --views $(VIEWS_LIST) --files $(HANDOFF_FILES)
+	$(ABSTRACT_FILL)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
 
 # The read-back alone, on the hand-off as it stands
 handoff-check:
+	$(ABSTRACT_FILL)
 	$(READ_BACK)
 	$(VIEW_ACCURACY)
