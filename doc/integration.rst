@@ -12,21 +12,26 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.6, which measures the supply current of both levels and
-holds it to the technology LEF's DC limits (see *Release 1.6* and *Power*).
-Its layouts are release 1.5's, a base layout of both levels with spare cells,
-so that a fix found on first silicon changes only metal and via masks (see
-*Spare cells and metal fixes*).
+This is release 1.7, which hands the block over filled on every layer up to
+TopMetal2 (see *Release 1.7* and *Fill*).
+Release 1.6 measured the supply current of both levels and held it to the
+technology LEF's DC limits (see *Release 1.6* and *Power*).
+The layouts under the fill are release 1.5's, a base layout of both levels with
+spare cells, so that a fix found on first silicon changes only metal and via
+masks (see *Spare cells and metal fixes*).
 Its logic is release 1.4's: ``REVISION`` at 0x18 reads 0x0000_0104, the logic
 revision 1.4 (interface description, register port), and releases 1.0 to 1.3
 read zero there.
 Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
 carries it in the RTL, with the register's low 16 bits on tie cells.
 The queue depth ``DEPTH`` is 6.
-The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit 397d354 (its record in ``runs/signoff.csv``), from the release runs of
-the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
-handoff`` that followed them on the same build (``runs/release_1_6.rst``).
+The figures below are release 1.6's, made on the same layouts before fill:
+they come from ``make signoff RECORD=1`` in a clean checkout of commit 397d354
+(its record in ``runs/signoff.csv``), from the release runs of the sign-off
+command on ``lsm_bank`` and ``lsm_top`` and from the ``make handoff`` that
+followed them on the same build (``runs/release_1_6.rst``).
+The fill figures, the keep-out of the chip's fill and the density along the
+die edges are release 1.7's (see *Fill*).
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -46,6 +51,34 @@ Figures from any other run say where they come from.
 For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
+
+Release 1.7
+===========
+
+Both hand-off GDS are now the filled layouts, and every other hand-off file
+has the same sha256 as in release 1.6.
+Each partition is filled on Activ, Metal1 to Metal5 and TopMetal1 inside its
+outline, and the top on TopMetal2 over the whole die and on the other layers
+outside the partitions.
+A chip places the block as before, and its own fill must keep a stated
+distance from the die edge, 0.3 to 1.5 um by layer (see *Fill*).
+
+The abstracts did not change.
+They already obstruct every metal layer that the block fills, the top's up to
+TopMetal2, except at the pins and at the supply strap ends, and the fill keeps
+out of those openings.
+``make handoff`` now checks this for both levels before the read-back.
+Every fill shape of each hand-off GDS lies under an obstruction of its layer
+in that level's LEF, and no obstruction reaches into a pin's access.
+The timing views and parasitics are made as in release 1.6, from sign-off's
+extraction, which leaves the fill out (see *Hand-off views*).
+The manifest's header names release 1.7 and logic revision 1.4.
+
+The filled layouts have not yet been through a sign-off run of their own.
+This hand-off was built on release 1.6's sign-off runs, so its read-back
+reports that both GDS differ from the files those runs read (107 of its 109
+checks passed), while the fill check passed on all 18 layer checks of both
+levels and the view accuracy in all 66 port groups.
 
 Release 1.6
 ===========
@@ -197,11 +230,12 @@ everything back, which took 5 min 38 s in release 1.5.
      - Contents
      - Made by
    * - ``lsm_top.gds``
-     - the block as placed in the chip, with the partition GDS merged in
-     - GDS merge of the top's final layout
+     - the block as placed in the chip, filled, with the filled partition GDS
+       merged in
+     - fill stage, then GDS merge of the top's filled layout
    * - ``lsm_top.lef``
-     - abstract of the block: pins, supply pins, and obstructions by layer,
-       open around every pin
+     - abstract of the block: pins, supply pins, and obstructions by layer
+       from Metal1 to TopMetal2 over all its fill, open around every pin
      - top views, slow corner, then ``scripts/cut_abstract.py``
    * - ``lsm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views of the block, one a corner, each arc bounding the routed
@@ -217,8 +251,9 @@ everything back, which took 5 min 38 s in release 1.5.
      - the top's constraints in functional and scan shift mode
      - stand-alone SDC writer
    * - ``lsm_bank.gds``, ``lsm_bank.lef``
-     - the partition layout and its abstract, open around every pin
-     - partition layout and views, then ``scripts/cut_abstract.py``
+     - the filled partition layout and its abstract, open around every pin
+     - fill stage and GDS merge; partition views, then
+       ``scripts/cut_abstract.py``
    * - ``lsm_bank_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views of the partition, which time the top, each arc bounding
        the routed partition
@@ -267,6 +302,11 @@ The top's views use sign-off's parasitics of their corner.
 The partition's views use the layout flow's own extraction, scaled for their
 corner by the factors that sign-off applies (12% more capacitance at the slow
 corner and 12% less at the fast one).
+Neither sees the fill.
+Sign-off's extraction leaves fill objects out, as has been measured, and the
+partition's views are written from its routed database, which holds no fill.
+The parasitics and views of release 1.7 are therefore made exactly as in
+release 1.6, from the same extraction as sign-off's.
 
 View accuracy
 -------------
@@ -454,8 +494,10 @@ Read-back
 The last step of ``make handoff`` (alone: ``make handoff-check``) reads the
 hand-off back in fresh sessions of the open tools, as an integrator would,
 and fails on any view that does not load, link or agree.
-All 109 of its checks passed on this build, and the view accuracy after
-them (*View accuracy*).
+All 109 of its checks passed on release 1.6's build, and the view accuracy
+after them (*View accuracy*).
+Before it, ``scripts/check_abstract_fill.py`` holds each level's filled GDS
+against its hand-off LEF (see *Fill*).
 
 - The manifest matches every file.
   The sign-off runs of ``lsm_bank`` and ``lsm_top`` ended ``SIGNOFF
@@ -482,8 +524,8 @@ them (*View accuracy*).
 - The flat timing table has every row non-negative and a path for each.
 - Every pin of both abstracts is clear of same-layer obstruction by the
   layer's spacing, every other part of the outline is obstructed on every
-  layer that the block uses, and the GDS has nothing but the pins and their
-  own wires where the abstract is open.
+  layer that the block uses, and the GDS, fill included, has nothing but the
+  pins and their own wires where the abstract is open.
 - The chip trial joins a chip grid to every supply strap of ``lsm_top.lef``
   without crossing an obstruction, and the router's grid check passes.
 
@@ -1114,6 +1156,7 @@ reaches the pins at the edges.
 Each pin is clear of obstruction by its layer's spacing (0.21 um on Metal3
 and Metal5, 2 um on TopMetal2), and the read-back proves from the GDS that
 nothing but the pins and their own wires lies in what is open.
+All fill of the block lies under the obstructions (see *Fill*).
 In release 1.1 the obstructions covered every pin, supply straps included.
 The abstract gives no halo.
 The pins lie on the outline, so the chip keeps the space in front of both
@@ -1186,6 +1229,279 @@ flipped.
    * - ``u_bank3``
      - 1,608.00, 3.78 um
      - FS
+
+Fill
+====
+
+Both levels come filled, and each level's fill lies in its own top cell on
+the filler datatype 22 (Activ 1/22, Metal1 8/22 to TopMetal2 134/22).
+Each partition fills Activ, Metal1 to Metal5 and TopMetal1 inside its
+outline.
+The top fills TopMetal2 over the whole die, the partitions included, 3 um from
+its straps, and every other layer outside the partition outlines.
+GatPoly is not filled, since both levels are above the kit's minimum density
+for it without fill (23.7% in the partition and 24.4% over the die, against
+15%).
+Fill keeps back from every outline by half its layer's filler space, 2 um
+from each signal pin and from the pin's run out to the edge, and the
+filler-to-metal space from all other metal, the supply straps included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Layer
+     - Fill shapes, each partition
+     - Fill shapes, top's own
+     - Fill shapes under ``lsm_top.lef``
+   * - Activ
+     - 742
+     - 1,596
+     - 4,564
+   * - Metal1
+     - 24,139
+     - 40,841
+     - 137,397
+   * - Metal2
+     - 28,932
+     - 31,433
+     - 147,161
+   * - Metal3
+     - 16,028
+     - 14,133
+     - 78,245
+   * - Metal4
+     - 17,688
+     - 29,860
+     - 100,612
+   * - Metal5
+     - 16,258
+     - 12,420
+     - 77,452
+   * - TopMetal1
+     - 4,283
+     - 3,018
+     - 20,150
+   * - TopMetal2
+     -
+     - 19,694
+     - 19,694
+
+``make handoff`` runs ``scripts/check_abstract_fill.py`` on both levels before
+the read-back.
+For every metal layer it checks that each fill shape of the hand-off GDS,
+inside the partitions too, lies wholly under an obstruction of the same layer
+in the level's hand-off LEF, and that no obstruction reaches into a pin's
+access, which is the pin grown by its layer's spacing and, from an end within
+10 um of the outline, run out to the edge.
+It fails on a filled layer without an obstruction, on an unfilled or
+unreadable layout and on a GDS whose top cell is not the LEF's macro.
+Activ fill has no layer in the abstract and is only counted.
+All 18 of its layer checks pass on release 1.7 (6 filled layers and 2 pin
+layers in the partition, 7 and 3 in the top).
+With the TopMetal2 obstruction taken out of ``lsm_top.lef`` it fails
+(``lsm_top TopMetal2: 19694 fill shapes and no TopMetal2 obstruction in the
+abstract``), and so it does on the uncut LEF, whose obstructions close the
+access of all 343 Metal3 and 341 Metal5 pins and of both supply nets.
+
+Chip fill at the block's edge
+-----------------------------
+
+The chip's fill outside the block must keep the filler space from the block's
+fill and the filler-to-metal space from its metal.
+Our fill may come to half the filler space from the die edge, so the chip's
+fill keeps at least the other half.
+The table takes that half even where this layout's fill stops further in, as
+on Activ at 1.54 um, so that a later fill of the block needs no new figure.
+On Metal3 and Metal5 the signal pins reach the edge, so there it keeps the
+filler-to-metal space (MFil.c, 0.42 um).
+On Metal2 and Metal4 the nearest shape is 0.38 um inside, which the half
+filler space already covers.
+The TopMetal2 straps end 7.68 um inside the edge, and the chip's straps that
+join them cross it, so the chip's fill keeps 3 um (TM2Fil.c) from those as it
+does from its other TopMetal2.
+The rule values are those of the kit's rule values file, which its DRC decks
+read (SG13G2 Layout Rules, sections 5.6 Activ:filler, 5.18
+Metal(n=1-5):filler, 5.23 TopMetal1:filler and 5.26 TopMetal2:filler).
+Revision 0.4 of the rule text lowers AFil.b and MFil.b to 0.42 um, below the
+file's 1.0 and 0.6 um, so the distances hold under either.
+
+.. Table written by scripts/edge_density.py from lsm_top.gds (lsm_top)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 16 10 18
+
+   * - Layer
+     - Our fill from the edge (um)
+     - Our other shapes from the edge (um)
+     - Filler space (um)
+     - Filler to layer (um)
+     - Section
+     - Chip's fill keeps from the edge (um)
+   * - Activ
+     - 1.54
+     - 7.68
+     - 1 (AFil.b)
+     - 0.42 (AFil.c1)
+     - 5.6
+     - 0.50
+   * - Metal1
+     - 0.30
+     - 7.68
+     - 0.6 (MFil.b)
+     - 0.42 (MFil.c)
+     - 5.18
+     - 0.30
+   * - Metal2
+     - 0.30
+     - 0.38
+     - 0.6 (MFil.b)
+     - 0.42 (MFil.c)
+     - 5.18
+     - 0.30
+   * - Metal3
+     - 0.30
+     - 0.00
+     - 0.6 (MFil.b)
+     - 0.42 (MFil.c)
+     - 5.18
+     - 0.42
+   * - Metal4
+     - 0.30
+     - 0.38
+     - 0.6 (MFil.b)
+     - 0.42 (MFil.c)
+     - 5.18
+     - 0.30
+   * - Metal5
+     - 0.30
+     - 0.00
+     - 0.6 (MFil.b)
+     - 0.42 (MFil.c)
+     - 5.18
+     - 0.42
+   * - TopMetal1
+     - 1.50
+     - 10.71
+     - 3 (TM1Fil.b)
+     - 3 (TM1Fil.c)
+     - 5.23
+     - 1.50
+   * - TopMetal2
+     - 1.50
+     - 7.68
+     - 3 (TM2Fil.b)
+     - 3 (TM2Fil.c)
+     - 5.26
+     - 1.50
+
+Density at the block's edge
+---------------------------
+
+A chip's density windows that straddle the edge see the block's density on
+one side.
+We measure it on the top's filled GDS (``build/lsm_top/fill/lsm_top.gds``),
+with drawn shapes and fill together and the slits taken out, as the kit's
+density rules combine them, in a band 50 um wide inside each edge and in the
+24 windows of 800 um that lie against an edge (in steps of 400 um from a
+corner, the last flush with the far corner).
+``scripts/edge_density.py`` writes the tables below and the one above (``make
+edge-density``).
+South and north read alike on every layer but TopMetal2, since the southern
+partitions are the northern ones mirrored.
+
+.. Tables written by scripts/edge_density.py from lsm_top.gds (lsm_top), 50 um bands and 24 windows of 800 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - West band (%)
+     - East band (%)
+     - South band (%)
+     - North band (%)
+   * - Activ
+     - 28.0
+     - 30.3
+     - 25.7
+     - 25.7
+   * - GatPoly
+     - 17.4
+     - 21.1
+     - 17.3
+     - 17.3
+   * - Metal1
+     - 41.5
+     - 52.4
+     - 38.8
+     - 38.8
+   * - Metal2
+     - 43.7
+     - 56.2
+     - 40.2
+     - 40.2
+   * - Metal3
+     - 46.3
+     - 61.0
+     - 39.6
+     - 39.7
+   * - Metal4
+     - 41.7
+     - 58.6
+     - 46.9
+     - 46.8
+   * - Metal5
+     - 48.9
+     - 62.3
+     - 51.3
+     - 51.3
+   * - TopMetal1
+     - 23.1
+     - 40.2
+     - 37.8
+     - 37.8
+   * - TopMetal2
+     - 40.7
+     - 41.5
+     - 40.7
+     - 45.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Lowest 800 um edge window (%), lower left corner (um)
+     - Highest (%), lower left corner (um)
+   * - Activ
+     - 31.8 (east, at 2,402, 400)
+     - 33.0 (west, at 0, 800)
+   * - GatPoly
+     - 22.0 (west, at 0, 0)
+     - 28.4 (east, at 2,402, 400)
+   * - Metal1
+     - 42.0 (south, at 1,600, 0)
+     - 49.9 (east, at 2,402, 400)
+   * - Metal2
+     - 35.6 (south, at 2,000, 0)
+     - 43.4 (east, at 2,402, 400)
+   * - Metal3
+     - 33.7 (west, at 0, 800)
+     - 41.3 (east, at 2,402, 400)
+   * - Metal4
+     - 38.7 (north, at 800, 1,101)
+     - 44.0 (east, at 2,402, 400)
+   * - Metal5
+     - 33.5 (west, at 0, 400)
+     - 45.9 (north, at 1,200, 1,101)
+   * - TopMetal1
+     - 41.4 (west, at 0, 400)
+     - 43.6 (south, at 800, 0)
+   * - TopMetal2
+     - 43.6 (south, at 400, 0)
+     - 44.8 (north, at 1,200, 1,101)
 
 Timing
 ======
@@ -1339,9 +1655,14 @@ Open items
   at the fast corner (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
-- The kit's density rules were not checked at either level.
-  The stricter antenna deck ran on both final GDS in ``make signoff`` and
-  found no marker.
+- The filled layouts have not yet been signed off.
+  Release 1.6's sign-off runs, on the layouts before fill, found no marker of
+  the stricter antenna deck and did not run the kit's density rules, which
+  the top's sign-off now runs on its filled GDS.
+  Until the filled layouts are signed off, the read-back of this hand-off
+  reports that both GDS differ from the files sign-off read.
+- The parasitics, the timing views and sign-off's timing leave out the
+  capacitance that the floating fill adds to the signal wires.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
   8 of its 10,067 compare points (20 in release 1.4, 4 in release 1.2).
   Those 8, data inputs of the check-bit SRAMs such as

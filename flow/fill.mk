@@ -73,3 +73,10 @@ fill-check: $(BANK_FILLED_GDS) $(TOP_FILLED_GDS)
 	  --report $(BANK_FILL)/keepout.txt
 	$(PYTHON) scripts/check_fill.py $(TOP_FILLED_GDS) --sram $(SRAM_MASTERS) --halo $(SRAM_HALO) \
 	  --report $(TOP_FILL)/keepout.txt
+
+# Density along the top's die edges and the distance that a chip's fill keeps
+# from them, as the tables of the integration notes
+.PHONY: edge-density
+edge-density: $(TOP_FILLED_GDS) scripts/edge_density.py
+	$(KLAYOUT_PYTHON) scripts/edge_density.py $(TOP_FILLED_GDS) --rules $(FILL_KIT_RULES) \
+	  --json $(TOP_FILL)/edge_density.json > $(TOP_FILL)/edge_density.rst
