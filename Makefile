@@ -45,3 +45,4 @@ signoff:
 include flow/fill.mk
 include flow/handoff.mk
 include flow/supply.mk
+include flow/fill_timing.mk
