@@ -303,10 +303,14 @@ The partition's views use the layout flow's own extraction, scaled for their
 corner by the factors that sign-off applies (12% more capacitance at the slow
 corner and 12% less at the fast one).
 Neither sees the fill.
-Sign-off's extraction leaves fill objects out, as has been measured, and the
-partition's views are written from its routed database, which holds no fill.
+Sign-off's extraction passes over fill objects, so its parasitics of the
+filled layouts are those of the unfilled ones, and the partition's views are
+written from its routed database, which holds no fill.
 The parasitics and views of release 1.7 are therefore made exactly as in
 release 1.6, from the same extraction as sign-off's.
+What the fill costs in timing is measured beside sign-off, with the fill
+extracted as grounded metal (record *Timing on the filled layout*), and the
+views do not include it (see *Open items*).
 
 View accuracy
 -------------
@@ -1259,33 +1263,33 @@ filler-to-metal space from all other metal, the supply straps included.
      - 1,596
      - 4,564
    * - Metal1
-     - 24,139
-     - 40,841
-     - 137,397
+     - 24,418
+     - 40,942
+     - 138,614
    * - Metal2
-     - 28,932
-     - 31,433
-     - 147,161
+     - 46,679
+     - 40,452
+     - 227,168
    * - Metal3
-     - 16,028
-     - 14,133
-     - 78,245
+     - 32,324
+     - 29,080
+     - 158,376
    * - Metal4
-     - 17,688
-     - 29,860
-     - 100,612
+     - 37,342
+     - 44,584
+     - 193,952
    * - Metal5
-     - 16,258
-     - 12,420
-     - 77,452
+     - 33,385
+     - 25,201
+     - 158,741
    * - TopMetal1
-     - 4,283
-     - 3,018
-     - 20,150
+     - 5,309
+     - 3,907
+     - 25,143
    * - TopMetal2
      -
-     - 19,694
-     - 19,694
+     - 22,199
+     - 22,199
 
 ``make handoff`` runs ``scripts/check_abstract_fill.py`` on both levels before
 the read-back.
@@ -1300,7 +1304,7 @@ Activ fill has no layer in the abstract and is only counted.
 All 18 of its layer checks pass on release 1.7 (6 filled layers and 2 pin
 layers in the partition, 7 and 3 in the top).
 With the TopMetal2 obstruction taken out of ``lsm_top.lef`` it fails
-(``lsm_top TopMetal2: 19694 fill shapes and no TopMetal2 obstruction in the
+(``lsm_top TopMetal2: 22199 fill shapes and no TopMetal2 obstruction in the
 abstract``), and so it does on the uncut LEF, whose obstructions close the
 access of all 343 Metal3 and 341 Metal5 pins and of both supply nets.
 
@@ -1438,33 +1442,33 @@ partitions are the northern ones mirrored.
      - 38.8
      - 38.8
    * - Metal2
-     - 43.7
-     - 56.2
-     - 40.2
-     - 40.2
+     - 44.6
+     - 55.4
+     - 39.8
+     - 39.8
    * - Metal3
-     - 46.3
-     - 61.0
-     - 39.6
-     - 39.7
+     - 46.1
+     - 58.8
+     - 38.9
+     - 38.9
    * - Metal4
-     - 41.7
-     - 58.6
-     - 46.9
-     - 46.8
+     - 43.0
+     - 58.9
+     - 46.3
+     - 46.3
    * - Metal5
-     - 48.9
-     - 62.3
+     - 48.7
+     - 59.0
      - 51.3
      - 51.3
    * - TopMetal1
      - 23.1
-     - 40.2
-     - 37.8
-     - 37.8
+     - 36.8
+     - 36.9
+     - 36.9
    * - TopMetal2
-     - 40.7
-     - 41.5
+     - 40.6
+     - 41.2
      - 40.7
      - 45.1
 
@@ -1485,23 +1489,23 @@ partitions are the northern ones mirrored.
      - 42.0 (south, at 1,600, 0)
      - 49.9 (east, at 2,402, 400)
    * - Metal2
-     - 35.6 (south, at 2,000, 0)
-     - 43.4 (east, at 2,402, 400)
+     - 34.6 (south, at 2,000, 0)
+     - 42.2 (east, at 2,402, 400)
    * - Metal3
-     - 33.7 (west, at 0, 800)
-     - 41.3 (east, at 2,402, 400)
+     - 33.2 (west, at 0, 800)
+     - 40.1 (east, at 2,402, 400)
    * - Metal4
-     - 38.7 (north, at 800, 1,101)
-     - 44.0 (east, at 2,402, 400)
+     - 37.4 (north, at 800, 1,101)
+     - 43.4 (east, at 2,402, 400)
    * - Metal5
-     - 33.5 (west, at 0, 400)
-     - 45.9 (north, at 1,200, 1,101)
+     - 33.2 (west, at 0, 400)
+     - 44.9 (north, at 1,200, 1,101)
    * - TopMetal1
-     - 41.4 (west, at 0, 400)
-     - 43.6 (south, at 800, 0)
+     - 40.2 (west, at 0, 400)
+     - 42.1 (south, at 800, 0)
    * - TopMetal2
-     - 43.6 (south, at 400, 0)
-     - 44.8 (north, at 1,200, 1,101)
+     - 43.0 (south, at 400, 0)
+     - 44.2 (north, at 1,200, 1,101)
 
 Timing
 ======
@@ -1661,8 +1665,15 @@ Open items
   the top's sign-off now runs on its filled GDS.
   Until the filled layouts are signed off, the read-back of this hand-off
   reports that both GDS differ from the files sign-off read.
-- The parasitics, the timing views and sign-off's timing leave out the
-  capacitance that the floating fill adds to the signal wires.
+- The hand-off parasitics and timing views, like sign-off's timing, leave out
+  the fill.
+  Extracted as grounded metal, the fill adds 14.1% to the partition's signal
+  capacitance and 9.1% to the top's, and the top's worst setup slack falls to
+  0.019 ns and flat timing's to 0.088 ns, below the 0.10 ns target though not
+  below 0, on the request crossbar path of *Timing* (record *Timing on the
+  filled layout*).
+  That path starts at a port, and the 0.130 ns that the fill costs on it is
+  not in the top's timing views.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
   8 of its 10,067 compare points (20 in release 1.4, 4 in release 1.2).
   Those 8, data inputs of the check-bit SRAMs such as
