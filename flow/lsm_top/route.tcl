@@ -95,6 +95,7 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef [stage_path route].spef
 read_extracted [stage_path route].spef $repair_corners
 global_route -start_incremental
+set_max_transition $routed_max_slew [current_design]
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin

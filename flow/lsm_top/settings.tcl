@@ -86,7 +86,14 @@ set repair_corners {slow fast}
 set hold_margin 0.1
 # Buffer between an input port and its logic
 set port_buffer sg13g2_buf_2
-set routed_setup_margin 0.2
+# The routed setup margin covers the release's 0.10 ns goal, the 0.08 ns by
+# which the layout read release 1.6's top better than sign-off, and the
+# 0.16 ns that fill took from flat timing, with some room.
+set routed_setup_margin 0.45
+# Long crossbar nets of the spine had minimum-size drivers at 0.8 to 1.4 ns
+# of slew, which fill slows most. After routing every net is repaired to
+# this slew, far under the views' limits.
+set routed_max_slew 0.5
 set routed_slew_margin 25
 set routed_cap_margin 15
 
