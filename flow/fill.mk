@@ -92,3 +92,17 @@ fill-check: $(BANK_FILLED_GDS) $(TOP_FILLED_GDS)
 edge-density: $(TOP_FILLED_GDS) scripts/edge_density.py
 	$(KLAYOUT_PYTHON) scripts/edge_density.py $(TOP_FILLED_GDS) --rules $(FILL_KIT_RULES) \
 	  --json $(TOP_FILL)/edge_density.json > $(TOP_FILL)/edge_density.rst
+
+# Crops of the filled layouts: the corner of an SRAM with its keep-out in the
+# partition, where Metal5 fill runs over the SRAM and Metal1 and Metal4 fill
+# stop at the halo, and the spine's edge at the top with its TopMetal2 fill
+.PHONY: fill-pictures
+fill-pictures: $(PICTURES)/lsm_bank_fill.png $(PICTURES)/lsm_top_fill.png
+
+$(PICTURES)/lsm_bank_fill.png: $(BANK_FILLED_GDS) flow/fill_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/fill_picture.py $< --box 1035 505 1095 545 \
+	  --layers Metal1 Metal4 Metal5 --out $@
+
+$(PICTURES)/lsm_top_fill.png: $(TOP_FILLED_GDS) flow/fill_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/fill_picture.py $< --box 1540 760 1700 850 \
+	  --layers Metal3 TopMetal2 --out $@

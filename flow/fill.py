@@ -198,31 +198,26 @@ def main():
         return int(round(v / dbu))
 
     die_box = db.Box(*die)
-    # Instance outlines from the DEF, with the masters' sizes from the GDS
+    # Instance outlines as the GDS places them, each master's whole layout:
+    # an SRAM's layout reaches 0.225 um below its LEF origin
     outlines = db.Region()
     srams = db.Region()
     partitions = db.Region()
-    cells_by_name = {c.name: c for c in layout.each_cell()}
-    for name, master, x, y, orient in comps:
-        cell = cells_by_name.get(master)
-        if cell is None:
-            print(f"fill: no layout for {master} ({name})", file=sys.stderr)
-            return 1
-        b = cell.bbox()
-        # Outline of the placed instance: the master's box from its origin
-        w, h = b.right, b.top
-        if master in a.partition or master in a.sram:
-            # Macros' GDS may reach past their LEF box; the DEF's own size
-            # is not in the DEF, so the GDS box from the origin is taken.
-            pass
-        box = orient_box(0, 0, w, h, orient)
-        shift = (x - box[0], y - box[1])
-        placed = db.Box(box[0] + shift[0], box[1] + shift[1], box[2] + shift[0], box[3] + shift[1])
-        outlines.insert(placed)
-        if master in a.sram:
-            srams.insert(placed)
-        if master in a.partition:
-            partitions.insert(placed)
+    masters = {master for _, master, _, _, _ in comps}
+    placed = 0
+    for inst in top.each_inst():
+        if inst.cell.name not in masters:
+            continue
+        box = inst.bbox()
+        placed += 1
+        outlines.insert(box)
+        if inst.cell.name in a.sram:
+            srams.insert(box)
+        if inst.cell.name in a.partition:
+            partitions.insert(box)
+    if placed != len(comps):
+        print(f"fill: the GDS places {placed} of the DEF's {len(comps)} instances", file=sys.stderr)
+        return 1
     outlines.merge()
     sram_keepout = srams.sized(um(a.sram_halo))
     if a.sram and srams.is_empty():

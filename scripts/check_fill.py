@@ -69,7 +69,7 @@ def main():
         fill = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
         counts[name] = fill.count()
         if name in KEPT_OUT and not fill.is_empty():
-            for polygon in fill.interacting(keepout).each():
+            for polygon in fill.overlapping(keepout).each():
                 box = polygon.bbox().to_dtype(dbu)
                 breaches.append(f"{name} fill at ({box.left:.3f}, {box.bottom:.3f}) ({box.right:.3f}, {box.top:.3f})")
     if sum(counts.values()) == 0:

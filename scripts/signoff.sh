@@ -74,6 +74,7 @@ step fill-timing make fill-timing THREADS="$threads" FILL_SETUP_TARGET="$setup_t
 step bank-floorplan make bank-check
 step top-floorplan make top-check
 step fill-keepout make fill-check
+step fill-repeat make fill-repeat THREADS="$threads"
 step spares-bank make bank-spares
 step spares-top make top-spares
 step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470
