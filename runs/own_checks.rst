@@ -99,6 +99,24 @@ ECO on its development build, a copy of release 1.3's release build.
        ``tests/test_fill_timing.py``
      - each fails, exit 1 (``lsm_bank func slow: setup 0.151 ns filled``,
        ``ended time-out``, ``0 fill shapes in the filled layout``)
+   * - fill keep-out of the SRAMs (``make fill-check``)
+     - the filled partition with one 2 x 2 um Metal4 fill square 3 um inside
+       the halo east of ``u_check0``, and the partition as filled before
+       the fill read the SRAMs' outlines from their layout, whose Activ and
+       Metal1 fill touched or entered the halo by up to 5 nm; also the small
+       layouts of ``tests/test_check_fill.py`` (fill in a halo, over a
+       mirrored SRAM, no SRAM, no fill, an unreadable file)
+     - each fails, exit 1 (``check_fill: FAIL, 2668 fill shapes in an SRAM
+       keep-out``); the second led to the fix
+   * - fill repeats exactly (``make fill-repeat``)
+     - the partition's fill made again with 90 um tiles in place of 100 um
+     - ``lsm_bank.def ... differ: byte 4566371, line 56696``, exit 2
+   * - fill under the abstracts' obstructions (``make handoff``)
+     - the top's hand-off LEF without its TopMetal2 obstruction, the uncut
+       LEF whose obstructions close the pins, and the unfilled top GDS; also
+       ``tests/test_check_abstract_fill.py``
+     - each fails, exit 1 (``22199 fill shapes and no TopMetal2 obstruction
+       in the abstract``)
    * - model check
      - each model broken on purpose in turn (window rule removed, fault one
        refusal early, write spacing removed, queue depth 1, wait bound 4)
