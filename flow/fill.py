@@ -219,6 +219,23 @@ def main():
         print(f"fill: the GDS places {placed} of the DEF's {len(comps)} instances", file=sys.stderr)
         return 1
     outlines.merge()
+    # SRAMs inside the partitions too: their halos reach past a partition's
+    # outline into the top's margin and channels
+    for partition in a.partition:
+        cell = layout.cell(partition)
+        if cell is None:
+            continue
+        inside = db.Region()
+        for sram in a.sram:
+            sram_cell = layout.cell(sram)
+            if sram_cell is None:
+                continue
+            for inst in cell.each_inst():
+                if inst.cell_index == sram_cell.cell_index():
+                    inside.insert(inst.bbox())
+        for inst in top.each_inst():
+            if inst.cell.name == partition:
+                srams += inside.transformed(inst.cplx_trans)
     sram_keepout = srams.sized(um(a.sram_halo))
     if a.sram and srams.is_empty():
         print("fill: no SRAM placed in the DEF", file=sys.stderr)
