@@ -83,11 +83,11 @@ eco-xcheck: $(ECO_SRC)/.patched
 
 # Trial of the metal-only mode on the routed top
 # Outside make signoff and the hand-off: the patched copy and its checks, the
-# reference netlist, the ECO in metal, its sign-off and flat timing with the
-# trial's top. Flat timing runs also after a failed sign-off, whose verdict
+# reference netlist, the ECO in metal and its fill, its sign-off and flat
+# timing with the trial's top. Flat timing runs also after a failed sign-off, whose verdict
 # the target then returns.
 .PHONY: metal-trial
-metal-trial: eco-cases eco-bench eco-synth eco-finish eco-timing
+metal-trial: eco-cases eco-bench eco-synth eco-finish eco-fill eco-timing
 	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(THREADS); status=$$?; \
 	$(PYTHON) scripts/flat_timing.py --threads $(THREADS) --liberty $(VIEWS) --setup-target 0.10 \
 	  --top $(SIGNOFF_RUNS)/$(ECO_DESIGN) --out $(BUILD)/flat_metal || status=1; \

@@ -19,6 +19,8 @@ BANK_FILL = $(BANK_DIR)/fill
 TOP_FILL = $(TOP_DIR)/fill
 BANK_FILLED_GDS = $(BANK_FILL)/lsm_bank.gds
 TOP_FILLED_GDS = $(TOP_FILL)/lsm_top.gds
+# The top's settings, which the metal-only ECO fills again with
+TOP_FILL_ARGS = $(FILL_ARGS) --partition lsm_bank --partition-layers $(FILL_FRONTEND) $(FILL_METALS)
 
 .PHONY: fill bank-fill top-fill
 fill: bank-fill top-fill
@@ -56,8 +58,7 @@ $(BANK_FILLED_GDS): $(BANK_FILL)/lsm_bank.def flow/merge_gds.py
 # partitions, whose outlines it keeps back from by half the filler spacing
 $(TOP_FILL)/lsm_top.def: $(TOP_GDS) flow/fill.py flow/lsm_bank/settings.tcl
 	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/fill.py $(FILL_ARGS) --gds $(TOP_GDS) --def $(TOP_DIR)/final/lsm_top.def \
-	  --partition lsm_bank --partition-layers $(FILL_FRONTEND) $(FILL_METALS) \
+	$(KLAYOUT_PYTHON) flow/fill.py $(TOP_FILL_ARGS) --gds $(TOP_GDS) --def $(TOP_DIR)/final/lsm_top.def \
 	  --layers $(FILL_FRONTEND) $(FILL_METALS) TopMetal2 \
 	  --def-out $@ --frontend $(TOP_FILL)/lsm_top.frontend.gds --report $(TOP_FILL)/lsm_top.fill.json \
 	  > $(TOP_FILL)/fill.log
