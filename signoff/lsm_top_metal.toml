@@ -18,11 +18,16 @@ max = 6300000
 figure = "setup_slack_ns"
 min = 0.10
 
-# The reference netlist is the patched RTL synthesized again
+# The reference netlist is the patched RTL synthesized again. The layout is
+# the trial's filled one, with the filled partitions merged.
 [files]
 synth = "build/eco/synth/lsm_top.v"
-def = "build/lsm_top_metal/final/lsm_top.def"
-gds = "build/lsm_top_metal/final/lsm_top.gds"
+def = "build/lsm_top_metal/fill/lsm_top.def"
+gds = "build/lsm_top_metal/fill/lsm_top.gds"
+
+# The kit's density rules, as on the base
+[decks]
+density = true
 
 # Cell timing views: the kit's Liberty, linked under build/views by make views
 [[corner]]
@@ -51,7 +56,7 @@ lib = { slow = "build/views/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib"
 [[macro]]
 name = "lsm_bank"
 lef = "build/lsm_bank/abstract/lsm_bank.lef"
-gds = "build/lsm_bank/final/lsm_bank.gds"
+gds = "build/lsm_bank/fill/lsm_bank.gds"
 lib = { slow = "$bank_view_slow", typical = "$bank_view_typical", fast = "$bank_view_fast" }
 
 [[mode]]
@@ -117,12 +122,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pin and released through the two-flop synchronizer u_reset_sync"
 
-# Against the routed top of release 1.5, which make builds from the sources
+# Against the filled base, so that its TopMetal1 and TopMetal2 fill is on
+# both sides of the comparison
 [frozen]
-start = "build/lsm_top/final/lsm_top.def"
+start = "build/lsm_top/fill/lsm_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "an ECO in metal alone: spare cells of the base layout take the rebuilt cone and tie cells give the new REVISION bits, so every cell, fill included, keeps its master and place, and only wires and vias below TopMetal1 change"
+reason = "an ECO in metal alone: spare cells of the base layout take the rebuilt cone and tie cells give the new REVISION bits, so every cell, fill included, keeps its master and place, and only wires, vias and metal fill below TopMetal1 change"
 
 [[goal]]
 figure = "cells_added"
@@ -146,7 +152,9 @@ max = 0
 # spares leave, and 5 new nets (4 inside the cone and its output); and 3 nets
 # whose Metal1, Via1 or Metal2 crossed a tie cell with an open output, which
 # the router had never reached. The 6 open nets that the tie pairs swap have
-# no wiring and are not counted.
+# no wiring and are not counted. One more for the fill: sign-off counts the
+# database's fill as one net, and Metal1 to Metal5 are filled again around
+# the new wires (22 with the base's fill put on the same wiring).
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 23
