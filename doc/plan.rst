@@ -702,6 +702,16 @@ Most of the top's registers have only one island within reach, and an island
 holds one or two cells of a type, so a cone that needs more of one type than
 the nearest island holds cannot be built from spares there.
 
+From release 1.7 the base is filled, and the ECO starts from the filled top.
+A change in metal leaves the front-end fill as it is, and the router does not
+go up to TopMetal1 or TopMetal2, so the fill of those layers is kept too.
+The Metal1 to Metal5 fill is taken out before the edit, so that it neither
+blocks the router nor stays beside a new wire, and those layers are filled
+again after the ECO with the top's own fill settings.
+The kept fill is held to the base's by a hash of its shapes, and the frozen
+check compares TopMetal1 and TopMetal2 with the filled base, fill on both
+sides.
+
 Floorplan
 =========
 

@@ -309,8 +309,307 @@ eco-xcheck-netlist`` passed the four-state run (``XCHECK PASS``).
 The stricter antenna deck (``scripts/strict_antenna.sh``) found no marker on
 the trial's GDS in any of its 31 rule categories.
 
+Release 1.7: the trial on the filled base
+=========================================
+
+Release 1.7 fills both levels, so we ran the trial again from the filled top
+(``build/lsm_top/fill/lsm_top.def``) with the filled partition merged.
+A change in metal leaves the front-end fill as it is, and the router does
+not go above Metal5, so the fill of TopMetal1 and TopMetal2 stays valid too.
+The Metal1 to Metal5 fill, on the other hand, would block the router and
+could end up touching a new wire, so it is taken out before the edit and
+made again once the ECO's final DEF exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Step
+   * - ``eco-start``
+     - the filled base's DEF with its FILLS set aside (``scripts/eco_fill.py
+       split``): Metal1 to Metal5 dropped, TopMetal1 and TopMetal2 kept in a
+       file of their own; the DEF left must equal the routed database's DEF,
+       which the edit reads
+   * - ``eco-finish``
+     - edit, route, splice and finish as before, on a start without fill
+   * - ``eco-fill``
+     - ``flow/fill.py`` on the ECO's final DEF and GDS, Metal1 to Metal5 only,
+       with the top's settings (``TOP_FILL_ARGS``); the kept TopMetal1 and
+       TopMetal2 fill added back (``eco_fill.py join``); the GDS merged with
+       the filled partition and the base's front-end fill; the kept fill
+       compared with the base's by hash (``scripts/compare_fill.py``)
+
+The figures below come from ``make metal-trial`` with the flow of commit
+41a7e94, on a build whose filled layouts were made by the fill stage of
+commit 49efef3, from 02:01 to 02:25, and from a second sign-off run at
+commit 83e974c.
+The base files read were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - File
+     - sha256, first 16 digits
+   * - ``build/lsm_top/fill/lsm_top.def``
+     - faf1774c84ca8add
+   * - ``build/lsm_top/fill/lsm_top.gds``
+     - 3a2a2ce24346a950
+   * - ``build/lsm_top/fill/lsm_top.frontend.gds``
+     - 497f3959cdf20713
+   * - ``build/lsm_bank/fill/lsm_bank.gds``
+     - 443c78dc14f3f648
+   * - ``build/lsm_top/final/lsm_top.def``
+     - d1fb271a303db188
+
+The start split gave back the routed DEF byte for byte::
+
+   eco_fill: Metal1      40942 rectangles dropped
+   eco_fill: Metal2      40452 rectangles dropped
+   eco_fill: Metal3      29080 rectangles dropped
+   eco_fill: Metal4      44584 rectangles dropped
+   eco_fill: Metal5      25201 rectangles dropped
+   eco_fill: TopMetal1    3907 rectangles kept
+   eco_fill: TopMetal2   22199 rectangles kept
+
+The ECO itself came out as in release 1.6: six tie pair swaps, five spares
+of island 10, 28 nets to route, and the same splice and cell check::
+
+   eco_splice: 23 nets rerouted, 5 added, 0 removed, 10051 held as they were; clock nets unchanged
+   eco_metal_check: 67591 cells as at the start, fill included; 5 spares taken, the farthest
+   61.3 um from its register (reach 150 um)
+
+The finished database's DRC and antenna checks found nothing.
+The routing session's own report lists 15,045 markers, every one between a
+held wire and the temporary obstructions beside the clock wires, and none on
+a routed net.
+
+Fill made again
+---------------
+
+The new fill differs from the base's only around the new wires, since the
+stage repeats exactly and each layer is filled on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Layer
+     - Base shapes
+     - Trial shapes
+     - Base only
+     - Trial only
+     - Density, base and trial (%)
+   * - Metal1
+     - 40,942
+     - 40,942
+     - 0
+     - 0
+     - 30.48, 30.48
+   * - Metal2
+     - 40,452
+     - 40,421
+     - 136
+     - 105
+     - 20.93, 20.93
+   * - Metal3
+     - 29,080
+     - 29,163
+     - 56
+     - 139
+     - 22.21, 22.21
+   * - Metal4
+     - 44,584
+     - 44,623
+     - 196
+     - 235
+     - 23.82, 23.82
+   * - Metal5
+     - 25,201
+     - 25,196
+     - 45
+     - 40
+     - 16.31, 16.32
+   * - TopMetal1, TopMetal2
+     - 3,907 and 22,199
+     - the same
+     - 0
+     - 0
+     - kept
+
+Densities are over the top's extent, as the fill stage reports them.
+
+Kept fill
+---------
+
+``scripts/compare_fill.py`` hashes every shape on the filler datatype of a
+layer, in the top cell and below it (so the four partitions' fill counts too),
+in sorted order, and fails when a layer's hash differs.
+On the trial::
+
+   layer      base shapes trial shapes  base sha256       trial sha256
+   Activ             4564         4564  eee7e67068f77bce  eee7e67068f77bce  equal
+   GatPoly              0            0  e3b0c44298fc1c14  e3b0c44298fc1c14  equal
+   TopMetal1        25143        25143  5c8867a3d1046430  5c8867a3d1046430  equal
+   TopMetal2        22199        22199  041ea2dc7159ba7b  041ea2dc7159ba7b  equal
+   all                                  082eeef017b811d6  082eeef017b811d6
+   compare_fill: PASS, 51906 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+
+The base has no GatPoly fill, which its rule does not need.
+To see the check fail, the trial's filled DEF was merged by hand without the
+base's front-end fill, as a merge that forgot it would be::
+
+   Activ             4564         2968  eee7e67068f77bce  2e784f074227adb1  DIFFERENT
+   compare_fill: FAIL, fill differs on Activ
+
+and the Metal1 to Metal5 DEF before the join, whose TopMetal2 is empty and
+whose TopMetal1 holds only the partitions' fill::
+
+   TopMetal1        25143        21236  5c8867a3d1046430  2cac96f4bdbbefa9  DIFFERENT
+   TopMetal2        22199            0  041ea2dc7159ba7b  e3b0c44298fc1c14  DIFFERENT
+   compare_fill: FAIL, fill differs on TopMetal1 TopMetal2
+
+Both exited 1.
+``tests/test_compare_fill.py`` and ``tests/test_eco_fill.py`` hold the same
+cases on small layouts.
+
+Frozen check and rerouted nets
+------------------------------
+
+Sign-off's frozen check counts fill on the layers it freezes.
+With the old start, the unfilled DEF, TopMetal1 and TopMetal2 fail::
+
+   fail layer/TopMetal1: 1 changes: fill (fill new at 6.5 812.5)
+   fail layer/TopMetal2: 1 changes: fill (fill new at 1.5 32)
+
+so the start is now the filled base, and both layers pass with 0 changes.
+The first run counted 23 rerouted nets against the goal of 22.
+A check run with the trial's wiring and the base's fill gave 22, so sign-off
+counts the database's fill as one net, which changes when Metal1 to Metal5 are
+filled again.
+The goal is 23 for that reason, and no other goal moved.
+
+Sign-off
+--------
+
+The sign-off run inside ``make metal-trial`` ended::
+
+   FAIL  drc          3 of 4 items passed, 946 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1600.80, 950.67) in lsm_top
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail nets_rerouted: 23 (at most 22)
+   FAIL  record       14 of 16 items passed, 0 s
+           fail listed: 6 figures are not in runs/signoff.csv (--record writes them): bench_full_write_end_ns, bench_full_write_start_ns, bench_half_write_end_ns, bench_half_write_start_ns, bench_read_end_ns and 1 more
+           fail power_mw: 81.151, recorded as 45.936 (within 0.919)
+   SIGNOFF FAIL lsm_top_metal (not signed off): 29 passed; failed: drc, goals, record; not applicable: rebuilt, faults
+
+The global Activ density is the base's own limit: front-end fill cannot go
+over a cell, and the rows and SRAMs cover almost the whole die, so the top
+reads about 32%.
+The trial keeps the base's front-end fill, so it inherits that limit
+unchanged, and it stands as a pending row for ``lsm_top_metal``.
+The record rows of the trial were release 1.5's: the bench's phase figures
+came with release 1.6, and the power now counts each partition at the
+16.81 mW of its own run in the read phase.
+After the goal was raised by one and the density row added to the pending
+list, a second whole run at commit 83e974c with ``--record`` renewed the
+trial's rows of ``runs/signoff.csv`` (the six phase figures added, power
+45.936 to 81.151 mW) and ended open on the pending row alone::
+
+   OPEN  drc          3 of 4 items passed, 909 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1600.80, 950.67) in lsm_top [open: ...]
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lsm_top_metal (not signed off): 30 passed; open: drc; not applicable: rebuilt, faults, record
+
+``frozen`` passed all 8 items with 0 changes (ports, pins, pin order,
+outline, clock tree, base layers, TopMetal1, TopMetal2), and ``levels`` read
+the partition's whole run on the filled GDS (``SIGNOFF PASS``, 30 checks,
+run again on this build).
+Every other rule of the kit's deck, the density rules included, found
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - Result
+     - Bound
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0, 0, 0, 0
+     - at most 0
+   * - ``nets_rerouted``
+     - 23 (22 and the fill)
+     - at most 23
+   * - ``setup_slack_ns``
+     - 0.149, ``p1m_req_wdata[16]`` to
+       ``u_request_xbar.g_link[3].wdata[16]`` (slow)
+     - at least 0.10
+   * - ``hold_slack_ns``
+     - 0.115, ``u_port_checker1.held_wdata[6]`` to
+       ``u_port_checker1.ready`` (fast)
+     - at least 0
+   * - die area
+     - 6,087,330 um2
+     - at most 6,300,000 um2
+
+On the same build ``make eco-check`` found all 1,440 chain elements in the
+start's order, ``make eco-scan-shift`` shifted 600 bits through each of the
+eight chains of 1,741 elements (``SCAN PASS``) and ``make
+eco-xcheck-netlist`` passed (``XCHECK PASS``).
+The stricter antenna deck (``scripts/strict_antenna.sh``) found no marker on
+the trial's filled GDS in any of its 31 rule categories.
+
+Timing
+------
+
+Timing is that of release 1.6's trial, since sign-off's extraction does not
+read fill objects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - ``setup_slack_ns``
+     - 0.149
+     - 0.149
+   * - ``hold_slack_ns``
+     - 0.115
+     - 0.115
+   * - flat setup and hold, worst context
+     - 0.250, 0.071
+     - 0.250, 0.071
+   * - insertion delay, slow corner
+     - 3.33 ns
+     - 3.33 ns
+   * - ``u_retry_ctrl1.armed``, setup and hold, slow
+     - 2.623, 0.781
+     - 2.623, 0.781
+   * - ``u_retry_ctrl1.armed``, setup and hold, fast
+     - 4.076, 0.280
+     - 4.076, 0.280
+
 Not checked
 ===========
+
+``make eco-fill-check`` fails on the trial as the same check fails on the
+base's filled top, with the same 19,307 fill shapes in an SRAM keep-out (199
+Activ, 2,105 Metal1, 7,295 Metal2, 1,773 Metal3, 7,935 Metal4): the top's
+fill stage does not see the SRAMs inside the partitions, whose halos reach
+past the partition outlines.
+The trial only repeats the base's settings, so that is left to the fill
+stage.
+Timing with the fill as a grounded wire was not run on the trial.
+The configuration still feeds the top over all its pins and takes the whole
+run's power for the top's own cells.
+A first try of this run was stopped, because the base's fill was being made
+again by the fill stage of 49efef3 while it ran; the partition's sign-off
+and the trial were both run again on the new fill.
 
 No mutant of the new ``REVISION`` value was drawn by sign-off; the one above
 was run by hand.

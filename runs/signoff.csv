@@ -38,7 +38,13 @@ lsm_top,setup_slack_ns,0.148676
 lsm_top,synth_cells,5193
 lsm_top,timed_endpoints,7412
 lsm_top,wire_length_um,1.6826e+06
+lsm_top_metal,bench_full_write_end_ns,14459.4
+lsm_top_metal,bench_full_write_start_ns,208.8
+lsm_top_metal,bench_half_write_end_ns,38610.6
+lsm_top_metal,bench_half_write_start_ns,24360
 lsm_top_metal,bench_pair_reads_per_cycle,1
+lsm_top_metal,bench_read_end_ns,23846.7
+lsm_top_metal,bench_read_start_ns,14937.9
 lsm_top_metal,cell_area_um2,171998
 lsm_top_metal,core_area_um2,903299
 lsm_top_metal,die_area_um2,6.08733e+06
@@ -47,7 +53,7 @@ lsm_top_metal,exceptions,6
 lsm_top_metal,hold_slack_ns,0.114766
 lsm_top_metal,max_delays_ns,4.35
 lsm_top_metal,period_ns,8.7
-lsm_top_metal,power_mw,45.9361
+lsm_top_metal,power_mw,81.1511
 lsm_top_metal,setup_slack_ns,0.149051
 lsm_top_metal,synth_cells,5211
 lsm_top_metal,timed_endpoints,7412
