@@ -83,12 +83,12 @@ eco-xcheck: $(ECO_SRC)/.patched
 
 # Trial of the metal-only mode on the routed top
 # Outside make signoff and the hand-off: the patched copy and its checks, the
-# reference netlist, the ECO in metal, its sign-off and flat timing with the
-# trial's top. Flat timing runs also after a failed sign-off, whose verdict
+# reference netlist, the ECO in metal and its fill, its sign-off and flat
+# timing with the trial's top; RECORD=1 renews its sign-off record. Flat timing runs also after a failed sign-off, whose verdict
 # the target then returns.
 .PHONY: metal-trial
-metal-trial: eco-cases eco-bench eco-synth eco-finish eco-timing
-	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(THREADS); status=$$?; \
+metal-trial: eco-cases eco-bench eco-synth eco-finish eco-fill eco-timing
+	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(if $(RECORD),--record); status=$$?; \
 	$(PYTHON) scripts/flat_timing.py --threads $(THREADS) --liberty $(VIEWS) --setup-target 0.10 \
 	  --top $(SIGNOFF_RUNS)/$(ECO_DESIGN) --out $(BUILD)/flat_metal || status=1; \
 	exit $$status
