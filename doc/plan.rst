@@ -1149,6 +1149,20 @@ a grounded wire.
 Hold is taken as the worse of the filled and unfilled readings, since
 grounded fill slows the capture clock as well as the data.
 
+Fill took 9% more capacitance on the top's signal nets and 14% in the
+partition, most of it beside the wires at the filler-to-metal spacing.
+Release 1.6's top then read 0.019 ns of setup and flat timing 0.088 ns, both
+under the 0.10 ns goal, on the crossbar path from ``p1m_req_wdata[16]``,
+whose minimum-size gates drive 60 to 70 fF of wire at 0.8 to 1.4 ns of slew.
+So the top was laid out again as a new base with the same floorplan, pins,
+spares, tie pairs, constraints and budget file.
+After routing every net is now repaired to a slew of 0.5 ns, which gives
+those nets drivers for their wire, and setup is repaired to a margin of
+0.45 ns: the goal of 0.10 ns, the 0.08 ns by which the layout read release
+1.6's top better than sign-off, and the 0.16 ns that fill took from flat
+timing, with some room.
+The partition kept 0.151 ns with fill and was not laid out again.
+
 Scan chains
 -----------
 
