@@ -16,22 +16,25 @@ This is release 1.7, which hands the block over filled on every layer up to
 TopMetal2 (see *Release 1.7* and *Fill*).
 Release 1.6 measured the supply current of both levels and held it to the
 technology LEF's DC limits (see *Release 1.6* and *Power*).
-The layouts under the fill are release 1.5's, a base layout of both levels with
-spare cells, so that a fix found on first silicon changes only metal and via
-masks (see *Spare cells and metal fixes*).
+The partition's layout under the fill is release 1.5's, a base layout of both
+levels with spare cells, so that a fix found on first silicon changes only
+metal and via masks (see *Spare cells and metal fixes*).
+The top is a new base of release 1.7, laid out again from the same floorplan,
+pins, spares and constraints with drivers sized for the spine's long wires,
+so that its setup goal holds with the fill.
 Its logic is release 1.4's: ``REVISION`` at 0x18 reads 0x0000_0104, the logic
 revision 1.4 (interface description, register port), and releases 1.0 to 1.3
 read zero there.
 Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
 carries it in the RTL, with the register's low 16 bits on tie cells.
 The queue depth ``DEPTH`` is 6.
-The figures below are release 1.6's, made on the same layouts before fill:
-they come from ``make signoff RECORD=1`` in a clean checkout of commit 397d354
-(its record in ``runs/signoff.csv``), from the release runs of the sign-off
-command on ``lsm_bank`` and ``lsm_top`` and from the ``make handoff`` that
-followed them on the same build (``runs/release_1_6.rst``).
-The fill figures, the keep-out of the chip's fill and the density along the
-die edges are release 1.7's (see *Fill*).
+The figures below come from ``make signoff RECORD=1`` in a clean checkout of
+commit 5462520 (its record in ``runs/signoff.csv``), from the release runs of
+the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
+handoff`` that followed them on the same build (``runs/release_1_7.rst``),
+unless a figure names release 1.6 (commit 397d354, ``runs/release_1_6.rst``).
+The top is not signed off in this release: its sign-off ends ``SIGNOFF OPEN``
+on the kit's global Activ density rule alone (see *Release 1.7*).
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -55,18 +58,26 @@ output.
 Release 1.7
 ===========
 
-Both hand-off GDS are now the filled layouts, and every other hand-off file
-has the same sha256 as in release 1.6.
+Both hand-off GDS are now filled.
 Each partition is filled on Activ, Metal1 to Metal5 and TopMetal1 inside its
 outline, and the top on TopMetal2 over the whole die and on the other layers
-outside the partitions.
+outside the partitions and outside the SRAMs' halos.
 A chip places the block as before, and its own fill must keep a stated
 distance from the die edge, 0.3 to 1.5 um by layer (see *Fill*).
 
-The abstracts did not change.
-They already obstruct every metal layer that the block fills, the top's up to
-TopMetal2, except at the pins and at the supply strap ends, and the fill keeps
-out of those openings.
+The top is a new base.
+Fill slowed release 1.6's top to 0.019 ns of setup, under the 0.10 ns goal,
+so the top was laid out again with every net repaired to 0.5 ns of slew after
+routing, which gave the spine's crossbar nets drivers for their wire.
+Its floorplan, pin order and every pin shape, its spares, constraints and
+budget file are those of release 1.6, and it holds 1,240 more cells.
+So every top file of the hand-off is new but the pin-order file, while the
+partition's files keep release 1.6's sha256 except the GDS and the date line
+of its SPEF files.
+
+The abstracts obstruct every metal layer that the block fills, the top's up
+to TopMetal2, except at the pins and at the supply strap ends, and the fill
+keeps out of those openings.
 ``make handoff`` now checks this for both levels before the read-back.
 Every fill shape of each hand-off GDS lies under an obstruction of its layer
 in that level's LEF, and no obstruction reaches into a pin's access.
@@ -74,11 +85,13 @@ The timing views and parasitics are made as in release 1.6, from sign-off's
 extraction, which leaves the fill out (see *Hand-off views*).
 The manifest's header names release 1.7 and logic revision 1.4.
 
-The filled layouts have not yet been through a sign-off run of their own.
-This hand-off was built on release 1.6's sign-off runs, so its read-back
-reports that both GDS differ from the files those runs read (107 of its 109
-checks passed), while the fill check passed on all 18 layer checks of both
-levels and the view accuracy in all 66 port groups.
+The top is not signed off.
+Its sign-off ends ``SIGNOFF OPEN`` on the kit's global Activ density rule
+(AFil.g), which reads 32.26% over the die against 35%, because cell rows and
+SRAMs cover nearly all of it and front-end fill may go over no cell.
+A chip that takes the block as it stands takes that shortfall into its own
+Activ density, and the read-back of this hand-off fails on it (108 of 109
+checks pass).
 
 Release 1.6
 ===========
@@ -175,7 +188,7 @@ the spare flops.
      - 140.0 um (Manhattan); at most 150 um by the floorplan check
    * - ``lsm_top`` (spine)
      - 37
-     - 518 cells, 6,713 um2 (4.23%)
+     - 518 cells, 6,713 um2 (3.82%; 4.23% before release 1.7)
      - 140.0 um
 
 The islands stand on a staggered grid of 140 um over every row that holds
@@ -481,10 +494,10 @@ Sign-off picks the register nearest the mean at each corner on its own.
 Two registers at the same mean can differ in the spread of their early and
 late arrival, which is what a port delay counts from, so the hand-off SDCs
 time a port a few picoseconds apart from sign-off.
-On release 1.5's top that reaches 16.7 ps at the fast corner, where the
-hand-off SDC reads the worst setup slack in functional mode as 2.9424 ns and
-sign-off 2.9257 ns; at the slow corner the two agree (release 1.4's top read
-14.4 ps less there).
+On release 1.7's top that reaches 19.4 ps at the fast corner, where the
+hand-off SDC reads the worst setup slack in functional mode as 3.0153 ns and
+sign-off 2.9959 ns (16.7 ps on release 1.5's top); at the slow corner the two
+agree.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -1427,35 +1440,35 @@ partitions are the northern ones mirrored.
      - South band (%)
      - North band (%)
    * - Activ
-     - 28.0
+     - 27.9
      - 30.3
      - 25.7
      - 25.7
    * - GatPoly
-     - 17.4
+     - 17.5
      - 21.1
      - 17.3
      - 17.3
    * - Metal1
-     - 41.5
+     - 40.9
      - 52.4
-     - 38.8
-     - 38.8
+     - 37.1
+     - 37.1
    * - Metal2
-     - 44.6
+     - 43.1
      - 55.4
-     - 39.8
-     - 39.8
+     - 39.1
+     - 39.1
    * - Metal3
-     - 46.1
-     - 58.8
-     - 38.9
-     - 38.9
-   * - Metal4
-     - 43.0
+     - 44.1
      - 58.9
-     - 46.3
-     - 46.3
+     - 38.8
+     - 38.8
+   * - Metal4
+     - 41.4
+     - 59.0
+     - 45.6
+     - 45.6
    * - Metal5
      - 48.7
      - 59.0
@@ -1481,24 +1494,24 @@ partitions are the northern ones mirrored.
      - Highest (%), lower left corner (um)
    * - Activ
      - 31.8 (east, at 2,402, 400)
-     - 33.0 (west, at 0, 800)
+     - 33.1 (west, at 0, 800)
    * - GatPoly
      - 22.0 (west, at 0, 0)
-     - 28.4 (east, at 2,402, 400)
+     - 28.3 (east, at 2,402, 400)
    * - Metal1
-     - 42.0 (south, at 1,600, 0)
+     - 41.7 (north, at 1,600, 1,101)
      - 49.9 (east, at 2,402, 400)
    * - Metal2
-     - 34.6 (south, at 2,000, 0)
+     - 34.5 (south, at 2,000, 0)
      - 42.2 (east, at 2,402, 400)
    * - Metal3
-     - 33.2 (west, at 0, 800)
-     - 40.1 (east, at 2,402, 400)
+     - 33.1 (west, at 0, 800)
+     - 40.0 (east, at 2,402, 400)
    * - Metal4
      - 37.4 (north, at 800, 1,101)
      - 43.4 (east, at 2,402, 400)
    * - Metal5
-     - 33.2 (west, at 0, 400)
+     - 33.3 (west, at 0, 400)
      - 44.9 (north, at 1,200, 1,101)
    * - TopMetal1
      - 40.2 (west, at 0, 400)
@@ -1527,16 +1540,19 @@ and corner and in flat timing.
      - 0.352 (func, slow)
      - 0.074 (func, fast)
    * - ``lsm_top`` with the moved partition views, sign-off
-     - 0.149 (func, slow)
-     - 0.115 (func, fast)
+     - 0.744 (func, slow)
+     - 0.111 (func, fast)
    * - flat, four contexts
-     - 0.252 (func, slow)
-     - 0.070 (fast)
+     - 0.606 (func, slow)
+     - 0.064 (fast)
 
-The worst flat hold is at the top's input ``p0m_req_valid`` into
-``u_port_master0.ready``, at the fast corner, and the worst flat setup at the
-top's input ``p1m_req_wdata[16]`` into ``u_request_xbar.g_link[3].wdata[16]``
-at the slow corner.
+The worst flat hold is at the top's input ``p1m_req_wdata[22]`` into
+``u_port_master1.buffer_wdata[22]``, at the fast corner, and the worst flat
+setup inside each partition, from a read pointer of a request queue to a
+data SRAM, at the slow corner.
+These are the unfilled figures that the views give; with the fill the top
+reads 0.578 ns, the partition 0.150 ns and flat timing 0.226 ns of setup
+(see *Open items*).
 Flat timing counts a top input's minimum delay from a reference register that
 may lie inside a partition, while the top's own sign-off counts it from the
 mean over the top's registers.
@@ -1636,8 +1652,9 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 10,808 placed cells in releases 1.5 and 1.6 and a partition
-  13,110, so the release runs of releases 1.1 to 1.6 did not run them.
+  The top has 12,048 placed cells in release 1.7 (10,808 in releases 1.5
+  and 1.6) and a partition 13,110, so the release runs of releases 1.1 to
+  1.7 did not run them.
   The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
@@ -1651,41 +1668,33 @@ Open items
   (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The worst flat hold slack is 0.070 ns (0.019 ns in release 1.4), from the
-  top's input ``p0m_req_valid`` into ``u_port_master0.ready`` at the fast
-  corner (see *Timing*).
+- The worst flat hold slack is 0.064 ns at the fast corner (0.070 ns in
+  release 1.6), and 0.067 ns with the fill (see *Timing*).
 - The top's hand-off SDC counts its port delays from one register at every
-  corner, which reads up to 16.7 ps more setup slack than sign-off's own pick
+  corner, which reads up to 19.4 ps more setup slack than sign-off's own pick
   at the fast corner (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
-- The filled layouts have not yet been signed off.
-  Release 1.6's sign-off runs, on the layouts before fill, found no marker of
-  the stricter antenna deck and did not run the kit's density rules, which
-  the top's sign-off now runs on its filled GDS.
-  Until the filled layouts are signed off, the read-back of this hand-off
-  reports that both GDS differ from the files sign-off read.
+- The top is not signed off: the kit's global Activ density rule reads
+  32.26% over the die against 35% (see *Release 1.7*), and the read-back of
+  this hand-off fails on that verdict alone.
 - The hand-off parasitics and timing views, like sign-off's timing, leave out
   the fill.
   Extracted as grounded metal, the fill adds 14.1% to the partition's signal
-  capacitance and 9.1% to the top's, and the top's worst setup slack falls to
-  0.019 ns and flat timing's to 0.088 ns, below the 0.10 ns target though not
-  below 0, on the request crossbar path of *Timing* (record *Timing on the
-  filled layout*).
-  That path starts at a port, and the 0.130 ns that the fill costs on it is
-  not in the top's timing views.
+  capacitance and 8.9% to the top's; the top's worst setup slack falls from
+  0.744 to 0.578 ns, the partition's from 0.352 to 0.150 ns and flat
+  timing's from 0.606 to 0.226 ns, all above the 0.10 ns target (record
+  *Timing on the filled layout*).
+  A chip that times the block from these views reads the unfilled figures.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
   8 of its 10,067 compare points (20 in release 1.4, 4 in release 1.2).
   Those 8, data inputs of the check-bit SRAMs such as
   ``u_check1.u_macro/A_DIN[2]``, rest on 20,000 random cycles.
 - The spare islands take 2.89% of a partition's function cells' area and
-  4.23% of the top's, and a fix through a spare costs up to about 0.45 ns at
+  3.82% of the top's, and a fix through a spare costs up to about 0.45 ns at
   the slow corner, more than the partition's 0.252 ns of setup slack above
   the 0.10 ns goal on its latest paths; such a fix needs a nearer spare or a
   new base layout.
-- The top's setup slack is 0.149 ns, above the 0.10 ns goal but 0.555 ns less
-  than release 1.4's, on a path from ``p1m_req_wdata[16]`` through the request
-  crossbar to the link register of ``u_bank3`` (``runs/release_1_5.rst``).
 - The current density check covers the supply nets only.
   Signal and clock wires carry current both ways and the technology LEF gives
   no AC limit, so they are not checked, and the LEF does not say at which

@@ -533,3 +533,39 @@ The first release run, at c240b19, failed this step in the abstract check of
 the top and in the chip trial, because the supply checks' makefile had
 redefined the technology LEF that the abstract cut reads; the read-back
 caught it before any view was handed over (``runs/release_1_6.rst``).
+
+Release 1.7
+===========
+
+For release 1.7, ``make handoff`` ran in a clean checkout of 5462520 after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_7.rst``), from 04:19 to 04:22.
+Both hand-off GDS are the filled layouts.
+The partition's other views equal release 1.6's byte for byte, except the
+date line of its three SPEF files, and every view of the top is new but its
+pin-order file, because the top is a new base.
+The manifest's header names release 1.7.
+
+From the make output::
+
+   handoff: 30 files and manifest.tsv in build/handoff, commit 5462520+changes
+   PASS  lsm_top TopMetal2: all 22199 fill shapes (2,056,549 um2) lie under its 39 obstruction rectangles
+   abstract fill: 18 passed, 0 failed
+   FAIL  signoff: lsm_top ended SIGNOFF OPEN
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.0 s
+   note: lsm_top func fast setup slack on the hand-off SDC as written 3.0153 ns, sign-off 2.9959 ns (+19.4 ps from the reference register)
+   handoff read-back: 108 passed, 1 failed
+
+The one failure is the top's verdict: its sign-off ends ``SIGNOFF OPEN`` on
+the kit's global Activ density rule, which stands in ``signoff/pending``
+(``runs/fill_density.rst``), and the read-back hands off only what is signed
+off.
+Make stops at a failed read-back, so the view accuracy ran on its own on the
+same hand-off afterwards (``scripts/view_accuracy.py``, 04:24 to 04:25)::
+
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the top's new
+layout pictures, which the commits of the release record carry.
