@@ -615,3 +615,28 @@ No mutant of the new ``REVISION`` value was drawn by sign-off; the one above
 was run by hand.
 ``flow/lsm_top/eco_metal.tcl`` has no test of its own; it is exercised by
 this trial alone.
+
+On the release build
+--------------------
+
+The figures above come from the development build, whose top was release
+1.6's.
+Release 1.7 made the top a new base, and ``make metal-trial RECORD=1`` ran
+again on the release build of 5462520 from 04:22 to 04:45
+(``runs/release_1_7.rst``).
+The ECO came out as before: six tie pair swaps and five spares of one island,
+the farthest 61.3 um from its register, 28 nets routed::
+
+   eco_splice: 23 nets rerouted, 5 added, 0 removed, 11269 held as they were; clock nets unchanged
+   eco_metal_check: 68380 cells as at the start, fill included; 5 spares taken, the farthest 61.3 um from its register (reach 150 um)
+   compare_fill: PASS, 51904 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+
+Its sign-off ends ``SIGNOFF OPEN`` with 30 checks passed and only the global
+Activ density open, as on the base: the frozen check passes 8 of 8, no cell
+is added, removed, resized or moved, and 23 nets are rerouted against the
+goal of 23.
+Setup and hold are 0.728 and 0.111 ns (the base 0.744 and 0.111 ns), and
+flat timing with the trial's top reads 0.606 and 0.064 ns, as with the base.
+At ``u_retry_ctrl1.armed`` the slow corner reads 3.135 ns of setup and
+0.674 ns of hold after the ECO (2.814 and 0.541 ns at the start).
+The run renewed the trial's rows of ``runs/signoff.csv``.

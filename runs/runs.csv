@@ -49,3 +49,7 @@ metal_trial_1_5,f94a7f1,lsm_top_metal,final,0.149,0.000,0.115,0,0,171998,"metal-
 release_1_6_first,c240b19,lsm_top,final,0.149,0.000,0.115,0,0,171998,"first release run of 1.6: make signoff RECORD=1 22 of 22 and both release bars SIGNOFF PASS; make handoff failed 5 of 109 (the supply include had set TECH_LEF to the kit's LEF, so the top's abstract cut left TopMetal2 open and the chip trial reached 0 of 38 straps); fixed in 397d354"
 release_1_6,397d354,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout (same DEF and GDS hashes), fed at the top's TopVia2 joins, power over the read window: SIGNOFF PASS, 29 checks; release bars 30; 16.806 mW, IR 0.063% R0, 0.065% MX; bound 53.001 mW (66.251 with the glitch margin), highest DC current use 13.8% at sign-off, 18.5% at the bound"
 release_1_6,397d354,lsm_top,final,0.149,0.000,0.115,0,0,171998,"release 1.5's layout, fed at both ends of its TopMetal2 straps: SIGNOFF PASS, 30 checks; release bars 31; 78.663 mW, IR 0.352%; bound 229.509 mW (286.886 with margin, 217.3 mA), highest DC current use 24.8% at sign-off, 40.9% at the bound; flat 0.252 / 0.070 ns as in 1.5; 22 of 22 steps; make handoff: read-back 109 of 109, view accuracy 66 groups, 0 failed"
+release_1_7_first,174ab27,lsm_top,final,,,,,,,"first release run of 1.7, stopped in the top's sign-off: the top's fill did not keep out of the halos of the SRAMs inside the partitions, which the keep-out check found on the development build (14,247 shapes); fixed in 5462520 and run again from the start"
+release_1_7,5462520,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout, filled (Activ, Metal1 to Metal5, TopMetal1): SIGNOFF PASS, 29 checks, DRC with main, extra and filler rules; release bars 30; 16.806 mW, IR 0.063% R0; filled timing 0.150 / 0.067 ns; fill stage 224 s"
+release_1_7,5462520,lsm_top,final,0.744,0.000,0.111,0,0,187527,"new base (every net repaired to 0.5 ns slew after routing, setup margin 0.45 ns), filled, density deck on: SIGNOFF OPEN, 29 checks passed, AFil.g pending (Activ 32.26% against 35%); release bars fail on it; 12,048 placed cells; 78.812 mW, IR 0.352%; filled timing 0.578 / 0.097 ns, flat 0.606 / 0.064 unfilled and 0.226 / 0.067 filled; 25 of 25 steps; make handoff: read-back 108 of 109 (the top's verdict), view accuracy 66 groups, 0 failed"
+metal_trial_1_7,5462520,lsm_top_metal,final,0.728,0.000,0.111,0,0,187527,"metal-only ECO trial on the filled new base of release 1.7 (release build of 5462520): Metal1 to Metal5 fill made again, front-end and TopMetal fill equal by hash (51,904 shapes); SIGNOFF OPEN, 30 checks passed, AFil.g pending as on the base; frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 23 (at most 23, the fill one of them); flat 0.606 / 0.064 ns, 0 misses"
