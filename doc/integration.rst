@@ -840,6 +840,12 @@ to 1.6 mm along each strap from its ends.
 Supply current
 --------------
 
+The figures and tables of this section are release 1.6's (commit 397d354).
+Release 1.7's new top base moves them by less than 2%: in its release run the
+block takes 78.8 mW and 65.7 mA at sign-off and 230.0 mW before the margin
+and 217.8 mA with it at the bound, the partition's figures are unchanged, and
+the highest use of a DC current limit is 41.8% (``runs/release_1_7.rst``).
+
 In the read phase at the typical corner the block takes 78.7 mW, 65.6 mA,
 and each partition 16.8 mW, 14.0 mA.
 To size its grid the chip should take the bound, which is the fast corner
