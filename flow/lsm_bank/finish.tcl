@@ -1,4 +1,4 @@
-# lsm_bank fill, final checks, final DEF and netlist
+# lsm_bank final checks, final DEF and netlist
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/lsm_bank/settings.tcl
@@ -6,13 +6,8 @@ source $::env(FLOW_DIR)/lsm_bank/settings.tcl
 set ::clock_tree_built 1
 load_stage_corners route $repair_corners
 
-# Fill
-# Plain fill cells only, because the decap cells break rule M1.b of the kit.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # Final checks
+check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file [stage_path final].antenna.rpt

@@ -84,6 +84,13 @@ foreach net [dict keys $slow_nets] {
 puts "route: [dict size $slow_nets] SRAM input nets buffered after their drivers"
 detailed_placement
 check_placement
+
+# Decaps and fill
+# Decaps go in before the last detailed route, which then keeps rule M1.b
+# beside their Metal1.
+filler_placement $row_fill_cells
+global_connect
+check_placement
 global_route -end_incremental
 detailed_route -output_drc [stage_path route].drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer

@@ -80,4 +80,7 @@ set sram_input_buffer sg13g2_buf_4
 set routing_adjustment 0.3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells take the free sites, since the rows hold most of the die and
+# the kit's global Activ density needs their diffusion (50% of a decap_8
+# against 37% of a fill_8). Gaps narrower than a decap get fill cells.
+set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}

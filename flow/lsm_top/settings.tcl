@@ -101,4 +101,8 @@ set routed_cap_margin 15
 set routing_adjustment 0.3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# Decap cells take the free sites, since the rows hold most of the die and
+# the kit's global Activ density needs their diffusion (50% of a decap_8
+# against 37% of a fill_8). Gaps narrower than a decap get fill cells.
+set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
