@@ -499,6 +499,15 @@ proc reaches_port {net ports {depth 0}} {
   return 0
 }
 
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc connect_spare_flops {clock_port enable_port {async_ports {}}} {
   set block [ord::get_db_block]
   set clock [[$block findBTerm $clock_port] getNet]
@@ -520,6 +529,7 @@ proc connect_spare_flops {clock_port enable_port {async_ports {}}} {
     lappend resets [concat [inst_center $inst] [list [$reset getNet]]]
   }
   set count 0
+  set spare_resets [dict create]
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
       continue
@@ -537,7 +547,17 @@ proc connect_spare_flops {clock_port enable_port {async_ports {}}} {
     [$inst findITerm CLK] connect $clock
     [$inst findITerm SCE] connect $enable
     [$inst findITerm RESET_B] connect $reset_net
+    dict incr spare_resets $reset_net
     incr count
+  }
+
+  # A tied-off reset net that spare flops of several islands share runs from
+  # island to island, and repair would split it and give each spare flop a
+  # tie cell of its own, named after it. Such a net is held as it is.
+  dict for {net flops} $spare_resets {
+    if {$flops > 1 && [tie_driven $net]} {
+      $net setDoNotTouch 1
+    }
   }
   puts "spares: $count spare flops on $clock_port, $enable_port and their nearest reset net"
 }
