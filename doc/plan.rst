@@ -640,6 +640,10 @@ flops there are tied high the same way and serve a fix as any flop of their
 level would.
 A reset net that ``rst_n`` reaches through logic alone, the reset
 synchronizer's own, is passed over.
+Where spare flops of several islands share one tied-high net, that net is
+``dont_touch``: it runs from island to island, and repair would otherwise
+split it and put a new tie cell, named after the spare flop, outside the
+island's planned cells.
 A fix that uses it then moves only data pins, and the clock tree and the chains
 stay frozen.
 Every spare except the flop is ``dont_touch``, so that repair and the router
@@ -1117,8 +1121,8 @@ works in tiles of 100 um.
 Each tile takes shapes from fixed patterns, largest first, until the tile
 reaches its layer's target (50% on the metals, 45% on the top metals):
 
-* Metal1 rectangles between the rails of every cell row, 2.5 um high, which
-  fill the rows of fill cells;
+* Metal1 rectangles between the rails of a cell row, 2.5 um high, over the
+  fill cells that the decaps leave;
 * squares of the rule's largest width (5 um, 10 um on the top metals), on
   a grid and on the grid shifted by half a pitch;
 * strips of the smallest width along the layer's routing direction, cut
@@ -1133,14 +1137,20 @@ cell alone, since Activ is not a layer of the technology LEF.
 The stage takes no random choice and no thread, so it repeats exactly, and
 ``make fill-repeat`` compares the hashes of two runs.
 
-The global Activ rule is the one the fill cannot reach.
-Cell rows and SRAMs with their halos cover 96% of the die, and the fill cells
-of the rows already carry Activ and GatPoly, so Activ fill fits only in the
-die margin, the channel between the partitions and the ring between core and
-outline.
-That adds less than one point to the 31% that the cells and SRAMs draw.
-Raising it needs a change to the rows themselves, such as fill cells with
-more diffusion, which would make a new base of both levels.
+The global Activ rule is the one that fill alone cannot reach.
+Cell rows and SRAMs with their halos cover 96% of the die, so Activ fill fits
+only in the die margin, the channel between the partitions and the ring
+between core and outline, which adds less than one point.
+The rows themselves must therefore carry the diffusion.
+After the last repair, and before the last detailed route, every free run of
+sites in a row takes decap cells (``sg13g2_decap_8``, then ``sg13g2_decap_4``)
+and only the gaps narrower than a decap take fill cells of one or two sites.
+A decap cell draws 50% Activ against the 37% of an 8-site fill cell, so the
+rows lift the merged top from 32.3% to 37.1% over the die, and neither level
+needs Activ fill any longer.
+The decaps go in before detailed routing because their Metal1 reaches beyond
+the rails; the router then keeps rule M1.b beside it, which it cannot do for
+cells placed after it.
 
 Sign-off's extraction does not read fill objects (a partition with 140,000
 Metal4 fill squares gave the same parasitics as without them), so the timing
