@@ -13,7 +13,7 @@ lsm_bank,excepted_endpoints,0
 lsm_bank,exceptions,2
 lsm_bank,hold_slack_ns,0.07433
 lsm_bank,period_ns,8.7
-lsm_bank,power_mw,16.8061
+lsm_bank,power_mw,16.8355
 lsm_bank,setup_slack_ns,0.352232
 lsm_bank,synth_cells,8438
 lsm_bank,timed_endpoints,13362
@@ -25,19 +25,19 @@ lsm_top,bench_half_write_start_ns,24360
 lsm_top,bench_pair_reads_per_cycle,1
 lsm_top,bench_read_end_ns,23846.7
 lsm_top,bench_read_start_ns,14937.9
-lsm_top,cell_area_um2,187527
+lsm_top,cell_area_um2,189641
 lsm_top,core_area_um2,903299
 lsm_top,die_area_um2,6.08733e+06
 lsm_top,excepted_endpoints,6
 lsm_top,exceptions,6
-lsm_top,hold_slack_ns,0.111073
+lsm_top,hold_slack_ns,0.114134
 lsm_top,max_delays_ns,4.35
 lsm_top,period_ns,8.7
-lsm_top,power_mw,78.8115
-lsm_top,setup_slack_ns,0.743576
-lsm_top,synth_cells,5193
-lsm_top,timed_endpoints,7412
-lsm_top,wire_length_um,1.69689e+06
+lsm_top,power_mw,79.2855
+lsm_top,setup_slack_ns,0.696302
+lsm_top,synth_cells,5227
+lsm_top,timed_endpoints,7417
+lsm_top,wire_length_um,1.68203e+06
 lsm_top_metal,bench_full_write_end_ns,14459.4
 lsm_top_metal,bench_full_write_start_ns,208.8
 lsm_top_metal,bench_half_write_end_ns,38610.6
