@@ -155,8 +155,10 @@ if {$changed_cells > 0 || [llength [$block getInsts]] != [dict size $start_cells
 
 # Nets to route
 # Those whose pins changed, and any other net with a wire on Metal1, Via1 or
-# Metal2 over a cell whose output was open at the start: the router never
-# reached that pin, and a held wire over the cell can shut it in.
+# Metal2 within the Metal1 spacing of an output pin that was open at the
+# start: the router never reached that pin, and a held wire over it can shut
+# it in. A held wire elsewhere over the cell leaves the pin's access open, so
+# the router goes round it and the net keeps its wiring.
 proc shape_layer {shape} {
   if {[$shape isVia]} {
     set via [$shape getTechVia]
@@ -175,9 +177,17 @@ foreach net [$block getNets] {
     dict set changed_nets $name 1
   }
 }
+set pin_space [[[ord::get_db_tech] findLayer Metal1] getSpacing]
 set opened_boxes {}
 foreach name [concat $spare_names [lmap move $eco_ties {lindex $move 2}]] {
-  lappend opened_boxes [[find_or_fail Inst $name] getBBox]
+  foreach pin [[find_or_fail Inst $name] getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set box [$pin getBBox]
+    lappend opened_boxes [list [expr {[$box xMin] - $pin_space}] [expr {[$box yMin] - $pin_space}] \
+      [expr {[$box xMax] + $pin_space}] [expr {[$box yMax] + $pin_space}]]
+  }
 }
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -194,7 +204,8 @@ foreach net [$block getNets] {
       continue
     }
     foreach box $opened_boxes {
-      if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+      lassign $box x_min y_min x_max y_max
+      if {[$shape xMax] > $x_min && [$shape xMin] < $x_max && [$shape yMax] > $y_min && [$shape yMin] < $y_max} {
         set hit 1
         break
       }
@@ -202,7 +213,7 @@ foreach net [$block getNets] {
   }
   if {$hit} {
     if {[$net getSigType] eq "CLOCK"} {
-      error "eco: clock net [$net getName] crosses a cell whose output the ECO connects"
+      error "eco: clock net [$net getName] runs next to an output pin that the ECO connects"
     }
     dict set changed_nets [$net getName] 1
     incr crossing
@@ -215,7 +226,7 @@ foreach name [dict keys $changed_nets] {
   }
 }
 set changed_nets [lsort [dict keys $changed_nets]]
-puts "eco: $crossing nets cross the cells whose outputs were open, [llength $changed_nets] nets to route"
+puts "eco: $crossing nets run next to the output pins that were open, [llength $changed_nets] nets to route"
 
 # Checks and timing estimate through the spares taken
 read_corner_timing $repair_corners
