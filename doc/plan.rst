@@ -694,6 +694,9 @@ of its gates is given the nearest free spare of its type within reach, the
 inputs are taken from the existing nets near their loads, the spares' tie
 connections are removed, and only the changed nets are routed while every other
 net is held as special wiring, as in release 1.4's ECO.
+A held net whose Metal1, Via1 or Metal2 comes within the Metal1 spacing of
+an output pin that the ECO connects is routed again as well, since the base's
+router never reached that pin and the held wire could shut it in.
 A metal change has its own sign-off configuration that freezes the base layers,
 ports, pins, pin order, outline and clock tree, with TopMetal1 and TopMetal2
 among its frozen layers.

@@ -166,6 +166,8 @@ held Metal2 wire ran over it.
 The edit stage now also routes again every net with Metal1, Via1 or Metal2
 over a cell whose output was open at the start, as release 1.4's stage did
 over its new cells.
+Since 700d714 it takes only the nets that come within the Metal1 spacing of
+such an output pin (see *On the release build*).
 
 The splice compared every net with the start DEF::
 
@@ -621,22 +623,49 @@ On the release build
 
 The figures above come from the development build, whose top was release
 1.6's.
-Release 1.7 made the top a new base, and ``make metal-trial RECORD=1`` ran
-again on the release build of 5462520 from 04:22 to 04:45
-(``runs/release_1_7.rst``).
+Release 1.7's top is a new base with decap cells in its rows, and ``make
+metal-trial RECORD=1`` ran on the release build of 145b41b after ``make
+handoff`` (``runs/release_1_7.rst``).
 The ECO came out as before: six tie pair swaps and five spares of one island,
-the farthest 61.3 um from its register, 28 nets routed::
+the farthest 61.4 um from its register.
+Its sign-off failed one goal::
 
-   eco_splice: 23 nets rerouted, 5 added, 0 removed, 11269 held as they were; clock nets unchanged
-   eco_metal_check: 68380 cells as at the start, fill included; 5 spares taken, the farthest 61.3 um from its register (reach 150 um)
-   compare_fill: PASS, 51904 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+   eco: 4 nets cross the cells whose outputs were open, 29 nets to route
+   eco_splice: 24 nets rerouted, 5 added, 0 removed, 11297 held as they were; clock nets unchanged
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail nets_rerouted: 24 (at most 23)
+   SIGNOFF FAIL lsm_top_metal (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
 
-Its sign-off ends ``SIGNOFF OPEN`` with 30 checks passed and only the global
-Activ density open, as on the base: the frozen check passes 8 of 8, no cell
-is added, removed, resized or moved, and 23 nets are rerouted against the
-goal of 23.
-Setup and hold are 0.728 and 0.111 ns (the base 0.744 and 0.111 ns), and
-flat timing with the trial's top reads 0.606 and 0.064 ns, as with the base.
-At ``u_retry_ctrl1.armed`` the slow corner reads 3.135 ns of setup and
-0.674 ns of hold after the ECO (2.814 and 0.541 ns at the start).
-The run renewed the trial's rows of ``runs/signoff.csv``.
+The edit routed again every held net with a wire on Metal1, Via1 or Metal2
+anywhere over a cell whose output it connects, and on this base four nets
+passed over such cells where release 1.5's top had three.
+Two of them were well clear of the pin: ``net4046`` runs on Metal2 0.22 um
+beside the output of ``spare_8_nand2_1_0``, and ``net8983`` ends 0.73 um
+below the output of the tie cell of bit 7.
+Only ``net2894``, whose Metal2 runs over the output of ``spare_8_inv_2_1``,
+and one other net can shut a pin in.
+The edit now takes a held net only where its Metal1, Via1 or Metal2 comes
+within the Metal1 spacing of an output pin that the ECO connects (commit
+700d714), and the goal of 23 stays as it was.
+The trial ran again on the same release build with that commit, from 18:12
+to 18:41, the base files untouched::
+
+   eco: 2 nets run next to the output pins that were open, 27 nets to route
+   eco_splice: 22 nets rerouted, 5 added, 0 removed, 11299 held as they were; clock nets unchanged
+   eco_metal_check: 73800 cells as at the start, fill included; 5 spares taken, the farthest 61.4 um from its register (reach 150 um)
+   compare_fill: PASS, 47342 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+   PASS  frozen       8 of 8 items passed, 117 s
+   PASS  drc          3 of 3 items passed, 1204 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS lsm_top_metal: 31 passed; not applicable: rebuilt, faults, record
+
+The router held both nets' wiring and reached both pins, and the DRC with the
+kit's density deck, LVS and the router's own checks pass.
+No cell is added, removed, resized or moved, and 22 nets are rerouted
+against the goal of 23.
+Setup and hold are 0.685 and 0.114 ns (the base 0.696 and 0.114 ns), and
+flat timing with the trial's top reads 0.605 and 0.074 ns, as with the base.
+At ``u_retry_ctrl1.armed`` the slow corner reads 3.329 ns of setup and
+0.560 ns of hold after the ECO (3.051 and 0.540 ns at the start).
+The second run renewed the trial's rows of ``runs/signoff.csv``.
+The new pin test was not run on release 1.5's top.

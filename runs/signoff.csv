@@ -45,16 +45,16 @@ lsm_top_metal,bench_half_write_start_ns,24360
 lsm_top_metal,bench_pair_reads_per_cycle,1
 lsm_top_metal,bench_read_end_ns,23846.7
 lsm_top_metal,bench_read_start_ns,14937.9
-lsm_top_metal,cell_area_um2,187527
+lsm_top_metal,cell_area_um2,189641
 lsm_top_metal,core_area_um2,903299
 lsm_top_metal,die_area_um2,6.08733e+06
 lsm_top_metal,excepted_endpoints,6
 lsm_top_metal,exceptions,6
-lsm_top_metal,hold_slack_ns,0.111073
+lsm_top_metal,hold_slack_ns,0.114159
 lsm_top_metal,max_delays_ns,4.35
 lsm_top_metal,period_ns,8.7
-lsm_top_metal,power_mw,81.6183
-lsm_top_metal,setup_slack_ns,0.728204
-lsm_top_metal,synth_cells,5211
-lsm_top_metal,timed_endpoints,7412
-lsm_top_metal,wire_length_um,1.69744e+06
+lsm_top_metal,power_mw,81.9548
+lsm_top_metal,setup_slack_ns,0.68537
+lsm_top_metal,synth_cells,5227
+lsm_top_metal,timed_endpoints,7417
+lsm_top_metal,wire_length_um,1.68234e+06

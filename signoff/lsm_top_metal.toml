@@ -149,12 +149,15 @@ max = 0
 # What the change needs: the 6 REVISION bit nets that move to the other tie
 # cell of their pair; for the rebuilt cone, its 6 input nets, which gain a
 # spare's pin, the register's old D net, the island's tie-low net that its 5
-# spares leave, and 5 new nets (4 inside the cone and its output); and 3 nets
-# whose Metal1, Via1 or Metal2 crossed a tie cell with an open output, which
-# the router had never reached. The 6 open nets that the tie pairs swap have
-# no wiring and are not counted. One more for the fill: sign-off counts the
-# database's fill as one net, and Metal1 to Metal5 are filled again around
-# the new wires (22 with the base's fill put on the same wiring).
+# spares leave, and 5 new nets (4 inside the cone and its output); and the
+# nets whose Metal1, Via1 or Metal2 come within the Metal1 spacing of an
+# output pin that the ECO connects, which the router had never reached (3 on
+# release 1.5's top, counted then over the whole cell; 2 on release 1.7's,
+# which the whole-cell test put at 4). The 6 open nets that the tie pairs
+# swap have no wiring and are not counted. One more for the fill: sign-off
+# counts the database's fill as one net, and Metal1 to Metal5 are filled
+# again around the new wires (22 with the base's fill put on the same
+# wiring).
 [[goal]]
 figure = "nets_rerouted"
 max = 23
