@@ -862,3 +862,12 @@ The IDs below are this review's own.
      - minor
      - Hold is taken as the worse of the filled and unfilled readings.
      - ``make fill-timing``
+
+The global Activ rule (at least 35% over the die) was not among the
+findings.
+It failed in the first release run of 1.7 with 32.26% on the merged top,
+since the cell rows and SRAM halos leave Activ fill only the margins, and it
+is met since the rows carry decap cells in place of the wider fill cells
+(plan, *Fill and density*).
+The top's density deck in ``make signoff`` (step ``signoff-lsm_top``) covers
+it.

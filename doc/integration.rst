@@ -16,12 +16,14 @@ This is release 1.7, which hands the block over filled on every layer up to
 TopMetal2 (see *Release 1.7* and *Fill*).
 Release 1.6 measured the supply current of both levels and held it to the
 technology LEF's DC limits (see *Release 1.6* and *Power*).
-The partition's layout under the fill is release 1.5's, a base layout of both
-levels with spare cells, so that a fix found on first silicon changes only
-metal and via masks (see *Spare cells and metal fixes*).
-The top is a new base of release 1.7, laid out again from the same floorplan,
-pins, spares and constraints with drivers sized for the spine's long wires,
-so that its setup goal holds with the fill.
+Both levels are new bases of release 1.7, laid out from release 1.5's
+floorplan, pins, spares and constraints, which carry spare cells so that a
+fix found on first silicon changes only metal and via masks (see *Spare cells
+and metal fixes*).
+Their rows hold decap cells wherever no function cell stands, which gives
+the diffusion that the kit's global Activ density rule needs, and the top
+has drivers sized for the spine's long wires, so that its setup goal holds
+with the fill.
 Its logic is release 1.4's: ``REVISION`` at 0x18 reads 0x0000_0104, the logic
 revision 1.4 (interface description, register port), and releases 1.0 to 1.3
 read zero there.
@@ -29,12 +31,11 @@ Release 1.4 added the register by an ECO on release 1.3's top, and release 1.5
 carries it in the RTL, with the register's low 16 bits on tie cells.
 The queue depth ``DEPTH`` is 6.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit 5462520 (its record in ``runs/signoff.csv``), from the release runs of
+commit 145b41b (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
 handoff`` that followed them on the same build (``runs/release_1_7.rst``),
 unless a figure names release 1.6 (commit 397d354, ``runs/release_1_6.rst``).
-The top is not signed off in this release: its sign-off ends ``SIGNOFF OPEN``
-on the kit's global Activ density rule alone (see *Release 1.7*).
+Both levels end ``SIGNOFF PASS``, the top with the kit's density rules.
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -59,21 +60,27 @@ Release 1.7
 ===========
 
 Both hand-off GDS are now filled.
-Each partition is filled on Activ, Metal1 to Metal5 and TopMetal1 inside its
+Each partition is filled on Metal1 to Metal5 and TopMetal1 inside its
 outline, and the top on TopMetal2 over the whole die and on the other layers
 outside the partitions and outside the SRAMs' halos.
+The rows carry decap cells between ``VDD`` and ``VSS`` in every free run of
+four sites or more, and fill cells only in narrower gaps, so the block draws
+37.1% Activ over its die and needs no Activ fill.
 A chip places the block as before, and its own fill must keep a stated
 distance from the die edge, 0.3 to 1.5 um by layer (see *Fill*).
 
-The top is a new base.
+Both levels are new bases.
 Fill slowed release 1.6's top to 0.019 ns of setup, under the 0.10 ns goal,
 so the top was laid out again with every net repaired to 0.5 ns of slew after
 routing, which gave the spine's crossbar nets drivers for their wire.
-Its floorplan, pin order and every pin shape, its spares, constraints and
-budget file are those of release 1.6, and it holds 1,240 more cells.
-So every top file of the hand-off is new but the pin-order file, while the
-partition's files keep release 1.6's sha256 except the GDS and the date line
-of its SPEF files.
+The decaps then went into the rows of both levels before the last detailed
+route.
+The partition's netlist is release 1.5's, with the same wire length, and
+only its row cells changed; the top was laid out again as a whole and holds
+1,210 more cells than release 1.6's.
+The floorplan, pin order and every pin shape, the spares, constraints and
+budget file are those of release 1.6, and the hand-off netlists leave the
+decap and fill cells out.
 
 The abstracts obstruct every metal layer that the block fills, the top's up
 to TopMetal2, except at the pins and at the supply strap ends, and the fill
@@ -85,13 +92,11 @@ The timing views and parasitics are made as in release 1.6, from sign-off's
 extraction, which leaves the fill out (see *Hand-off views*).
 The manifest's header names release 1.7 and logic revision 1.4.
 
-The top is not signed off.
-Its sign-off ends ``SIGNOFF OPEN`` on the kit's global Activ density rule
-(AFil.g), which reads 32.26% over the die against 35%, because cell rows and
-SRAMs cover nearly all of it and front-end fill may go over no cell.
-A chip that takes the block as it stands takes that shortfall into its own
-Activ density, and the read-back of this hand-off fails on it (108 of 109
-checks pass).
+A first release run of 1.7 laid the rows with fill cells, and the top's
+sign-off failed the kit's global Activ density rule (AFil.g) with 32.26%
+against 35%, because cell rows and SRAMs cover nearly all of the die and
+front-end fill may go over no cell.
+This hand-off replaces that run's.
 
 Release 1.6
 ===========
@@ -188,7 +193,7 @@ the spare flops.
      - 140.0 um (Manhattan); at most 150 um by the floorplan check
    * - ``lsm_top`` (spine)
      - 37
-     - 518 cells, 6,713 um2 (3.82%; 4.23% before release 1.7)
+     - 518 cells, 6,713 um2 (3.77%; 4.23% before release 1.7)
      - 140.0 um
 
 The islands stand on a staggered grid of 140 um over every row that holds
@@ -483,7 +488,7 @@ corner, and the partition's lies within 1 ps of the mean at every corner.
      - Reference register
      - Early to late arrival (slow, typ, fast)
    * - ``lsm_top.*.sdc``
-     - ``u_reg_port.g_fault_count[1].count[14]$_DFFE_PP_/CLK``
+     - ``spare_21_sdfrbpq_1/CLK``, a spare flop of the spine
      - sign-off's own pick at the slow corner
    * - ``lsm_bank.*.sdc``
      - ``u_queue_pair0.u_copy1/g_entry[5].entry[13]$_SDFF_PP0_/CLK``
@@ -494,10 +499,12 @@ Sign-off picks the register nearest the mean at each corner on its own.
 Two registers at the same mean can differ in the spread of their early and
 late arrival, which is what a port delay counts from, so the hand-off SDCs
 time a port a few picoseconds apart from sign-off.
-On release 1.7's top that reaches 19.4 ps at the fast corner, where the
-hand-off SDC reads the worst setup slack in functional mode as 3.0153 ns and
-sign-off 2.9959 ns (16.7 ps on release 1.5's top); at the slow corner the two
-agree.
+On release 1.7's top the hand-off SDC reads the worst setup slack in
+functional mode 2.8 ps above sign-off at the slow corner (0.6991 against
+0.6963 ns) and 0.7 ps and 4.6 ps below it at the fast and typical corners,
+and on the partition up to 4.2 ps above it at the slow corner.
+The first release run of 1.7, whose top had fill cells in its rows, read
+19.4 ps above sign-off at the fast corner, and release 1.5's top 16.7 ps.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -628,14 +635,14 @@ The SRAMs are clocked ahead of the flops, by 0.91 ns at the slow corner and
      - 0.799
      - 0.541
 
-The insertion delay to every flop and SRAM of both levels is 1.78 to 3.33 ns
+The insertion delay to every flop and SRAM of both levels is 1.75 to 3.32 ns
 at the slow corner (flat timing), within the 5.1 ns limit of the
 specification.
-``lsm_top_slow.lib`` carries a clock tree path of 1.713 ns (min) to
-3.276 ns (max) at a sharp clock edge, the earliest and latest arrival
+``lsm_top_slow.lib`` carries a clock tree path of 1.689 ns (min) to
+3.273 ns (max) at a sharp clock edge, the earliest and latest arrival
 at any register or SRAM of the block.
 With the specification's derate it covers the arrivals that flat timing finds
-(1.78 to 3.33 ns at the slow corner).
+(1.75 to 3.32 ns at the slow corner).
 In release 1.1 its maximum was 3.15 ns, the mean arrival at the top's
 registers, so a chip tool that read only the view saw the latest flops up to
 0.21 ns early.
@@ -825,12 +832,12 @@ bench workload's steady read phase.
      - VSS drop
    * - ``lsm_bank``, worse of R0 and MX
      - 2%
-     - 0.065% (0.78 mV)
-     - 0.060% (0.73 mV)
+     - 0.055% (0.66 mV)
+     - 0.057% (0.69 mV)
    * - ``lsm_top``
      - 1%
-     - 0.352% (4.23 mV)
-     - 0.337% (4.05 mV)
+     - 0.361% (4.33 mV)
+     - 0.322% (3.87 mV)
 
 Release 1.5 fed each level over all its pins and took the whole run's average,
 and read 0.05% and 0.08%.
@@ -841,10 +848,14 @@ Supply current
 --------------
 
 The figures and tables of this section are release 1.6's (commit 397d354).
-Release 1.7's new top base moves them by less than 2%: in its release run the
-block takes 78.8 mW and 65.7 mA at sign-off and 230.0 mW before the margin
-and 217.8 mA with it at the bound, the partition's figures are unchanged, and
-the highest use of a DC current limit is 41.8% (``runs/release_1_7.rst``).
+Release 1.7's new bases move them by less than 1%, mostly by the decaps'
+leakage: in its release run the block takes 79.3 mW and 66.0 mA at sign-off
+and 230.7 mW before the margin and 218.5 mA with it at the bound, and a
+partition 16.84 mW at sign-off and 53.11 mW at the bound
+(``runs/release_1_7.rst``).
+The highest use of a DC current limit is 71.3%, at the bound, on a ``VSS``
+rail of the spine where the check reads the current at a decap's 0.28 um
+supply tab; on the 0.44 um rail beneath it the same current uses 45.4%.
 
 In the read phase at the typical corner the block takes 78.7 mW, 65.6 mA,
 and each partition 16.8 mW, 14.0 mA.
@@ -1258,13 +1269,13 @@ Fill
 
 Both levels come filled, and each level's fill lies in its own top cell on
 the filler datatype 22 (Activ 1/22, Metal1 8/22 to TopMetal2 134/22).
-Each partition fills Activ, Metal1 to Metal5 and TopMetal1 inside its
-outline.
+Each partition fills Metal1 to Metal5 and TopMetal1 inside its outline.
 The top fills TopMetal2 over the whole die, the partitions included, 3 um from
-its straps, and every other layer outside the partition outlines.
-GatPoly is not filled, since both levels are above the kit's minimum density
-for it without fill (23.7% in the partition and 24.4% over the die, against
-15%).
+its straps, and every other metal layer outside the partition outlines.
+Activ and GatPoly are not filled, since the decap cells in the rows bring
+both levels above the kit's minimum densities without fill (Activ 37.1% in
+the partition and 37.2% over the die, against 35%; GatPoly 25.2% and
+26.1%, against 15%).
 Fill keeps back from every outline by half its layer's filler space, 2 um
 from each signal pin and from the pin's run out to the edge, and the
 filler-to-metal space from all other metal, the supply straps included.
@@ -1277,30 +1288,26 @@ filler-to-metal space from all other metal, the supply straps included.
      - Fill shapes, each partition
      - Fill shapes, top's own
      - Fill shapes under ``lsm_top.lef``
-   * - Activ
-     - 742
-     - 1,596
-     - 4,564
    * - Metal1
-     - 24,418
-     - 40,942
-     - 138,614
+     - 2,711
+     - 8,698
+     - 19,542
    * - Metal2
-     - 46,679
-     - 40,452
-     - 227,168
+     - 46,671
+     - 42,034
+     - 228,718
    * - Metal3
      - 32,324
-     - 29,080
-     - 158,376
+     - 29,126
+     - 158,422
    * - Metal4
-     - 37,342
-     - 44,584
-     - 193,952
+     - 37,317
+     - 45,521
+     - 194,789
    * - Metal5
      - 33,385
-     - 25,201
-     - 158,741
+     - 25,075
+     - 158,615
    * - TopMetal1
      - 5,309
      - 3,907
@@ -1319,7 +1326,8 @@ access, which is the pin grown by its layer's spacing and, from an end within
 10 um of the outline, run out to the edge.
 It fails on a filled layer without an obstruction, on an unfilled or
 unreadable layout and on a GDS whose top cell is not the LEF's macro.
-Activ fill has no layer in the abstract and is only counted.
+Activ fill has no layer in the abstract and would only be counted; this
+release has none.
 All 18 of its layer checks pass on release 1.7 (6 filled layers and 2 pin
 layers in the partition, 7 and 3 in the top).
 With the TopMetal2 obstruction taken out of ``lsm_top.lef`` it fails
@@ -1334,8 +1342,9 @@ The chip's fill outside the block must keep the filler space from the block's
 fill and the filler-to-metal space from its metal.
 Our fill may come to half the filler space from the die edge, so the chip's
 fill keeps at least the other half.
-The table takes that half even where this layout's fill stops further in, as
-on Activ at 1.54 um, so that a later fill of the block needs no new figure.
+The table takes that half even where this layout's fill stops further in or
+where it has none, as on Activ, so that a later fill of the block needs no
+new figure.
 On Metal3 and Metal5 the signal pins reach the edge, so there it keeps the
 filler-to-metal space (MFil.c, 0.42 um).
 On Metal2 and Metal4 the nearest shape is 0.38 um inside, which the half
@@ -1363,7 +1372,7 @@ file's 1.0 and 0.6 um, so the distances hold under either.
      - Section
      - Chip's fill keeps from the edge (um)
    * - Activ
-     - 1.54
+     - none within 50
      - 7.68
      - 1 (AFil.b)
      - 0.42 (AFil.c1)
@@ -1446,22 +1455,22 @@ partitions are the northern ones mirrored.
      - South band (%)
      - North band (%)
    * - Activ
-     - 27.9
-     - 30.3
-     - 25.7
-     - 25.7
+     - 24.7
+     - 27.5
+     - 25.8
+     - 25.8
    * - GatPoly
-     - 17.5
-     - 21.1
-     - 17.3
-     - 17.3
+     - 18.6
+     - 23.3
+     - 18.1
+     - 18.1
    * - Metal1
-     - 40.9
-     - 52.4
-     - 37.1
-     - 37.1
+     - 39.4
+     - 45.6
+     - 35.0
+     - 35.0
    * - Metal2
-     - 43.1
+     - 43.3
      - 55.4
      - 39.1
      - 39.1
@@ -1471,12 +1480,12 @@ partitions are the northern ones mirrored.
      - 38.8
      - 38.8
    * - Metal4
-     - 41.4
-     - 59.0
+     - 40.8
+     - 58.8
      - 45.6
      - 45.6
    * - Metal5
-     - 48.7
+     - 48.8
      - 59.0
      - 51.3
      - 51.3
@@ -1499,25 +1508,25 @@ partitions are the northern ones mirrored.
      - Lowest 800 um edge window (%), lower left corner (um)
      - Highest (%), lower left corner (um)
    * - Activ
-     - 31.8 (east, at 2,402, 400)
-     - 33.1 (west, at 0, 800)
+     - 35.2 (west, at 0, 0)
+     - 39.5 (east, at 2,402, 400)
    * - GatPoly
-     - 22.0 (west, at 0, 0)
-     - 28.3 (east, at 2,402, 400)
+     - 23.1 (west, at 0, 0)
+     - 31.1 (east, at 2,402, 400)
    * - Metal1
-     - 41.7 (north, at 1,600, 1,101)
-     - 49.9 (east, at 2,402, 400)
+     - 38.7 (north, at 1,600, 1,101)
+     - 44.2 (east, at 2,402, 400)
    * - Metal2
      - 34.5 (south, at 2,000, 0)
      - 42.2 (east, at 2,402, 400)
    * - Metal3
-     - 33.1 (west, at 0, 800)
-     - 40.0 (east, at 2,402, 400)
+     - 33.0 (west, at 0, 800)
+     - 39.5 (east, at 2,402, 400)
    * - Metal4
      - 37.4 (north, at 800, 1,101)
      - 43.4 (east, at 2,402, 400)
    * - Metal5
-     - 33.3 (west, at 0, 400)
+     - 32.8 (west, at 0, 400)
      - 44.9 (north, at 1,200, 1,101)
    * - TopMetal1
      - 40.2 (west, at 0, 400)
@@ -1546,18 +1555,18 @@ and corner and in flat timing.
      - 0.352 (func, slow)
      - 0.074 (func, fast)
    * - ``lsm_top`` with the moved partition views, sign-off
-     - 0.744 (func, slow)
-     - 0.111 (func, fast)
+     - 0.696 (func, slow)
+     - 0.114 (func, fast)
    * - flat, four contexts
-     - 0.606 (func, slow)
-     - 0.064 (fast)
+     - 0.605 (func, slow)
+     - 0.074 (fast)
 
-The worst flat hold is at the top's input ``p1m_req_wdata[22]`` into
-``u_port_master1.buffer_wdata[22]``, at the fast corner, and the worst flat
-setup inside each partition, from a read pointer of a request queue to a
-data SRAM, at the slow corner.
+The worst flat hold and setup both lie inside the partitions: hold between
+two copies of a request queue at the fast corner, as in the partition's own
+sign-off, and setup from a read pointer of a request queue to a data SRAM at
+the slow corner.
 These are the unfilled figures that the views give; with the fill the top
-reads 0.578 ns, the partition 0.150 ns and flat timing 0.226 ns of setup
+reads 0.597 ns, the partition 0.171 ns and flat timing 0.237 ns of setup
 (see *Open items*).
 Flat timing counts a top input's minimum delay from a reference register that
 may lie inside a partition, while the top's own sign-off counts it from the
@@ -1658,7 +1667,7 @@ Open items
 
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 12,048 placed cells in release 1.7 (10,808 in releases 1.5
+  The top has 12,018 placed cells in release 1.7 (10,808 in releases 1.5
   and 1.6) and a partition 13,110, so the release runs of releases 1.1 to
   1.7 did not run them.
   The recorded run did, at both levels, and they found nothing.
@@ -1674,22 +1683,19 @@ Open items
   (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The worst flat hold slack is 0.064 ns at the fast corner (0.070 ns in
+- The worst flat hold slack is 0.074 ns at the fast corner (0.070 ns in
   release 1.6), and 0.067 ns with the fill (see *Timing*).
 - The top's hand-off SDC counts its port delays from one register at every
-  corner, which reads up to 19.4 ps more setup slack than sign-off's own pick
-  at the fast corner (see *Stand-alone SDCs*).
+  corner, which reads up to 2.8 ps more setup slack than sign-off's own pick
+  (slow corner), and the partition's up to 4.2 ps (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
-- The top is not signed off: the kit's global Activ density rule reads
-  32.26% over the die against 35% (see *Release 1.7*), and the read-back of
-  this hand-off fails on that verdict alone.
 - The hand-off parasitics and timing views, like sign-off's timing, leave out
   the fill.
-  Extracted as grounded metal, the fill adds 14.1% to the partition's signal
-  capacitance and 8.9% to the top's; the top's worst setup slack falls from
-  0.744 to 0.578 ns, the partition's from 0.352 to 0.150 ns and flat
-  timing's from 0.606 to 0.226 ns, all above the 0.10 ns target (record
+  Extracted as grounded metal, the fill adds 13.1% to the partition's signal
+  capacitance and 9.1% to the top's; the top's worst setup slack falls from
+  0.696 to 0.597 ns, the partition's from 0.352 to 0.171 ns and flat
+  timing's from 0.605 to 0.237 ns, all above the 0.10 ns target (record
   *Timing on the filled layout*).
   A chip that times the block from these views reads the unfilled figures.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
@@ -1697,7 +1703,7 @@ Open items
   Those 8, data inputs of the check-bit SRAMs such as
   ``u_check1.u_macro/A_DIN[2]``, rest on 20,000 random cycles.
 - The spare islands take 2.89% of a partition's function cells' area and
-  3.82% of the top's, and a fix through a spare costs up to about 0.45 ns at
+  3.77% of the top's, and a fix through a spare costs up to about 0.45 ns at
   the slow corner, more than the partition's 0.252 ns of setup slack above
   the 0.10 ns goal on its latest paths; such a fix needs a nearer spare or a
   new base layout.

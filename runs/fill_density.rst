@@ -10,8 +10,11 @@ top-fill``), run after each level's final route and GDS.
 This record gives the rule values, the density before and after fill, the
 timing of the filled layout and what failed on the way.
 Its figures come from ``make signoff RECORD=1`` in a clean checkout of
-commit 5462520 (``runs/release_1_7.rst``), and the "before" figures from
+commit 145b41b (``runs/release_1_7.rst``), and the "before" figures from
 release 1.6's final GDS, unless a table says otherwise.
+The first release run of 1.7, at 5462520, failed the global Activ rule at the
+top, and both levels were laid out again with decap cells in their rows (see
+*Decap cells in the rows*).
 
 Rules and values
 ================
@@ -81,7 +84,8 @@ filler shapes, where the values file, which the decks read, gives 1.0 and
 The deck applies the largest width to the longer side of a filler shape
 (``with_bbox_max``), so every shape is at most 5 x 5 um on the metals and
 10 x 10 um on the top metals.
-GatPoly is above its minimum at both levels (24%), so it is not filled.
+GatPoly is above its minimum at both levels (25 and 26%) and Activ, with the
+decap rows, above its own (37%), so the stage fills neither.
 
 Each level is filled in tiles of 100 um.
 Every tile takes shapes from fixed patterns, largest first, until it reaches
@@ -98,10 +102,11 @@ its level, run out to the edge.
 Activ and Metal1 to Metal4 keep out of every SRAM's layout and its 10 um
 halo, the halo of the partition's floorplan; front-end fill keeps out of every
 placed cell's layout.
-The partition fills Activ, Metal1 to Metal5 and TopMetal1 inside its outline,
-and the top fills TopMetal2 over the whole die and the other layers outside
-the partitions and outside the SRAM halos, which reach 2.3 um past a
-partition's outline.
+The partition fills Metal1 to Metal5 and TopMetal1 inside its outline, and
+Activ and GatPoly where a level's figure is under the rule's minimum, and the
+top fills TopMetal2 over the whole die and the other layers outside the
+partitions and outside the SRAM halos, which reach 2.3 um past a partition's
+outline.
 
 Before fill
 ===========
@@ -183,6 +188,90 @@ The partition has only six windows, all of which overlap, since it is
 The new base of the top (see *Timing*) changes the top's own layers by less
 than 0.1 point before fill (Activ 31.39%, Metal1 24.63%).
 
+Decap cells in the rows
+=======================
+
+The first release run of 1.7, from a clean checkout of 5462520, laid the
+rows with fill cells, filled both levels as above and passed every density
+rule at the top but the global Activ rule::
+
+   OPEN  drc          3 of 4 items passed, 893 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1600.80, 950.67) in lsm_top [open: ...]
+
+Activ read 32.26% over the die against at least 35%.
+Cell rows and the SRAMs with their halos cover 96% of the die, and front-end
+fill may go over no cell and into no SRAM keep-out, so the Activ fill fitted
+only in the die margin, the channel and the core rings (52,654 um2, 0.87
+points).
+The rows' fill cells drew 36% of their area in Activ, and decap cells draw
+about 50%.
+
+Both levels were therefore laid out again with decap cells in the rows
+(``flow/lsm_X/route.tcl``, plan, *Fill and density*).
+After the last repair every free run of sites takes ``sg13g2_decap_8``
+(7 sites), then ``sg13g2_decap_4``, and only gaps of one to three sites take
+``sg13g2_fill_2`` and ``sg13g2_fill_1``.
+The last detailed route comes after them and starts from the wires of the
+route before the last repair.
+It found 77 violations to mend in the partition, as without the decaps, and
+743 at the top (876 in the first release run, without decaps), all on
+Metal2 to Metal4 where the repair had changed nets and none beside the
+decaps' Metal1, and it ended with none at both levels.
+Floorplan, pins, spares, tie pairs, constraints and budget file are
+unchanged, and the partition's netlist and placement of its function cells
+are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Row cells
+     - ``lsm_bank``, 5462520
+     - ``lsm_bank``, 145b41b
+     - ``lsm_top``, 5462520
+     - ``lsm_top``, 145b41b
+   * - ``sg13g2_fill_8`` / ``sg13g2_fill_4``
+     - 30,700 / 3,724
+     - 0 / 0
+     - 46,571 / 3,010
+     - 0 / 0
+   * - ``sg13g2_decap_8`` / ``sg13g2_decap_4``
+     - 0 / 0
+     - 35,552 / 3,180
+     - 0 / 0
+     - 53,562 / 2,480
+   * - ``sg13g2_fill_2`` / ``sg13g2_fill_1``
+     - 3,702 / 4,095
+     - 3,355 / 3,701
+     - 3,140 / 3,607
+     - 2,740 / 2,996
+   * - their area, um2
+     - 493,508
+     - 493,508
+     - 715,772
+     - 713,658
+   * - their Activ, um2
+     - 178,652
+     - 242,576
+     - 260,676
+     - 353,705
+   * - Activ over the level's extent, unfilled / filled
+     - 32.01% / 32.69%
+     - 37.05% / 37.05%
+     - 31.39% / 32.26%
+     - 37.15% / 37.15%
+
+The row cells' Activ is their count times each cell's Activ in the kit's
+cell layouts (fill_8 5.33 um2, fill_4 2.49, fill_2 1.07, fill_1 0.43,
+decap_8 6.36, decap_4 3.54), measured with KLayout outside the flow and
+not by a committed script.
+Over the die the rows now draw 21.8% in Activ where they drew 16.0%, so
+neither level needs Activ fill and the merged top reads 37.15%, with its
+800 um windows from 35.25 to 39.75%.
+The decaps' own Metal1 takes the place of the Metal1 fill between the rails,
+so Metal1 fell from 44.38 to 40.20% in the partition and from 45.36 to
+40.96% at the top, and GatPoly rose by about 1.6 points at both levels.
+
 After fill
 ==========
 
@@ -196,54 +285,56 @@ After fill
      - Fill, um2 (whole die)
      - Fill stage time, partition / top, s
    * - Activ
-     - 742
-     - 1,594
-     - 52,654
-     - 108.1 / 260.1
+     - 0
+     - 0
+     - 0
+     - - / -
    * - GatPoly
      - 0
      - 0
      - 0
      - - / -
    * - Metal1
-     - 24,418
-     - 39,880
-     - 1,262,034
-     - 42.4 / 115.2
+     - 2,711
+     - 8,698
+     - 111,562
+     - 58 / 158
    * - Metal2
      - 46,671
-     - 41,302
-     - 1,490,534
-     - 38.2 / 95.6
+     - 42,034
+     - 1,493,668
+     - 39 / 106
    * - Metal3
      - 32,324
-     - 29,091
-     - 1,076,867
-     - 13.8 / 33.6
+     - 29,126
+     - 1,060,271
+     - 14 / 38
    * - Metal4
      - 37,317
-     - 45,527
-     - 1,469,933
-     - 7.7 / 12.4
+     - 45,521
+     - 1,476,341
+     - 7 / 15
    * - Metal5
      - 33,385
-     - 25,267
-     - 1,663,512
-     - 4.2 / 5.6
+     - 25,075
+     - 1,646,157
+     - 4 / 6
    * - TopMetal1
      - 5,309
      - 3,907
      - 2,154,610
-     - 1.1 / 2.1
+     - 1 / 2
    * - TopMetal2
      - -
      - 22,199
      - 2,056,549
-     - - / 2.4
+     - - / 3
 
-The stage took 224 s on the partition and 560 s on the top, on one thread.
-Activ takes most of the time, because its keep-offs reach from six other
-layers, and the fill fits only in the margins.
+The stage took 141 s on the partition and 416 s on the top, on one thread
+(224 s and 560 s in the first release run, whose Activ fill took 108 s and
+260 s, since its keep-offs reach from six other layers).
+Metal1 takes most of the time now, and most of the rest goes to reading the
+layout and its cells.
 The shape counts of the top are its own; the four partitions bring four times
 the partition's.
 
@@ -262,46 +353,46 @@ top-fill``, ``build/lsm_X/fill/density.log``):
      - its windows, % (lowest at)
    * - Activ
      - 35 to 55 (25 to 65)
-     - 32.69
-     - 32.34 to 32.96
-     - 32.26
-     - 31.36 to 33.88 (1600, 400)
+     - 37.05
+     - 35.53 to 38.49
+     - 37.15
+     - 35.25 to 39.75 (0, 0)
    * - GatPoly
      - at least 15
-     - 23.65
-     - 22.18 to 25.08
-     - 24.37
-     - 22.00 to 28.52 (0, 0)
+     - 25.18
+     - 23.30 to 27.01
+     - 26.11
+     - 23.10 to 31.12 (0, 0)
    * - Metal1
      - 35 to 60 (25 to 75)
-     - 44.38
-     - 41.69 to 46.85
-     - 45.36
-     - 41.73 to 49.92 (1600, 1101)
+     - 40.20
+     - 38.63 to 41.56
+     - 40.96
+     - 38.70 to 44.16 (1600, 1101)
    * - Metal2
      - 35 to 60 (25 to 75)
      - 36.59
      - 34.55 to 36.60
-     - 38.15
-     - 34.07 to 43.61 (400, 800)
+     - 38.19
+     - 34.36 to 43.80 (400, 800)
    * - Metal3
      - 35 to 60 (25 to 75)
      - 36.15
      - 33.77 to 36.30
-     - 36.12
-     - 30.78 to 40.05 (400, 400)
+     - 35.87
+     - 30.76 to 39.47 (400, 400)
    * - Metal4
      - 35 to 60 (25 to 75)
      - 39.78
      - 37.07 to 42.27
-     - 40.81
-     - 35.35 to 45.46 (400, 800)
+     - 40.86
+     - 35.92 to 45.48 (400, 800)
    * - Metal5
      - 35 to 60 (25 to 75)
      - 41.26
      - 38.06 to 41.74
-     - 40.25
-     - 29.49 to 44.93 (400, 400)
+     - 39.96
+     - 29.09 to 44.93 (400, 400)
    * - TopMetal1
      - 25 to 70
      - 41.60
@@ -315,39 +406,50 @@ top-fill``, ``build/lsm_X/fill/density.log``):
      - 43.73
      - 43.00 to 44.24 (400, 0)
 
+Metal3 at the top is the closest to a minimum, 0.87 points above 35%.
+
 Sign-off
 ========
 
 The top's sign-off runs the kit's density deck on the merged GDS and passes
-every rule but one (``runs/signoff/lsm_top_excerpt.txt``)::
+every rule (``runs/signoff/lsm_top_excerpt.txt``)::
 
-   OPEN  drc          3 of 4 items passed, 893 s
-           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1600.80, 950.67) in lsm_top [open: ...]
+   PASS  drc          3 of 3 items passed, 1192 s
 
 The deck reads the same figures over the die as ``flow/density.py``::
 
-   Activ      Density % = 32.26%  [Min = 35.00%,  Max = 55.00%]
-   GatPoly    Density % = 24.37%  [Min = 15.00%]
-   Metal1     Density % = 45.36%  [Min = 35.00%,  Max = 60.00%]
-   Metal2     Density % = 38.15%  [Min = 35.00%,  Max = 60.00%]
-   Metal3     Density % = 36.12%  [Min = 35.00%,  Max = 60.00%]
-   Metal4     Density % = 40.81%  [Min = 35.00%,  Max = 60.00%]
-   Metal5     Density % = 40.25%  [Min = 35.00%,  Max = 60.00%]
+   Activ      Density % = 37.15%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 26.11%  [Min = 15.00%]
+   Metal1     Density % = 40.96%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 38.19%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 35.87%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 40.86%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 39.96%  [Min = 35.00%,  Max = 60.00%]
    TopMetal1  Density % = 41.04%  [Min = 25.00%,  Max = 70.00%]
    TopMetal2  Density % = 43.73%  [Min = 25.00%,  Max = 70.00%]
    LBE        Density % =  0.00%  [Max = 20.00%]
 
-The deck took 10.8 minutes of the 15 that the top's DRC took, most of it on
-Metal5 (7.5 minutes).
-The partition's DRC passed with its fill, the main, extra and filler rules
-included (``SIGNOFF PASS``, 466 s), and LVS, the router's checks and the
-trace of every wire and fill shape for shorts passed at both levels.
+The deck took 15.5 minutes of the 19.9 that the top's DRC took (10.8 of 15
+minutes in the first release run).
+The partition's DRC passed with its fill and its decaps, the main, extra and
+filler rules included (509 s), and LVS, the router's checks and the trace of
+every wire and fill shape for shorts passed at both levels, so the decaps
+are clean beside the routed Metal1 and each is extracted as its devices
+between ``VDD`` and ``VSS``.
 Power, IR drop and the current density check ran again on the filled
 layouts (plan, *Supply current and electromigration*).
-Sign-off's power does not see the fill, whose extraction it passes over, so
-the partition's power stays 16.806 mW and the block's moves from 78.66 to
-78.81 mW with the top's new base; the IR drop stays 0.065% and 0.352%, and
-the widest use of a DC current limit is 41.8% at the top's bound.
+Sign-off's power does not see the fill, whose extraction it passes over.
+The decaps add their leakage: the partition draws 16.835 mW (16.806 mW with
+fill cells) and the block 79.286 mW (78.812 mW).
+The IR drop is 0.057% in the partition (0.056% placed MX) and 0.361% at the
+top.
+The widest use of a DC current limit is 71.3% at the top's bound and 35.9%
+at sign-off (41.8% and 24.4% in the first release run), on the ``VSS`` rail
+at (2280.3, 1013.0) um in the spine.
+The solver's mesh runs the rail's current there diagonally through a decap's
+``VSS`` tab, and our check divides a segment that is not axis-aligned by the
+narrowest shape at its ends, here the tab's 0.28 um, where the 0.44 um rail
+under it would give 45.4%.
 
 Timing
 ======
@@ -360,16 +462,17 @@ on one grounded net (``make fill-timing``, a step of ``make signoff``;
 ``runs/fill_timing.rst``).
 Our extraction of the unfilled layouts gives sign-off's SPEF and slack to
 within 1 ps, so the changes below are the fill's alone.
-Fill adds 14.1% to the partition's signal capacitance (182.5 to 208.1 pF) and
-8.9% to the top's (284.9 to 310.3 pF).
+Fill adds 13.1% to the partition's signal capacitance (182.5 to 206.3 pF) and
+9.1% to the top's (275.9 to 301.0 pF).
 
 Release 1.6's layouts, filled, missed the release's setup goal of 0.10 ns at
 the top (0.019 ns) and in flat timing (0.088 ns), on the crossbar path from
 ``p1m_req_wdata[16]`` to the link register of ``u_bank3``.
-The top was laid out again as a new base (plan, *Fill and density*), and the
-partition kept its layout.
+The top was laid out again as a new base (plan, *Fill and density*), and
+then both levels once more with decap cells in their rows (see *Decap cells
+in the rows*).
 Worst slack in ns, setup on the filled layout and hold the worse of the two
-readings:
+readings, in the release run of 145b41b:
 
 .. list-table::
    :header-rows: 1
@@ -384,38 +487,38 @@ readings:
    * - ``lsm_bank``, slow
      - func
      - 0.352
-     - 0.150
+     - 0.171
      - 0.337
-     - 0.320
+     - 0.325
    * - ``lsm_bank``, fast
      - func
      - 1.570
-     - 1.543
+     - 1.544
      - 0.074
      - 0.067
    * - ``lsm_top``, slow
      - func
-     - 0.744
-     - 0.578
-     - 0.394
+     - 0.696
+     - 0.597
      - 0.388
+     - 0.367
    * - ``lsm_top``, fast
      - func
-     - 2.996
-     - 2.895
-     - 0.111
-     - 0.097
+     - 3.083
+     - 3.095
+     - 0.114
+     - 0.107
    * - flat, slow
      - func
-     - 0.606
-     - 0.226
+     - 0.605
+     - 0.237
      - 0.337
-     - 0.326
+     - 0.325
    * - flat, fast
      - func
-     - 3.038
-     - 2.930
-     - 0.064
+     - 3.106
+     - 3.011
+     - 0.074
      - 0.067
    * - release 1.6's top, slow
      - func
@@ -430,16 +533,20 @@ readings:
      - 0.337
      - 0.325
 
-Shift mode keeps more than 3.9 ns of setup at every level, and its hold
+Shift mode keeps more than 4.0 ns of setup at every level, and its hold
 equals func mode's.
-Flat timing's worst setup is now inside the partitions (0.226 ns), from a
-read pointer of a request queue to a check-bit SRAM, which fill slowed by
-0.38 ns from 0.606 ns.
-The partition alone reads 0.150 ns on its own constraints, on the path from
-``rst_n`` to a clock gate of a request queue.
-The worst hold, 0.064 ns unfilled in flat timing and 0.067 ns filled in the
-partition, stays above zero, and the four contexts' tables are in
+Flat timing's worst setup is inside the partitions (0.237 ns), from a
+read pointer of a request queue to a data SRAM, which fill slowed by
+0.37 ns from 0.605 ns.
+The partition alone reads 0.171 ns on its own constraints, on the path from
+``rst_n`` to a clock gate of a request queue, and the top 0.597 ns, from
+``p1c_req_wdata[52]`` to a clock gate of the register port's fault counters.
+The worst hold, 0.067 ns filled in the partition and in flat timing, stays
+above zero, and the four contexts' tables are in
 ``build/fill_timing/fill_timing.csv``.
+In the first release run of 1.7, with fill cells in the rows, the same
+readings were 0.150, 0.578 and 0.226 ns of setup and 0.064 ns of hold
+(``runs/fill_timing.rst``).
 
 What failed on the way
 ======================
@@ -474,15 +581,6 @@ released.
 Not checked
 ===========
 
-- The global Activ rule (AFil.g, at least 35%) fails at the top with 32.26%,
-  and it stays open in ``signoff/pending``. Cell rows and the SRAMs with their
-  halos cover 96% of the die. The fill cells of the rows already carry Activ
-  and GatPoly, and front-end fill may go over no cell and into no SRAM
-  keep-out, so it fits only in the die margin, the channel between the
-  partitions and the partitions' core rings (52,654 um2, 0.87 points). Fill
-  cells with more diffusion would raise it (a decap cell of the kit has 50%
-  Activ where the 8-site fill cell has 37%), which is a new base of both
-  levels.
 - Sign-off's extraction passes over fill objects, so sign-off's timing, power
   and the views are those of the unfilled layout. The timing of the filled
   layout is our own extraction with the fill grounded (``make fill-timing``),
@@ -493,5 +591,7 @@ Not checked
   partition's fill reaches the top's timing through flat timing alone.
 - The fill stage keeps 2 um round every pin of its level, which is our own
   choice and no rule of the kit.
-- GatPoly is not filled, since no rule needs it, and the GatPoly:nofill
-  area rule (GFil.i) is not exercised.
+- GatPoly and Activ are not filled, since no rule needs them, and the
+  GatPoly:nofill area rule (GFil.i) is not exercised.
+- The decaps' capacitance between the supplies is not modelled, since the IR
+  drop is static and no dynamic drop is analysed.

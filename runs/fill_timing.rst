@@ -276,6 +276,101 @@ at the top (0.100 ns).
 On both the capture clock arrives late, 0.150 ns and 0.206 ns after the
 launch clock.
 
+Release 1.7's layouts
+=====================
+
+The same step ran in the release run of 145b41b, on the new bases with decap
+cells in their rows and the fill that was released
+(``build/fill_timing/summary.txt``, ``runs/signoff/fill_excerpt.txt``).
+Our unfilled extraction again equals sign-off's SPEF of both levels at both
+corners line for line, and our timing gives sign-off's slack in all 16 cases
+within 1 ps.
+Fill adds 13.07% to the partition's signal capacitance (182.467 to
+206.323 pF over 12,714 nets) and 9.13% to the top's (275.855 to 301.041 pF
+over 11,290 nets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 11 11 11 11 11 11
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Filled
+     - Change
+     - Hold
+     - Filled
+     - Change
+   * - lsm_bank
+     - func
+     - slow
+     - 0.352
+     - 0.171
+     - -0.181
+     - 0.337
+     - 0.325
+     - -0.012
+   * - lsm_bank
+     - func
+     - fast
+     - 1.570
+     - 1.544
+     - -0.026
+     - 0.074
+     - 0.067
+     - -0.008
+   * - lsm_top
+     - func
+     - slow
+     - 0.696
+     - 0.597
+     - -0.099
+     - 0.388
+     - 0.367
+     - -0.021
+   * - lsm_top
+     - func
+     - fast
+     - 3.083
+     - 3.095
+     - +0.012
+     - 0.114
+     - 0.107
+     - -0.007
+   * - flat
+     - func
+     - slow
+     - 0.605
+     - 0.237
+     - -0.368
+     - 0.337
+     - 0.325
+     - -0.012
+   * - flat
+     - func
+     - fast
+     - 3.106
+     - 3.011
+     - -0.095
+     - 0.074
+     - 0.067
+     - -0.007
+
+Shift mode keeps at least 4.05 ns of setup at every level, and every
+context of flat timing reads the same worst hold, 0.067 ns filled.
+The partition's worst setup path is still ``rst_n`` to the clock gate of
+``u_queue_pair1.u_copy1/g_entry[3]``, which gains 47.3 fF over its ten nets.
+The top's is now ``p1c_req_wdata[52]`` to the clock gate of
+``u_reg_port.g_fault_count[1]`` (21 nets, 39.5 fF added), and the crossbar
+path of release 1.6 is no longer the worst.
+At the top's fast corner the worst setup improves by 12 ps, since the fill
+slows the capture clock more than the data path of that endpoint.
+The worst hold of each level is a flop-to-flop path with one short net,
+into ``input_wdata[16]$_SDFF_PP0_`` in the partition (0.067 ns) and into
+``u_port_checker1.rsp_rdata[36]$_DFF_PP0_`` at the top (0.107 ns).
+The step took 352 s on four threads.
+
 Run times
 =========
 

@@ -537,35 +537,34 @@ caught it before any view was handed over (``runs/release_1_6.rst``).
 Release 1.7
 ===========
 
-For release 1.7, ``make handoff`` ran in a clean checkout of 5462520 after
+For release 1.7, ``make handoff`` ran in a clean checkout of 145b41b after
 ``make signoff RECORD=1`` and both release runs had ended
-(``runs/release_1_7.rst``), from 04:19 to 04:22.
-Both hand-off GDS are the filled layouts.
-The partition's other views equal release 1.6's byte for byte, except the
-date line of its three SPEF files, and every view of the top is new but its
-pin-order file, because the top is a new base.
+(``runs/release_1_7.rst``), from 17:34 to 17:39.
+Both hand-off GDS are the filled layouts of the new bases, whose rows carry
+decap cells.
+The pin-order files and all 940 pin shapes are those of release 1.2's map.
 The manifest's header names release 1.7.
 
 From the make output::
 
-   handoff: 30 files and manifest.tsv in build/handoff, commit 5462520+changes
+   handoff: 30 files and manifest.tsv in build/handoff, commit 145b41b+changes
    PASS  lsm_top TopMetal2: all 22199 fill shapes (2,056,549 um2) lie under its 39 obstruction rectangles
    abstract fill: 18 passed, 0 failed
-   FAIL  signoff: lsm_top ended SIGNOFF OPEN
+   PASS  signoff: lsm_bank ended SIGNOFF PASS
+   PASS  signoff: lsm_top ended SIGNOFF PASS
    PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
    PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
-   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.0 s
-   note: lsm_top func fast setup slack on the hand-off SDC as written 3.0153 ns, sign-off 2.9959 ns (+19.4 ps from the reference register)
-   handoff read-back: 108 passed, 1 failed
-
-The one failure is the top's verdict: its sign-off ends ``SIGNOFF OPEN`` on
-the kit's global Activ density rule, which stands in ``signoff/pending``
-(``runs/fill_density.rst``), and the read-back hands off only what is signed
-off.
-Make stops at a failed read-back, so the view accuracy ran on its own on the
-same hand-off afterwards (``scripts/view_accuracy.py``, 04:24 to 04:25)::
-
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   note: lsm_top func slow setup slack on the hand-off SDC as written 0.6991 ns, sign-off 0.6963 ns (+2.8 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
    view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
 
-The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the top's new
-layout pictures, which the commits of the release record carry.
+No check of the view accuracy found a view optimistic, and the least
+pessimism of any group is 1.6 ps.
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the new layout
+pictures, which the commits of the release record carry.
+
+The first release run of 1.7, at 5462520, read back 108 of 109: the one
+failure was the top's ``SIGNOFF OPEN`` on the global Activ density rule, and
+make stopped there, so its view accuracy ran on its own (66 groups, 0
+failed).

@@ -50,6 +50,13 @@ release_1_6_first,c240b19,lsm_top,final,0.149,0.000,0.115,0,0,171998,"first rele
 release_1_6,397d354,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout (same DEF and GDS hashes), fed at the top's TopVia2 joins, power over the read window: SIGNOFF PASS, 29 checks; release bars 30; 16.806 mW, IR 0.063% R0, 0.065% MX; bound 53.001 mW (66.251 with the glitch margin), highest DC current use 13.8% at sign-off, 18.5% at the bound"
 release_1_6,397d354,lsm_top,final,0.149,0.000,0.115,0,0,171998,"release 1.5's layout, fed at both ends of its TopMetal2 straps: SIGNOFF PASS, 30 checks; release bars 31; 78.663 mW, IR 0.352%; bound 229.509 mW (286.886 with margin, 217.3 mA), highest DC current use 24.8% at sign-off, 40.9% at the bound; flat 0.252 / 0.070 ns as in 1.5; 22 of 22 steps; make handoff: read-back 109 of 109, view accuracy 66 groups, 0 failed"
 release_1_7_first,174ab27,lsm_top,final,,,,,,,"first release run of 1.7, stopped in the top's sign-off: the top's fill did not keep out of the halos of the SRAMs inside the partitions, which the keep-out check found on the development build (14,247 shapes); fixed in 5462520 and run again from the start"
-release_1_7,5462520,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout, filled (Activ, Metal1 to Metal5, TopMetal1): SIGNOFF PASS, 29 checks, DRC with main, extra and filler rules; release bars 30; 16.806 mW, IR 0.063% R0; filled timing 0.150 / 0.067 ns; fill stage 224 s"
-release_1_7,5462520,lsm_top,final,0.744,0.000,0.111,0,0,187527,"new base (every net repaired to 0.5 ns slew after routing, setup margin 0.45 ns), filled, density deck on: SIGNOFF OPEN, 29 checks passed, AFil.g pending (Activ 32.26% against 35%); release bars fail on it; 12,048 placed cells; 78.812 mW, IR 0.352%; filled timing 0.578 / 0.097 ns, flat 0.606 / 0.064 unfilled and 0.226 / 0.067 filled; 25 of 25 steps; make handoff: read-back 108 of 109 (the top's verdict), view accuracy 66 groups, 0 failed"
-metal_trial_1_7,5462520,lsm_top_metal,final,0.728,0.000,0.111,0,0,187527,"metal-only ECO trial on the filled new base of release 1.7 (release build of 5462520): Metal1 to Metal5 fill made again, front-end and TopMetal fill equal by hash (51,904 shapes); SIGNOFF OPEN, 30 checks passed, AFil.g pending as on the base; frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 23 (at most 23, the fill one of them); flat 0.606 / 0.064 ns, 0 misses"
+release_1_7_fill_cells,5462520,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.5's layout, filled (Activ, Metal1 to Metal5, TopMetal1): SIGNOFF PASS, 29 checks, DRC with main, extra and filler rules; release bars 30; 16.806 mW, IR 0.063% R0; filled timing 0.150 / 0.067 ns; fill stage 224 s"
+release_1_7_fill_cells,5462520,lsm_top,final,0.744,0.000,0.111,0,0,187527,"new base (every net repaired to 0.5 ns slew after routing, setup margin 0.45 ns), filled, density deck on: SIGNOFF OPEN, 29 checks passed, AFil.g pending (Activ 32.26% against 35%); release bars fail on it; 12,048 placed cells; 78.812 mW, IR 0.352%; filled timing 0.578 / 0.097 ns, flat 0.606 / 0.064 unfilled and 0.226 / 0.067 filled; 25 of 25 steps; make handoff: read-back 108 of 109 (the top's verdict), view accuracy 66 groups, 0 failed"
+metal_trial_1_7_fill_cells,5462520,lsm_top_metal,final,0.728,0.000,0.111,0,0,187527,"metal-only ECO trial on the filled new base of release 1.7 (release build of 5462520): Metal1 to Metal5 fill made again, front-end and TopMetal fill equal by hash (51,904 shapes); SIGNOFF OPEN, 30 checks passed, AFil.g pending as on the base; frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 23 (at most 23, the fill one of them); flat 0.606 / 0.064 ns, 0 misses"
+release_1_7_decaps_first,457be63,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"first run with decap rows: SIGNOFF PASS; the netlist and every wire as in 5462520; Activ 37.05% over the partition, no Activ fill; 16.835 mW, IR 0.057%; filled timing 0.171 / 0.067 ns"
+release_1_7_decaps_first,457be63,lsm_top,final,0.711,0.000,0.121,0,0,187322,"first run with decap rows: SIGNOFF PASS with the density deck (Activ 37.14%), but make signoff 23 of 25: bound-top (partitions charged 53.1 mW, their bound 53.110 mW) and spares-top (repair split a tied-high reset net shared by three islands' spare flops); fixed in 991f2b4 and fa6d1ee"
+release_1_7_lost,fa6d1ee,lsm_top,final,0.696,0.000,0.114,0,0,189641,"release run with decap rows and the spares fix: make signoff 25 of 25, both levels SIGNOFF PASS with the figures of 145b41b; the build was lost before its release bars, hand-off and trial were read, so the release ran again from 145b41b"
+release_1_7,145b41b,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"new base with decap rows (35,552 decap_8, 3,180 decap_4), netlist of release 1.5; filled on Metal1 to Metal5 and TopMetal1, no Activ fill (Activ 37.05%): SIGNOFF PASS, 29 checks; 16.835 mW, IR 0.057% R0, 0.056% MX; bound 53.110 mW; DC current use 13.8% / 18.5%; filled timing 0.171 / 0.067 ns, capacitance +13.07%; fill stage 141 s"
+release_1_7,145b41b,lsm_top,final,0.696,0.000,0.114,0,0,189641,"new base with decap rows (53,562 decap_8, 2,480 decap_4), filled, density deck on: SIGNOFF PASS, 30 checks; release bars 31; 12,018 placed cells; Activ 37.15% over the die, Metal3 35.87% the closest to a minimum; 79.286 mW, IR 0.361%; bound 230.721 mW (288.401 with margin, 218.5 mA), DC current use 35.9% / 71.3% (decap tab); filled timing 0.597 / 0.107 ns, flat 0.605 / 0.074 unfilled and 0.237 / 0.067 filled; 25 of 25 steps in 86 min; make handoff: read-back 109 of 109, view accuracy 66 groups, 0 failed"
+metal_trial_1_7_first,145b41b,lsm_top_metal,final,0.685,0.000,0.114,0,0,189641,"metal-only ECO trial on the release build of 145b41b: SIGNOFF FAIL, 30 passed, goals failed on nets_rerouted 24 (at most 23), since the edit took every held net over a cell whose output it connects (4 nets, 2 of them clear of the pin); frozen 8 of 8, kept fill equal by hash"
+metal_trial_1_7,700d714,lsm_top_metal,final,0.685,0.000,0.114,0,0,189641,"the same trial on the same build with the edit's pin test (2 held nets taken): SIGNOFF PASS, 31 checks with the density deck; frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 22 (at most 23); kept fill equal by hash (47,342 shapes); flat 0.605 / 0.074 ns, 0 misses"
