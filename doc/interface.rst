@@ -355,6 +355,9 @@ With the reset limit of 3, a request whose every attempt mismatches is answered
 reissue raises the fault.
 A status-3 refusal opens a window like a status-2 refusal.
 Status 3 is final and is never retried by the block.
+After a status 3, the pair presents no new request until every outstanding
+response is in, and then reissues, in order, from the oldest request answered
+with status 2.
 The window of a status-3 refusal closes by the same rule as any other, so the
 next request accepted after it is compared and counted as a reissue, whatever
 the pair sends.
@@ -362,10 +365,12 @@ the pair sends.
 reset.
 
 A bank also compares the checker copy with its own voted master copy before it
-commits.
+commits, in every field (row, ``wen`` and all of ``wdata``), as the skew line
+does.
 A mismatch that only the bank sees shows an internal fault.
 Both copies answer status 3, nothing is written, and no window opens, because
 the result comes too late to stop younger requests.
+It changes no register and does not set ``pair_fault``.
 
 Register port
 =============
@@ -392,8 +397,8 @@ Addresses not in the table read as zero and ignore writes.
    * - 0x04
      - ``PAIR_FAULT``
      - read, write 1 to clear
-     - ``[1:0]`` the ``pair_fault`` bits; clearing a bit also clears that
-       pair's refusal count
+     - ``[1:0]`` the ``pair_fault`` bits; writing 1 to a bit clears it and
+       that pair's refusal count, whether or not the bit was set
    * - 0x08
      - ``FAULT_COUNT``
      - read, write clears
@@ -420,6 +425,11 @@ Addresses not in the table read as zero and ignore writes.
      - ``[15:8]`` major and ``[7:0]`` minor number of the release that last
        changed the block's function, ``[31:16]`` zero; reads 0x0000_0104,
        and writes are ignored
+
+Fields without a stated reset value reset to zero, and bits outside the fields
+read zero.
+So ``ERROR_INJECT`` reads 0x0000_FFFC after reset and ``LAST_MISMATCH`` reads
+zero.
 
 ``REVISION`` gives the logic revision, not the release.
 
@@ -451,7 +461,9 @@ Addresses 0x19 to 0x1B read zero, as do the other addresses between the
 registers.
 
 A write carried out in the same cycle as a hardware update of the same
-register is applied first, and the hardware update after it.
+register is applied first, and the hardware update after it, except that a
+write to ``ERROR_INJECT`` carried out in the cycle of a grant that consumes the
+armed injection leaves the register as written.
 So a fault bit that is set in the cycle of a write that clears it stays set,
 and a counter cleared in the cycle of an increment reads 1.
 A write to ``ERROR_INJECT`` in the cycle in which a grant consumes the armed
@@ -495,9 +507,10 @@ A reset of the block alone drops every request in flight without a response.
 The pairs must therefore be reset with the block, or discard their outstanding
 requests.
 Memory keeps its contents.
-A write whose commit is under way when reset is asserted either lands whole, in
-data and check bits, or not at all, because the SRAM controls are held by
-registers that take a synchronously asserted copy of the reset.
+When ``rst_n`` falls in cycle k, a write whose checker copy was accepted and
+compared equal before cycle k lands whole, in data and check bits, as it would
+without the reset, and no other write lands, because the SRAM controls are
+held by registers that take a synchronously asserted copy of the reset.
 The registers return to their reset values, so the retry limit is 3 again, the
 counters are zero and error injection is disarmed.
 

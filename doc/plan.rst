@@ -100,10 +100,12 @@ after the master copy of the same pair.
      - write data
    * - ``req_verdict``
      - 2
-     - checker slot: 0 copies equal, 2 refused, 3 refused at the retry limit
+     - checker slot: 0 copies equal, 2 refused, 3 refused at the retry limit;
+       ignored with a master copy
    * - ``req_drop``
      - 1
-     - checker slot without a checker copy (lone master)
+     - checker slot without a checker copy (lone master); ignored with a
+       master copy
    * - ``req_inject``
      - 1
      - master copy of a full write that carries the error injection
@@ -122,7 +124,8 @@ after the master copy of the same pair.
      - status as at the port
    * - ``rsp_rdata``
      - 64
-     - read data
+     - read data; zero for writes, for refused copies and while ``rsp_valid``
+       is low
    * - ``clk``, ``rst_n``
      - 1, 1
      - clock and the top's synchronized reset
@@ -162,11 +165,13 @@ it (bank cycle 2 of the copy on the link).
      - write the enabled half and its check bits; rewrite the other half
        corrected, or leave it through the bit mask when it is uncorrectable
    * - drop marker
-     - no access; discard the queued master copy
+     - no access and no response; discard the queued master copy
 
 The master response status is, in order of precedence: the verdict (2 or 3),
 the bank compare (3 on a mismatch), then the SEC-DED result of the master read
 (reads) or of the other half (half writes).
+The bank compare checks the checker copy against the voted master copy in every
+field (row, ``wen`` and all of ``wdata``), as the skew line does.
 
 Request queues
 --------------
@@ -208,6 +213,8 @@ One register after the synchronizer gives the internal reset, and every other
 register of the top, the link registers and every register of the partitions
 take it as a synchronous reset.
 The partitions get it on their ``rst_n`` pins, and it is a timed net.
+The partition takes a copy on the link in the first cycle in which its
+``rst_n`` is high.
 So all internal state, the link and the SRAM controls change only at clock
 edges, and an SRAM access that is under way when reset is asserted completes
 whole.
