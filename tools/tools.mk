@@ -146,26 +146,33 @@ $(BANK_EQ)/passed: $(BANK_EQ)/inputs.sha
 		status=$$?; tail -n 3 eqcheck.log; exit $$status
 	touch $@
 
-# Scan shift through every chain of the placed netlists
-# The expected chain lengths are traced from the placed DEF by the floorplan
-# check, and the netlist runs with the kit's cell and SRAM models.
+# Scan shift through every chain
+# Sign-off shifts the final netlists, which carry the buffers of the clock
+# tree, repair and ECO stages, and CI the placed ones (SCAN_STAGE=place). The
+# expected chain lengths are traced from the same stage's DEFs, and the
+# netlists run with the kit's cell and SRAM models.
+SCAN_STAGE ?= final
 KIT_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/verilog/$(name).v)
-chain_lengths = $(shell $(PYTHON) scripts/check_floorplan.py $1 | sed -n 's/.*chain \([0-9]*\): scan_in.* \([0-9]*\) flops/+chain\1=\2/p' | tail -$2)
+chain_lengths = $(shell $(PYTHON) scripts/check_floorplan.py --chains-only $1 | sed -n 's/.*chain \([0-9]*\): scan_in.* \([0-9]*\) flops/+chain\1=\2/p' | tail -$2)
 SCAN_SIM = $(SIM) sim -DFUNCTIONAL -nospecify -Itb/scan --threads 4 --build-threads 4
+SCAN_BANK = $(BUILD)/lsm_bank/$(SCAN_STAGE)/lsm_bank
+SCAN_TOP = $(BUILD)/lsm_top/$(SCAN_STAGE)/lsm_top
 
 .PHONY: bank-scan-shift top-scan-shift
-bank-scan-shift: $(BUILD)/lsm_bank/place/lsm_bank.odb
+bank-scan-shift: $(SCAN_BANK).odb
 	mkdir -p $(BUILD)/scan
-	$(SCAN_SIM) tb/scan/scan_shift_bank_tb.sv $(BUILD)/lsm_bank/place/lsm_bank.v $(KIT_MODELS) \
-	  --top scan_shift_bank_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_bank/settings.tcl --pins flow/lsm_bank.pins --def $(BUILD)/lsm_bank/place/lsm_bank.def,4)) \
+	@echo "scan shift of $(SCAN_BANK).v"
+	$(SCAN_SIM) tb/scan/scan_shift_bank_tb.sv $(SCAN_BANK).v $(KIT_MODELS) \
+	  --top scan_shift_bank_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_bank/settings.tcl --def $(SCAN_BANK).def,4)) \
 	  > $(BUILD)/scan/bank.log 2>&1; tail -6 $(BUILD)/scan/bank.log; grep -qx 'SCAN PASS' $(BUILD)/scan/bank.log
 
-top-scan-shift: $(BUILD)/lsm_top/place/lsm_top.odb $(BUILD)/lsm_bank/place/lsm_bank.odb
+top-scan-shift: $(SCAN_TOP).odb $(SCAN_BANK).odb
 	mkdir -p $(BUILD)/scan
-	$(SCAN_SIM) tb/scan/scan_shift_top_tb.sv $(BUILD)/lsm_top/place/lsm_top.v $(BUILD)/lsm_bank/place/lsm_bank.v \
-	  $(KIT_MODELS) --top scan_shift_top_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_top/settings.tcl --def $(BUILD)/lsm_top/place/lsm_top.def --partition-def $(BUILD)/lsm_bank/place/lsm_bank.def,8)) \
+	@echo "scan shift of $(SCAN_TOP).v with $(SCAN_BANK).v"
+	$(SCAN_SIM) tb/scan/scan_shift_top_tb.sv $(SCAN_TOP).v $(SCAN_BANK).v \
+	  $(KIT_MODELS) --top scan_shift_top_tb $(or $(CHAINS),$(call chain_lengths,--settings flow/lsm_top/settings.tcl --def $(SCAN_TOP).def --partition-def $(SCAN_BANK).def,8)) \
 	  > $(BUILD)/scan/top.log 2>&1; tail -10 $(BUILD)/scan/top.log; grep -qx 'SCAN PASS' $(BUILD)/scan/top.log
 
 # Four-state run of the RTL: no control output unknown after reset
