@@ -53,6 +53,13 @@ bank-check: $(BANK_DIR)/place/lsm_bank.odb
 	$(BANK_CHECK)
 	$(call check_spares,lsm_bank,place)
 
+# Scan chains of the routed partition, traced again after the clock tree,
+# repair and ECO stages have put buffers on them
+.PHONY: bank-chains
+bank-chains: $(BANK_DIR)/final/lsm_bank.odb
+	$(PYTHON) scripts/check_floorplan.py --chains-only --settings flow/lsm_bank/settings.tcl \
+	  --def $(BANK_DIR)/final/lsm_bank.def
+
 # Spare islands and REVISION tie pairs of a level's placed or final DEF
 SPARE_LEFS = --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_MASTERS),--lef $(call sram_view,$(sram),lef))
 TIE_ARGUMENTS = --ties 'u_reg_port.g_revision[{bit}].u_revision_bit.{cell}' \
@@ -144,6 +151,12 @@ top-finish: $(TOP_DIR)/final/lsm_top.odb $(TOP_GDS) $(PICTURES)/lsm_top_route.pn
 top-check: $(TOP_DIR)/place/lsm_top.odb
 	$(TOP_CHECK)
 	$(call check_spares,lsm_top,place)
+
+# Scan chains of the routed top through the routed partitions
+.PHONY: top-chains
+top-chains: $(TOP_DIR)/final/lsm_top.odb $(BANK_DIR)/final/lsm_bank.odb
+	$(PYTHON) scripts/check_floorplan.py --chains-only --settings flow/lsm_top/settings.tcl \
+	  --def $(TOP_DIR)/final/lsm_top.def --partition-def $(BANK_DIR)/final/lsm_bank.def
 
 .PHONY: top-spares
 top-spares: $(TOP_DIR)/final/lsm_top.odb

@@ -732,6 +732,9 @@ def main():
                                            "folder above the settings' own")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's cells and SRAMs")
     parser.add_argument("--chain-order", help="file for the order of each chain's flops, partitions and latches")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="trace the scan chains alone, as on a routed DEF, whose fill and buffers "
+                             "leave the placement figures behind")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -757,7 +760,16 @@ def main():
         report.check(False, f"masters without a LEF: {missing[:5]}")
         return 1
     orders = {}
-    if args.pins:
+    if args.chains_only:
+        partition_chains = None
+        if args.partition_def:
+            print(f"partition: {args.partition_def}")
+            partition_report = Report()
+            lengths = check_chains(read_def(args.partition_def), macros,
+                                   {"scan_chains": settings["partition_chains"]}, partition_report)
+            partition_chains = lengths if partition_report.misses == 0 else None
+        check_chains(design, macros, settings, report, partition_chains, orders)
+    elif args.pins:
         check_bank(design, macros, sites, settings, args.pins, report)
         check_chains(design, macros, settings, report, orders=orders)
     else:
@@ -766,7 +778,8 @@ def main():
         print(f"top pins: {top_pins}")
         check_top(design, macros, settings, args.partition_def, report, args.partition_pins,
                   sites=sites, top_pins=top_pins, orders=orders)
-    check_layers(design, settings, report)
+    if not args.chains_only:
+        check_layers(design, settings, report)
     if args.chain_order:
         with open(args.chain_order, "w") as out:
             for index in sorted(orders):

@@ -43,7 +43,7 @@ step bank-check make bank-check
 # Six entries of 77 bits and two 4-bit pointers in every copy
 step bank-queue-copies python3 scripts/check_queue_copies.py build/lsm_bank/place/lsm_bank.v --bits 470
 step bank-equivalence make bank-equivalence THREADS="$threads"
-step bank-scan-shift make bank-scan-shift
+step bank-scan-shift make bank-scan-shift SCAN_STAGE=place
 step four-state make xcheck
 
 # Constraints of both levels before routing

@@ -78,7 +78,11 @@ step fill-repeat make fill-repeat THREADS="$threads"
 step spares-bank make bank-spares
 step spares-top make top-spares
 step queue-copies python3 scripts/check_queue_copies.py build/signoff/lsm_bank/layout/final.v --bits 470
-step scan-shift make bank-scan-shift top-scan-shift
+# Chains traced and shifted on the final netlists and DEFs, which are handed
+# over, with the top linked to the final partition netlist
+step bank-chains make bank-chains
+step top-chains make top-chains
+step scan-shift make bank-scan-shift top-scan-shift SCAN_STAGE=final
 step four-state make xcheck
 
 # Stricter antenna deck on both final GDS, which sign-off does not run
