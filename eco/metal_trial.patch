@@ -1,4 +1,4 @@
-The metal-only ECO's trial sets REVISION to 0x0000_0AC5, a value that no release carries.
+The metal-only ECO's trial sets REVISION to 0x0000_0AC9, a value that no release carries.
 The bench's register model, the reference model and the register-port case's expected stream follow it, and the bench reads its cases from the patched copy in build/eco/src.
 
 diff -ruN a/model/lsm_ref.py b/model/lsm_ref.py
@@ -8,10 +8,10 @@ diff -ruN a/model/lsm_ref.py b/model/lsm_ref.py
  CORRECTION_COUNT_ADDR = 0x10
  ERROR_INJECT_ADDR = 0x14
  REVISION_ADDR = 0x18
--# Release 1.4, major number in bits 15:8 and minor in bits 7:0
--REVISION = 0x0104
+-# Release 1.8, major number in bits 15:8 and minor in bits 7:0
+-REVISION = 0x0108
 +# The metal-only ECO's trial, a value that no release carries
-+REVISION = 0x0AC5
++REVISION = 0x0AC9
  INJECT_RESET = (127 << 9) | (127 << 2)
  # req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
  RELEASE_CYCLES = 4
@@ -23,10 +23,10 @@ diff -ruN a/rtl/top/lsm_reg_port.sv b/rtl/top/lsm_reg_port.sv
    localparam logic [7:0] ADDR_REVISION = 8'h18;
  
 -  // Release that last changed the logic, major in [15:8] and minor in [7:0]
--  localparam logic [15:0] REVISION = 16'h0104;
+-  localparam logic [15:0] REVISION = 16'h0108;
 +  // Value of the metal-only ECO's trial, which no release carries, so that a
 +  // die or netlist that reads it is known to be the trial's
-+  localparam logic [15:0] REVISION = 16'h0AC5;
++  localparam logic [15:0] REVISION = 16'h0AC9;
  
    logic            request_valid;
    logic            request_write;
@@ -52,8 +52,8 @@ diff -ruN a/tb/lsm_tb_pkg.sv b/tb/lsm_tb_pkg.sv
    localparam int REG_NONE = 7;
  
    localparam logic [31:0] INJECT_RESET = (32'd127 << 9) | (32'd127 << 2);
--  localparam logic [31:0] REVISION = 32'h0000_0104;
-+  localparam logic [31:0] REVISION = 32'h0000_0AC5;
+-  localparam logic [31:0] REVISION = 32'h0000_0108;
++  localparam logic [31:0] REVISION = 32'h0000_0AC9;
  
    // req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
    localparam int RELEASE_CYCLES = 4;
@@ -64,8 +64,8 @@ diff -ruN a/tests/cases/register_port.expected b/tests/cases/register_port.expec
  5 reg 00000000
  6 reg 00000000
  7 reg 0000fffc
--8 reg 00000104
-+8 reg 00000ac5
+-8 reg 00000108
++8 reg 00000ac9
  9 reg 00000000
  10 reg 00000000
  11 reg 00000000
@@ -73,8 +73,8 @@ diff -ruN a/tests/cases/register_port.expected b/tests/cases/register_port.expec
  17 reg 00000000
  18 reg 00000000
  19 reg 00000000
--20 reg 00000104
-+20 reg 00000ac5
+-20 reg 00000108
++20 reg 00000ac9
  21 reg 00000000
  22 reg 00000000
  23 reg 00000000

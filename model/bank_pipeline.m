@@ -71,7 +71,8 @@ type
   end;
 
   BankState: record
-    reserve: array [1..2] of Reservation;
+    -- grants of the last three cycles; the second is the checker reservation
+    reserve: array [1..3] of Reservation;
     crossbar: Link;
     input: Link;
     sram: Access;
@@ -262,7 +263,7 @@ begin
   front[1] := f;
   for b: Bank do
     alias k: bank[b] do
-      for h := 1 to 2 do
+      for h := 1 to 3 do
         if k.reserve[h].valid then k.reserve[h].pair := 1 - k.reserve[h].pair; end;
       end;
       if k.crossbar.valid then k.crossbar.pair := 1 - k.crossbar.pair; end;
@@ -284,6 +285,7 @@ var
   request: array [Pair] of Request;
   candidate: array [Pair] of Waiting;
   go: array [Pair] of boolean;
+  contended: array [Pair] of boolean;
   slot: array [Bank] of Link;
   result: Access;
 begin
@@ -304,8 +306,18 @@ begin
       end;
     end;
   end;
+  -- contention by the other pair
   for p: Pair do
-    if candidate[p].valid & candidate[1 - p].valid then
+    contended[p] := false;
+    if candidate[p].valid then
+      alias r: bank[candidate[p].bank].reserve do
+        contended[p] := (candidate[1 - p].valid & candidate[1 - p].bank = candidate[p].bank)
+                        | (exists h: 1..3 do r[h].valid & r[h].pair = 1 - p end);
+      end;
+    end;
+  end;
+  for p: Pair do
+    if contended[p] then
       candidate[p].contended := true;
     end;
   end;
@@ -316,7 +328,7 @@ begin
     if candidate[p].valid then
       alias r: bank[candidate[p].bank].reserve do
         go[p] := !r[2].valid & !(r[1].valid & r[1].write)
-                 & (!candidate[1 - p].valid | candidate[p].bank % 2 = p);
+                 & (!contended[p] | candidate[p].bank % 2 = p);
       end;
     end;
   end;
@@ -380,6 +392,8 @@ begin
         end;
       end;
 
+      k.reserve[3] := k.reserve[2];
+      undefine k.reserve[3].write;
       k.reserve[2] := k.reserve[1];
       undefine k.reserve[1];
       k.reserve[1].valid := false;
@@ -467,6 +481,7 @@ begin
     alias k: bank[b] do
       k.reserve[1].valid := false;
       k.reserve[2].valid := false;
+      k.reserve[3].valid := false;
       k.crossbar.valid := false;
       k.input.valid := false;
       k.sram.valid := false;

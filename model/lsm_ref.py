@@ -12,8 +12,8 @@ LAST_MISMATCH_ADDR = 0x0C
 CORRECTION_COUNT_ADDR = 0x10
 ERROR_INJECT_ADDR = 0x14
 REVISION_ADDR = 0x18
-# Release 1.4, major number in bits 15:8 and minor in bits 7:0
-REVISION = 0x0104
+# Release 1.8, major number in bits 15:8 and minor in bits 7:0
+REVISION = 0x0108
 INJECT_RESET = (127 << 9) | (127 << 2)
 # req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
 RELEASE_CYCLES = 4
@@ -221,7 +221,6 @@ class Model:
     def arbitrate(self, t, candidates):
         reserved = {r.bank for r in self.grants.get(t - 2, [])}
         spaced = {r.bank for r in self.grants.get(t - 1, []) if r.is_write}
-        both = candidates[0] is not None and candidates[1] is not None
         parity = (t - self.first_ready) % 2
         granted = []
         for pair in (0, 1):
@@ -231,13 +230,23 @@ class Model:
             bank = request.bank
             if bank in reserved or bank in spaced:
                 continue
-            if both and (parity + bank) % 2 != pair:
+            if self.contended(t, candidates, pair, bank) and (parity + bank) % 2 != pair:
                 continue
             granted.append(request)
         banks = [r.bank for r in granted]
         if len(banks) != len(set(banks)):
             raise CaseError("two grants to one bank")
         return granted
+
+    def contended(self, t, candidates, pair, bank):
+        other = candidates[1 - pair]
+        if other is not None and other.bank == bank:
+            return True
+        for before in (1, 2, 3):
+            for request in self.grants.get(t - before, []):
+                if request.pair == 1 - pair and request.bank == bank:
+                    return True
+        return False
 
     def grant(self, t, request):
         request.grant = t

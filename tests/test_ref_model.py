@@ -204,9 +204,10 @@ def test_contended_wait():
     events = grants("contended_wait")
     write = [(cycle, accepted) for cycle, pair, _, wen, accepted in events if pair == 0 and wen == 3]
     assert write == [(26, 21)]
-    # pair 1 reads bank 0 and bank 1, then writes bank 0 in the cycle it wins by parity
+    # pair 1 reads bank 0 and bank 1, which pair 0 does not contend, then
+    # writes bank 0 in the cycle it wins by parity
     contender = [(cycle, addr) for cycle, pair, addr, _, _ in events if pair == 1 and cycle >= 20]
-    assert contender == [(20, 0x010), (22, 0x011), (23, 0x020)]
+    assert contender == [(20, 0x010), (21, 0x011), (23, 0x020)]
     master = port_stream("contended_wait", "m0")
     assert master[0] == (32, 0, 0)
     assert master[0][0] - write[0][1] == 11
@@ -216,13 +217,24 @@ def test_contended_wait():
 def test_parity_three_cycles():
     reads = grants("parity_three_cycles")
     cycles = [[cycle for cycle, pair, _, wen, _ in reads if pair == p and wen == 0] for p in (0, 1)]
-    assert cycles[0] == [30, 32, 33, 34, 35, 36, 37, 38]
+    # pair 0 loses cycle 34, when both pairs ask for bank 1
+    assert cycles[0] == [30, 31, 32, 33, 35, 36, 37, 38]
     assert cycles[1] == list(range(34, 42))
     # pair 1 starts in cycle 31 and needs three cycles to find its parity
     assert cycles[1][0] - 31 == 3
     stream = port_stream("parity_three_cycles", "m1")
     assert [cycle for cycle, _, _ in stream] == list(range(40, 48))
     assert [data for _, _, data in stream] == [0xB0000101 + i for i in range(8)]
+
+
+def test_uncontended_bank_latency():
+    events = grants("uncontended_bank_latency")
+    reads = [(cycle, accepted) for cycle, pair, _, wen, accepted in events if pair == 0 and wen == 0]
+    # pair 1 never asks for bank 1, so only pair 0's own reservation delays it
+    assert reads == [(44, 44), (45, 45), (48, 46)]
+    assert all(pair == 0 for _, pair, addr, _, _ in events if addr % 4 == 1)
+    master = port_stream("uncontended_bank_latency", "m0")[3:]
+    assert [cycle - accepted for (cycle, _, _), (_, accepted) in zip(master, reads)] == [6, 6, 8]
 
 
 def test_member_mismatch():

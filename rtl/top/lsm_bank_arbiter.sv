@@ -1,8 +1,9 @@
 // Bank arbiter for the master copies of both pairs. A candidate is granted in
 // its own cycle unless its bank is reserved for a checker slot or took a
-// master copy of a write in the cycle before. While both pairs have a
-// candidate, the cycle parity gives each pair every other bank, so two pairs
-// are never eligible for one bank and no tie break is needed.
+// master copy of a write in the cycle before. When the other pair contends the
+// bank (its candidate is for it, or it was granted it in one of the three
+// cycles before), the cycle parity gives each pair every other bank, so two
+// pairs are never eligible for one bank and no tie break is needed.
 
 module lsm_bank_arbiter (
   input  logic            clk,
@@ -25,7 +26,11 @@ module lsm_bank_arbiter (
   logic [3:0] write_bank;
   logic [3:0] last_grant;
   logic [3:0] last_pair;
+  logic [3:0] aged_grant;
+  logic [3:0] aged_pair;
   logic [3:0] spaced;
+  logic [1:0][3:0] recent;
+  logic [1:0][3:0] contended;
 
   // Cycle parity
   // It resets to odd, which makes the first cycle with ready high after reset
@@ -38,6 +43,23 @@ module lsm_bank_arbiter (
     end
   end
 
+  // Contention by the other pair
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        recent[pair][bank] = (last_grant[bank] & (last_pair[bank] == pair[0]))
+                           | (reserved[bank] & (reserved_pair[bank] == pair[0]))
+                           | (aged_grant[bank] & (aged_pair[bank] == pair[0]));
+      end
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        contended[pair][bank] = (candidate_valid[1-pair] & (candidate_bank[1-pair] == 2'(bank)))
+                              | recent[1-pair][bank];
+      end
+    end
+  end
+
   // Grants
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
@@ -46,7 +68,7 @@ module lsm_bank_arbiter (
                           & (candidate_bank[pair] == 2'(bank))
                           & !reserved[bank]
                           & !spaced[bank]
-                          & (!candidate_valid[1-pair] | ((odd_cycle ^ bank[0]) == pair[0]));
+                          & (!contended[pair][bank] | ((odd_cycle ^ bank[0]) == pair[0]));
       end
       granted[pair] = |grant[pair];
     end
@@ -60,7 +82,7 @@ module lsm_bank_arbiter (
     end
   end
 
-  // Reservations and write spacing
+  // Reservations, write spacing and grant history
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= '0;
@@ -68,12 +90,16 @@ module lsm_bank_arbiter (
       spaced <= '0;
       reserved <= '0;
       reserved_pair <= '0;
+      aged_grant <= '0;
+      aged_pair <= '0;
     end else begin
       last_grant <= granted_bank;
       last_pair <= granted_pair;
       spaced <= write_bank;
       reserved <= last_grant;
       reserved_pair <= last_pair;
+      aged_grant <= reserved;
+      aged_pair <= reserved_pair;
     end
   end
 
