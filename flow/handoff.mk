@@ -10,10 +10,9 @@ SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
 TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
 
-# Release 1.7 hands over release 1.6's layouts filled. The logic is release
-# 1.4's, so REVISION keeps that number.
-HANDOFF_RELEASE := 1.7
-LOGIC_REVISION := 1.4
+# Release 1.8 changes the bank arbitration, so REVISION takes its number.
+HANDOFF_RELEASE := 1.8
+LOGIC_REVISION := 1.8
 HANDOFF_TOP_DIR = $(TOP_DIR)
 
 # Sign-off's names of the corners
