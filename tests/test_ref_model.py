@@ -237,6 +237,14 @@ def test_uncontended_bank_latency():
     assert [cycle - accepted for (cycle, _, _), (_, accepted) in zip(master, reads)] == [6, 6, 8]
 
 
+def test_reset_cross_banks():
+    events = grants("reset_cross_banks")
+    # pair 0 on bank 1 and pair 1 on bank 0 in even cycles, both granted on acceptance
+    assert [(cycle, pair) for cycle, pair, _, _, accepted in events if cycle == accepted] == [
+        (0, 0), (0, 1), (8, 0), (8, 1), (39, 0), (39, 1), (40, 0), (40, 1)]
+    assert len(events) == 8
+
+
 def test_member_mismatch():
     master = port_stream("member_mismatch", "m1")
     assert [status for _, status, _ in master] == [2, 2, 2, 0, 0, 0, 0, 0, 0]
