@@ -245,6 +245,13 @@ def test_reset_cross_banks():
     assert len(events) == 8
 
 
+def test_meeting_cycles():
+    events = grants("meeting_cycles")
+    reads = [(cycle, pair) for cycle, pair, _, wen, _ in events if wen == 0]
+    # write spacing and the reservation hold both reads, then parity orders them
+    assert reads == [(3, 1), (4, 0), (29, 0), (30, 1)]
+
+
 def test_member_mismatch():
     master = port_stream("member_mismatch", "m1")
     assert [status for _, status, _ in master] == [2, 2, 2, 0, 0, 0, 0, 0, 0]
