@@ -27,8 +27,9 @@ First review
        at two grants in three cycles, because each master meets the other
        pair's checker reservation every third cycle.
      - serious
-     - While both pairs have a candidate, pair p may start on bank b in cycle t
-       only if (t + b) mod 2 = p.
+     - Where the other pair contends bank b in cycle t (its candidate is for
+       b, or it was granted b in one of the three cycles before), pair p may
+       start on b only if (t + b) mod 2 = p (revised by A1).
      - pipeline model (throughput liveness); bench run ``offsets`` (offsets 0
        to 3, late start, mid-run bubble); bench run ``workload``
    * - R2
@@ -216,8 +217,8 @@ retry count of every refusal outside a window) was reviewed again.
      - "Granted at once in the first cycle after reset" is false when the other
        pair's candidate wins the parity rule.
      - minor
-     - Statement corrected.
-     - bench run ``reset``
+     - Statement corrected (revised by A2).
+     - bench run ``reset``; directed case ``reset_cross_banks``
    * - T4
      - A pair can need three cycles, not one, to find its parity.
      - minor
@@ -871,3 +872,86 @@ is met since the rows carry decap cells in place of the wider fill cells
 (plan, *Fill and density*).
 The top's density deck in ``make signoff`` (step ``signoff-lsm_top``) covers
 it.
+
+Review of the bank arbitration for release 1.8
+==============================================
+
+Release 1.8 narrows the pair-parity rule to the banks that the other pair
+contends (interface description, *Bank arbitration*).
+A1 and A2 are the faults of release 1.7 that the change mends.
+The revised rule and the text around it were then reviewed by a reviewer who
+had no part in it and who got the requirements, the plan and the interface
+description.
+The reviewer simulated the rule as the interface states it: two read streams
+from every start cycle 0 to 7 and start bank 0 to 3, with and without a
+one-cycle bubble in either pair, and every reachable state of the rule with
+any read, write or idle offer of each pair in every cycle (653,906 states).
+Both pairs always settle at one read a cycle, a start or a bubble costs a
+pair at most three cycles, the longest contended wait is five cycles, no bank
+gets two grants or a grant in a reserved slot, and no uncontended read or
+write waits more than two cycles.
+A3 to A6 are the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Pair 1 reads banks 0 and 2 in turn from an even cycle s, and pair 0
+       reads words 0x005, 0x009 and 0x00D of bank 1 from s + 4. The parity
+       term applied whenever the other pair had a candidate, so 0x009 waited
+       for the parity in s + 6 and s + 8 and for its own reservation in
+       s + 7, and was answered 9 cycles after acceptance.
+     - serious
+     - The parity applies only where the other pair contends the bank: its
+       candidate is for it, or it was granted it in one of the three cycles
+       before. The history keeps two pairs that met on a bank in step, so
+       sequential reads keep one access a cycle each.
+     - pipeline model (8-cycle bound for every read whose bank the other
+       pair does not contend, settling of two streams, five-cycle wait);
+       bench latency assertion on every such read; directed case
+       ``uncontended_bank_latency``
+   * - A2
+     - In the first cycle after reset pair 0 asks for bank 1 and pair 1 for
+       bank 0. Neither takes precedence, yet neither was granted, since the
+       parity of the even cycle gives each bank to the other pair.
+     - minor
+     - Mended by A1: neither bank is contended, so both are granted. The
+       Reset section says which candidate can delay a first request.
+     - directed case ``reset_cross_banks``
+   * - A3
+     - Pair 0 writes word 0 in cycle 0 and both pairs read word 0 in cycle 1.
+       The bank is write-spaced in cycle 1 and reserved in cycle 2, so
+       neither is granted in the cycle of the meeting, as the table of
+       meeting requests promised.
+     - minor
+     - The table gives the bank to one of them in its first cycle that is
+       neither reserved nor write-spaced.
+     - directed case ``meeting_cycles``
+   * - A4
+     - A request "accepted while its bank is free" does not say that the
+       parity counts: in the Latency example pair 0's read of bank 0 waits in
+       cycle 1, when no grant, reservation or spacing touches bank 0.
+     - minor
+     - Master ports refers to the conditions of *Bank arbitration*.
+     - directed case ``parity_three_cycles``
+   * - A5
+     - The plan did not say how the cycle parity is made. A flop cleared to
+       even when the internal reset ends in cycle m + 3 reads odd in
+       m + 4, the first ready cycle, and gives bank 0 to pair 1.
+     - minor
+     - The plan names the parity flop and its reset value (odd).
+     - directed case ``meeting_cycles`` (both pairs on bank 0 in the first
+       cycle after a reset)
+   * - A6
+     - ``REVISION`` read 0x0000_0104 under the revised rule, whose responses
+       can come two cycles earlier than release 1.7's, so software cannot
+       tell the two apart.
+     - minor
+     - ``REVISION`` reads 0x0000_0108 from release 1.8.
+     - directed case ``register_port``

@@ -111,7 +111,8 @@ Master ports
 A master port accepts at most one request a cycle.
 Its ``req_ready`` is high in a cycle when no earlier request of the port is
 still waiting for its bank.
-A request that is accepted while its bank is free is granted in the same cycle.
+A request is granted in the cycle in which it is accepted when it meets the
+conditions of *Bank arbitration*.
 Otherwise it waits, ``req_ready`` is low from the next cycle on, and it is
 granted in a later cycle.
 
@@ -136,24 +137,33 @@ In every cycle each pair has at most one *candidate*: its waiting request, or
 else the request that its master port accepts in that cycle.
 A master grant in cycle g to bank b reserves bank b in cycle g + 2 for the
 checker copy.
+The other pair *contends* bank b in cycle t when its candidate in cycle t is for
+bank b, or when it was granted bank b in cycle t - 1, t - 2 or t - 3.
 The candidate of pair p for bank b is granted in cycle t when all of these hold:
 
 - bank b is not reserved in cycle t;
 - no master copy of a write (``wen`` other than ``2'b00``) was granted to bank b
   in cycle t - 1;
-- if the other pair also has a candidate in cycle t, then (t + b) mod 2 = p.
+- if the other pair contends bank b in cycle t, then (t + b) mod 2 = p.
 
 Cycle parity counts from reset: the first cycle in which ``req_ready`` is high
 after reset is even.
-Two candidates are never granted the same bank in one cycle, because the parity
-rule gives the two pairs different banks, so no further tie break is needed.
+Two candidates for one bank both see it contended, and the parity rule grants
+at most one of them, so no further tie break is needed.
+The three cycles of history keep two pairs that meet on a bank in step after
+their candidates part: a pair whose bank the other pair has just used, and so
+has reserved for its checker copy, waits for its own parity instead of taking
+the next free cycle and meeting the other pair's reservation again.
 
 Latency
 -------
 
-A read with no candidate of the other pair in its way is granted at most two
-cycles after it is accepted, so its master response comes 6 to 8 cycles after
-acceptance.
+A read whose bank the other pair does not contend in any cycle from its
+acceptance to its grant is granted at most two cycles after it is accepted,
+wherever the other pair's requests go, so its master response comes 6 to 8
+cycles after acceptance.
+Only the pair's own earlier request to the bank can delay it, by write spacing
+and by the reservation for its checker copy.
 Latency is counted from acceptance.
 A pair alone on sequential reads (``addr`` stepping by one every cycle) is never
 blocked, so it completes one access a cycle, and so does each of two pairs once
@@ -243,8 +253,9 @@ Cases where requests meet:
    * - Case
      - Outcome
    * - both pairs on one word (one bank) in one cycle
-     - one is granted in this cycle by the parity rule, the other later; the
-       order of grant is the order in memory
+     - the bank goes to one of them, by the parity rule, in the first cycle in
+       which it is neither reserved nor write-spaced, and to the other later;
+       the order of grant is the order in memory
    * - read after write, one pair
      - the read returns the new data
    * - read after write, two pairs
@@ -423,7 +434,7 @@ Addresses not in the table read as zero and ignore writes.
      - ``REVISION``
      - read
      - ``[15:8]`` major and ``[7:0]`` minor number of the release that last
-       changed the block's function, ``[31:16]`` zero; reads 0x0000_0104,
+       changed the block's function, ``[31:16]`` zero; reads 0x0000_0108,
        and writes are ignored
 
 Fields without a stated reset value reset to zero, and bits outside the fields
@@ -443,12 +454,15 @@ zero.
      - zero, as at any address not in the table
    * - 1.4
      - 0x0000_0104, added by a functional ECO
-   * - 1.5
+   * - 1.5 to 1.7
      - 0x0000_0104, built from tie cells
+   * - 1.8
+     - 0x0000_0108, bank arbitration changed (parity only on contended banks)
 
 A release that changes only the layout or the timing views keeps the value of
 the release before it, and the hand-off manifest names the release.
-Release 1.5 has the function of release 1.4, so its value is unchanged.
+Releases 1.5 to 1.7 have the function of release 1.4, so their value is
+unchanged.
 
 From release 1.5 on, each of bits 15:0 is driven by a tie cell of its own
 (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), and the cell of the
@@ -515,8 +529,10 @@ The registers return to their reset values, so the retry limit is 3 again, the
 counters are zero and error injection is disarmed.
 
 A request made in the first cycle in which ``req_ready`` is high after reset is
-accepted at once, and granted at once unless the other pair's candidate takes
-precedence by the parity rule.
+accepted at once.
+It is granted at once unless the other pair's candidate in that cycle is for
+the same bank and the parity rule gives the bank to the other pair, because no
+grant of the other pair comes before it.
 The register port takes requests from the cycle before that one.
 
 Scan

@@ -244,7 +244,10 @@ Top level
    * - skew line (x2)
      - holds master requests two cycles, compares, gives the verdict
    * - bank arbiter
-     - grants, reservations, write spacing, pair parity
+     - grants, reservations, write spacing, pair parity on the banks that the
+       other pair contends; the parity flop toggles every cycle and resets to
+       odd, so the first cycle with ``req_ready`` high, one cycle after the
+       internal reset is released, is even
    * - request and response crossbars
      - route copies to banks and responses to ports
    * - retry controller (x2)
@@ -260,8 +263,9 @@ Skid buffer depth
 -----------------
 
 ``req_ready`` is high only when the skid buffer will be empty in that cycle.
-One entry is then enough, and a request of a pair alone waits at most two
-cycles (write spacing, then a reservation), which bounds the read latency at 8.
+One entry is then enough, and a read whose bank the other pair does not contend
+waits at most two cycles (write spacing, then a reservation), which bounds the
+read latency at 8.
 It also leaves the response slot of an idle master cycle free for a lone
 checker copy two cycles later.
 
@@ -416,10 +420,16 @@ the third counted refusal answers status 3 and no earlier one does.
 The pipeline model runs all four banks cycle by cycle with up to three requests
 of each pair in flight, and two read streams from every start bank and cycle.
 It checks bank slots, queue depth, that no write lands between the two reads of
-a read or inside a read-modify-write, the 8-cycle read latency and the settling
-of two streams, which takes a pair at most three cycles.
-The message model explores 3,732,848 states and the pipeline model 1,150,650,
-each in under three minutes on four threads.
+a read or inside a read-modify-write, the 8-cycle latency of every read whose
+bank the other pair does not contend, the five-cycle wait of a contended
+request, and the settling of two streams, which takes a pair at most three
+cycles.
+The message model explores 3,732,848 states in 84 s and the pipeline model
+3,240,294 in 250 s, each on four threads.
+The pipeline model finds a stream that never settles when the arbiter's
+three cycles of grant history are left out, and a read of an uncontended bank
+answered after 9 cycles under the parity rule of release 1.7, which applied
+whenever the other pair had a candidate.
 
 Writing the models settled three points, which the interface description now
 states.
