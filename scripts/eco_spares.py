@@ -109,9 +109,9 @@ def free_spares(layout, cells):
 def tie_moves(reference_path, layout, cells):
     """Tie cells of the reference whose loaded output moved to the other cell of their pair.
 
-    Only tie cells that the layout holds under the same name are compared;
-    those that synthesis made for constants of its own have names that the
-    layout does not share.
+    Only tie cells that the layout holds under the same name and master are
+    compared. Synthesis numbers the tie cells that it makes for constants of
+    its own, and such a number can fall on a layout cell of another type.
     """
     ports, instances = eco_cones.read_netlist(reference_path)
     loads = {}
@@ -123,7 +123,7 @@ def tie_moves(reference_path, layout, cells):
     for name, (master, pins) in instances.items():
         if tie_value(cells, master) is None:
             continue
-        if name not in layout.cells:
+        if name not in layout.cells or layout.cells[name]["master"] != master:
             continue
         pin = output_pin(cells, master)
         net = pins.get(pin)

@@ -19,9 +19,9 @@ def run(script, *words):
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def assign(tmp_path, reach):
+def assign(tmp_path, reach, reference="reference.v"):
     return run("eco_spares.py", "--def", CASE / "start.def", "--lef", CASE / "cells.lef", "--liberty", LIBERTY,
-               "--cone", CASE / "cone.v", "--ports", CASE / "cone.ports", "--reference", CASE / "reference.v",
+               "--cone", CASE / "cone.v", "--ports", CASE / "cone.ports", "--reference", CASE / reference,
                "--reach", reach, "--prefix", "metal_", "-o", tmp_path / "spares.tcl",
                "--report", tmp_path / "spares.rpt")
 
@@ -35,6 +35,14 @@ def test_nearest_spare_and_nearest_copy(tmp_path):
     assert "{spare_a_nand2_1 A in_a_buffered}" in text
     assert "{count_reg D metal_net0}" in text
     assert "{u_pair.u_low L_LO u_pair.u_high L_HI}" in text
+
+
+def test_tie_cell_named_like_another_cell(tmp_path):
+    # Synthesis numbers the tie cells it makes for its own constants, and such
+    # a name can fall on a layout cell of another type, here old_gate
+    result = assign(tmp_path, 150, "reference_named_tie.v")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "{u_pair.u_low L_LO u_pair.u_high L_HI}" in (tmp_path / "spares.tcl").read_text()
 
 
 def test_no_spare_in_reach_fails(tmp_path):
