@@ -543,6 +543,26 @@ current probe layers, in the antenna rules' failure criterion (section 7.1)
 and in the latch-up guidelines (section 7.2).
 So the reading rests on the argument above.
 
+Release 1.8's top
+=================
+
+On release 1.8's new top (release run of b5a82b2) the check fails at the
+bound with 133.3% of the Metal1 limit on one ``VSS`` resistor of the IR
+solver's mesh at (1992.72, 1035.71) um, drawn diagonally from the 0.26 um
+pin tab of ``rebuffer6014`` across the rail to a decap's tab, with 0.277 mA
+before the margin (60.8% at sign-off's currents).
+The solver's current file has no resistor along the rail between x = 1992.525
+and 1993.29 um, and the resistor's upper node has one other resistor, with
+0.9 uA, and no instance reported at it, so its current breaks Kirchhoff's law
+there.
+``scripts/em_readings.py`` lists every other ``VSS`` Metal1 reading at 75.5%
+or less, the highest of them again diagonals through pin tabs, and every
+rail reading at 66.4% or less; the same current on the 0.44 um rail would use
+78.8%.
+The check is unchanged, and the item is pending as a fault of the solver's
+output (``runs/release_1_8.rst``).
+The partition's figures are release 1.7's.
+
 Not checked
 ===========
 

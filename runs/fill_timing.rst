@@ -371,6 +371,75 @@ into ``input_wdata[16]$_SDFF_PP0_`` in the partition (0.067 ns) and into
 ``u_port_checker1.rsp_rdata[36]$_DFF_PP0_`` at the top (0.107 ns).
 The step took 352 s on four threads.
 
+Release 1.8's layouts
+=====================
+
+The step ran again in the release run of b5a82b2, on release 1.7's partition
+and the new top of release 1.8's RTL (``runs/signoff/fill_excerpt.txt``).
+Our unfilled extraction equals sign-off's SPEF of both levels at both corners
+in every line but the date, and our timing gives sign-off's slack in all 16
+cases within 1 ps.
+The partition's figures are release 1.7's.
+Fill adds 8.63% to the top's signal capacitance (276.984 to 300.889 pF over
+11,143 nets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 11 11 11 11 11 11
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Filled
+     - Change
+     - Hold
+     - Filled
+     - Change
+   * - lsm_top
+     - func
+     - slow
+     - 0.582
+     - 0.498
+     - -0.084
+     - 0.398
+     - 0.393
+     - -0.005
+   * - lsm_top
+     - func
+     - fast
+     - 3.043
+     - 2.973
+     - -0.070
+     - 0.129
+     - 0.117
+     - -0.012
+   * - flat
+     - func
+     - slow
+     - 0.606
+     - 0.239
+     - -0.367
+     - 0.337
+     - 0.325
+     - -0.012
+   * - flat
+     - func
+     - fast
+     - 3.088
+     - 2.957
+     - -0.131
+     - 0.074
+     - 0.067
+     - -0.007
+
+The top's worst setup path is ``p0c_req_wdata[53]`` to the clock gate of
+``u_reg_port.u_mismatch_gate`` (18 nets, 28.0 fF added), and its worst hold
+runs from ``u_bank_arbiter.last_grant[3]`` to
+``u_reg_port.mismatch_addr[11]`` (0.117 ns filled).
+Shift mode keeps at least 4.04 ns of setup at the top.
+The step took 315 s on four threads.
+
 Run times
 =========
 

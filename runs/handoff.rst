@@ -568,3 +568,36 @@ The first release run of 1.7, at 5462520, read back 108 of 109: the one
 failure was the top's ``SIGNOFF OPEN`` on the global Activ density rule, and
 make stopped there, so its view accuracy ran on its own (66 groups, 0
 failed).
+
+Release 1.8
+===========
+
+For release 1.8, ``make handoff`` ran in a clean checkout of b5a82b2 after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_8.rst``), from 02:34 to 02:39.
+The partition's files come from release 1.7's layout, and the top's from the
+new layout of release 1.8's RTL.
+The pin-order files and all 940 pin shapes are those of release 1.2's map.
+The manifest's header names release 1.8 and logic revision 1.8 (``REVISION``
+0x00000108).
+
+From the make output::
+
+   handoff: 30 files and manifest.tsv in build/handoff, commit b5a82b2+changes
+   PASS  lsm_top TopMetal2: all 22199 fill shapes (2,056,549 um2) lie under its 39 obstruction rectangles
+   abstract fill: 18 passed, 0 failed
+   PASS  signoff: lsm_bank ended SIGNOFF PASS
+   PASS  signoff: lsm_top ended SIGNOFF PASS
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   note: lsm_top func slow setup slack on the hand-off SDC as written 0.5835 ns, sign-off 0.5816 ns (+1.9 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+No check of the view accuracy found a view optimistic, and the least
+pessimism of any group is 1.6 ps.
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the new layout
+pictures, which the commits of the release record carry.
+The read-back does not look at the project's own checks, so it passed while
+the top's supply current check stood failed in ``make signoff``.

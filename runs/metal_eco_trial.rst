@@ -669,3 +669,44 @@ At ``u_retry_ctrl1.armed`` the slow corner reads 3.329 ns of setup and
 0.560 ns of hold after the ECO (3.051 and 0.540 ns at the start).
 The second run renewed the trial's rows of ``runs/signoff.csv``.
 The new pin test was not run on release 1.5's top.
+On release 1.8's build
+----------------------
+
+Release 1.8's top is a new layout of the changed arbiter, whose ``REVISION``
+reads 0x0000_0108, so the trial's patch now sets 0x0000_0AC9, which flips the
+same six bits (0, 6, 7, 8, 9 and 11) as the step from 0x0104 to 0x0AC5 did.
+``make metal-trial RECORD=1`` ran on the release build of b5a82b2 after ``make
+handoff`` and stopped in the spare assignment::
+
+   eco_spares: tie cell _07958_ must drive a net, and its pair has no cell that gives one up
+
+Synthesis of the patched RTL had named a tie cell for a constant of its own
+``_07958_``, and the base layout holds an ``sg13g2_o21ai_1`` of that name, so
+the assignment took it for a tie pair that had to drive a net.
+It now compares a tie cell of the reference only with a layout cell of the same
+name and master (31e3cb9, with a test that fails on the old rule).
+The trial ran again on the same build with that commit, from 02:47 to 03:25,
+the base files untouched::
+
+   eco: 5 spares taken, 1 registers fed from them, 6 tie nets moved
+   eco: 0 nets run next to the output pins that were open, 25 nets to route
+   eco_splice: 20 nets rerouted, 5 added, 0 removed, 11154 held as they were; clock nets unchanged
+   eco_metal_check: 73818 cells as at the start, fill included; 5 spares taken, the farthest 73.5 um from its register (reach 150 um)
+   compare_fill: PASS, 47342 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+   PASS  frozen       8 of 8 items passed, 103 s
+   PASS  drc          3 of 3 items passed, 1748 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS lsm_top_metal: 31 passed; not applicable: rebuilt, faults, record
+
+The cone of ``u_retry_ctrl1.armed`` came from five spares of island 10, 57 to
+74 um from the register.
+No cell is added, removed, resized or moved, and 20 nets are rerouted against
+the goal of 23.
+Setup and hold are 0.503 and 0.129 ns (the base 0.582 and 0.129 ns), and flat
+timing with the trial's top reads 0.606 and 0.074 ns, as with the base.
+The worst setup path of the trial runs from ``p1m_req_valid`` to the clock
+gate of ``u_request_xbar.g_inject[2]``; the cone takes that input from a copy
+172.6 um from its spare, whose wire adds load to the port's net.
+At ``u_retry_ctrl1.armed`` the slow corner reads 2.837 ns of setup and
+0.804 ns of hold after the ECO (2.811 and 0.713 ns at the start).
+The run renewed the trial's rows of ``runs/signoff.csv``.

@@ -79,6 +79,21 @@ ECO on its development build, a copy of release 1.3's release build.
      - ``make bank-scan-shift CHAINS="+chain0=304 +chain1=303 +chain2=302
        +chain3=302"``, one chain length off by one
      - ``SCAN FAIL: 1 errors``
+   * - scan shift of the final netlists
+     - ``make bank-scan-shift CHAINS="+chain0=781 +chain1=782 +chain2=782
+       +chain3=782"`` on the final partition netlist of commit cc89809's
+       development build
+     - ``SCAN FAIL: 1 errors``
+   * - chain trace of a final DEF (``--chains-only``)
+     - the final top DEF of the same build without the partition DEF that
+       counts the chains inside the partitions
+     - ``masters without a LEF: ['lsm_bank']``, exit 1
+   * - bench latency assertion (reads whose bank the other pair does not
+       contend)
+     - the arbiter of release 1.7 with its own predictor and the directed
+       case ``uncontended_bank_latency``
+     - ``p0m read accepted in cycle 72, bank 1 not contended by the other
+       pair, answered after 9 cycles``, twice, ``BENCH FAIL``
    * - four-state run
      - ``make xcheck XCHECK_ARGS=+read_unwritten``, a read of a word never
        written
@@ -119,8 +134,12 @@ ECO on its development build, a copy of release 1.3's release build.
        in the abstract``)
    * - model check
      - each model broken on purpose in turn (window rule removed, fault one
-       refusal early, write spacing removed, queue depth 1, wait bound 4)
-     - each run reports an error
+       refusal early, write spacing removed, queue depth 1, wait bound 4);
+       for release 1.8 the pipeline model with the parity rule of release 1.7
+       and with the arbiter's grant history left out or cut to two cycles
+     - each run reports an error (release 1.8: ``uncontended read answered
+       more than 8 cycles after acceptance`` and ``a stream loses too many
+       cycles to find its parity``)
    * - strict antenna deck
      - ``scripts/strict_antenna.sh bad.gds antenna_bad OUT``, an inverter
        input with 100 um2 of Metal1 and 150 um2 of Metal2 and no diode

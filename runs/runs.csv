@@ -60,3 +60,8 @@ release_1_7,145b41b,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"new base with d
 release_1_7,145b41b,lsm_top,final,0.696,0.000,0.114,0,0,189641,"new base with decap rows (53,562 decap_8, 2,480 decap_4), filled, density deck on: SIGNOFF PASS, 30 checks; release bars 31; 12,018 placed cells; Activ 37.15% over the die, Metal3 35.87% the closest to a minimum; 79.286 mW, IR 0.361%; bound 230.721 mW (288.401 with margin, 218.5 mA), DC current use 35.9% / 71.3% (decap tab); filled timing 0.597 / 0.107 ns, flat 0.605 / 0.074 unfilled and 0.237 / 0.067 filled; 25 of 25 steps in 86 min; make handoff: read-back 109 of 109, view accuracy 66 groups, 0 failed"
 metal_trial_1_7_first,145b41b,lsm_top_metal,final,0.685,0.000,0.114,0,0,189641,"metal-only ECO trial on the release build of 145b41b: SIGNOFF FAIL, 30 passed, goals failed on nets_rerouted 24 (at most 23), since the edit took every held net over a cell whose output it connects (4 nets, 2 of them clear of the pin); frozen 8 of 8, kept fill equal by hash"
 metal_trial_1_7,700d714,lsm_top_metal,final,0.685,0.000,0.114,0,0,189641,"the same trial on the same build with the edit's pin test (2 held nets taken): SIGNOFF PASS, 31 checks with the density deck; frozen 8 of 8, cells added/removed/resized/moved 0, nets rerouted 22 (at most 23); kept fill equal by hash (47,342 shapes); flat 0.605 / 0.074 ns, 0 misses"
+release_1_8_stopped,b9d28d5,lsm_bank,synth,,,,,,,"two release runs of 1.8 (35b533d and b9d28d5) stopped in their first minutes, when the directed cases reset_cross_banks and meeting_cycles were added to the bench"
+release_1_8,b5a82b2,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.7's layout, same RTL: SIGNOFF PASS, 29 checks, release bars 30; every sign-off figure as in release 1.7; chains traced on the final DEF, 4 of 782 flops, shifted through the final netlist"
+release_1_8,b5a82b2,lsm_top,final,0.582,0.000,0.129,0,0,186760,"new layout of the arbiter with parity only on contended banks (REVISION 0x0108): SIGNOFF PASS, 30 checks, density deck on, release bars 31; 11,800 placed cells, synth 5,261; 78.921 mW, IR 0.339%; filled 0.498 / 0.117 ns, flat 0.606 / 0.074 unfilled and 0.239 / 0.067 filled; make signoff 26 of 27 in 84 min: em-top fails at the bound (133.3% on one solver resistor between two pin tabs, pending as tool); handoff read-back 109 of 109, view accuracy 66 groups, 0 failed"
+metal_trial_1_8_first,b5a82b2,lsm_top_metal,eco,,,,,,,"stopped in the spare assignment: a tie cell that synthesis of the patched RTL numbered _07958_ shared its name with an o21ai_1 of the base; fixed in 31e3cb9"
+metal_trial_1_8,31e3cb9,lsm_top_metal,final,0.503,0.000,0.129,0,0,186760,"metal-only trial on the release 1.8 build of b5a82b2: SIGNOFF PASS, 31 checks, density deck on; REVISION 0x0AC9 by six tie pair swaps, cone of u_retry_ctrl1.armed from five spares 57 to 74 um away; 20 nets rerouted (at most 23), 0 cells added, removed, resized or moved; kept fill equal by hash; flat 0.606 / 0.074 ns"
