@@ -427,7 +427,7 @@ cycles.
 The message model explores 3,732,848 states in 84 s and the pipeline model
 3,240,294 in 250 s, each on four threads.
 The pipeline model finds a stream that never settles when the arbiter's
-three cycles of grant history are left out, and a read of an uncontended bank
+grant history is left out or cut to two cycles, and a read of an uncontended bank
 answered after 9 cycles under the parity rule of release 1.7, which applied
 whenever the other pair had a candidate.
 
@@ -717,11 +717,11 @@ router never reached that pin and the held wire could shut it in.
 A metal change has its own sign-off configuration that freezes the base layers,
 ports, pins, pin order, outline and clock tree, with TopMetal1 and TopMetal2
 among its frozen layers.
-The mode was tried once on a copy of release 1.5's top, as ``lsm_top_metal``:
-it set ``REVISION`` to 0x0000_0AC5 by six tie pair swaps and rebuilt the cone
-of ``u_retry_ctrl1.armed`` from five spares of one island, 45 to 61 um from the
-register, with 22 nets routed and no cell added, removed, moved or resized
-(trial record).
+The mode is tried on a copy of each release's top, as ``lsm_top_metal``.
+On release 1.8's it sets ``REVISION`` to 0x0000_0AC9 by six tie pair swaps
+and rebuilds the cone of ``u_retry_ctrl1.armed`` from five spares of one
+island, 57 to 74 um from the register, with 20 nets routed and no cell added,
+removed, moved or resized (trial record).
 Most of the top's registers have only one island within reach, and an island
 holds one or two cells of a type, so a cone that needs more of one type than
 the nearest island holds cannot be built from spares there.
