@@ -480,8 +480,6 @@ write to ``ERROR_INJECT`` carried out in the cycle of a grant that consumes the
 armed injection leaves the register as written.
 So a fault bit that is set in the cycle of a write that clears it stays set,
 and a counter cleared in the cycle of an increment reads 1.
-A write to ``ERROR_INJECT`` in the cycle in which a grant consumes the armed
-injection leaves the register as written.
 A register read carried out in cycle x returns the state after the end of cycle
 x - 1.
 A retry limit written by a request in cycle t applies to refusal cycles from
