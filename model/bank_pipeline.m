@@ -309,16 +309,27 @@ begin
   -- contention by the other pair
   for p: Pair do
     contended[p] := false;
-    if candidate[p].valid then
+    if candidate[p].valid & candidate[1 - p].valid then
       alias r: bank[candidate[p].bank].reserve do
-        contended[p] := (candidate[1 - p].valid & candidate[1 - p].bank = candidate[p].bank)
+        contended[p] := candidate[1 - p].bank = candidate[p].bank
                         | (exists h: 1..3 do r[h].valid & r[h].pair = 1 - p end);
       end;
     end;
   end;
+  -- The mark needs a candidate of the other pair and, for that candidate,
+  -- the bank or a grant of the bank in the three cycles before. So the
+  -- latency check covers a read with no candidate of the other pair in its
+  -- way and a read whose bank the other pair neither asks for nor was granted.
+  -- It is worked out apart from the arbiter's term, so a change of the rule
+  -- shows up here.
   for p: Pair do
-    if contended[p] then
-      candidate[p].contended := true;
+    if candidate[p].valid & candidate[1 - p].valid then
+      alias r: bank[candidate[p].bank].reserve do
+        if candidate[1 - p].bank = candidate[p].bank
+           | (exists h: 1..3 do r[h].valid & r[h].pair = 1 - p end) then
+          candidate[p].contended := true;
+        end;
+      end;
     end;
   end;
 
@@ -372,7 +383,7 @@ begin
         slot[b].operation := candidate[p].operation;
         -- the response leaves 6 cycles after the grant
         if candidate[p].operation = Read & !candidate[p].contended then
-          assert candidate[p].age + 6 <= 8 "uncontended read answered more than 8 cycles after acceptance";
+          assert candidate[p].age + 6 <= 8 "read answered more than 8 cycles after acceptance without contention";
         end;
       end;
     end;

@@ -12,8 +12,8 @@ LAST_MISMATCH_ADDR = 0x0C
 CORRECTION_COUNT_ADDR = 0x10
 ERROR_INJECT_ADDR = 0x14
 REVISION_ADDR = 0x18
-# Release 1.8, major number in bits 15:8 and minor in bits 7:0
-REVISION = 0x0108
+# Release 1.9, major number in bits 15:8 and minor in bits 7:0
+REVISION = 0x0109
 INJECT_RESET = (127 << 9) | (127 << 2)
 # req_ready first rises in cycle m + 4 when rst_n rises in the middle of cycle m
 RELEASE_CYCLES = 4
@@ -240,7 +240,9 @@ class Model:
 
     def contended(self, t, candidates, pair, bank):
         other = candidates[1 - pair]
-        if other is not None and other.bank == bank:
+        if other is None:
+            return False
+        if other.bank == bank:
             return True
         for before in (1, 2, 3):
             for request in self.grants.get(t - before, []):

@@ -1,9 +1,10 @@
 // Bank arbiter for the master copies of both pairs. A candidate is granted in
 // its own cycle unless its bank is reserved for a checker slot or took a
 // master copy of a write in the cycle before. When the other pair contends the
-// bank (its candidate is for it, or it was granted it in one of the three
-// cycles before), the cycle parity gives each pair every other bank, so two
-// pairs are never eligible for one bank and no tie break is needed.
+// bank (its candidate is for it, or it has a candidate and was granted the
+// bank in one of the three cycles before), the cycle parity gives each pair
+// every other bank, so two pairs are never eligible for one bank and no tie
+// break is needed.
 
 module lsm_bank_arbiter (
   input  logic            clk,
@@ -54,8 +55,8 @@ module lsm_bank_arbiter (
     end
     for (int pair = 0; pair < 2; pair++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        contended[pair][bank] = (candidate_valid[1-pair] & (candidate_bank[1-pair] == 2'(bank)))
-                              | recent[1-pair][bank];
+        contended[pair][bank] = candidate_valid[1-pair]
+                              & ((candidate_bank[1-pair] == 2'(bank)) | recent[1-pair][bank]);
       end
     end
   end

@@ -41,7 +41,7 @@ module lsm_reg_port (
   localparam logic [7:0] ADDR_REVISION = 8'h18;
 
   // Release that last changed the logic, major in [15:8] and minor in [7:0]
-  localparam logic [15:0] REVISION = 16'h0108;
+  localparam logic [15:0] REVISION = 16'h0109;
 
   logic            request_valid;
   logic            request_write;
