@@ -261,3 +261,12 @@ def test_member_mismatch():
     assert [(cycle, status) for cycle, status, _ in checker[:2]] == [(12, 2), (13, 2)]
     assert len(checker) == 8
     assert registers("member_mismatch") == [(2, 0), (32, 0x80001021), (33, 0), (34, 0)]
+
+
+def test_idle_pair_latency():
+    events = grants("idle_pair_latency")
+    reads = [(cycle, accepted) for cycle, pair, _, wen, accepted in events if pair == 0 and wen == 0]
+    # pair 1 is idle after its access, so only spacing and the reservation hold pair 0
+    assert reads == [(41, 41), (63, 61), (83, 82), (103, 102)]
+    master = port_stream("idle_pair_latency", "m0")[1:]
+    assert [cycle - accepted for (cycle, _, _), (_, accepted) in zip(master, reads)] == [6, 8, 7, 7]
