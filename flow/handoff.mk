@@ -10,9 +10,9 @@ SIGNOFF_RUNS := build/signoff
 BANK_SIGNOFF := $(SIGNOFF_RUNS)/lsm_bank
 TOP_SIGNOFF := $(SIGNOFF_RUNS)/lsm_top
 
-# Release 1.8 changes the bank arbitration, so REVISION takes its number.
-HANDOFF_RELEASE := 1.8
-LOGIC_REVISION := 1.8
+# Release 1.9 changes the bank arbitration, so REVISION takes its number.
+HANDOFF_RELEASE := 1.9
+LOGIC_REVISION := 1.9
 HANDOFF_TOP_DIR = $(TOP_DIR)
 
 # Sign-off's names of the corners
