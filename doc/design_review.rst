@@ -27,9 +27,10 @@ First review
        at two grants in three cycles, because each master meets the other
        pair's checker reservation every third cycle.
      - serious
-     - Where the other pair contends bank b in cycle t (its candidate is for
-       b, or it was granted b in one of the three cycles before), pair p may
-       start on b only if (t + b) mod 2 = p (revised by A1).
+     - Where the other pair contends bank b in cycle t (it has a candidate,
+       and that candidate is for b or it was granted b in one of the three
+       cycles before), pair p may start on b only if (t + b) mod 2 = p
+       (revised by A1 and B1).
      - pipeline model (throughput liveness); bench run ``offsets`` (offsets 0
        to 3, late start, mid-run bubble); bench run ``workload``
    * - R2
@@ -908,10 +909,10 @@ A3 to A6 are the reviewer's findings.
        for the parity in s + 6 and s + 8 and for its own reservation in
        s + 7, and was answered 9 cycles after acceptance.
      - serious
-     - The parity applies only where the other pair contends the bank: its
-       candidate is for it, or it was granted it in one of the three cycles
-       before. The history keeps two pairs that met on a bank in step, so
-       sequential reads keep one access a cycle each.
+     - The parity applies only where the other pair contends the bank, which
+       takes in the other pair's grants of it in the three cycles before
+       (revised by B1). The history keeps two pairs that met on a bank in
+       step, so sequential reads keep one access a cycle each.
      - pipeline model (8-cycle bound for every read whose bank the other
        pair does not contend, settling of two streams, five-cycle wait);
        bench latency assertion on every such read; directed case
@@ -955,3 +956,83 @@ A3 to A6 are the reviewer's findings.
      - minor
      - ``REVISION`` reads 0x0000_0108 from release 1.8.
      - directed case ``register_port``
+
+Review of the bank arbitration for release 1.9
+==============================================
+
+Release 1.9 counts the other pair's grant history only while that pair has a
+candidate (interface description, *Bank arbitration*).
+B1 is the fault of release 1.8 that the change mends.
+The revised rule and the text around it were then reviewed by a reviewer who
+had no part in it and who got the requirements, the plan and the interface
+description.
+The reviewer simulated the rule as the interface states it: two read streams
+from every start cycle 0 to 9 and start bank 0 to 3 of each pair, with and
+without a one-cycle bubble in either pair (46,400 runs), and every reachable
+state of the rule with any read, write or idle offer of each pair in every
+cycle (731,106 states).
+Both pairs always settle at one read a cycle, a start or a bubble costs a pair
+at most three cycles, and the longest contended wait is five cycles.
+No bank gets two grants, a grant in a reserved slot or a master grant in the
+cycle after a master write, and no read waits more than two cycles when the
+other pair has no candidate during its wait, or neither asks for its bank nor
+was granted it in the three cycles before.
+B2 to B5 are the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Pair 1 reads word 0x004 (bank 0) in an even cycle s and then stays
+       idle, and pair 0 reads word 0x008 in s + 1. Pair 1's grant in s
+       counted as contention although pair 1 had no candidate, so the read
+       waited for the parity in s + 1 and s + 3 and for pair 1's checker
+       reservation in s + 2, and was answered 9 cycles after acceptance.
+     - serious
+     - The history counts only while the other pair has a candidate, so the
+       read is granted in s + 1 and answered after 6 cycles.
+     - pipeline model (8-cycle bound, with contention marked apart from the
+       arbiter's term); bench latency assertion on every read that the other
+       pair does not contend; directed case ``idle_pair_latency``
+   * - B2
+     - The definition of contention read "it has a candidate in cycle t and
+       that candidate is for bank b, or it was granted bank b in cycle t - 1,
+       t - 2 or t - 3", which can be taken as release 1.8's rule. Under that
+       reading the Latency example's read made in s + 1 is answered in
+       s + 10, not s + 7.
+     - serious
+     - The definition says "either that candidate is for bank b or the other
+       pair was granted bank b".
+     - directed case ``idle_pair_latency``
+   * - B3
+     - The register table said that ``REVISION`` reads 0x0000_0108, while the
+       table of releases gives 0x0000_0109 for release 1.9, so a bench built
+       from the register table fails a correct block.
+     - serious
+     - The register table gives 0x0000_0109.
+     - directed case ``register_port``
+   * - B4
+     - "No candidate of the other pair in its way" overstated the bound. Pair
+       1 reads bank 0 in s and banks 1 to 3 in s + 1 to s + 3, and pair 0
+       reads bank 0 in s + 1. Pair 1 never asks for bank 0 again, yet it
+       contends bank 0 through its history, and the read is answered in
+       s + 10.
+     - minor
+     - *Latency* and the plan name the two kinds of read exactly, and
+       *Latency* gives this case as an example.
+     - bench latency assertion (its contention test needs a candidate of the
+       other pair); pipeline model (five-cycle wait)
+   * - B5
+     - The example of a contended wait held only if pair 1 kept asking, and it
+       showed a wait of three cycles for the bound of five.
+     - minor
+     - The example is the five-cycle case: pair 1 reads bank 0 and bank 1,
+       and wins bank 0 by parity for a write in cycle 3.
+     - directed case ``contended_wait`` (the same case with a write of pair
+       0)

@@ -137,8 +137,9 @@ In every cycle each pair has at most one *candidate*: its waiting request, or
 else the request that its master port accepts in that cycle.
 A master grant in cycle g to bank b reserves bank b in cycle g + 2 for the
 checker copy.
-The other pair *contends* bank b in cycle t when its candidate in cycle t is for
-bank b, or when it was granted bank b in cycle t - 1, t - 2 or t - 3.
+The other pair *contends* bank b in cycle t when it has a candidate in cycle t
+and either that candidate is for bank b or the other pair was granted bank b in
+cycle t - 1, t - 2 or t - 3.
 The candidate of pair p for bank b is granted in cycle t when all of these hold:
 
 - bank b is not reserved in cycle t;
@@ -154,26 +155,43 @@ The three cycles of history keep two pairs that meet on a bank in step after
 their candidates part: a pair whose bank the other pair has just used, and so
 has reserved for its checker copy, waits for its own parity instead of taking
 the next free cycle and meeting the other pair's reservation again.
+The history counts only while the other pair has a candidate, so a pair that
+the other pair has left idle takes the bank in the first cycle in which it is
+neither reserved nor write-spaced.
 
 Latency
 -------
 
-A read whose bank the other pair does not contend in any cycle from its
-acceptance to its grant is granted at most two cycles after it is accepted,
-wherever the other pair's requests go, so its master response comes 6 to 8
-cycles after acceptance.
-Only the pair's own earlier request to the bank can delay it, by write spacing
-and by the reservation for its checker copy.
 Latency is counted from acceptance.
+A read whose bank the other pair contends in no cycle from its acceptance to
+its grant is granted at most two cycles after it is accepted, so its master
+response comes 6 to 8 cycles after acceptance.
+This takes in a read during whose wait the other pair has no candidate at all,
+and a read of a bank that the other pair neither asks for during the wait nor
+was granted in the three cycles before its acceptance.
+Only write spacing and the reservation of the bank for a checker copy, of
+either pair, can delay it.
+For example, pair 1 reads bank 0 in an even cycle s and then stays idle.
+A read of bank 0 that pair 0 makes in cycle s + 1 is granted at once and
+answered in cycle s + 7.
+Made in cycle s + 2 instead, it waits one cycle for the reservation of pair 1's
+checker copy and is answered in cycle s + 9.
+If pair 1 instead goes on to read banks 1, 2 and 3 in cycles s + 1 to s + 3,
+it contends bank 0 from cycle s + 1 to s + 3, so pair 0's read made in cycle
+s + 1 is granted in cycle s + 4 and answered in cycle s + 10.
 A pair alone on sequential reads (``addr`` stepping by one every cycle) is never
 blocked, so it completes one access a cycle, and so does each of two pairs once
 each has found its parity.
 Finding the parity can cost a pair up to three cycles.
 A request whose bank the other pair contends can wait up to five cycles, so its
 master response comes at most 11 cycles after acceptance.
-For example, pair 1 starts alone at bank 0 in cycle 0 and reserves bank 0 for
-cycle 2, pair 0 starts at bank 0 in cycle 1 and fails the parity rule in cycles
-1 and 3, and meets the reservation in cycle 2, so it is granted in cycle 4.
+For example, pair 1 reads bank 0 in cycle 0 and bank 1 in cycle 1, and pair 0
+reads bank 0 in cycle 1 and fails the parity rule there.
+It meets pair 1's reservation in cycle 2, pair 1 writes bank 0 in cycle 3 and
+wins it by parity, and write spacing and the reservation hold bank 0 in cycles
+4 and 5.
+Pair 0's read is granted in cycle 6 and answered in cycle 12, 11 cycles after
+acceptance.
 
 Example (pair 0 alone, bank 0 throughout):
 
@@ -434,7 +452,7 @@ Addresses not in the table read as zero and ignore writes.
      - ``REVISION``
      - read
      - ``[15:8]`` major and ``[7:0]`` minor number of the release that last
-       changed the block's function, ``[31:16]`` zero; reads 0x0000_0108,
+       changed the block's function, ``[31:16]`` zero; reads 0x0000_0109,
        and writes are ignored
 
 Fields without a stated reset value reset to zero, and bits outside the fields
@@ -458,6 +476,9 @@ zero.
      - 0x0000_0104, built from tie cells
    * - 1.8
      - 0x0000_0108, bank arbitration changed (parity only on contended banks)
+   * - 1.9
+     - 0x0000_0109, bank arbitration changed (grant history counts only while
+       the other pair has a candidate)
 
 A release that changes only the layout or the timing views keeps the value of
 the release before it, and the hand-off manifest names the release.
