@@ -424,12 +424,16 @@ a read or inside a read-modify-write, the 8-cycle latency of every read whose
 bank the other pair does not contend, the five-cycle wait of a contended
 request, and the settling of two streams, which takes a pair at most three
 cycles.
-The message model explores 3,732,848 states in 84 s and the pipeline model
-3,240,294 in 250 s, each on four threads.
-The pipeline model finds a stream that never settles when the arbiter's
-grant history is left out or cut to two cycles, and a read of an uncontended bank
-answered after 9 cycles under the parity rule of release 1.7, which applied
-whenever the other pair had a candidate.
+The latency check marks a read only in a cycle in which the other pair has a
+candidate, so it covers a read during whose wait the other pair has no
+candidate as well as a read of a bank that the other pair neither asks for
+during the wait nor was granted in the three cycles before its acceptance.
+The message model explores 3,732,848 states in 45 s and the pipeline model
+3,330,740 in 143 s, each on eight threads.
+The pipeline model fails when the arbiter's grant history is left out or cut
+to two cycles (a stream loses more than three cycles to find its parity), and
+when the history counts while the other pair has no candidate (a read answered
+after 9 cycles).
 
 Writing the models settled three points, which the interface description now
 states.

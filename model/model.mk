@@ -3,7 +3,7 @@
 BUILD ?= build
 MODEL_DIR := $(BUILD)/model
 MODEL_NAMES := pair_messages bank_pipeline
-MODEL_THREADS := 4
+MODEL_THREADS := 8
 MODEL_SECONDS := 300
 
 .PHONY: model
