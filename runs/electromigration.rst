@@ -563,6 +563,20 @@ The check is unchanged, and the item is pending as a fault of the solver's
 output (``runs/release_1_8.rst``).
 The partition's figures are release 1.7's.
 
+Release 1.9's top
+=================
+
+On release 1.9's new top (release run of ed6050a) the check passes at the
+bound and at sign-off's currents.
+Its highest reading, 98.4% of the Metal1 limit at the bound (45.5% at
+sign-off's), is again a ``VSS`` resistor of the IR solver's mesh drawn
+diagonally through a cell's 0.26 um pin tab, at (2353.68, 884.53) um, with
+0.256 mA after the margin.
+The highest reading along a rail is 84.4%, 0.3715 mA on a 0.44 um rail
+(``scripts/em_readings.py``, ``runs/release_1_9.rst``).
+The pending item of release 1.8 is removed.
+The partition's figures are release 1.7's.
+
 Not checked
 ===========
 

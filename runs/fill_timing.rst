@@ -440,6 +440,36 @@ runs from ``u_bank_arbiter.last_grant[3]`` to
 Shift mode keeps at least 4.04 ns of setup at the top.
 The step took 315 s on four threads.
 
+Release 1.9's layouts
+=====================
+
+The step ran again in the release run of ed6050a, on release 1.7's partition
+and the new top of release 1.9's RTL (``runs/signoff/fill_excerpt.txt``).
+Our unfilled extraction equals sign-off's SPEF of both levels at both corners
+in every line but the date, and our timing gives sign-off's slack in all 16
+cases within 1 ps.
+The partition's figures are release 1.7's.
+Fill adds 8.81% to the top's signal capacitance (273.826 to 297.961 pF over
+11,313 nets).
+
+::
+
+   level          mode  corner   setup  filled  change    hold  filled  change    hold
+   lsm_top        func  slow     0.817   0.645  -0.172   0.403   0.380  -0.022   0.380
+   lsm_top        func  fast     2.931   2.822  -0.110   0.121   0.116  -0.004   0.116
+   flat all       func  slow     0.606   0.238  -0.368   0.311   0.325  +0.014   0.311
+   flat all       func  fast     2.954   2.851  -0.103   0.031   0.040  +0.009   0.031
+
+The top's worst setup path on the filled layout runs from ``scan_in[6]`` to
+``u_request_xbar.g_link[3].copy`` in functional mode (7 nets, 60.2 fF added),
+and its worst hold from ``u_retry_ctrl1.count[2]`` to
+``u_port_checker1.held_verdict[0]`` (0.116 ns filled).
+The worst flat hold, 0.031 ns unfilled and 0.040 ns filled, is at the top
+input port ``p1c_req_wdata[2]``, whose input delay flat timing counts from a
+register inside ``u_bank0``.
+Shift mode keeps at least 4.23 ns of setup at the top.
+The step took 382 s on four threads.
+
 Run times
 =========
 

@@ -601,3 +601,39 @@ The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the new layout
 pictures, which the commits of the release record carry.
 The read-back does not look at the project's own checks, so it passed while
 the top's supply current check stood failed in ``make signoff``.
+
+Release 1.9
+===========
+
+For release 1.9, ``make handoff`` ran in a clean checkout of ed6050a after
+``make signoff RECORD=1`` and both release runs had ended
+(``runs/release_1_9.rst``), from 06:13 to 06:18.
+The partition's files come from release 1.7's layout, and the top's from the
+new layout of release 1.9's RTL.
+The pin-order files and all 940 pin shapes are those of release 1.2's map.
+The manifest's header names release 1.9 and logic revision 1.9 (``REVISION``
+0x00000109).
+
+From the make output::
+
+   handoff: 30 files and manifest.tsv in build/handoff, commit ed6050a+changes
+   PASS  lsm_top TopMetal2: all 22199 fill shapes (2,056,549 um2) lie under its 39 obstruction rectangles
+   abstract fill: 18 passed, 0 failed
+   PASS  signoff: lsm_bank ended SIGNOFF PASS
+   PASS  signoff: lsm_top ended SIGNOFF PASS
+   PASS  chipgrid: lsm_top.lef in a chip: 38 of 38 supply pin shapes reached by same-net chip straps, which land outside the block's obstructions; 0.1 s
+   PASS  pins: lsm_bank.lef: all 218 shapes of its 179 pins as in the pin map
+   PASS  pins: lsm_top.lef: all 722 shapes of its 686 pins as in the pin map
+   note: lsm_top func slow setup slack on the hand-off SDC as written 0.8315 ns, sign-off 0.8165 ns (+15.0 ps from the reference register)
+   handoff read-back: 109 passed, 0 failed
+   view accuracy: 66 groups, 0 failed, limit 5 ps of optimism, in the specification's context
+
+No check of the view accuracy found a view optimistic, and the least
+pessimism of any group is 1.6 ps.
+The hand-off SDC of the top reads 15.0 ps more setup slack than sign-off at
+the slow corner (1.9 ps on release 1.8's top), because its port delays count
+from one register at every corner while sign-off picks the register nearest
+the mean at each; the read-back compares on a copy that counts from
+sign-off's register.
+The ``+changes`` mark is the renewed ``runs/signoff.csv`` and the new layout
+pictures, which the commits of the release record carry.

@@ -710,3 +710,31 @@ gate of ``u_request_xbar.g_inject[2]``; the cone takes that input from a copy
 At ``u_retry_ctrl1.armed`` the slow corner reads 2.837 ns of setup and
 0.804 ns of hold after the ECO (2.811 and 0.713 ns at the start).
 The run renewed the trial's rows of ``runs/signoff.csv``.
+
+On release 1.9's build
+----------------------
+
+Release 1.9's top is a new layout of the changed arbiter, whose ``REVISION``
+reads 0x0000_0109, so the trial's patch now sets 0x0000_0AC8, which flips the
+same six bits (0, 6, 7, 8, 9 and 11).
+``make metal-trial RECORD=1`` ran on the release build of ed6050a after ``make
+handoff``, from 06:18 to 06:55, the base files untouched::
+
+   eco: 5 spares taken, 1 registers fed from them, 6 tie nets moved
+   eco: 0 nets run next to the output pins that were open, 25 nets to route
+   eco_splice: 20 nets rerouted, 5 added, 0 removed, 11324 held as they were; clock nets unchanged
+   eco_metal_check: 73932 cells as at the start, fill included; 5 spares taken, the farthest 120.7 um from its register (reach 150 um)
+   compare_fill: PASS, 47342 fill shapes on Activ GatPoly TopMetal1 TopMetal2 equal
+   PASS  frozen       8 of 8 items passed, 135 s
+   PASS  drc          3 of 3 items passed, 1617 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS lsm_top_metal: 31 passed; not applicable: rebuilt, faults, record
+
+The cone of ``u_retry_ctrl1.armed`` came again from five spares of island 10,
+now 110 to 121 um from the register, since the new layout placed the register
+farther from that island.
+No cell is added, removed, resized or moved, and 20 nets are rerouted against
+the goal of 23.
+Setup and hold are 0.829 and 0.121 ns (the base 0.817 and 0.121 ns), and flat
+timing with the trial's top reads 0.606 and 0.031 ns, as with the base.
+The run renewed the trial's rows of ``runs/signoff.csv``.

@@ -65,3 +65,6 @@ release_1_8,b5a82b2,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.7's l
 release_1_8,b5a82b2,lsm_top,final,0.582,0.000,0.129,0,0,186760,"new layout of the arbiter with parity only on contended banks (REVISION 0x0108): SIGNOFF PASS, 30 checks, density deck on, release bars 31; 11,800 placed cells, synth 5,261; 78.921 mW, IR 0.339%; filled 0.498 / 0.117 ns, flat 0.606 / 0.074 unfilled and 0.239 / 0.067 filled; make signoff 26 of 27 in 84 min: em-top fails at the bound (133.3% on one solver resistor between two pin tabs, pending as tool); handoff read-back 109 of 109, view accuracy 66 groups, 0 failed"
 metal_trial_1_8_first,b5a82b2,lsm_top_metal,eco,,,,,,,"stopped in the spare assignment: a tie cell that synthesis of the patched RTL numbered _07958_ shared its name with an o21ai_1 of the base; fixed in 31e3cb9"
 metal_trial_1_8,31e3cb9,lsm_top_metal,final,0.503,0.000,0.129,0,0,186760,"metal-only trial on the release 1.8 build of b5a82b2: SIGNOFF PASS, 31 checks, density deck on; REVISION 0x0AC9 by six tie pair swaps, cone of u_retry_ctrl1.armed from five spares 57 to 74 um away; 20 nets rerouted (at most 23), 0 cells added, removed, resized or moved; kept fill equal by hash; flat 0.606 / 0.074 ns"
+release_1_9,ed6050a,lsm_bank,final,0.352,0.000,0.074,0,0,298178,"release 1.7's layout, same RTL: SIGNOFF PASS, 29 checks, release bars 30; DEF and filled GDS equal to release 1.8's by hash"
+release_1_9,ed6050a,lsm_top,final,0.817,0.000,0.121,0,0,188828,"new layout of the arbiter whose grant history counts only while the other pair has a candidate (REVISION 0x0109): SIGNOFF PASS, 30 checks, density deck on, release bars 31; 11,940 placed cells, synth 5,276; 78.999 mW, IR 0.312%; filled 0.645 / 0.116 ns, flat 0.606 / 0.031 unfilled and 0.238 / 0.031 filled; make signoff 27 of 27 in 96 min, em-top at most 98.4% at the bound; handoff read-back 109 of 109, view accuracy 66 groups, 0 failed"
+metal_trial_1_9,ed6050a,lsm_top_metal,final,0.829,0.000,0.121,0,0,188828,"metal-only trial on the release 1.9 build of ed6050a: SIGNOFF PASS, 31 checks, density deck on; REVISION 0x0AC8 by six tie pair swaps, cone of u_retry_ctrl1.armed from five spares 110 to 121 um away; 20 nets rerouted (at most 23), 0 cells added, removed, resized or moved; kept fill equal by hash; flat 0.606 / 0.031 ns"
