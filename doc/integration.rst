@@ -12,35 +12,34 @@ What the ports do is specified in the interface description
 (*Celadonite-LSM interfaces*), and how the block is built in the plan
 (*Celadonite-LSM plan*).
 
-This is release 1.8, which changes the bank arbitration so that a read whose
-bank the other pair does not contend is answered within 8 cycles, and whose
-scan chains are traced and shifted on the netlists handed over (see *Release
-1.8* and *Scan*).
+This is release 1.9, which changes the bank arbitration so that a read is
+answered within 8 cycles whenever the other pair does not contend its bank,
+the other pair idle included (see *Release 1.9*).
+Release 1.8 traced and shifted the scan chains on the netlists handed over
+(see *Scan*).
 Release 1.7 handed the block over filled on every layer up to TopMetal2 (see
 *Release 1.7* and *Fill*), and release 1.6 measured the supply current of both levels and held it to the
 technology LEF's DC limits (see *Release 1.6* and *Power*).
 The partition is release 1.7's layout, and the top a new layout of release
-1.8's RTL, both from release 1.5's floorplan, pins, spares and constraints,
+1.9's RTL, both from release 1.5's floorplan, pins, spares and constraints,
 which carry spare cells so that a fix found on first silicon changes only
 metal and via masks (see *Spare cells and metal fixes*).
 Their rows hold decap cells wherever no function cell stands, which gives
 the diffusion that the kit's global Activ density rule needs, and the top
 has drivers sized for the spine's long wires, so that its setup goal holds
 with the fill.
-``REVISION`` at 0x18 reads 0x0000_0108, the logic revision 1.8 (interface
-description, register port); releases 1.4 to 1.7 read 0x0000_0104 and
-releases 1.0 to 1.3 zero.
+``REVISION`` at 0x18 reads 0x0000_0109, the logic revision 1.9 (interface
+description, register port); release 1.8 reads 0x0000_0108, releases 1.4
+to 1.7 0x0000_0104 and releases 1.0 to 1.3 zero.
 The register's low 16 bits are on tie cells.
 The queue depth ``DEPTH`` is 6.
 The figures below come from ``make signoff RECORD=1`` in a clean checkout of
-commit b5a82b2 (its record in ``runs/signoff.csv``), from the release runs of
+commit ed6050a (its record in ``runs/signoff.csv``), from the release runs of
 the sign-off command on ``lsm_bank`` and ``lsm_top`` and from the ``make
-handoff`` that followed them on the same build (``runs/release_1_8.rst``),
+handoff`` that followed them on the same build (``runs/release_1_9.rst``),
 unless a figure names an earlier release.
-Both levels end ``SIGNOFF PASS``, the top with the kit's density rules.
-One of the project's own checks is open: the supply current check of the top
-reads 133.3% of a DC limit at the bound on one resistor of the IR solver's
-mesh (see *Open items*).
+Both levels end ``SIGNOFF PASS``, the top with the kit's density rules, and
+every one of the project's own checks passes.
 Both levels are laid out and signed off on the kit's own cell timing views,
 revision 0.1.4 of the IHP SG13G2 standard-cell Liberty, with the kit's SRAM
 Liberty (see *Timing views assumed*), as from release 1.3; releases 1.0 to
@@ -61,28 +60,40 @@ For a newer build the same figures are in its sign-off reports
 (``build/signoff/NAME/report.json``), its flat timing and the read-back's
 output.
 
-Release 1.8
+Release 1.9
 ===========
 
-The arbiter now applies the pair parity only to a bank that the other pair
-contends, which its candidate is for or which it was granted in one of the
-three cycles before (interface description, *Bank arbitration*).
-A read whose bank the other pair does not contend is granted at most two
-cycles after acceptance, so its response comes 6 to 8 cycles after it, where
-release 1.7 could take 9 cycles.
+The arbiter applies the pair parity only to a bank that the other pair
+contends, and the other pair contends a bank only while it has a candidate:
+that candidate is for the bank, or the other pair was granted the bank in
+one of the three cycles before (interface description, *Bank arbitration*).
+A read is granted at most two cycles after acceptance, so its response comes
+6 to 8 cycles after it, when the other pair has no candidate during its wait
+and when the other pair neither asks for its bank nor was granted it just
+before.
+Release 1.8 counted the other pair's recent grants even while that pair was
+idle, so a read made just after the other pair's access to the same bank
+could be answered after 9 cycles.
 Where the pairs do meet, the parity orders them as before, each pair of
 sequential reads still completes one access a cycle, and a contended request
 still waits at most five cycles.
-The change moves response cycles, so ``REVISION`` reads 0x0000_0108.
+The change moves response cycles, so ``REVISION`` reads 0x0000_0109.
 
 The partition's RTL and layout are unchanged, and every partition figure of
 sign-off equals release 1.7's.
 The top is a new layout of the changed RTL with release 1.7's floorplan,
-pins, spares, constraints and budget file; it has 8 more flops (1,424) and
-11,800 placed cells.
+pins, spares, constraints and budget file; it has 1,424 flops and 11,940
+placed cells.
 The pin-order files, every pin shape and the abstracts' pin map are release
 1.2's, as the read-back checks.
-The manifest's header names release 1.8 and logic revision 1.8.
+The manifest's header names release 1.9 and logic revision 1.9.
+
+Release 1.8
+===========
+
+Release 1.8 first applied the pair parity only to contended banks, added a
+third cycle of grant history to the arbiter (8 flops) and traced and shifted
+the scan chains on the final netlists; its ``REVISION`` reads 0x0000_0108.
 
 Release 1.7
 ===========
@@ -221,7 +232,7 @@ the spare flops.
      - 140.0 um (Manhattan); at most 150 um by the floorplan check
    * - ``lsm_top`` (spine)
      - 37
-     - 518 cells, 6,713 um2 (3.83%; 3.77% in release 1.7)
+     - 518 cells, 6,713 um2 (3.78%)
      - 140.0 um
 
 The islands stand on a staggered grid of 140 um over every row that holds
@@ -527,12 +538,12 @@ Sign-off picks the register nearest the mean at each corner on its own.
 Two registers at the same mean can differ in the spread of their early and
 late arrival, which is what a port delay counts from, so the hand-off SDCs
 time a port a few picoseconds apart from sign-off.
-On release 1.8's top the hand-off SDC reads the worst setup slack in
-functional mode 1.9 ps above sign-off at the slow corner (0.5835 against
-0.5816 ns) and 3.6 ps below it at the fast corner, and on the partition up to
-4.2 ps above it at the slow corner.
-The first release run of 1.7 read 19.4 ps above sign-off at the fast corner,
-and release 1.5's top 16.7 ps.
+On release 1.9's top the hand-off SDC reads the worst setup slack in
+functional mode 15.0 ps above sign-off at the slow corner (0.8315 against
+0.8165 ns) and 16.8 ps below it at the fast corner, and on the partition up
+to 4.2 ps above it at the slow corner.
+Release 1.8's top read 1.9 ps above sign-off at the slow corner, and the
+first release run of 1.7 19.4 ps at the fast corner.
 The driving cells are written without a library, so that each corner's
 session finds ``sg13g2_buf_2`` in its own library.
 The writer reads its SDC back in a second session and removes it again unless
@@ -797,7 +808,7 @@ The lockup latch adds no bit.
      - ``u_bank3`` 2, 3 (782, 782)
      - 1,742
 
-The lengths are release 1.8's, traced on the final DEFs of both levels and
+The lengths are release 1.9's, traced on the final DEFs of both levels and
 shifted through the final netlists, the top linked to the final partition
 netlist (``make signoff``, steps ``bank-chains``, ``top-chains`` and
 ``scan-shift``).
@@ -808,7 +819,7 @@ held, so they give ``scan_en`` no arc.
 Their ``scan_in`` and ``scan_out`` arcs bound the netlist in shift mode too
 (*View accuracy*), but the switch of ``scan_en`` is timed only on the
 netlists, with ``lsm_top.shift.sdc``, in which the block's own worst shift
-slack is 4.058 ns setup (slow) and 0.129 ns hold (fast) (sign-off).
+slack is 4.230 ns setup (slow) and 0.121 ns hold (fast) (sign-off).
 
 Power
 =====
@@ -868,8 +879,8 @@ bench workload's steady read phase.
      - 0.057% (0.69 mV)
    * - ``lsm_top``
      - 1%
-     - 0.339% (4.06 mV)
-     - 0.309% (3.71 mV)
+     - 0.312% (3.75 mV)
+     - 0.300% (3.60 mV)
 
 Release 1.5 fed each level over all its pins and took the whole run's average,
 and read 0.05% and 0.08%.
@@ -880,16 +891,15 @@ Supply current
 --------------
 
 The figures and tables of this section are release 1.6's (commit 397d354).
-Releases 1.7 and 1.8 move them by less than 1%, mostly by the decaps'
-leakage: in release 1.8's run the block takes 78.9 mW and 65.8 mA at sign-off
-and 230.3 mW before the margin and 218.1 mA with it at the bound, and a
+Releases 1.7 to 1.9 move them by less than 1%, mostly by the decaps'
+leakage: in release 1.9's run the block takes 79.0 mW and 65.8 mA at sign-off
+and 230.5 mW before the margin and 218.2 mA with it at the bound, and a
 partition 16.84 mW at sign-off and 53.11 mW at the bound
-(``runs/release_1_8.rst``).
-The current density check of release 1.8's top reads 133.3% of the DC limit
-at the bound on one ``VSS`` resistor of the IR solver's mesh, drawn
-diagonally between two cells' 0.26 um supply tabs, whose current breaks
-Kirchhoff's law at its node; every other reading is at most 75.5%, and the
-same current on the 0.44 um rail would use 78.8% (see *Open items*).
+(``runs/release_1_9.rst``).
+The current density check of release 1.9's top reads at most 98.4% of the DC
+limit at the bound, on one ``VSS`` resistor of the IR solver's mesh drawn
+diagonally through a cell's 0.26 um supply tab, and at most 84.4% along a
+rail; at sign-off's currents it reads 45.5%.
 
 In the read phase at the typical corner the block takes 78.7 mW, 65.6 mA,
 and each partition 16.8 mW, 14.0 mA.
@@ -1589,18 +1599,20 @@ and corner and in flat timing.
      - 0.352 (func, slow)
      - 0.074 (func, fast)
    * - ``lsm_top`` with the moved partition views, sign-off
-     - 0.582 (func, slow)
-     - 0.129 (func, fast)
+     - 0.817 (func, slow)
+     - 0.121 (func, fast)
    * - flat, four contexts
      - 0.606 (func, slow)
-     - 0.074 (fast)
+     - 0.031 (fast)
 
-The worst flat hold and setup both lie inside the partitions: hold between
-two copies of a request queue at the fast corner, as in the partition's own
-sign-off, and setup from a read pointer of a request queue to a data SRAM at
-the slow corner.
+The worst flat setup lies inside the partitions, from a read pointer of a
+request queue to a data SRAM at the slow corner.
+The worst flat hold is at a top input port at the fast corner
+(``p1c_req_wdata[2]`` to ``u_port_checker1.held_wdata[2]``), whose input delay
+flat timing counts from its reference register inside ``u_bank0``; inside the
+partitions the worst hold is 0.074 ns, between two copies of a request queue.
 These are the unfilled figures that the views give; with the fill the top
-reads 0.498 ns, the partition 0.171 ns and flat timing 0.239 ns of setup
+reads 0.645 ns, the partition 0.171 ns and flat timing 0.238 ns of setup
 (see *Open items*).
 Flat timing counts a top input's minimum delay from a reference register that
 may lie inside a partition, while the top's own sign-off counts it from the
@@ -1699,45 +1711,43 @@ enable of a partition's clock gate near the root of its tree
 Open items
 ==========
 
-- The supply current check of the top fails at the bound on one resistor of
-  the IR solver's mesh: 133.3% of the Metal1 DC limit at (1992.72, 1035.71)
-  um, 60.8% at sign-off's currents. The resistor runs diagonally between two
-  cells' 0.26 um ``VSS`` tabs across the rail, the solver gives no rail
-  resistor beside it, and its current breaks Kirchhoff's law at its node.
-  Every other reading is at most 75.5%, and the same current on the 0.44 um
-  rail would use 78.8%. The item is pending as a fault of the solver's output
-  (``runs/release_1_8.rst``).
+- The supply current check reads the IR solver's mesh, whose diagonal
+  resistors through cells' pin tabs give its highest readings. The top's
+  highest at the bound, 98.4% of the Metal1 DC limit, is one of them, so the
+  check passes with 1.6% of margin; release 1.8's top read 133.3% on such a
+  resistor.
 - In a release run of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-  The top has 11,800 placed cells in release 1.8 (12,018 in release 1.7)
-  and a partition 13,110, so the release runs of releases 1.1 to 1.8 did not
-  run them.
+  The top has 11,940 placed cells in release 1.9 and a partition 13,110, so
+  the release runs of releases 1.1 to 1.9 did not run them.
   The recorded run did, at both levels, and they found nothing.
 - The pins of both ends moved from release 1.0 (see *Pin map change from
   release 1.0*), so a chip placed against the release 1.0 abstract must be
   changed at its core pairs' and maintenance controller's connections.
 - The views are moved to bound the netlist at the specification's drivers
   and loads, and release 1.3's were judged in two other contexts; the views
-  of releases 1.5 to 1.8 were judged in the specification's context only.
+  of releases 1.5 to 1.9 were judged in the specification's context only.
   They hold no on-chip variation of their own, so a chip that does not derate
   the block's instance times it optimistically, by up to 0.28 ns.
 - The fast views pair the cells at -40 C with the kit's SRAM views at -55 C
   (see *Timing views assumed*).
 - The chip trial of the read-back joins its grid to the supply pins, but no
   chip has yet placed the block or routed to its signal pins.
-- The worst flat hold slack is 0.074 ns at the fast corner (0.070 ns in
-  release 1.6), and 0.067 ns with the fill (see *Timing*).
+- The worst flat hold slack is 0.031 ns at the fast corner, at a top input
+  port whose input delay flat timing counts from a register inside
+  ``u_bank0``, and the same with the fill; inside the partitions it is
+  0.074 ns, and 0.067 ns with the fill (see *Timing*).
 - The top's hand-off SDC counts its port delays from one register at every
-  corner, which reads up to 1.9 ps more setup slack than sign-off's own pick
+  corner, which reads up to 15.0 ps more setup slack than sign-off's own pick
   (slow corner), and the partition's up to 4.2 ps (see *Stand-alone SDCs*).
 - No test patterns are handed over.
   The chains are shown to shift, not to capture.
 - The hand-off parasitics and timing views, like sign-off's timing, leave out
   the fill.
   Extracted as grounded metal, the fill adds 13.1% to the partition's signal
-  capacitance and 8.6% to the top's; the top's worst setup slack falls from
-  0.582 to 0.498 ns, the partition's from 0.352 to 0.171 ns and flat
-  timing's from 0.606 to 0.239 ns, all above the 0.10 ns target (record
+  capacitance and 8.8% to the top's; the top's worst setup slack falls from
+  0.817 to 0.645 ns, the partition's from 0.352 to 0.171 ns and flat
+  timing's from 0.606 to 0.238 ns, all above the 0.10 ns target (record
   *Timing on the filled layout*).
   A chip that times the block from these views reads the unfilled figures.
 - Sign-off's comparison of the partition's RTL with its netlist proves all but
@@ -1745,7 +1755,7 @@ Open items
   Those 8, data inputs of the check-bit SRAMs such as
   ``u_check1.u_macro/A_DIN[2]``, rest on 20,000 random cycles.
 - The spare islands take 2.89% of a partition's function cells' area and
-  3.83% of the top's, and a fix through a spare costs up to about 0.45 ns at
+  3.78% of the top's, and a fix through a spare costs up to about 0.45 ns at
   the slow corner, more than the partition's 0.252 ns of setup slack above
   the 0.10 ns goal on its latest paths; such a fix needs a nearer spare or a
   new base layout.

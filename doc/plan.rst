@@ -560,6 +560,9 @@ of its 16 low bits now comes from a pair of tie cells (``lsm_tie_pair``).
 A later release can then set a new value by metal alone, as *Spare cells and
 metal-only ECOs* requires in its items S1 and S8.
 The function is that of release 1.4, and so is the value of ``REVISION``.
+Releases 1.8 and 1.9 change the top's bank arbiter (interface description,
+*Bank arbitration*), each in a new layout of the top with the partition
+unchanged, and ``REVISION`` reads 0x0000_0108 and 0x0000_0109.
 
 Logic changes by ECO
 --------------------
@@ -722,9 +725,9 @@ A metal change has its own sign-off configuration that freezes the base layers,
 ports, pins, pin order, outline and clock tree, with TopMetal1 and TopMetal2
 among its frozen layers.
 The mode is tried on a copy of each release's top, as ``lsm_top_metal``.
-On release 1.8's it sets ``REVISION`` to 0x0000_0AC9 by six tie pair swaps
+On release 1.9's it sets ``REVISION`` to 0x0000_0AC8 by six tie pair swaps
 and rebuilds the cone of ``u_retry_ctrl1.armed`` from five spares of one
-island, 57 to 74 um from the register, with 20 nets routed and no cell added,
+island, 110 to 121 um from the register, with 20 nets routed and no cell added,
 removed, moved or resized (trial record).
 Most of the top's registers have only one island within reach, and an island
 holds one or two cells of a type, so a cone that needs more of one type than
